@@ -1,0 +1,477 @@
+Ermera-CLS interface
+====================
+
+Ermera-CLS classifies the VLAN tags of a 64-port 100GbE aggregation switch. The top level,
+``ermera_cls``, holds eight copies of the partition ``cls_pipe``, one for each pipe of eight
+ports, and a configuration decoder shared by all of them. This document gives what is seen at
+the ports of both levels and in the tables behind them. It is complete enough to build a
+testbench or a reference model from. Sizes, floorplan and timing budgets are in the plan.
+
+All ports are synchronous to the rising edge of ``clk`` (833.3 ps in functional mode), except
+``rst_n`` at the top, which is asynchronous.
+
+Top-level ports
+---------------
+
+N is the instance number, 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.2 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Asynchronous reset, active low
+   * - ``keyN_valid``
+     - in
+     - 1
+     - A key is presented to instance N this cycle
+   * - ``keyN_data``
+     - in
+     - 40
+     - Lookup key
+   * - ``keyN_tag``
+     - in
+     - 12
+     - Lookup tag, returned with the result
+   * - ``resN_valid``
+     - out
+     - 1
+     - A result of instance N is presented this cycle
+   * - ``resN_tag``
+     - out
+     - 12
+     - Tag of the key that gave the result
+   * - ``resN_action``
+     - out
+     - 24
+     - Action
+   * - ``resN_kind``
+     - out
+     - 2
+     - Hit kind: 0 port default, 1 range hit, 2 exact hit
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - Configuration beat offered by the management block
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - The decoder takes the beat this cycle
+   * - ``cfg_in_data``
+     - in
+     - 64
+     - Configuration beat
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - Response beat offered to the management block
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - The management block takes the response beat this cycle
+   * - ``cfg_out_data``
+     - out
+     - 64
+     - Response beat
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 72
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 72
+     - Scan chain outputs
+
+The key bus has no ready. A key offered with ``keyN_valid`` high is always taken. While
+``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` are 0. While
+``cfg_out_valid`` is low, ``cfg_out_data`` is 0.
+
+Scan chains 8N to 8N+7 run through instance N, and chains 64 to 71 through the top's own
+registers.
+
+Partition ports
+---------------
+
+Every partition port lies on the partition's spine-facing edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, already synchronized at the top
+   * - ``key_valid``, ``key_data``, ``key_tag``
+     - in
+     - 1, 40, 12
+     - Key bus, as at the top
+   * - ``res_valid``, ``res_tag``, ``res_action``, ``res_kind``
+     - out
+     - 1, 12, 24, 2
+     - Result bus, as at the top, 0 while ``res_valid`` is low
+   * - ``cfg_req_valid``
+     - in
+     - 1
+     - A request word is delivered this cycle
+   * - ``cfg_req_data``
+     - in
+     - 78
+     - Request word
+   * - ``cfg_credit``
+     - out
+     - 1
+     - One request has been retired; a one-cycle pulse
+   * - ``cfg_rsp_valid``
+     - out
+     - 1
+     - Read data is delivered this cycle; a one-cycle pulse
+   * - ``cfg_rsp_data``
+     - out
+     - 64
+     - Read data, 0 while ``cfg_rsp_valid`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains
+
+Lookup
+------
+
+Key format
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [39:37]
+     - Local port
+   * - [36:25]
+     - Outer S-VID
+   * - [24:22]
+     - Outer PCP
+   * - [21:10]
+     - Inner C-VID
+   * - [9:7]
+     - Inner PCP
+   * - [6:4]
+     - EtherType class
+   * - [3:0]
+     - Flags
+
+Trie walk
+~~~~~~~~~
+
+The trie has ten levels. Level k (0 to 9) consumes nibble k of the key, bits [39-4k:36-4k], and
+owns two 256 x 64 SRAMs, A and B. A 64-bit SRAM word holds four 16-bit slots; lane L is bits
+[16L+15:16L]. A node is 16 slots in two consecutive rows, base and base+1, of both SRAMs.
+
+With a node base b and nibble n, the walk reads row (b + n[3]) mod 256 of SRAM A if n[2] is 0
+or of SRAM B if it is 1, and takes lane n[1:0] of that word.
+
+.. list-table:: Slot format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:8]
+     - Child base at the next level; 0 means no child
+   * - [7:0]
+     - Leaf action index; 0 means no leaf
+
+The base of level 0 comes from the root register. The base of level k+1 is the child field of
+the slot read at level k. A walk visits level 0 when the root is enabled, and level k+1 when the
+slot read at level k has a child. A walk that is not visiting a level reads no SRAM there and
+keeps its place in the pipeline. Row 0 of levels 1 to 9 can never be a node base, but it can be
+the second row of a node at base 255.
+
+A leaf at levels 0 to 8 is a range leaf. The walk keeps the leaf of the deepest level that it
+visited with a nonzero leaf field. At level 9, the leaf field is an exact action index, and the
+child field is ignored.
+
+Action tables and merge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 256 x 64 action tables are read with the range index and the exact index. Entry 0 of each
+is never read by a lookup, because index 0 means no hit, but it can be written and read back.
+
+.. list-table:: Action entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - Action
+   * - [31:24]
+     - Priority, unsigned
+   * - [63:32]
+     - Stored and read back, not used by lookups
+
+The merge chooses the result as follows:
+
+#. With an exact hit and a range hit, the exact hit wins if its priority is greater than or equal
+   to the range hit's, otherwise the range hit wins.
+#. With one hit, that hit.
+#. With neither, the default action of the key's local port, with kind 0.
+
+Kind is 2 for an exact hit and 1 for a range hit. Kind 3 is never produced. While the root is
+disabled, every key gets its port default with kind 0 and no SRAM is read.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every instance takes one key every cycle. A key sampled by the top's key port register at clock
+edge E gives its result on ``resN_*`` after edge E+27, for every instance, whatever the key or
+the configuration traffic. Results leave in key order with the key's tag. At the partition
+boundary, a key sampled at edge E by the partition's input register gives its result after edge
+E+23.
+
+Configuration
+-------------
+
+Packets
+~~~~~~~
+
+The management block sends packets on ``cfg_in``. A write is a header beat followed by one data
+beat; a read is a header beat alone.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:56]
+     - Signature, 0xA5
+   * - [55]
+     - Opcode: 0 write, 1 read
+   * - [54:52]
+     - Instance
+   * - [51:48]
+     - Target (see below)
+   * - [47:41]
+     - Reserved, 0
+   * - [40:32]
+     - Address
+   * - [31:28]
+     - Reserved, 0
+   * - [27:16]
+     - Request identifier; 0xFFF is reserved for the top's own status packets
+   * - [15:1]
+     - Reserved, 0
+   * - [0]
+     - Parity: the XOR of all 64 bits of the beat is 0
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Code
+     - Target
+     - Address
+     - Data
+   * - 0 to 9
+     - Trie level
+     - [8] SRAM (0 A, 1 B), [7:0] row
+     - The 64-bit word, four slots
+   * - 10
+     - Range action table
+     - [7:0] entry
+     - The 64-bit entry
+   * - 11
+     - Exact action table
+     - [7:0] entry
+     - The 64-bit entry
+   * - 12
+     - Port default
+     - [2:0] local port
+     - [23:0] default action
+   * - 13
+     - Root
+     - not used
+     - [8] enable, [7:0] base of level 0
+   * - 14
+     - Status, answered by the top
+     - not used
+     - A write clears the discard count; data not used
+   * - 15
+     - None; the header check fails
+
+Address and data bits that a target does not use are ignored on a write and read back as 0.
+
+Header check
+~~~~~~~~~~~~
+
+Where a header is due, the decoder takes a beat as a header only if its signature is 0xA5, its
+parity is even, its reserved bits are 0 and its target is not 15. Otherwise it discards the beat
+and adds one to the discard count, which saturates at 0xFFFF. The next beat is again taken where
+a header is due.
+
+The first beat accepted after a reset is discarded without a check and is not counted. After a
+reset the sender completes the transfer that it was offering, if any, then sends one all-zero
+beat, and then starts at a packet boundary. The all-zero beat fails the header check and is
+counted, unless it was itself the first beat after the reset. A data beat held across a reset is
+therefore never taken as a header.
+
+Responses
+~~~~~~~~~
+
+A read is answered on ``cfg_out`` by a header beat followed by a data beat. The response header
+has the signature, opcode 1, and the instance, target, address and identifier of the request,
+with reserved bits 0 and even parity. The data beat holds the item read. ``cfg_out_valid`` stays
+high, and the beat unchanged, until ``cfg_out_ready`` is high.
+
+Only one read is outstanding in the whole subsystem. A read header is taken only when no earlier
+read or status packet is waiting to be sent or being sent. Responses therefore leave in the order
+of the reads.
+
+.. list-table:: Status word (data beat of a status response)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Discard count
+   * - [23:16]
+     - Stall flags, bit N for instance N
+   * - [31:24]
+     - 0
+   * - [63:32]
+     - Free credits, four bits for each instance, instance N in [32+4N+3:32+4N]
+
+An instance's stall flag is set while it holds a request (credits below 4) and has returned no
+credit for 1,024 cycles. When a stall flag rises, the top sends a status packet of its own on
+``cfg_out``: a response header with target 14, instance 0, address 0 and identifier 0xFFF, and
+the status word, without any request. It waits for the channel to be free, and flags that rise
+while it waits are sent in the same packet.
+
+Decoder to partition
+~~~~~~~~~~~~~~~~~~~~
+
+The top forwards each request to its instance as one request word with ``cfg_req_valid`` high
+for one cycle. The top starts with four credits for each instance, spends one on each request and
+regains one on each ``cfg_credit`` pulse, and sends a request only while it holds a credit. The
+partition never drops a request.
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:0]
+     - Write data
+   * - [72:64]
+     - Address
+   * - [76:73]
+     - Target, 0 to 13
+   * - [77]
+     - Read
+
+While the decoder holds a request for an instance that has no credit, ``cfg_in_ready`` is low,
+and packets for every other instance wait too.
+
+Updates in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition queues up to four requests and executes them one at a time, in order. The request
+at the head of the queue waits for an idle slot, a cycle in which the partition's input register
+holds no key. It then travels down the pipeline in that slot and is applied when it reaches the
+stage at which lookups read its target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Applied where
+   * - Root
+     - Where level 0's address is formed
+   * - Level k
+     - Where level k's SRAM samples its address
+   * - Action tables
+     - Where the action tables sample their addresses
+   * - Port defaults
+     - At the merge
+
+A write then retires, and the partition pulses ``cfg_credit``. A read returns its data with
+``cfg_rsp_valid`` and retires, pulsing ``cfg_credit`` in the same cycle. The next request can
+take the next idle slot after that.
+
+The key source must leave at least one cycle with ``keyN_valid`` low in every 128 consecutive
+cycles of each instance, or requests to that instance wait.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write and a lookup on one row
+     - A lookup that entered the partition before the write's slot sees the old word at every
+       level; one that entered after sees the new word. Every lookup sees the tables as they
+       were after some prefix of the instance's requests.
+   * - A subtree built in free nodes, then published by one parent-slot write
+     - No lookup sees part of the subtree.
+   * - A read after a write to the same item
+     - The read returns the written data.
+   * - A root or port-default write while lookups are in flight
+     - As for a row: lookups that entered before the write's slot use the old value.
+   * - A read of level 9
+     - Its response comes after every lookup that entered before it has passed level 9, so it
+       can serve as a fence before freed nodes are reused.
+   * - Requests to different instances
+     - Their relative order is free.
+   * - Two reads
+     - The second is taken only after the first response has been sent; responses keep the
+       order of the reads.
+   * - Requests to a starved instance
+     - They wait, its credits run out, ``cfg_in_ready`` falls and packets for other instances
+       wait too. After 1,024 cycles the stall flag rises and the top sends its own status
+       packet.
+   * - A reset during a packet on ``cfg_in``
+     - The request is lost. The first beat after the reset is discarded, and framing restarts
+       as in the header check.
+   * - A reset during a response on ``cfg_out``
+     - The response is lost, and ``cfg_out_valid`` is low from the reset on. The read must be
+       requested again.
+   * - A key or request in the first cycle after a reset
+     - Taken. The root is disabled and port defaults are 0, so a key gets action 0 with kind 0.
+
+Reset
+-----
+
+``rst_n`` must stay low for at least 4 cycles of ``clk``. It passes a two-stage synchronizer and
+then clears every register of the top and of every partition: the root's enable, the port
+defaults, every valid, every queue and credit, the decoder and the discard count. SRAM contents
+are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`` and every
+``resN_valid`` are low, and keys are not taken. Counting the rising edges of ``clk`` after
+``rst_n`` rises, keys offered at the first two edges are dropped and ``cfg_in_ready`` stays low
+through them. The first key and the first beat are taken at the third edge.
+
+The partition's ``rst_n`` is synchronous. A key or request word offered at the first edge at which
+the partition samples ``rst_n`` high is taken.
