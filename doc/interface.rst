@@ -345,9 +345,11 @@ has the signature, opcode 1, and the instance, target, address and identifier of
 with reserved bits 0 and even parity. The data beat holds the item read. ``cfg_out_valid`` stays
 high, and the beat unchanged, until ``cfg_out_ready`` is high.
 
-Only one read is outstanding in the whole subsystem. A read header is taken only when no earlier
-read or status packet is waiting to be sent or being sent. Responses therefore leave in the order
-of the reads.
+Only one read is outstanding in the whole subsystem. From the cycle in which a read header is
+taken until the data beat of its response has left on ``cfg_out``, the decoder takes no further
+header. Responses therefore leave in the order of the reads. ``cfg_in_ready`` comes from a
+register, because the input and output budgets of the channel add to more than the period, so it
+can be low in any cycle and the sender holds each beat until it is taken.
 
 .. list-table:: Status word (data beat of a status response)
    :header-rows: 1
@@ -363,11 +365,19 @@ of the reads.
    * - [63:32]
      - Free credits, four bits for each instance, instance N in [32+4N+3:32+4N]
 
-An instance's stall flag is set while it holds a request (credits below 4) and has returned no
-credit for 1,024 cycles. When a stall flag rises, the top sends a status packet of its own on
-``cfg_out``: a response header with target 14, instance 0, address 0 and identifier 0xFFF, and
-the status word, without any request. It waits for the channel to be free, and flags that rise
-while it waits are sent in the same packet.
+Each instance has a stall counter that counts the cycles in which the top holds fewer than four
+of its credits and receives none. It restarts at every credit and while all four credits are
+held. The instance's stall flag is set when the counter reaches 1,024 and stays set until the
+next credit. At the ports, the flag rises about 1,027 cycles after the last request beat of a
+starved instance.
+
+When a stall flag rises, the top sends a status packet of its own on ``cfg_out``: a response
+header with target 14, instance 0, address 0 and identifier 0xFFF, then the status word. It needs
+no request on ``cfg_in`` and does not wait for an outstanding read, only for a packet already on
+``cfg_out``. When a read response and the top's own packet are due together, the read response
+goes first. The status word of a status read is taken when its header is taken, and that of the
+top's own packet when its header is first offered. Flags that rise while the packet waits are in
+its word.
 
 Decoder to partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -443,7 +453,9 @@ Where requests meet
      - As for a row: lookups that entered before the write's slot use the old value.
    * - A read of level 9
      - Its response comes after every lookup that entered before it has passed level 9, so it
-       can serve as a fence before freed nodes are reused.
+       can serve as a fence for the walk. It says nothing about the action tables or the port
+       defaults, which lookups read later. Note that a write never reaches a lookup that entered
+       before it, so a node unlinked by one write can be rewritten by the next without a fence.
    * - Requests to different instances
      - Their relative order is free.
    * - Two reads
@@ -451,14 +463,16 @@ Where requests meet
        order of the reads.
    * - Requests to a starved instance
      - They wait, its credits run out, ``cfg_in_ready`` falls and packets for other instances
-       wait too. After 1,024 cycles the stall flag rises and the top sends its own status
-       packet.
+       wait too. A read to it stops ``cfg_in`` at the next header, a status read included, long
+       before its credits run out. After 1,024 cycles the stall flag rises and the top sends its
+       own status packet.
    * - A reset during a packet on ``cfg_in``
      - The request is lost. The first beat after the reset is discarded, and framing restarts
        as in the header check.
    * - A reset during a response on ``cfg_out``
-     - The response is lost, and ``cfg_out_valid`` is low from the reset on. The read must be
-       requested again.
+     - The response is lost, and ``cfg_out_valid`` falls as given under Reset. The management
+       block drops a partial response and expects a header next. The read must be requested
+       again.
    * - A key or request in the first cycle after a reset
      - Taken. The root is disabled and port defaults are 0, so a key gets action 0 with kind 0.
 
@@ -470,7 +484,9 @@ then clears every register of the top and of every partition: the root's enable,
 defaults, every valid, every queue and credit, the decoder and the discard count. SRAM contents
 are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`` and every
 ``resN_valid`` are low, and keys are not taken. Counting the rising edges of ``clk`` after
-``rst_n`` rises, keys offered at the first two edges are dropped and ``cfg_in_ready`` stays low
+``rst_n`` falls, ``cfg_in_ready`` is low after edge 2, keys are dropped from edge 3, and
+``cfg_out_valid`` and every ``resN_valid`` are low after edge 4. Counting the rising edges of
+``clk`` after ``rst_n`` rises, keys offered at the first two edges are dropped and ``cfg_in_ready`` stays low
 through them. The first key and the first beat are taken at the third edge.
 
 The partition's ``rst_n`` is synchronous. A key or request word offered at the first edge at which
