@@ -489,5 +489,10 @@ are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`
 ``clk`` after ``rst_n`` rises, keys offered at the first two edges are dropped and ``cfg_in_ready`` stays low
 through them. The first key and the first beat are taken at the third edge.
 
-The partition's ``rst_n`` is synchronous. A key or request word offered at the first edge at which
-the partition samples ``rst_n`` high is taken.
+A request that is queued or in flight in a partition when the reset reaches it is either applied
+or lost. A write that was applied stays in its SRAM, so after a reset in the middle of an update
+you must rewrite the items it touched before enabling the root.
+
+The partition's ``rst_n`` is synchronous and needs to be low at one rising edge. A key or request
+word offered at the first edge at which the partition samples ``rst_n`` high is taken. The top
+never sends a request word with target 14 or 15 to a partition.
