@@ -1,0 +1,52 @@
+# cls_pipe layout settings
+
+CLS_PIPE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(CLS_PIPE_DIR)/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = cls_pipe
+export DESIGN_NICKNAME = cls_pipe
+export PLATFORM = asap7
+
+# Libraries
+# The platform takes its tie, hold, tap and fill cells from the first threshold.
+# Corner WC is the slow corner that placement times against.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# DFFHQx4 has no scan twin, and scan flip-flops must stay free for sizing.
+# The override is needed because the platform sets this list after us.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# Netlist and constraints
+export VERILOG_FILES = $(WORK_HOME)/synth/cls_pipe.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cls_pipe_func.sdc
+# Leave scan_en free in layout, as the constraints describe
+export CLS_SCAN_EN_FREE = 1
+export LAYER_PARASITICS_FILE = $(CLS_PIPE_DIR)/wire_rc.tcl
+
+# Floorplan
+# The outline is 3:2, wide east to west, sized at 52% over cells and SRAMs.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(CLS_PIPE_DIR)/floorplan.tcl
+
+# Macros and rows
+# A 1 um keep-out leaves rows of at least 14 um in every SRAM channel.
+export MACRO_PLACEMENT_TCL = $(CLS_PIPE_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid
+export PDN_TCL = $(CLS_PIPE_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(CLS_PIPE_DIR)/resize.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLS_PIPE_DIR)/global_place.tcl
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json

@@ -1,0 +1,70 @@
+# ermera_cls layout settings
+
+ERMERA_CLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(ERMERA_CLS_DIR)/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = ermera_cls
+export DESIGN_NICKNAME = ermera_cls
+export PLATFORM = asap7
+
+# Libraries
+# LVT comes first, so flip-flops and clock buffers are LVT. Corner WC is the
+# slow corner that placement times against.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+PIPE_VIEWS ?= $(PROJECT_ROOT)/build/cls_pipe/views
+export ADDITIONAL_LEFS = $(PIPE_VIEWS)/cls_pipe.lef
+export ADDITIONAL_LIBS = $(wildcard $(PIPE_VIEWS)/cls_pipe_slow.lib)
+
+# DFFHQx4 has no scan twin, and scan flip-flops must stay free for sizing.
+# The override is needed because the platform sets this list after us.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_ROOT)/build/ermera_cls/synth/ermera_cls.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ermera_cls_func.sdc
+export CLS_SCAN_EN_FREE = 1
+export LAYER_PARASITICS_FILE = $(ERMERA_CLS_DIR)/wire_rc.tcl
+
+# Floorplan
+# The die follows from the partition's outline: two partitions and the spine
+# across, four rows and the north zone down.
+export TOP_SPINE_WIDTH = 50
+export TOP_NORTH_DEPTH = 40
+export TOP_CHANNEL_WIDTH = 5
+TOP_OUTLINE = tclsh $(ERMERA_CLS_DIR)/outline.tcl
+TOP_OUTLINE_ARGS = $(ADDITIONAL_LEFS) $(TOP_SPINE_WIDTH) $(TOP_NORTH_DEPTH) $(TOP_CHANNEL_WIDTH)
+export DIE_AREA := $(shell $(TOP_OUTLINE) die $(TOP_OUTLINE_ARGS))
+export CORE_AREA := $(shell $(TOP_OUTLINE) core $(TOP_OUTLINE_ARGS))
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(ERMERA_CLS_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(ERMERA_CLS_DIR)/pins.tcl
+
+# Fences
+# Station strips 5.4 um wide hold a row's stations at 4 to 11% of their area,
+# which leaves the placer room to put each one level with its partition pin. The
+# north zone's registers stand in a band between a strip for the port buffers
+# and a strip for logic and repeaters.
+export TOP_STATION_STRIP = 5.4
+export TOP_NORTH_PIN_STRIP = 2.16
+export TOP_NORTH_LOGIC_STRIP = 8.1
+
+# Rows
+# The vertical keep-out is over half the channel width, so no row, and no tap,
+# is left in a channel.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2.7
+
+# The partitions need no placement halo beyond the row keep-out, because their
+# pins face the spine where the stations must stand close to them.
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid
+export PDN_TCL = $(ERMERA_CLS_DIR)/pdn.tcl
+
+# Placement
+# At a target density of 0.5 the placer spread the crowded north zone out to
+# the die's corners, up to 217 um from the spine. 0.7 keeps it by the spine.
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,104 @@
+# Partition views for the top
+
+set out $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $out
+
+# Read one corner and the partition
+# Each corner has a session of its own, because with several corners loaded
+# every view gets the slow clock-to-output.
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+puts "views: $corner view of [$block getName] from $::env(VIEW_DB)"
+
+# Constrain it without driving cells
+# write_timing_model counts an input's driving cell into every arc, and the
+# top's own driver would then be counted twice.
+set file [open $::env(VIEW_SDC)]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set kept {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+set sdc $out/cls_pipe_views.sdc
+set file [open $sdc w]
+puts $file [join $kept "\n"]
+close $file
+puts "views: dropped $dropped set_driving_cell lines"
+read_sdc $sdc
+source $::env(VIEW_RC)
+estimate_parasitics -placement
+
+# Write the timing model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name cls_pipe_$corner -cell_name cls_pipe $out/cls_pipe_$corner.lib
+puts "views: wrote $out/cls_pipe_$corner.lib"
+
+if {$corner ne $::env(ABSTRACT_CORNER)} {
+  exit 0
+}
+
+# Find the reserved M6 bands
+# The partition's floorplan marks each band by an M6 blockage across its width.
+set die [$block getDieArea]
+set m6 [[$block getTech] findLayer M6]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+if {![llength $bands]} {
+  utl::error FLW 11 "No M6 band blockage in [$block getName]."
+}
+
+# Write the abstract with the bands free
+# Every used layer is shown as blocked over its whole extent. M6 is blocked
+# over the whole outline but for the bands, so the bands are the only M6 that
+# the top finds free.
+set lef $out/cls_pipe.lef
+write_abstract_lef -bloat_occupied_layers $lef.full
+set file [open $lef.full]
+set text [read $file]
+close $file
+file delete $lef.full
+set start [string first "\n  OBS" $text]
+if {$start < 0 ||
+    ![regexp -start $start -indices {LAYER M6 ;\s+RECT[^;]*;} $text span]} {
+  utl::error FLW 12 "The abstract of [$block getName] has no M6 blockage."
+}
+set dbu [$block getDbUnitsPerMicron]
+set left [expr {[$die xMin] / double($dbu)}]
+set right [expr {[$die xMax] / double($dbu)}]
+set low [expr {[$die yMin] / double($dbu)}]
+set top [expr {[$die yMax] / double($dbu)}]
+set rects {}
+foreach band $bands {
+  lassign $band band_low band_high
+  set band_low [expr {$band_low / double($dbu)}]
+  set band_high [expr {$band_high / double($dbu)}]
+  if {$band_low > $low} {
+    lappend rects "RECT $left $low $right $band_low ;"
+  }
+  set low [expr {max($low, $band_high)}]
+  puts "views: M6 band [format {%.3f %.3f} $band_low $band_high] left free"
+}
+if {$low < $top} {
+  lappend rects "RECT $left $low $right $top ;"
+}
+set text [string replace $text {*}$span "LAYER M6 ;\n     [join $rects "\n     "]"]
+set file [open $lef w]
+puts -nonewline $file $text
+close $file
+puts "views: wrote $lef"

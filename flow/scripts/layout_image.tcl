@@ -1,0 +1,18 @@
+# Picture of a placed layout
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PLACED).def
+
+# Show cells, SRAMs, pins and the reserved M6 bands, without the power grid and
+# the tap cells. At 560 pixels the picture stays under 200 kB.
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / 560.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Scale bar} true} -display_option {{Misc/Detailed view} true} \
+  -display_option {{Instances/Physical/Welltap} false} $::env(IMAGE)
+puts "image: wrote $::env(IMAGE)"

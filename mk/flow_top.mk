@@ -1,0 +1,123 @@
+# Layout flow of ermera_cls
+
+TOP_THREADS = 4
+TOP_BUILD = $(abspath $(BUILD))/ermera_cls
+TOP_SYNTH = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/ermera_cls.v
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/ermera_cls/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/ermera_cls/base
+TOP_LOGS = $(TOP_BUILD)/logs/asap7/ermera_cls/base
+TOP_PLACED = $(TOP_BUILD)/ermera_cls_placed
+TOP_CONFIG = flow/ermera_cls/config.mk
+TOP_SDC = constraints/ermera_cls_func.sdc
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_IMAGE = doc/images/ermera_cls_placed.png
+
+PIPE_VIEWS = $(abspath $(BUILD))/cls_pipe/views
+PIPE_VIEW_LEF = $(PIPE_VIEWS)/cls_pipe.lef
+PIPE_VIEW_SLOW = $(PIPE_VIEWS)/cls_pipe_slow.lib
+
+.PHONY: abstract-cls_pipe synth-ermera_cls place-ermera_cls check-ermera_cls image-ermera_cls power-sources-ermera_cls
+
+# Partition views
+# The abstract and a timing view for each corner come from the partition's
+# latest placed database, each corner in a session of its own. The views are
+# of the functional mode, with scan_en held low as sign-off holds it.
+PIPE_VIEW_SOURCE = $(firstword $(wildcard $(PIPE_RESULTS)/3_place.odb $(PIPE_RESULTS)/2_floorplan.odb))
+PIPE_VIEW_STAGE = cls_pipe.lef+cls_pipe_slow.lib+cls_pipe_fast.lib:$(call commas,$(PIPE_VIEW_SOURCE) \
+  $(PIPE_SDC) flow/ermera_cls/partition_views.tcl flow/cls_pipe/wire_rc.tcl)
+VIEW_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+VIEW_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+abstract-cls_pipe:
+	@test -n "$(PIPE_VIEW_SOURCE)" || (echo "views: cls_pipe has no floorplan or placement yet"; exit 1)
+	@$(PYTHON) scripts/stage_stamps.py clean $(PIPE_VIEWS) '$(PIPE_VIEW_STAGE)'
+	@mkdir -p $(PIPE_VIEWS)
+	@for corner in slow fast; do \
+	  test -f $(PIPE_VIEWS)/cls_pipe_$$corner.lib && continue; \
+	  VIEWS_DIR=$(PIPE_VIEWS) VIEW_CORNER=$$corner ABSTRACT_CORNER=slow VIEW_DB=$(PIPE_VIEW_SOURCE) \
+	  VIEW_SDC=$(abspath $(PIPE_SDC)) VIEW_RC=$(abspath flow/cls_pipe/wire_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$$(test $$corner = slow && echo '$(VIEW_LIBS_slow)' || echo '$(VIEW_LIBS_fast)')" \
+	  $(OPENROAD_EXE) -exit -threads $(TOP_THREADS) flow/ermera_cls/partition_views.tcl \
+	    > $(PIPE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(PIPE_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(PIPE_VIEWS)/views_$$corner.log; \
+	done
+	@$(PYTHON) scripts/stage_stamps.py mark $(PIPE_VIEWS) '$(PIPE_VIEW_STAGE)'
+
+# Synthesis
+# The partitions are black boxes, timed by their slow view.
+TOP_SYNTH_STAGE = ermera_cls.v+results.txt+stat.txt+estimate.txt:$(call commas,$(TOP_RTL) $(SYNTH_SCRIPT) \
+  $(TOP_SDC) $(PIPE_VIEW_LEF) $(PIPE_VIEW_SLOW))
+
+synth-ermera_cls: abstract-cls_pipe
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_SYNTH) '$(TOP_SYNTH_STAGE)'
+	@$(MAKE) --no-print-directory $(TOP_NETLIST)
+	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_SYNTH) '$(TOP_SYNTH_STAGE)'
+	@mkdir -p $(TOP_BUILD)/lef
+	@ln -sf $(PLATFORM_DIR)/lef/*.lef $(PIPE_VIEW_LEF) $(TOP_BUILD)/lef/
+	@$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_NETLIST)
+
+$(TOP_NETLIST):
+	@echo "synthesis: ermera_cls"
+	@mkdir -p $(TOP_SYNTH)
+	@SYNTH_TOP=ermera_cls SYNTH_OUT=$(TOP_SYNTH) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_BLACKBOXES=cls_pipe SYNTH_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_MACRO_LIBS=$(PIPE_VIEW_SLOW) SYNTH_MACRO_LEFS=$(PIPE_VIEW_LEF) CLS_SCAN_EN_FREE=1 \
+	  $(SYNTHESIZE) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
+	@cat $(TOP_SYNTH)/results.txt
+
+# Floorplan, power grid and placement. A stage reruns when the content of its
+# inputs changes, and every later stage with it.
+TOP_STAGES = \
+  1_synth.odb+1_synth.sdc:$(call commas,$(TOP_NETLIST) $(TOP_SDC) $(PIPE_VIEW_LEF) $(PIPE_VIEW_SLOW)) \
+  2_1_floorplan.odb+2_1_floorplan.sdc:$(call commas,$(TOP_CONFIG) flow/ermera_cls/outline.tcl \
+    flow/ermera_cls/floorplan.tcl flow/ermera_cls/pins.tcl flow/ermera_cls/wire_rc.tcl flow/scripts/scan_swap.tcl) \
+  2_2_floorplan_macro.odb: \
+  2_3_floorplan_tapcell.odb: \
+  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/ermera_cls/pdn.tcl \
+  3_1_place_gp_skip_io.odb: \
+  3_2_place_iop.odb: \
+  3_3_place_gp.odb: \
+  3_4_place_resized.odb: \
+  3_5_place_dp.odb+3_place.odb+3_place.sdc: \
+  $(TOP_PLACED).def+$(TOP_PLACED).v:flow/scripts/place_report.tcl \
+  $(TOP_REPORTS)/3_6_top_timing.rpt:$(call commas,flow/ermera_cls/place_timing.tcl $(TOP_SDC))
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS)
+
+place-ermera_cls: synth-ermera_cls
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_RESULTS) $(TOP_STAGES)
+	@mkdir -p $(TOP_RESULTS)
+	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place; \
+	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_STAGES); exit $$status
+	@test -f $(TOP_PLACED).def || $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(TOP_PLACED)
+	@test -f $(TOP_REPORTS)/3_6_top_timing.rpt || $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls/place_timing.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_top_timing TOP_SDC=$(abspath $(TOP_SDC)) > /dev/null
+	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_STAGES)
+	@sed -n '1,/^hold/p' $(TOP_REPORTS)/3_6_top_timing.rpt
+
+# Checks of the placed top
+check-ermera_cls: place-ermera_cls
+	@$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_PLACED).def --partition-lef $(PIPE_VIEW_LEF) \
+	  --config $(TOP_CONFIG)
+
+# Bump sources for the IR check
+power-sources-ermera_cls: place-ermera_cls
+	@$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls/power_sources.tcl) \
+	  RUN_LOG_NAME_STEM=3_7_power_sources SOURCES=$(TOP_BUILD)/power_sources.toml > /dev/null
+	@grep '^sources:' $(TOP_LOGS)/3_7_power_sources.log
+
+# Picture of the placed top
+image-ermera_cls: place-ermera_cls
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PLACED=$(TOP_PLACED) IMAGE=$(abspath $(TOP_IMAGE)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PIPE_LEF=$(PIPE_VIEW_LEF) openroad -gui -exit flow/ermera_cls/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/image.log; exit 1)
+	@grep '^image:' $(TOP_BUILD)/image.log
