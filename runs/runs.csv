@@ -2,3 +2,5 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,
 ermera_cls_place_1,ermera_cls,placement,-371.2,-20422.9,22.7,1,n/a,1591.5,10696,"SS functional mode with ideal clocks and the placed partition's views. Functional paths -6.8 ps at one endpoint (cfg_out_ready), all other failures are scan ports. Overflow counts global-route tracks. Not routed."
 cls_pipe_synth_1,cls_pipe,synthesis,,,,,n/a,1021.1,6766,"Commit 57da7d2. Cells without the 22 SRAMs (15449.3 um2). LVT 32.5%, RVT 64.8%, SLVT 2.8%. cls_level kept whole."
 cls_pipe_place_1,cls_pipe,placement,-49.6,-4287.1,11.3,30,n/a,1323.5,8347,"SS, ideal clocks, scan_en free. All 192 failing endpoints start at rst_n; paths from registers +31.9 ps. SLVT 18.1%. Cells without 5262 taps. Overflow counts global-route tracks. Not routed. Estimates: SRAM model typical only."
+cls_pipe_place_2,cls_pipe,placement,65.2,0.0,11.3,7,n/a,1294,6767 synthesized,"Reset registered in the partition. SS, ideal clocks. Estimates: SRAM model typical only. Not routed."
+ermera_cls_place_2,ermera_cls,placement,13.7,0.0,9.0,4,n/a,984,5971,"Scan ports false in functional mode; views of cls_pipe_place_2. Cells are synthesized. SS, ideal clocks. Not routed."
