@@ -1,0 +1,241 @@
+Ermera-CLS verification
+=======================
+
+The top level, ``ermera_cls``, is verified by one self-checking testbench, ``ermera_cls_tb``,
+written from the interface specification and the plan. It drives every port of the top, keeps its
+own model of the tables of all eight instances and compares every output bit on every clock edge,
+whether the output's valid is high or not. The partition is tested where it stands, as
+``u_pipe0`` to ``u_pipe7`` inside the top. A reference model in Python covers the same lookup,
+merge and configuration rules and cross-checks the testbench's own model through a vector file.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bench``
+     - Builds the testbench in Verilator and runs every entry of the bench's plusargs in
+       ``design.json``, with the clock period appended as the sign-off command does. Each run
+       prints its verdict and time, and the target fails if any run fails.
+   * - ``make bench-fourstate``
+     - A short four-state run (``+test=smoke``) in the simulator. It fails if any result or
+       configuration control output is unknown once the reset has acted.
+   * - ``python3 model/cls_model.py --self-test``
+     - The reference model's own checks.
+   * - ``python3 model/cls_model.py --vectors tb/cls_vectors.hex --seed 1``
+     - Regenerates the lookup vectors that the ``vectors`` run reads. The file is committed with
+       its generator and must be regenerated, not edited.
+
+The sign-off command runs the same bench with ``signoff run signoff/ermera_cls.toml --only
+lock,design,bench``, and for the partition with ``signoff/cls_pipe.toml``. The tool that runs each
+step is listed in the README of ``tools/``.
+
+To look into a failing run, run the binary under ``build/bench/obj`` with the run's plusargs and
+``+period_ns=0.8333``. Add ``+trace`` to print every beat taken on ``cfg_in`` and ``cfg_out`` and
+every reset, and ``+verbose`` to print every mismatch rather than the first 40.
+
+How the testbench checks
+------------------------
+
+Inputs change on the falling edge of ``clk``, and outputs are sampled on the rising edge before
+the design's registers change. The testbench keeps its own copy of the two-stage reset
+synchronizer, so it knows at which edge the reset is in force and at which edge the first key and
+the first beat must be taken.
+
+Every result is matched with the key that caused it. Its latency, from the edge at which the key
+port register took the key to the edge that loaded the result port register, must be exactly 27.
+A result that is one edge late is reported twice: once as missing at edge 27 and once with its
+latency. While ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` must be 0,
+and while ``cfg_out_valid`` is low, ``cfg_out_data`` must be 0.
+
+The testbench cannot see when a request takes its idle slot, so it checks the ordering rule of
+the specification instead of a fixed cycle. Each instance's requests are numbered in the order in
+which their last beat was taken on ``cfg_in``. A result must equal the lookup in the tables after
+some prefix of that sequence, and the prefixes must never go backwards from one result to the
+next. The prefix is at most the number of requests taken up to the key's own edge, and at least
+the number confirmed by a read response seen before the key was offered. A read must return the
+item after every earlier request to its instance.
+
+Responses must arrive in the order of the reads, with the header the specification gives, and
+``cfg_out_valid`` and ``cfg_out_data`` must hold until the beat is taken. A second read header
+must not be taken while an earlier response is still waiting. The testbench keeps the discard
+count itself and compares it, the stall flags and the free credits in every status word.
+
+After a reset the writes that were still in flight are either applied or lost. The testbench reads
+back every item that they touched, checks that the writes kept form a prefix of those sent, and
+sends the lost ones again. Like the management block, it finishes the beat that it was offering,
+sends one all-zero beat, and then starts again at a packet boundary.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - What it covers
+     - Finding
+     - Result
+   * - ``test=workload``
+     - Keys on every port of every instance right after reset, which must all get action 0.
+       Tries with structured port, S-VID and C-VID entries in all eight instances, then a key on
+       every instance in every cycle for 2,048 cycles. Prints ``FIGURE lookups_per_cycle``,
+       ``FIGURE latency_cycles`` and ``FIGURE latency_spread_cycles``. Then, with keys at
+       random, writes and read-back of spare words in both SRAMs of every level, and reads of the
+       action tables, every port default and the root, on every instance. It is the power
+       workload, and the partition's only run.
+     -
+     - Passes. 8.000 lookups per cycle, latency 27, spread 0.
+   * - ``test=lookup`` (seeds 2 and 3)
+     - Random tries with range and exact entries, priority ties with exact winning, leaf and
+       child index 0, node and root bases of 255 that wrap to row 0, a root base of 0, junk child
+       fields at level 9, and the root disabled and enabled again on every instance while keys
+       run. Writes, reads and subtree copies go on during traffic, with back-pressure on
+       ``cfg_out``.
+     - R1
+     - Both seeds pass.
+   * - ``test=update``
+     - Subtrees copied into free nodes, changed and published by one parent-slot write while
+       keys run at 95% load, with freed nodes reused. A level-9 read as a fence, behind a key
+       stream that stops right after it: its response must not appear before edge E + 23 of the
+       last key E taken before it. Read-back of every target on every instance.
+     - R5
+     - Passes.
+   * - ``test=config``
+     - Headers with a wrong signature, wrong parity, each of the 26 reserved bits set, and
+       target 15. A failed write header whose data beat is a read header, which must then be
+       executed. A status write that clears the count. Unused address and data bits on writes,
+       which read back as 0. Reads of every target. ``cfg_out_ready`` held low with two reads
+       waiting. Reads behind writes to an instance with a busy key stream, followed by reads of
+       idle instances, whose responses must keep the order of the reads. 65,540 discarded beats,
+       after which the count must read 0xFFFF.
+     - R2
+     - Passes.
+   * - ``test=framing``
+     - A write whose data beat is a well-formed header, held across a reset: it must be
+       discarded, the sender's all-zero beat counted once, and no table changed. Resets of 4 to
+       6 cycles at each of eight offsets into a write, read, write sequence. A reset between the
+       two beats of a response and one while a response header waits. A reset with the sender
+       idle, whose first beat 20 cycles later must still be discarded without being counted. A
+       read header held across a reset, which must not be answered.
+     - R2, R9
+     - Passes.
+   * - ``test=stall``
+     - Four writes queued to instance 6 while its key stream is valid every cycle. A status read
+       then shows no free credit on instance 6, and a write to another instance still passes. A
+       fifth write holds the decoder, and a status read offered behind it must not be taken. The
+       top's own status packet, identifier 0xFFF, must arrive 1,024 to 1,088 cycles after the
+       first write with flag 6 set. A status read after the keys stop shows no flag and four
+       credits everywhere. Instances 3 and 5 then stall while a read response is held on
+       ``cfg_out``, and exactly one status packet with both flags follows the response.
+     - R4, R5, R11
+     - Passes. Failed on finding 2 before the decoder fix.
+   * - ``test=reset`` (seeds 8 and 9)
+     - A random start state in every register and SRAM (``+verilator+rand+reset+2``), then the
+       minimum reset of 4 cycles. Six resets in mid-traffic, of 4 cycles or a random length up to
+       9, and two back to back. Keys are offered at the first three edges after each reset: the
+       first two must be dropped, the third gives action 0 with kind 0.
+     - R1
+     - Both seeds pass.
+   * - ``test=vectors``
+     - Tables and keys from the reference model. Each result is compared with the model file and
+       with the testbench's own model.
+     -
+     - Passes. All 392 results agree with both models.
+
+Every run starts with a reset of the minimum length from the start state, with keys in the first
+three edges after it. Outputs are judged from the fourth edge of that reset in force on, so a
+random start state has been cleared everywhere. Every run has a watchdog of 400,000 edges and ends with ``BENCH PASS`` only
+if nothing failed. Otherwise it lists each mismatch with the edge, the values seen and the values
+expected, and ends with ``BENCH FAIL``.
+
+Rules the testbench applies
+---------------------------
+
+Where the interface specification leaves a choice, the testbench takes the following rules.
+
+#. The reset is in force from the third edge after ``rst_n`` falls, as it is released at the
+   third edge after ``rst_n`` rises. ``cfg_in_ready`` must be low from the fourth edge on.
+   Results and responses may go on as before, or already read 0, until the fifth edge, and must
+   be 0 after it until the release. Until then the tag, action and kind of a result whose valid is
+   low are not checked. A beat taken in the first three edges may be lost.
+#. A request's first beat offered in the first cycle after a reset is discarded, so the testbench
+   sends its all-zero beat there and the packet after it.
+#. The stall counter starts no earlier than the first request to the instance, so the top's own
+   status packet may not appear before 1,024 cycles after that request was sent.
+#. A status read is answered with the count of discarded beats at the time its header was taken.
+   The testbench sends nothing after a status read until its response has arrived.
+#. A read header may be taken at the edge at which the last beat of the earlier response is taken.
+#. Reads are sent with the address bits that the target does not use set to 0, so the response
+   header repeats the request's address either way.
+
+Results
+-------
+
+All ten runs pass with ``make bench`` on the current RTL, in 4.0 s together (0.12 s to 0.87 s
+each). The sign-off command's bench check passes at both levels, in 16 s including the build, and
+gives ``bench_lookups_per_cycle`` 8, ``bench_latency_cycles`` 27 and
+``bench_latency_spread_cycles`` 0. Every run measured a latency of 27 edges on every result of
+every instance. The 392 lookups of the ``vectors`` run agree with the reference model's file as
+well as with the testbench's own model.
+
+On the first complete RTL every run ended with ``BENCH FAIL`` because of the two findings below,
+and nothing else differed from the testbench's model. Both came from the decoder's input
+register, which took one more beat on ``cfg_in`` than the specification allows. The decoder was
+then changed so that ``cfg_in_ready`` falls in both cases, and the same runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Finding
+     - Case
+     - Expected
+     - Seen
+   * - 1
+     - Reads sent back to back behind a write that waits for a credit, as in the root reads of
+       ``drain`` after the tries are built (``test=workload``: read of instance 0 taken at edge
+       18532, then a read of instance 1).
+     - The second read header is not taken before the first response's data beat (edge 18566).
+     - The second read header is taken at edge 18555, before the first response header (edge
+       18565). It waits in the input register, so responses still leave in order.
+   * - 2
+     - Four writes queued to instance 6, whose keys run every cycle, then a fifth write to it and
+       a status read (``test=stall``).
+     - ``cfg_in_ready`` falls once the fifth write is held, and the status read waits until
+       instance 6 returns a credit.
+     - The status read header is taken at edge 6003, one edge after the fifth write's data beat,
+       and is answered at edges 6006 and 6007 while the write is still held. A write header for
+       another instance offered in its place is also taken, and its data beat then waits.
+
+The sign-off command's coverage and mutants checks also pass at both levels on the current RTL.
+Lines and branches are 100% covered at both levels. At the top 30 of 30 mutants and 20 of 20
+control mutants are caught, and at the partition 29 of 30 and 20 of 20. The survivor inverts the
+clock of the clock gate of port 5's default register, which a simulation without delays cannot
+show. The gate-level simulation check was not run, because no synthesized netlist was available.
+
+The four-state run (``make bench-fourstate``) passes and showed no unknown value on any output
+after the reset. The reference model's self-test gave 30 passed, 0 failed.
+
+To show that the checks can fail, four copies of the current RTL were each changed in one place
+and run through ``make bench``. Each change made at least one run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Runs failed and first mismatch
+   * - Exact wins only with a higher priority
+     - Nine runs. ``test=workload``: a range result (kind 1) where the tie gives the exact hit
+       (kind 2)
+   * - Discard count without saturation
+     - ``test=config``: status word with count 0x0004, expected 0xFFFF
+   * - Stall counter limit lowered from 1,023 to 1,000
+     - ``test=stall``: the top's own status packet offered after edge 6935, expected from 6953
+   * - First-beat flag cleared one cycle after reset, whether or not a beat came
+     - ``test=framing``: status word with count 1, expected 0
