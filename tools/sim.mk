@@ -1,0 +1,57 @@
+# Testbench runs in Verilator and the four-state simulator
+
+BENCH_DESIGN ?= design.json
+BENCH_DIR = $(BUILD)/bench
+BENCH_MODELS = sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv
+BENCH_PERIOD = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) clocks.0.period_ns)
+BENCH_TOP = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) bench.top)
+BENCH_SOURCES = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) files) $(BENCH_MODELS) \
+	$(shell python3 scripts/design_field.py $(BENCH_DESIGN) bench.files)
+BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-fourstate
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building $(BENCH_TOP) in Verilator"
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal --top-module $(BENCH_TOP) \
+		-Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Every run of design.json's bench, with the clock period appended as sign-off does
+bench: $(BENCH_BINARY)
+	@python3 scripts/design_field.py $(BENCH_DESIGN) bench.plusargs | { \
+	failed=0; number=0; \
+	while read -r arguments; do \
+		number=$$((number + 1)); \
+		log=$(BENCH_DIR)/run$$number.log; \
+		start=$$(date +%s%N); \
+		timeout 120 $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		code=$$?; \
+		milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			verdict=PASS; \
+		else \
+			verdict=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		printf 'bench: %-4s %6d ms  %s  (%s)\n' $$verdict $$milliseconds "$$arguments" $$log; \
+		grep '^FIGURE' $$log | sed 's/^/bench:     /'; \
+	done; \
+	echo "bench: $$((number - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]; }
+
+# Short four-state run: no control output may be unknown once the reset has acted
+FOURSTATE_DIR = $(BENCH_DIR)/fourstate
+
+bench-fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(FOURSTATE_DIR)/sources.f
+	@echo "bench-fourstate: four-state run of +test=smoke"
+	@cd $(FOURSTATE_DIR) && \
+		poppy sim -f sources.f --top $(BENCH_TOP) --seed 1 \
+		+test=smoke +seed=11 +period_ns=$(BENCH_PERIOD) > run.log 2>&1; \
+		code=$$?; grep -v '^- ' run.log | tail -5; \
+		[ $$code -eq 0 ] && [ "$$(grep -v '^- ' run.log | tail -1)" = "BENCH PASS" ]
