@@ -103,7 +103,7 @@ Runs
        keys run at 95% load, with freed nodes reused. A level-9 read as a fence, behind a key
        stream that stops right after it: its response must not appear before edge E + 23 of the
        last key E taken before it. Read-back of every target on every instance.
-     - R5
+     - None
      - Passes.
    * - ``test=config``
      - Headers with a wrong signature, wrong parity, each of the 26 reserved bits set, and
@@ -133,7 +133,7 @@ Runs
        credits everywhere. Instances 3 and 5 then stall while a read response is held on
        ``cfg_out``, and exactly one status packet with both flags follows the response.
      - R4, R5, R11
-     - Passes. Failed on finding 2 before the decoder fix.
+     - Passes. Failed before the decoder fix of the held write.
    * - ``test=reset`` (seeds 8 and 9)
      - A random start state in every register and SRAM (``+verilator+rand+reset+2``), then the
        minimum reset of 4 cycles. Six resets in mid-traffic, of 4 cycles or a random length up to

@@ -1,0 +1,122 @@
+Ermera-CLS design review
+========================
+
+The plan was reviewed against the requirements before design work (R1 to R7) and read again
+afterwards (R8 to R11). Each finding gives the failing case, its severity, the fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reset kept the SRAM contents and every root base was legal. A key in the first cycle after
+       reset walked stale nodes and returned an arbitrary action with kind 1 or 2, unknown in
+       four-state simulation. After a reset in mid-traffic, keys followed a retired root into
+       reused nodes.
+     - Serious
+     - The root register has an enable bit that reset clears. While it is clear no SRAM is read
+       and every key gets its port default with kind 0. Port defaults reset to 0.
+     - ``test=reset`` (seeds 8 and 9) and ``test=lookup``, which disables and enables the root
+       while keys run. The four-state ``test=smoke`` run shows no unknown control output after
+       reset.
+   * - R2
+     - The sender held a write's data beat across a reset. The decoder then took that beat as a
+       header and the next header as write data, which could overwrite a live node. A reset
+       between the two beats of a response had the same effect on ``cfg_out``.
+     - Serious
+     - The header carries a signature byte and parity, and a beat that fails the check where a
+       header is due is discarded and counted. The sender restarts at a packet boundary, and a
+       response cut off by reset is lost.
+     - ``test=framing`` and ``test=config``.
+   * - R3
+     - The level-count rule compared a synthesized count with placed estimates. About five hold
+       buffers on each of the 74 inputs of 22 SRAMs were missing from it, so the rule always chose
+       12 levels, which needs 208 SRAMs against 176 and a pair slot that the four-by-three grid
+       lacks.
+     - Serious
+     - Ten levels, which give 176 SRAMs, unless a like-for-like comparison (synthesized count plus
+       the buffers that placement adds) calls for another count. 11 or 12 levels need a
+       five-by-three grid.
+     - The first synthesis and placement runs of each level, with the choice and its figures in
+       the plan (Size and level count).
+   * - R4
+     - The partition's configuration ports were named like the top's valid and ready channel, but
+       carry credits. A testbench written from the names would read a credit pulse as a ready.
+     - Minor
+     - The partition has ``cfg_req_valid``, ``cfg_req_data``, ``cfg_credit``, ``cfg_rsp_valid``
+       and ``cfg_rsp_data``, specified in the interface specification.
+     - ``test=stall``, with four requests queued to one instance.
+   * - R5
+     - With one instance's key bus valid every cycle, its queue fills and ``cfg_in_ready`` falls,
+       so packets for the other seven wait. The status read needed an idle slot as well, so it
+       could not show the cause.
+     - Minor
+     - The top answers status reads without an idle slot and flags a request that has waited
+       1,024 cycles. The interface specification states the idle-slot spacing of the key source.
+     - ``test=stall``.
+   * - R6
+     - The plan said every chain inverts. A chain of even length of QN-only scan flip-flops
+       returns its input unchanged.
+     - Minor
+     - A chain's polarity is the parity of its length plus any inverters added in stitching, and
+       the scan script records it.
+     - The scan shift simulation, which expects each chain's recorded polarity. Not written
+       yet.
+   * - R7
+     - At about 1.2 W/mm2, bumps 50 um apart taken as one source point each gave about 2% of drop
+       at the top, all of its share, while a partition fed over its M6 pins dropped about 0.2%
+       against the 1% it was given.
+     - Minor
+     - 2.5% for the top and 0.5% for the partition. Each rail's bumps are 50 um apart, each taken
+       as source points under a 16 um pad.
+     - The IR check at both levels, and the sum of the two drops against 3%. Not run yet.
+   * - R8
+     - Row 3's clock arrives several hundred picoseconds after the clock entry. The output
+       budgets leave 393 ps on results and 353 ps on ``cfg_out`` for the port register's latency,
+       clock-to-output and output buffer, and inputs with a 0 ps minimum delay need hold padding
+       for the whole latency. If the north zone is clocked early instead, row 3's result hop loses
+       the difference on the longest wire. The plan set no latency for the port registers and no
+       rule for the steps down the spine.
+     - Serious
+     - North-zone port registers at most 200 ps after the mean clock arrival from which the
+       budgets count, and held within 30 ps of it. The tree absorbs the steps down the spine, and
+       a residual step is absorbed by the fallback result stations (plan, Clock tree).
+     - Not built yet. Checked on the top's clock tree: port-register skew against the mean at
+       both corners, and every row's result hop in flat timing at SS with 5% OCV.
+   * - R9
+     - A write header is taken, then ``rst_n`` pulses while the sender holds the data beat valid.
+       After reset the beat is taken where a header is due. Node data can hold the signature, a
+       write opcode and even parity, so it passes the check, the next real header becomes its
+       data, one word is corrupted and the first new write is lost. Random data seldom matches,
+       so random tests miss it.
+     - Serious
+     - The first beat accepted after a reset is discarded without a check and is not counted. The
+       sender then sends one all-zero beat before its first header (interface specification,
+       Header check).
+     - ``test=framing``, with a data beat shaped as a valid header held across a reset.
+   * - R10
+     - The partition shows its reserved M6 bands free, but the top routes to M7 and sees them as
+       free M6, over the partitions and in the spine, where M6 carries the wires from the stations
+       to the partition pins. A chip bus entering a band from the west meets top metal. Both
+       levels pass DRC, LVS and timing, and the fault shows only at chip integration.
+     - Serious
+     - The top keeps its signal and power metal off the bands from its west edge to its east
+       edge, spine included, and shows them free in its abstract (plan, Floorplan, Top).
+     - The top floorplan blocks the bands edge to edge (``ermera_cls_place_1``). The check on
+       the routed top, no top shape on a band track and the bands free in the top's abstract, is
+       not built yet.
+   * - R11
+     - Instance 3 gets a key every cycle, four writes fill its queue and a fifth waits in the
+       decoder, so ``cfg_in_ready`` falls. A status read sent to find the cause waits behind the
+       fifth write and is never taken while the stall lasts. A test with one to four waiting
+       writes passes.
+     - Minor
+     - When a stall flag rises, the top sends a status packet of its own on ``cfg_out`` with
+       identifier 0xFFF, without any request (interface specification, Responses).
+     - ``test=stall``, with a fifth write and a status read waiting behind it.

@@ -1,0 +1,552 @@
+Ermera-CLS plan
+===============
+
+Ermera-CLS classifies the VLAN tags of a 64-port 100GbE aggregation switch. It is built in ASAP7 for
+a 1.2 GHz clock. The top level, ``ermera_cls``, holds eight copies of the hardened partition
+``cls_pipe`` (``u_pipe0`` to ``u_pipe7``), one for each pipe of eight ports. Each copy takes one
+40-bit key per cycle and returns an action with its hit kind, which gives 9.6 G lookups/s in all.
+The ports, formats, packet protocol, update ordering and reset behaviour are given in the interface
+specification. This plan describes the structure behind them, with the floorplan and the clocking.
+
+Design
+------
+
+The partitions stand in four rows of two, mirrored about a central north-south spine. All top ports
+are on the north edge, facing the parsers and the traffic manager. The top's own logic (about 14,000
+cells) sits in two places. A north zone along the north edge holds the top port registers, the
+configuration decoder with its header check and status, and the reset synchronizer. The spine holds
+the stations of each row, which register the key, result, configuration and reset wires between the
+north zone and the two partitions of that row.
+
+Configuration packets are decoded at the top and sent to one partition as request words. Inside the
+partition the sequencer ``cls_update`` applies each request in an idle key slot, as described in the
+interface specification (Configuration, Updates in the partition).
+
+Lookup
+------
+
+The key is split into ten nibbles, most significant first, and level k of the trie consumes nibble
+k, bits [39-4k:36-4k]. Ten levels with a 4-bit stride cover the 40 key bits with no remainder.
+
+Each level owns two 256 x 64 SRAMs, A and B, behind the wrapper ``cls_sram_256x64``. A 64-bit word
+holds four 16-bit slots. A node of sixteen slots occupies two consecutive rows of both SRAMs, so a
+level holds 128 nodes. With node base b and nibble n, the walk reads row (b + n[3]) mod 256 of the
+SRAM that n[2] selects and takes lane n[1:0]. Only the selected SRAM is enabled. A slot holds a
+child base, a leaf action index, or both, and 0 in either field means none.
+
+Tag ranges are stored as expanded prefixes. A leaf at levels 0 to 8 is a range leaf, and the walk
+keeps the leaf of the deepest level that it visited. Level 9 holds exact entries. The base of level
+0 comes from the root register, whose enable bit is cleared by reset, so a key walks no SRAM
+until a configuration write enables the root.
+
+Two more SRAMs hold the range and exact action tables. An entry is a 24-bit action with an 8-bit
+priority. The merge takes the exact or the range hit with the higher priority, exact winning a tie,
+and uses the default of the key's local port when neither hits. The formats and the merge rules are
+in the interface specification (Lookup).
+
+Pipeline and latency
+--------------------
+
+A level takes two cycles. At the first edge the SRAM samples its address. At the second the
+selected slot is in the level's slot register. In the cycle that follows, the next level's row is
+formed from the child base and the next nibble and carried across the SRAM field. Edges are counted
+from the top's key port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Register
+     - Place
+   * - 0
+     -
+     - Key port register
+     - North zone
+   * - 1
+     -
+     - Key station of the instance's row
+     - Spine
+   * - 2
+     - P0
+     - Partition input register
+     - Partition strip
+   * - 3 + 2k
+     - P1 + 2k
+     - Level k SRAM samples its address (k = 0 to 9)
+     - Pair slot of level k
+   * - 4 + 2k
+     - P2 + 2k
+     - Level k slot register
+     - Pair slot of level k
+   * - 23
+     - P21
+     - Both action tables sample their addresses
+     - Action pair slot
+   * - 24
+     - P22
+     - Action output registers
+     - Action pair slot
+   * - 25
+     - P23
+     - Merge and partition output register
+     - Partition strip
+   * - 26
+     -
+     - Result station of the row
+     - Spine
+   * - 27
+     -
+     - Result port register
+     - North zone
+
+The latency is 27 cycles for all instances, 3 cycles under the bound of 30. Each row has one
+station each way, whatever its distance from the north zone, so the near rows match the far rows
+cycle for cycle. If the hop between the north zone and row 3 cannot be met at the slow corner, one
+more station is added in each direction on every row, which gives 29. The interface specification's
+latency figure then changes with it. At placement, with ideal clocks, the hop from a key port
+register to row 3 ran about 480 um and met with 82 ps to spare (run ``ermera_cls_place_1``, an
+estimate), so the fallback is not in use.
+
+Each trie level adds two stages and two SRAMs per partition. With L levels the latency is 7 + 2L
+cycles, and the bound moves with the level count as the requirements allow (10 + 2L), so the 3 spare
+cycles hold from 8 to 12 levels.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the top and passes a two-stage synchronizer in the north zone. Behind
+it, reset is synchronous at every flip-flop that has one, because the kit's scan flip-flops have no
+asynchronous reset. Reset clears the root enable, the port defaults, every valid, queue and credit,
+the decoder and the discard count. SRAM contents are kept.
+
+The key port registers leave reset with the synchronizer. The rest of the north zone and the
+stations follow one register later, and each partition one more register later, through its row's
+station. The partition is therefore as many registers from the synchronizer as a key is from the
+key port, and it samples its ``rst_n`` high no later than the edge at which the first key reaches
+its input register. Requests pass the decoder first and arrive later still. If the fallback
+stations are added, the reset path gets them too.
+
+``rst_n`` must be low for at least 4 cycles. Because it is asynchronous, the first and last edges
+of the pulse may resolve either way in the first synchronizer stage, so a 4-cycle pulse gives at
+least three consecutive edges of asserted reset at every register, each level a register later
+than the one before. One edge clears a flip-flop. The others cover whatever is in flight between
+the levels. A credit, response word or result is at most two registers (partition output, row
+station) from the north zone, and it is cleared or arrives while the north zone is still in reset,
+so both levels leave reset with matching credits and no stale valid.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Uncertainty, setup and hold
+   * - ``func``
+     - 833.3 ps
+     - 25 ps, 8 ps
+   * - ``shift``
+     - 10 ns
+     - 25 ps, 8 ps
+
+Clock gates are ICG cells behind the wrapper ``cls_clock_gate``, with the test enable on
+``scan_en``, so the gates are open during shift.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the centre of the north edge. A trunk runs down the middle of the spine with one
+tap per row. Each tap drives the row's stations and, over two equal stubs, the ``clk`` pins of its
+two partitions. A partition's ``clk`` pin is at the middle of its spine-facing edge, so MY and R0
+copies see the same stub. SRAM clock pins hang on the partition's register tree. The top tree is
+balanced to the insertion delay in the partition's timing views, so that the row's stations and the
+partition's port registers are clocked within 30 ps of each other.
+
+The port budgets count from the mean clock arrival at the top's registers, so the latency that
+matters for a north-zone port register is its arrival after that mean. The output budgets leave
+833.3 - 25 - 415 = 393 ps on results and 833.3 - 25 - 455 = 353 ps on ``cfg_out`` for that
+latency, the register and the output path. Static timing of one ``SDFHx2`` register driving a
+``BUFx4`` into the 4 fF load, with the kit's SS Liberty and no wire, gives 80 + 44 = 124 ps. That
+leaves 229 ps on ``cfg_out``, and after about 20 ps for the wire to the pin and 5% OCV on the clock
+path, a north-zone port register may be at most 200 ps later than the mean at SS. Results keep
+about 40 ps more. The sign-off skew check at port registers is tighter still, and the port
+registers are held within 30 ps of the mean. That also limits the hold padding on the inputs,
+whose minimum delay is 0 ps, to about 30 ps at FF.
+
+The absolute insertion delay from the ``clk`` pin does not enter these budgets. It is reported
+with the top's timing, because the chip balances the parsers and the traffic manager to it.
+
+Down the spine the trunk delay grows row by row. These steps are absorbed in the tree. The
+north-zone branch and the taps of rows 0 to 2 are delayed to match row 3, so that the north zone,
+the stations and the partition port registers are all clocked within 30 ps. A hop between the
+north zone and a row then crosses no step larger than that skew.
+
+If the tree leaves a residual step at row r, S_r (the SS latency of its stations minus that of the
+north-zone port registers), the key hop to the row gains it and the result hop from the row loses
+it, on the longest wire. A result hop must then meet the following at SS with 5% OCV::
+
+   t_cq + t_wire(r) + S_r + t_setup + 25 ps <= 833.3 ps
+
+Where a row misses it, the fallback stations are added on every row. The extra result station of a
+far row is placed about halfway up the spine and clocked from the tap there, so each of its two
+hops crosses part of the wire and part of S_r. Near rows place theirs close to the north zone. Key
+hops, launched early and captured late, are checked for hold at FF. The top's tree is not built
+yet, and these checks are made on it when it is.
+
+Scan
+----
+
+Both levels are full scan. The flip-flops are ``SDFH`` scan flip-flops, which have only a QN
+output. Chains hold at most about 500 flip-flops. Each partition has 8 chains and the top's
+registers have 8 more, room for about 4,000 flip-flops at each level. The top has 72 scan inputs
+and 72 scan outputs, with chains 8N to 8N+7 running through instance N. Each flip-flop inverts, so
+a chain returns its input inverted when its length, plus any inverters added in stitching, is odd.
+The scan script records the polarity of each chain, and the scan shift simulation expects it.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn with its spine-facing edge on the west. Its outline is 3:2, wide east to
+west, with the short side on the spine. Each ``fakeram_256x64`` is 16.72 x 42 um (702.2 um2), so the
+22 SRAMs take 15,449 um2. With about 3,000 um2 of standard cells, 52% utilization over cells and
+SRAMs gives 18,449 / 0.52 = 35,480 um2, which at 3:2 is about 231 x 154 um. The final outline
+follows from the synthesized area. The first synthesis gave 1,021 um2 of cells (run
+``cls_pipe_synth_1``), so (15,449 + 1,021) / 0.52 = 31,673 um2, and the outline is 217.96 x 145.32 um
+(runs ``cls_pipe_place_1`` and ``cls_pipe_place_2``).
+
+The SRAMs stand in a grid of pair slots, four columns by three rows. In each slot the two SRAMs of a
+level face each other across a channel that holds the level's logic, MY on the west and R0 on the
+east. The macro's M4 pins lie along its west edge in R0, so the pin edges of both SRAMs face the
+channel. A strip along the spine edge holds the port registers, the merge and the configuration
+interface.
+
+.. list-table:: Pair slots, west (strip side) to east
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+   * - North
+     - Level 0
+     - Level 1
+     - Level 2
+     - Level 3
+   * - Middle
+     - Action tables
+     - Level 9
+     - Sequencer and read-back
+     - Level 4
+   * - South
+     - Level 8
+     - Level 7
+     - Level 6
+     - Level 5
+
+The walk runs east along the north row, turns down the east column, returns west along the south row
+and ends in the middle row beside the strip. A strip of about 25 um leaves pair slots of about 51 x
+51 um, with about 18 um between the two SRAMs of a pair and about 9 um between slot rows. The SRAMs
+block M1 to M4, so wires that cross them east to west use M6.
+
+A third of the partition's M6 tracks, across its full width, carry no partition metal, power
+included. Over 154 um that is 802 of 2,406 tracks, about 51 um in all. They are placed as three
+horizontal bands, one over the middle of each SRAM row, and shown free in the abstract. MY keeps
+the vertical position of the bands, so the bands of the two partitions of a row line up.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Top
+     - 512 x 690 um
+     - 2 x 231 + 50 wide, 40 + 4 x 154 + 3 x 10 = 686 high with the widest channels
+   * - North zone
+     - 512 x 40 um
+     - Port registers, decoder and synchronizer along the ports
+   * - Spine
+     - 50 um wide
+     - Vertical tracks, below
+   * - Channels between stacked partitions
+     - At most 10 um
+     - No cells
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - Row
+     - West of the spine (MY)
+     - East of the spine (R0)
+   * - 0 (north)
+     - ``u_pipe0``
+     - ``u_pipe1``
+   * - 1
+     - ``u_pipe2``
+     - ``u_pipe3``
+   * - 2
+     - ``u_pipe4``
+     - ``u_pipe5``
+   * - 3 (south)
+     - ``u_pipe6``
+     - ``u_pipe7``
+
+The second top placement (run ``ermera_cls_place_2``) used the partition of run
+``cls_pipe_place_2``. It gave a die of 486.4 x 636.9 um, with a 50.5 um spine, 5.04 um channels, a
+40.0 um north zone and bands holding 762 of the 2,270 M6 tracks over each partition.
+
+The spine is sized by its vertical tracks on M5 (48 nm pitch) and M7 (64 nm pitch), which
+give 20.8 + 15.6 = 36.5 tracks per um. About 920 signal wires run between the north zone and the
+rows (key, result, configuration, credit and reset wires), plus 128 scan wires. If 60% of the
+tracks are left to signals after power straps and routing headroom, 1,048 wires need
+1,048 / (36.5 x 0.6) = 48 um, hence 50 um. At that width the spine has 1,822 tracks, of which
+the functional wires use half.
+
+The top keeps its own signal and power metal off the partitions' reserved M6 bands from its west
+edge to its east edge, spine included, and shows them free in its abstract. The horizontal wires
+between the stations and the partition pins therefore use M6 between the bands, or M4.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - Cells, rails
+     - Cells in the north zone and spine, rails
+   * - M3, M4
+     - Signals, SRAM pins and blockage
+     - Signals, horizontal hops to the partition pins on M4
+   * - M5
+     - Signals, straps
+     - Spine buses
+   * - M6
+     - Signals, straps, supply pins, reserved bands
+     - Hops to the partition pins, off the reserved bands
+   * - M7
+     - Not used
+     - Spine buses, straps, also over the partitions
+   * - M8, M9
+     - Not used
+     - Power only, bumps on M9
+
+Power
+-----
+
+.. list-table:: Power grids
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - Rails
+     - Rails under the top's cells
+   * - M4
+     - SRAM supply pins, joined to M5
+     -
+   * - M5
+     - Straps 0.12 um wide, 5.4 um pitch
+     - Straps 0.12 um wide, 10.8 um pitch
+   * - M6
+     - Straps 0.288 um wide, 5.4 um pitch, between the reserved bands, as supply pins
+     - Straps 0.288 um wide, 5.4 um pitch, off the partitions and the reserved bands
+   * - M7
+     -
+     - Straps 0.544 um wide, 10.8 um pitch, joined to the partitions' M6 pins
+   * - M8, M9
+     -
+     - Straps 1.2 um wide, 5 um pitch for each rail
+
+The supply sources are a bump array on M9 with each rail's bumps 50 um apart. Each bump is taken as
+source points on the M9 straps under a 16 um pad, so a pad covers at least three straps of its
+rail. Each SRAM is taken as 2 mW.
+
+The 3% static IR budget is split as 2.5% for the top and 0.5% for the partition, because the top
+carries the whole current from the bumps and the partition only spreads it from its M6 pins. At
+0.7 V the shares are 17.5 mV and 3.5 mV. A rough estimate shows why the split holds.
+
+* In the partition, the largest drop is expected over the SRAM rows. A band leaves no M6 there for
+  about 16 um, so the M5 straps alone carry the SRAM current to the M6 straps on either side. An
+  SRAM draws 2 mW / 0.7 V = 2.9 mA over 702 um2. A 0.12 um M5 strap (about 3.9 ohm/um in the kit's
+  RC file) serving 5.4 um of width over a 17 um span carries about 0.37 mA, and its middle drops
+  0.37 mA x 65 ohm / 8 = 3 mV, about 0.43%. The rails and via stacks elsewhere add well under
+  1 mV.
+* At the top, each bump feeds a 50 x 50 um tile. Taking 1.5 W/mm2 (the SRAMs alone give 1.24 W/mm2
+  over a partition), that is about 5.4 mA per rail. The drop in M8 and M9 from the pad to the
+  tile edge scales with ln(R / r0) - 1/2, with R = 28 um for a circle of the tile's area. A single
+  point (r0 of about 0.5 um) gives 3.5 and the 16 um pad gives 0.8, so taking the pad's source
+  points cuts this term about four times. The current of a whole tile then passes the via stacks
+  from M9 down to the partitions' M6 pins.
+
+The partition estimate is close to its share, so the IR check of the first routed partition
+decides whether the M5 straps over the SRAM rows need half the pitch, which would halve that term.
+The kit's RC file gives no resistance for M8 and M9, so the top's figure comes from the IR check
+as well. With each bump taken as a single point, an earlier estimate put the top near 2%, which is
+why the pads are modelled and the top gets the larger share.
+
+Budgets
+-------
+
+Top ports
+~~~~~~~~~
+
+The top port budgets are the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay
+     - Driver or load
+   * - ``key*``
+     - in
+     - 330 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``res*``
+     - out
+     - 415 ps
+     - 4 fF
+   * - ``cfg_*``
+     - in and out
+     - 455 ps
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+
+Clock uncertainty is 25 ps for setup and 8 ps for hold. No other top port may start with ``key``,
+``res`` or ``cfg_``, because the budgets match these prefixes.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from the row stations and the 30 ps skew target. A partition
+input's delay is the station's clock-to-output plus the wire from the station to the pin and the
+skew. An output's delay is the wire from the pin to the station plus the station's setup and the
+skew. The worst case over both orientations and all four rows is taken, so one set of budgets serves
+every instance. It is checked against the routed top for all eight.
+
+Every partition port has a register right behind or in front of it, so the top can be given a fixed
+share of the cycle. The figures are from the SS Liberty with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Input, maximum
+     - 500 ps
+     - Station clock-to-output about 100 ps, up to 130 um of wire from the spine along the edge
+       about 80 ps, and 30 ps of skew give about 220 ps, so 280 ps are spare. Inside, the pin to
+       its register (buffer, wire and 25 ps of setup uncertainty) needs about 70 ps of the 308 ps
+       left.
+   * - Output, maximum
+     - 500 ps
+     - Wire, station setup and skew need about 140 ps outside. Inside, clock-to-output, buffer
+       and wire need about 150 ps of the 308 ps left.
+   * - Input, minimum
+     - 0 ps
+     - Clock-to-output at FF (about 33 ps) plus wire, less 30 ps of skew, is never below 0.
+   * - Output, minimum
+     - -40 ps
+     - Station hold at FF (at most 12 ps) plus 30 ps of skew.
+   * - Load and driver
+     - 20 fF, ``BUFx4_ASAP7_75t_R``
+     - About 100 um of spine wire and a station input pin.
+   * - Scan ports in shift mode
+     - 6 ns
+     - 60% of the 10 ns shift period, because the chains reach the top's scan ports without
+       stations.
+
+Mirroring (MY) keeps the pins' y positions, and every row has identical stations beside its
+partitions, so the same figures hold for both orientations and all four rows. ``rst_n`` takes the
+input budget like any other port, because the partition registers it once before it reaches its
+2,065 other flip-flops.
+
+Bus plan
+--------
+
+Each key and result bus passes one station in the spine, at its row, in each direction, so the hop
+from the north zone is long for row 3 and short for row 0 while the cycle count is equal. The
+configuration request bus is shared by the four rows and is registered once at each row's
+station, with a valid for each instance, and the credits return through the same stations. The
+read response is merged and registered at each row on its way up the spine. Only one read is
+outstanding, so the chain never carries two responses.
+
+In the spine the buses run north and south on M5 and M7. From a station to the partition pins
+they run east or west on M6 between the reserved bands, and on M4. The stations, layers, repeater
+counts and route lengths of every bus are measured on the routed top and given in the bus plan
+document.
+
+Size and level count
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Measured
+   * - Cells per partition, synthesized
+     -
+     - 6,767 with 2,066 flip-flops, without SRAMs (run ``cls_pipe_place_2``)
+   * - Cells per partition, as placed
+     - 22,000
+     - 8,347 without 5,262 taps, before the clock tree and hold repair (run ``cls_pipe_place_1``)
+   * - SRAMs per partition
+     - 22
+     - 22
+   * - Cells at the top, synthesized
+     -
+     - 5,960 (run ``ermera_cls_place_1``)
+   * - Cells at the top, as placed
+     - 14,000
+     - 10,696 without 7,119 taps (run ``ermera_cls_place_1``)
+   * - SRAMs in all
+     - 176
+     - 176
+
+The estimates count cells as placed. A synthesized count has no hold or repair buffers, so it is
+compared like with like, as the synthesized count plus the buffers that placement adds. Among those
+are about five hold buffers on each of the 74 inputs of each SRAM (the abstract SRAM model asks for
+50 ps of hold), about 8,100 per partition, an estimate.
+
+The trie has 10 levels. Ten levels give exactly the 176 SRAMs of the requirements and a 4-bit stride
+that covers the key with no remainder. Each level moves the partition by two SRAMs, two stages and a
+few hundred cells. The count moves only if the like-for-like comparison calls for it, and 11 or 12
+levels need a five-by-three grid of pair slots. Fewer than 10 levels need wider strides at some
+levels, with larger nodes.
+
+The first synthesis gave 6,767 cells per partition, and about 8,100 hold buffers on the SRAM inputs
+would bring the like-for-like count to about 15,000, two thirds of the estimate. The difference is
+in the logic around the SRAMs, which is smaller than estimated (1,021 um2 of cells against 3,000).
+One more level would add a few hundred cells and two SRAMs, so no level count in the accepted range
+of 8 to 12 reaches 22,000 cells, and each count other than 10 misses the 176 SRAMs of the
+requirements. The trie therefore keeps 10 levels, and no logic is added to reach the estimate.
+
+Status of the figures
+---------------------
+
+The sizes and track counts are arithmetic on the kit's LEF. The 124 ps output path comes from
+static timing of one register and one buffer with the kit's SS Liberty. The IR and hold-buffer
+figures are estimates, and the SRAM model behind them is abstract, with typical timing only. The
+top figures come from the first top placement, with ideal clocks and the partition's abstract and
+timing views, so its timing figures are estimates too. No clock tree has been built and nothing has
+been routed, so the clock rules, the port-register skew, the spine hops after routing, the reserved
+M6 bands on the routed top, the partition budgets and the IR drop are not yet checked.
