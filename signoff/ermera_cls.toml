@@ -1,0 +1,50 @@
+# Ermera-CLS top level, with the eight partitions as hardened blocks
+include = "signoff/ermera_cls.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ermera_cls/synth.v"
+def = "build/ermera_cls/final.def"
+gds = "build/ermera_cls/final.gds"
+
+# SRAM model with the kit's pins; its own simulation model writes instead of ORing
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "cls_pipe"
+lef = "build/cls_pipe/final/cls_pipe.lef"
+gds = "build/cls_pipe/final/cls_pipe.gds"
+lib = { slow = "build/cls_pipe/final/cls_pipe_slow.lib", typical = "build/cls_pipe/final/cls_pipe_typical.lib", fast = "build/cls_pipe/final/cls_pipe_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ermera_cls_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ermera_cls_shift.sdc"]
+
+# Ports that the specification's budgets leave out: the clock and reset, which
+# take the same driver, and the scan ports, which meet the tester in shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.415]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement; the RTL only declares the ports"
