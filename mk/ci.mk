@@ -1,0 +1,21 @@
+# Continuous integration
+
+SIGNOFF_CORES ?= 8
+CI_DIR = $(BUILD)/ci
+
+.PHONY: ci ci-function ci-top early-ermera_cls
+
+ci: ci-function ci-flow ci-top
+	@echo "ci: every check passed"
+
+# Testbench and mutants at both levels
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
+	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
+
+# Top floorplan and its constraints on the placed layout
+ci-top: check-ermera_cls early-ermera_cls
+
+early-ermera_cls: place-ermera_cls
+	signoff run signoff/ermera_cls.toml --early $(TOP_PLACED).def --out $(BUILD)/signoff_early_top
