@@ -19,3 +19,11 @@ ci-top: check-ermera_cls early-ermera_cls
 
 early-ermera_cls: place-ermera_cls
 	signoff run signoff/ermera_cls.toml --early $(TOP_PLACED).def --out $(BUILD)/signoff_early_top
+
+# Threshold mix of both placed levels
+.PHONY: vt-check
+vt-check: place-cls_pipe place-ermera_cls
+	$(PYTHON) scripts/cell_count.py $(PIPE_PLACED).def --max-slvt 25
+	$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_PLACED).def --max-slvt 25
+
+ci-top: vt-check

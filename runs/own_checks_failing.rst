@@ -38,3 +38,6 @@ were copies made outside the repository, and none of them is kept.
      - A doctored top DEF: wrong orientation, missing band blockage, metal on a band, a station
        out of place, a cell in a channel
      - Failed on each
+   * - ``scripts/cell_count.py --max-slvt``
+     - The placed partition held to an SLVT share of 1%
+     - ``FAIL SLVT 4.5% of cells, at most 1%``, exit 1

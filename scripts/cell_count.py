@@ -51,6 +51,7 @@ def main():
     parser.add_argument("design", help="gate netlist (.v) or placed DEF (.def)")
     parser.add_argument("--lef", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--max-slvt", type=float, help="fail when SLVT cells exceed this share, in percent")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -86,6 +87,16 @@ def main():
     for threshold in THRESHOLDS.values():
         share = 100.0 * counts[threshold] / cells if cells else 0.0
         print(f"  {threshold:5} {counts[threshold]:7} cells {share:5.1f}%  {area[threshold]:9.1f} um2")
+
+    # Hold the SLVT share to its limit
+    if args.max_slvt is not None:
+        if not cells:
+            sys.exit("cell count: no standard cells found, so the SLVT share can't be judged")
+        share = 100.0 * counts["SLVT"] / cells
+        verdict = "ok" if share <= args.max_slvt else "FAIL"
+        print(f"cell count: {verdict} SLVT {share:.1f}% of cells, at most {args.max_slvt:g}%")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
