@@ -207,6 +207,13 @@ and 72 scan outputs, with chains 8N to 8N+7 running through instance N. Each fli
 a chain returns its input inverted when its length, plus any inverters added in stitching, is odd.
 The scan script records the polarity of each chain, and the scan shift simulation expects it.
 
+Both levels are stitched by location after global placement. The top stitches only chains 64 to
+71, over its own flip-flops in the north zone and the row stations. No chain may end on the first
+stage of the reset synchronizer, because the crossing check would then see scan_out as a second
+load on that stage. You can run ``make scan-shift`` to shift a pattern through every
+chain of the placed netlists of both levels, with the partitions' chains reached through the top's
+scan ports.
+
 Floorplan
 ---------
 

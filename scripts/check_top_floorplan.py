@@ -2,12 +2,15 @@
 """Top floorplan check"""
 
 import argparse
+import fnmatch
 import glob
+import json
 import os
 import re
 import sys
 
 CHANNEL_MAX = 10.0
+CHAIN_MAX = 500
 NORTH_PREFIXES = ("g_port", "u_decoder.", "u_reset_sync.", "north_reset_n")
 STATION = re.compile(r"^g_row\\\[(\d)\\\]\.u_station\.")
 
@@ -115,11 +118,41 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def read_scan_enable_tree(path):
+    """Follow scan_en through buffers; return the pins it reaches and each net's fanout"""
+    loads = {}
+    buffers = {}
+    with open(path) as handle:
+        text = handle.read()
+    for master, name, body in re.findall(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+        for pin, net in pins.items():
+            if pin not in ("Y", "QN", "GCLK", "L", "H"):
+                loads.setdefault(net, []).append((master, pin))
+        if master.startswith("BUF") and "Y" in pins:
+            buffers.setdefault(pins["A"], []).append(pins["Y"])
+    reached = []
+    fanouts = []
+    depth = 0
+    front = ["scan_en"]
+    while front:
+        following = []
+        for net in front:
+            fanouts.append(len(loads.get(net, [])))
+            reached += [load for load in loads.get(net, []) if not load[0].startswith("BUF")]
+            following += buffers.get(net, [])
+        depth += bool(following)
+        front = following
+    return reached, fanouts, depth
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the placed top against its floorplan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of ermera_cls")
     parser.add_argument("--partition-lef", required=True, help="abstract of cls_pipe")
     parser.add_argument("--config", required=True, help="layout settings of ermera_cls")
+    parser.add_argument("--chains", required=True, help="scan chain record of the top's own chains")
+    parser.add_argument("--netlist", required=True, help="placed netlist of ermera_cls")
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -243,6 +276,41 @@ def main():
     check(config.get("MAX_ROUTING_LAYER") == "M7", f"signals route up to M7 ({config.get('MAX_ROUTING_LAYER')})")
     power_layers = sorted({layer for layer, rect in design["special"]})
     check("M8" in power_layers and "M9" in power_layers, f"power straps on M8 and M9 ({' '.join(power_layers)})")
+
+    # Scan chains of the top's own flip-flops
+    first = int(config.get("SCAN_FIRST_CHAIN", "0"))
+    count = int(config.get("SCAN_CHAIN_COUNT", "0"))
+    with open(args.chains) as handle:
+        chains = json.load(handle)["chains"]
+    indices = [chain["index"] for chain in chains]
+    check(indices == list(range(first, first + count)) and count == 8,
+          f"chains {indices[0] if indices else '-'} to {indices[-1] if indices else '-'} stitched, "
+          f"{first} to {first + count - 1} planned")
+    longest = max((chain["length"] for chain in chains), default=0)
+    check(0 < longest <= CHAIN_MAX, f"longest chain {longest} flip-flops, at most {CHAIN_MAX}")
+    check(all(chain["length"] == len(chain["flops"]) and chain["inverting"] == (chain["length"] % 2 == 1)
+              for chain in chains), "every chain's length and polarity match its flip-flops")
+    stitched = [name for chain in chains for name in chain["flops"]]
+    flops = {name.replace("\\", "") for name, master, *_ in design["components"] if master.startswith("SDFH")}
+    check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
+          f"{len(set(stitched))} stitched flip-flops, {len(flops)} scan flip-flops placed")
+    no_tail = config.get("SCAN_NO_TAIL", "").split()
+    bad_tails = [chain["flops"][-1] for chain in chains if chain["flops"] and
+                 any(fnmatch.fnmatchcase(chain["flops"][-1], pattern) for pattern in no_tail)]
+    check(bool(no_tail) and not bad_tails,
+          f"no chain ends on a synchronizer's first stage ({', '.join(bad_tails) or 'none'})")
+
+    # Buffer tree of scan_en
+    reached, fanouts, depth = read_scan_enable_tree(args.netlist)
+    scan_pins = sum(1 for master, pin in reached if master.startswith("SDFH") and pin == "SE")
+    gate_pins = sum(1 for master, pin in reached if master.startswith("ICG") and pin == "SE")
+    partition_pins = sum(1 for master, pin in reached if master == "cls_pipe" and pin == "scan_en")
+    print(f"check_top_floorplan: scan_en tree of {len(fanouts) - 1} buffers, {depth} levels, "
+          f"largest fanout {max(fanouts)}")
+    check(fanouts[0] == 1 and depth > 0, f"scan_en port drives one buffer ({fanouts[0]} loads)")
+    check(scan_pins == len(flops) and partition_pins == 8 and len(reached) == scan_pins + gate_pins + partition_pins,
+          f"scan_en reaches {scan_pins} scan flip-flops, {gate_pins} clock gates and {partition_pins} partitions, "
+          f"nothing else")
 
     print(f"check_top_floorplan: {len(failures)} failures")
     sys.exit(1 if failures else 0)

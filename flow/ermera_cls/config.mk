@@ -68,3 +68,13 @@ export PDN_TCL = $(ERMERA_CLS_DIR)/pdn.tcl
 # At a target density of 0.5 the placer spread the crowded north zone out to
 # the die's corners, up to 217 um from the spine. 0.7 keeps it by the spine.
 export PLACE_DENSITY = 0.70
+
+# Scan chains
+# Chains 0 to 63 run through the partitions, so the top stitches 64 to 71 over
+# its own flip-flops. The reset synchronizer's first stage must not drive
+# scan_out, because the crossing check then sees a second load on it.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 64
+export SCAN_CHAIN_COUNT = 8
+export SCAN_NO_TAIL = u_reset_sync.first_stage_n*
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json

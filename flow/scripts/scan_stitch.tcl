@@ -1,8 +1,8 @@
 # Scan chain stitching
 
 # Chains are cut from the flip-flops by location after global placement. The die
-# is split into as many horizontal stripes of equal count as there are scan_in
-# ports, north first. Each chain runs east along the upper half of its stripe and
+# is split into as many horizontal stripes of equal count as there are chains,
+# north first. Each chain runs east along the upper half of its stripe and
 # back west along the lower half, so both its ends lie near the spine edge.
 set block [ord::get_db_block]
 set longest 500
@@ -59,11 +59,26 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
-  incr chain_count
+
+# A level whose lower chains run through its partitions stitches only its own,
+# from SCAN_FIRST_CHAIN on. Without SCAN_CHAIN_COUNT every scan_in from there on
+# gets a chain.
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
 }
-if {$chain_count == 0 || [$block findBTerm "scan_out\[[expr {$chain_count - 1}]\]"] eq "NULL"} {
+if {[info exists ::env(SCAN_CHAIN_COUNT)]} {
+  set chain_count $::env(SCAN_CHAIN_COUNT)
+} else {
+  set chain_count 0
+  while {[$block findBTerm "scan_in\[[expr {$first_chain + $chain_count}]\]"] ne "NULL"} {
+    incr chain_count
+  }
+}
+set last_chain [expr {$first_chain + $chain_count - 1}]
+if {$chain_count == 0 || [$block findBTerm "scan_in\[$first_chain\]"] eq "NULL" ||
+    [$block findBTerm "scan_in\[$last_chain\]"] eq "NULL" ||
+    [$block findBTerm "scan_out\[$last_chain\]"] eq "NULL"} {
   error "scan stitch: scan_in and scan_out ports do not pair up"
 }
 set total [llength $flops]
@@ -80,9 +95,11 @@ if {[info exists ::env(SCAN_NO_TAIL)]} {
 set flops [lsort -integer -decreasing -index 2 $flops]
 set records {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set stripe_index 0} {$stripe_index < $chain_count} {incr stripe_index} {
+  set chain [expr {$first_chain + $stripe_index}]
+
   # Cut the stripe and order it east along its upper half, west along its lower
-  set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+  set size [expr {$total / $chain_count + ($stripe_index < $total % $chain_count)}]
   set stripe [lrange $flops $start [expr {$start + $size - 1}]]
   incr start $size
   set half [expr {($size + 1) / 2}]
@@ -102,6 +119,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$bad_tail} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  set plain [string map {\\ {}} [[lindex $order end] getName]]
+  foreach pattern $no_tail {
+    if {[string match $pattern $plain]} {
+      error "scan stitch: chain $chain still ends on $plain"
+    }
   }
 
   # Feed the head from scan_in, dropping any buffer that drives nothing
