@@ -27,3 +27,10 @@ vt-check: place-cls_pipe place-ermera_cls
 	$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_PLACED).def --max-slvt 25
 
 ci-top: vt-check
+
+# Scan shift through every chain of both placed levels
+.PHONY: ci-scan
+ci-scan: place-cls_pipe place-ermera_cls
+	$(MAKE) --no-print-directory scan-shift
+
+ci: ci-scan
