@@ -71,10 +71,12 @@ export PLACE_DENSITY = 0.70
 
 # Scan chains
 # Chains 0 to 63 run through the partitions, so the top stitches 64 to 71 over
-# its own flip-flops. The reset synchronizer's first stage must not drive
-# scan_out, because the crossing check then sees a second load on it.
+# its own flip-flops. The reset synchronizer's first stage must feed nothing but
+# its second stage, because the crossing check sees any other load, so the
+# second stage follows it in its chain and it never ends one.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 64
 export SCAN_CHAIN_COUNT = 8
 export SCAN_NO_TAIL = u_reset_sync.first_stage_n*
+export SCAN_FOLLOW = u_reset_sync.first_stage_n$$_DFF_P_ u_reset_sync.sync_rst_n$$_DFF_P_
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json

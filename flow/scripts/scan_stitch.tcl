@@ -81,6 +81,22 @@ if {$chain_count == 0 || [$block findBTerm "scan_in\[$first_chain\]"] eq "NULL" 
     [$block findBTerm "scan_out\[$last_chain\]"] eq "NULL"} {
   error "scan stitch: scan_in and scan_out ports do not pair up"
 }
+# Flip-flops that must directly follow another, such as a synchronizer's second
+# stage after its first, so that the first stage feeds nothing but the second.
+# They are taken out here and put back behind their leader once the chains are cut.
+set followers {}
+if {[info exists ::env(SCAN_FOLLOW)]} {
+  foreach {leader_name follower_name} $::env(SCAN_FOLLOW) {
+    set leader [$block findInst $leader_name]
+    set follower [$block findInst $follower_name]
+    if {$leader eq "NULL" || $follower eq "NULL"} {
+      error "scan stitch: no flip-flop pair $leader_name, $follower_name"
+    }
+    lappend followers $leader $follower
+    set flops [lsearch -all -inline -not -index 0 $flops $follower]
+  }
+}
+
 set total [llength $flops]
 if {$total > $chain_count * $longest} {
   error "scan stitch: $total flip-flops do not fit $chain_count chains of $longest"
@@ -126,6 +142,15 @@ for {set stripe_index 0} {$stripe_index < $chain_count} {incr stripe_index} {
       error "scan stitch: chain $chain still ends on $plain"
     }
   }
+
+  # Put each follower right behind its leader
+  foreach {leader follower} $followers {
+    set position [lsearch -exact $order $leader]
+    if {$position >= 0} {
+      set order [linsert $order [expr {$position + 1}] $follower]
+    }
+  }
+  set size [llength $order]
 
   # Feed the head from scan_in, dropping any buffer that drives nothing
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
