@@ -5,3 +5,4 @@ cls_pipe_place_1,cls_pipe,placement,-49.6,-4287.1,11.3,30,n/a,1323.5,8347,"SS, i
 cls_pipe_place_2,cls_pipe,placement,65.2,0.0,11.3,7,n/a,1294,6767 synthesized,"Reset registered in the partition. SS, ideal clocks. Estimates: SRAM model typical only. Not routed."
 ermera_cls_place_2,ermera_cls,placement,13.7,0.0,9.0,4,n/a,984,5971,"Scan ports false in functional mode; views of cls_pipe_place_2. Cells are synthesized. SS, ideal clocks. Not routed."
 scan_1,ermera_cls,placement,12.2,0.0,9.3,1,n/a,1618.8,10921 placed,"Chains 64 to 71 stitched after global placement. Unstitched from the same netlist: +13.8 ps, hold +9.1 ps. SS, ideal clocks, views of the placed partition. Scan shift simulation passes at both levels. Not routed."
+ermera_cls_place_3,ermera_cls,placement,13.7,0.0,9.2,4,n/a,n/a,n/a,"Reset synchronizer second stage stitched right behind its first. SS, ideal clocks, views of the placed partition. Not routed."
