@@ -39,3 +39,8 @@ equivalence-cls_pipe: place-cls_pipe
 	@cd $(PIPE_EQUIVALENCE) && $(EQUIVALENCE) --config job.yaml
 
 ci-flow: equivalence-cls_pipe
+
+# Clock tree bound
+# The tree builder trades skew for slack unless it is bounded. 25 ps keeps the
+# port registers inside the 30 ps that the partition's budgets allow.
+CTS_SKEW_ARGS = -max_skew 25
