@@ -3,7 +3,7 @@ include = "signoff/cls_pipe.limits.toml"
 design = "designs/cls_pipe.json"
 
 [files]
-synth = "build/cls_pipe/synth.v"
+synth = "build/cls_pipe/synth/cls_pipe.v"
 def = "build/cls_pipe/final.def"
 gds = "build/cls_pipe/final.gds"
 

@@ -36,7 +36,15 @@ close $file
 puts "views: dropped $dropped set_driving_cell lines"
 read_sdc $sdc
 source $::env(VIEW_RC)
-estimate_parasitics -placement
+
+# Take the routed parasitics where they exist
+if {[info exists ::env(VIEW_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+  puts "views: parasitics from $::env(VIEW_SPEF)"
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model
 set_clock_latency -source 0 [all_clocks]

@@ -9,9 +9,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PLACED).def
 
 # Show cells, SRAMs, pins and the reserved M6 bands, without the power grid and
-# the tap cells. At 560 pixels the picture stays under 200 kB.
+# the tap cells. At 560 pixels a placed picture stays under 200 kB, and a
+# routed one needs fewer.
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 560}]
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 560.0}] \
+save_image -resolution [expr {$width / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Scale bar} true} -display_option {{Misc/Detailed view} true} \
   -display_option {{Instances/Physical/Welltap} false} $::env(IMAGE)

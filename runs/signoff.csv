@@ -1,0 +1,16 @@
+name,figure,value
+cls_pipe,bench_latency_cycles,27
+cls_pipe,bench_latency_spread_cycles,0
+cls_pipe,bench_lookups_per_cycle,8
+cls_pipe,cell_area_um2,1407.1
+cls_pipe,core_area_um2,31650.7
+cls_pipe,die_area_um2,31666.2
+cls_pipe,excepted_endpoints,0
+cls_pipe,exceptions,2
+cls_pipe,hold_slack_ns,0.009037
+cls_pipe,period_ns,0.8333
+cls_pipe,power_mw,122.358
+cls_pipe,setup_slack_ns,0.028527
+cls_pipe,synth_cells,6745
+cls_pipe,timed_endpoints,11780
+cls_pipe,wire_length_um,216963
