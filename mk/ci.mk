@@ -34,3 +34,9 @@ ci-scan: place-cls_pipe place-ermera_cls
 	$(MAKE) --no-print-directory scan-shift
 
 ci: ci-scan
+
+# Sign-off of every level built to GDS, and the project's own scripts
+.PHONY: signoff
+signoff: views-cls_pipe
+	$(MAKE) --no-print-directory signoff-cls_pipe
+	$(MAKE) --no-print-directory ci-scan vt-check check-ermera_cls
