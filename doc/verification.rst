@@ -215,8 +215,11 @@ then changed so that ``cfg_in_ready`` falls in both cases, and the same runs pas
 The sign-off command's coverage and mutants checks also pass at both levels on the current RTL.
 Lines and branches are 100% covered at both levels. At the top 30 of 30 mutants and 20 of 20
 control mutants are caught, and at the partition 29 of 30 and 20 of 20. The survivor inverts the
-clock of the clock gate of port 5's default register, which a simulation without delays cannot
-show. The gate-level simulation check was not run, because no synthesized netlist was available.
+clock of the clock gate of port 5's default register. The register then loads on the falling edge
+inside the cycle in which the marked slot is at the merge, half a cycle before it should, and that
+slot holds no key, so no result changes at any rising edge. This rests on reading the RTL, not on a
+proof, and no better test was found. It stays listed as a survivor. The gate-level simulation
+check has since passed in the partition's whole sign-off run (run ``cls_pipe_signoff_1``).
 
 The four-state run (``make bench-fourstate``) passes and showed no unknown value on any output
 after the reset. The reference model's self-test gave 30 passed, 0 failed.
