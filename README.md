@@ -8,31 +8,36 @@ merge chooses between the exact hit, the deepest range hit and the port default.
 `ermera_cls`, stacks the partitions in four mirrored rows along a central spine and holds the key
 and result port registers, the row stations and the in-band configuration decoder.
 
-<img src="doc/images/ermera_cls_placed.png" width="240" alt="Placed top level"> <img src="doc/images/cls_pipe_placed.png" width="300" alt="Placed partition">
+<img src="doc/images/ermera_cls_placed.png" width="260" alt="Placed top level with the eight partitions">
 
-The design is **not signed off**. Both levels are placed at 833.3 ps and meet setup and hold at
-the slow corner with ideal clocks; clock trees, routing, GDS and the full sign-off runs are open.
+**Closed:** the partition `cls_pipe` is signed off: the whole sign-off run gives `SIGNOFF PASS`
+(run `cls_pipe_signoff_1`, fourth run; [routed picture](doc/images/cls_pipe_routed.png)).
+**Open:** the top `ermera_cls` is placed and stitched but has no clock tree, routing or GDS, so the
+design as a whole is **not signed off**. Flat timing across both levels, the bus plan table, the
+top's IR drop and the measured latency in netlist simulation of the top are not done yet.
 
 ## Targets and results
 
-Figures come from commit `951adf9` and the runs named in [runs/runs.csv](runs/runs.csv). Timing
-figures rest on ideal clocks and on the SRAM's typical-only view, so they are estimates.
+Figures come from commit `f377977` and the runs named in [runs/runs.csv](runs/runs.csv). Paths
+through the SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates.
+Top figures are from placement with ideal clocks.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Partition (signed off) | Top (placed) |
 | --- | --- | --- | --- |
-| Clock, setup at SS with OCV | 833.3 ps | partition +65.2 ps, top +13.7 ps at placement (`cls_pipe_place_2`, `ermera_cls_place_2`) | open: not routed |
-| Hold at FF | met | +11.3 / +9.0 ps at SS at placement; FF not run | open |
-| Clock uncertainty | 25 ps setup, 8 ps hold | in both levels' constraints | met in constraints |
-| Key input delay | 330 ps | in the top's constraints, early sign-off passes | open: not routed |
-| Result output delay | 415 ps | as above | open |
-| Configuration delay | 455 ps both ways | as above | open |
-| SLVT share | at most 25% of cells | partition 2.1%, top 1.4% at placement | met at placement |
-| Partition outline | 3:2, short side on the spine, 52% start | 217.96 x 145.32 um, 52.0% | met |
-| Top channels | at most 10 um | 5.04 um | met at placement |
-| Static IR drop | 3% in all | not run | open |
-| Lookups per cycle | 8 | 8.000 (testbench workload) | met in RTL |
-| Latency | at most 30 cycles, equal for all | 27 cycles on every result, spread 0 (RTL) | met in RTL |
-| Cells | partition about 22,000, top about 14,000 | 6,767 and 5,971 synthesized | recorded |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +13.7 ps (`ermera_cls_place_3`) |
+| Hold at FF | met | +9.0 ps | +9.2 ps at SS; FF not run |
+| Clock uncertainty | 25 ps setup, 8 ps hold | in the constraints, checked by sign-off | in the constraints |
+| Key input delay | 330 ps | station budget 500 ps | in the constraints, early sign-off passes |
+| Result output delay | 415 ps | station budget 500 ps | as above |
+| Configuration delay | 455 ps both ways | station budget 500 ps | as above |
+| SLVT share | at most 25% of cells | 2.9% | 10.2% |
+| Partition outline | 3:2, short side on the spine, 52% start | 217.96 x 145.32 um, 52.0% | |
+| Top channels | at most 10 um | | 5.04 um |
+| Static IR drop, SRAM at 2 mW | 0.5% partition + 2.5% top | 0.435% (VDD), 0.423% (VSS) | not run |
+| Lookups per cycle | 8 | | 8.000 (testbench workload, RTL and partition netlists) |
+| Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every result, spread 0 (RTL) |
+| Cells | partition about 22,000, top about 14,000 | 9,266 routed, without taps | 5,971 synthesized |
+| DRC | none | 0 markers | not routed |
 
 ## Using it
 
@@ -42,6 +47,7 @@ figures rest on ideal clocks and on the SRAM's typical-only view, so they are es
 | `make bench` | Every testbench run |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
+| `make signoff` | The partition from a clean checkout to GDS and its views, the whole sign-off run on it, and the own checks of both levels (scan shift, SLVT share, top floorplan) |
 
 The tests are run by `bash .ci/run`, which calls `make ci`.
 
