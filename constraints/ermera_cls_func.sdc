@@ -73,7 +73,14 @@ set_false_path -to $scan_outputs
 # them only while scan_en is high. The equivalence check of the placed netlist
 # against the RTL, which never reads scan_in, holds scan_en low and so proves that
 # scan_in changes no register in this mode. The shift mode times these paths.
-set_false_path -from [get_ports {scan_in[*]}]
+# The layout flow keeps their hold check, because a top chain runs straight from
+# its port to a row 0 station and missed hold in the shift mode by 59 ps at SS
+# while repair did not see it.
+if {[info exists ::env(CLS_SCAN_EN_FREE)]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+} else {
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 
 # Reset
 # rst_n is asynchronous and enters the two-stage synchronizer in the north zone.

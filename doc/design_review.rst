@@ -108,9 +108,9 @@ run that covers it.
      - Serious
      - The top keeps its signal and power metal off the bands from its west edge to its east
        edge, spine included, and shows them free in its abstract (plan, Floorplan, Top).
-     - The top floorplan blocks the bands edge to edge (``ermera_cls_place_1``). The check on
-       the routed top, no top shape on a band track and the bands free in the top's abstract, is
-       not built yet.
+     - The top floorplan blocks the bands edge to edge (``ermera_cls_place_1``). The routed top
+       has no top shape on M6 in a band (``ermera_cls_route_1``). The top's abstract is not
+       written yet.
    * - R11
      - Instance 3 gets a key every cycle, four writes fill its queue and a fifth waits in the
        decoder, so ``cfg_in_ready`` falls. A status read sent to find the cause waits behind the

@@ -194,8 +194,13 @@ it, on the longest wire. A result hop must then meet the following at SS with 5%
 Where a row misses it, the fallback stations are added on every row. The extra result station of a
 far row is placed about halfway up the spine and clocked from the tap there, so each of its two
 hops crosses part of the wire and part of S_r. Near rows place theirs close to the north zone. Key
-hops, launched early and captured late, are checked for hold at FF. The top's tree is not built
-yet, and these checks are made on it when it is.
+hops, launched early and captured late, are checked for hold at FF.
+
+In the first routed top (run ``ermera_cls_route_1``) the tree builder balanced the tree to the
+insertion in the partition's views. Each row's stations and partition port registers were
+clocked within 25 ps of each other on average at SS and FF, and the north-zone port registers
+within 22.4 ps of their mean at SS. No row was left with a step, so the fallback stations are not
+in use.
 
 Scan
 ----
@@ -553,7 +558,7 @@ Status of the figures
 The sizes and track counts are arithmetic on the kit's LEF. The 124 ps output path comes from
 static timing of one register and one buffer with the kit's SS Liberty. The IR and hold-buffer
 figures are estimates, and the SRAM model behind them is abstract, with typical timing only. The
-top figures come from the first top placement, with ideal clocks and the partition's abstract and
-timing views, so its timing figures are estimates too. No clock tree has been built and nothing has
-been routed, so the clock rules, the port-register skew, the spine hops after routing, the reserved
-M6 bands on the routed top, the partition budgets and the IR drop are not yet checked.
+top figures come from the partition's abstract and timing views, so its timing figures are
+estimates too. Both levels have been routed, and the top's clock rules and port-register skew
+were checked on the routed top. Flat timing, the reserved M6 bands on the routed top, the
+partition budgets and the IR drop at the top are not yet checked.

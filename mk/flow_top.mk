@@ -13,9 +13,17 @@ TOP_SDC = constraints/ermera_cls_func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_IMAGE = doc/images/ermera_cls_placed.png
 
-PIPE_VIEWS = $(abspath $(BUILD))/cls_pipe/views
+# Partition views in use
+# The top takes the routed partition's views once they exist. Without them, as
+# in CI, which routes no partition, it takes the views of the latest placement.
+PIPE_PLACED_VIEWS = $(abspath $(BUILD))/cls_pipe/views
+PIPE_ROUTED_VIEW_FILES = $(addprefix $(PIPE_FINAL_VIEWS)/,cls_pipe.lef cls_pipe_slow.lib cls_pipe_fast.lib cls_pipe.gds)
+PIPE_ROUTED = $(if $(filter $(words $(PIPE_ROUTED_VIEW_FILES)),$(words $(wildcard $(PIPE_ROUTED_VIEW_FILES)))),yes)
+PIPE_VIEWS = $(if $(PIPE_ROUTED),$(PIPE_FINAL_VIEWS),$(PIPE_PLACED_VIEWS))
+PIPE_VIEW_TARGET = $(if $(PIPE_ROUTED),,abstract-cls_pipe)
 PIPE_VIEW_LEF = $(PIPE_VIEWS)/cls_pipe.lef
 PIPE_VIEW_SLOW = $(PIPE_VIEWS)/cls_pipe_slow.lib
+PIPE_VIEW_FAST = $(PIPE_VIEWS)/cls_pipe_fast.lib
 
 .PHONY: abstract-cls_pipe synth-ermera_cls place-ermera_cls check-ermera_cls image-ermera_cls power-sources-ermera_cls
 
@@ -33,25 +41,26 @@ VIEW_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/a
 
 abstract-cls_pipe:
 	@test -n "$(PIPE_VIEW_SOURCE)" || (echo "views: cls_pipe has no floorplan or placement yet"; exit 1)
-	@$(PYTHON) scripts/stage_stamps.py clean $(PIPE_VIEWS) '$(PIPE_VIEW_STAGE)'
-	@mkdir -p $(PIPE_VIEWS)
+	@$(PYTHON) scripts/stage_stamps.py clean $(PIPE_PLACED_VIEWS) '$(PIPE_VIEW_STAGE)'
+	@mkdir -p $(PIPE_PLACED_VIEWS)
 	@for corner in slow fast; do \
-	  test -f $(PIPE_VIEWS)/cls_pipe_$$corner.lib && continue; \
-	  VIEWS_DIR=$(PIPE_VIEWS) VIEW_CORNER=$$corner ABSTRACT_CORNER=slow VIEW_DB=$(PIPE_VIEW_SOURCE) \
+	  test -f $(PIPE_PLACED_VIEWS)/cls_pipe_$$corner.lib && continue; \
+	  VIEWS_DIR=$(PIPE_PLACED_VIEWS) VIEW_CORNER=$$corner ABSTRACT_CORNER=slow VIEW_DB=$(PIPE_VIEW_SOURCE) \
 	  VIEW_SDC=$(abspath $(PIPE_SDC)) VIEW_RC=$(abspath flow/cls_pipe/wire_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIBS="$$(test $$corner = slow && echo '$(VIEW_LIBS_slow)' || echo '$(VIEW_LIBS_fast)')" \
 	  $(OPENROAD_EXE) -exit -threads $(TOP_THREADS) flow/ermera_cls/partition_views.tcl \
-	    > $(PIPE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(PIPE_VIEWS)/views_$$corner.log; exit 1; }; \
-	  grep '^views:' $(PIPE_VIEWS)/views_$$corner.log; \
+	    > $(PIPE_PLACED_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(PIPE_PLACED_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(PIPE_PLACED_VIEWS)/views_$$corner.log; \
 	done
-	@$(PYTHON) scripts/stage_stamps.py mark $(PIPE_VIEWS) '$(PIPE_VIEW_STAGE)'
+	@$(PYTHON) scripts/stage_stamps.py mark $(PIPE_PLACED_VIEWS) '$(PIPE_VIEW_STAGE)'
 
 # Synthesis
 # The partitions are black boxes, timed by their slow view.
 TOP_SYNTH_STAGE = ermera_cls.v+results.txt+stat.txt+estimate.txt:$(call commas,$(TOP_RTL) $(SYNTH_SCRIPT) \
   $(TOP_SDC) $(PIPE_VIEW_LEF) $(PIPE_VIEW_SLOW))
 
-synth-ermera_cls: abstract-cls_pipe
+synth-ermera_cls: $(PIPE_VIEW_TARGET)
+	@echo "views: cls_pipe from $(PIPE_VIEWS)"
 	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_SYNTH) '$(TOP_SYNTH_STAGE)'
 	@$(MAKE) --no-print-directory $(TOP_NETLIST)
 	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_SYNTH) '$(TOP_SYNTH_STAGE)'
@@ -121,3 +130,62 @@ image-ermera_cls: place-ermera_cls
 	  PIPE_LEF=$(PIPE_VIEW_LEF) openroad -gui -exit flow/ermera_cls/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/image.log; exit 1)
 	@grep '^image:' $(TOP_BUILD)/image.log
+
+# Clock tree and routing
+# These stages read their own settings, which add the fast corner to the
+# placement's, so the placed database and its stamps stay as they are. They
+# need the routed partition's views.
+TOP_ROUTE_CONFIG = flow/ermera_cls/route.mk
+TOP_ROUTE_STAGES = \
+  4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) \
+    $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(PIPE_VIEW_FAST) flow/ermera_cls/cts_pre.tcl flow/ermera_cls/cts_post.tcl \
+    flow/ermera_cls/clock_report.tcl flow/scripts/port_clocks.tcl) \
+  5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
+  5_2_route.odb: \
+  5_3_fillcell.odb+5_route.odb+5_route.sdc:
+TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
+TOP_MARK_ROUTE = $(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_ROUTE_STAGES)
+
+.PHONY: route-ermera_cls final-ermera_cls image-routed-ermera_cls
+route-ermera_cls: place-ermera_cls
+	@test -n "$(PIPE_ROUTED)" || (echo "route: ermera_cls needs the routed partition's views (make views-cls_pipe)"; exit 1)
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_RESULTS) $(TOP_ROUTE_STAGES)
+	@test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ROUTE_FLOW) do-4_1_cts do-4_cts
+	@$(TOP_MARK_ROUTE)
+	@grep -h '^port clocks:\|^clock rows:' $(TOP_LOGS)/4_1_cts.log
+	@test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ROUTE_FLOW) do-5_1_grt
+	@$(TOP_MARK_ROUTE)
+	@test -f $(TOP_RESULTS)/5_2_route.odb || $(TOP_ROUTE_FLOW) do-5_2_route
+	@$(TOP_MARK_ROUTE)
+	@test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(TOP_MARK_ROUTE)
+
+# Final database, DEF, netlist, parasitics and GDS
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_FINAL_STAGES = \
+  6_1_fill.odb+6_1_fill.sdc+6_final.sdc:$(call commas,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc) \
+  6_final.odb+6_final.def+6_final.v+6_final.spef: \
+  6_final.gds:$(PIPE_VIEWS)/cls_pipe.gds
+TOP_MARK_FINAL = $(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_FINAL_STAGES)
+
+final-ermera_cls: route-ermera_cls
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_RESULTS) $(TOP_FINAL_STAGES)
+	@test -f $(TOP_RESULTS)/6_1_fill.odb || $(TOP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	@$(TOP_MARK_FINAL)
+	@test -f $(TOP_RESULTS)/6_final.odb || $(TOP_ROUTE_FLOW) do-6_report
+	@$(TOP_MARK_FINAL)
+	@test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ROUTE_FLOW) do-gds
+	@$(TOP_MARK_FINAL)
+	@for kind in def gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL).$$kind; done
+	@$(PYTHON) scripts/check_bands.py --def $(TOP_FINAL).def --bands $(TOP_PLACED).def | grep -v ' band [0-9]'
+	@echo "final: ermera_cls written to $(TOP_FINAL).def and $(TOP_FINAL).gds"
+
+# Picture of the routed top
+image-routed-ermera_cls: final-ermera_cls
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen ROUTED=$(TOP_FINAL) IMAGE=$(abspath doc/images/ermera_cls_routed.png) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PIPE_LEF=$(PIPE_VIEW_LEF) openroad -gui -exit flow/ermera_cls/image_routed.tcl > $(TOP_BUILD)/image_routed.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/image_routed.log; exit 1)
+	@grep '^image:' $(TOP_BUILD)/image_routed.log

@@ -7,3 +7,4 @@ ermera_cls_place_2,ermera_cls,placement,13.7,0.0,9.0,4,n/a,984,5971,"Scan ports 
 scan_1,ermera_cls,placement,12.2,0.0,9.3,1,n/a,1618.8,10921 placed,"Chains 64 to 71 stitched after global placement. Unstitched from the same netlist: +13.8 ps, hold +9.1 ps. SS, ideal clocks, views of the placed partition. Scan shift simulation passes at both levels. Not routed."
 ermera_cls_place_3,ermera_cls,placement,13.7,0.0,9.2,4,n/a,n/a,n/a,"Reset synchronizer second stage stitched right behind its first. SS, ideal clocks, views of the placed partition. Not routed."
 cls_pipe_route_1,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Routed, supply ECO, GDS and views. WNS at SS and hold at FF from sign-off run 4 (SIGNOFF PASS). Overflow counts gcell edges at the last global route. DRC counts router and deck violations. Estimates: SRAM model typical only."
+ermera_cls_route_1,ermera_cls,partial sign-off,12.1,0.0,3.3,0,0 router (deck not run),1976.5,14255,"Views of the routed partition. Clock tree, routing, fill and GDS with the partitions merged. WNS at SS and hold at FF from the partial sign-off run (10 checks pass), timed by the partition views. Overflow counts gcell edges at the last global route. Port skew 22.4 ps at SS. drc, lvs, power and ir not run. Estimates: SRAM model typical only."

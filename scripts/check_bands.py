@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reserved M6 bands of the routed partition"""
+"""Reserved M6 bands of a routed layout"""
 
 import argparse
 import os
@@ -36,9 +36,28 @@ def def_via_shapes(parts, dbu, layer):
             old = shapes.get(name, box)
             shapes[name] = [min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3])]
         if f"+ LAYERS M5 V5 {layer}" in text or f"+ LAYERS {layer} V6 M7" in text:
-            # A generated via array: take its cut rows and enclosure as a whole
-            shapes.setdefault(name, None)
+            shapes.setdefault(name, generated_via_shape(text, dbu, layer))
     return shapes
+
+
+def generated_via_shape(text, dbu, layer):
+    """The M6 extent of a generated via array, centred on its origin; None where it is offset."""
+    numbers = {}
+    for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2)):
+        match = re.search(rf"\+ {key}((?: -?\d+){{{count}}})", text)
+        if not match:
+            return None
+        numbers[key] = [int(v) for v in match.group(1).split()]
+    if "+ ORIGIN" in text or "+ OFFSET" in text:
+        return None
+    cut_x, cut_y = numbers["CUTSIZE"]
+    space_x, space_y = numbers["CUTSPACING"]
+    rows, columns = numbers["ROWCOL"]
+    enclosure = numbers["ENCLOSURE"]
+    side_x, side_y = enclosure[:2] if f"+ LAYERS {layer} " in text else enclosure[2:]
+    half_x = (columns * cut_x + (columns - 1) * space_x + 2 * side_x) / 2 / dbu
+    half_y = (rows * cut_y + (rows - 1) * space_y + 2 * side_y) / 2 / dbu
+    return [-half_x, -half_y, half_x, half_y]
 
 
 def route_shapes(words, dbu, widths, vias, layer):
@@ -82,7 +101,7 @@ def route_shapes(words, dbu, widths, vias, layer):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the routed partition's M6 metal out of the reserved bands.")
+    parser = argparse.ArgumentParser(description="Hold the routed layout's M6 metal out of the reserved bands.")
     parser.add_argument("--def", dest="design", required=True, help="routed DEF")
     parser.add_argument("--bands", required=True, help="placed DEF, whose full-width M6 blockages mark the bands")
     parser.add_argument("--lef", default=TECH_LEF, help="technology LEF, for the vias' M6 shapes")

@@ -31,6 +31,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 supply pins from the M7 straps
+# The halo stops the spine's M6 straps 1.5 um short of the partitions' east and
+# west edges. Their pitch is out of step with the partitions' own straps, and
+# a strap that ran up to the edge covered M6 signal pins there (23 shorts and
+# 61 spacing faults at the west partitions in the first detailed route).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cls_pipe \
-  -halo {0 0 0 0}
+  -halo {1.5 0 1.5 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,42 @@
+# ermera_cls settings from the clock tree on
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Corners
+# Placement times the slow corner alone. From the clock tree on, both corners
+# are loaded, each with the partition's own view of that corner, so that hold
+# is repaired at FF against the partition's fast clock-to-output.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PIPE_VIEWS)/cls_pipe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PIPE_VIEWS)/cls_pipe_fast.lib
+
+# Clock tree
+# The tree builder reads the partitions' clock insertion from their views and
+# taps their clk pins that much earlier than the top's registers. Timing is
+# repaired in the post-tree hook, once the constraints are read again.
+export PRE_CTS_TCL = $(ERMERA_CLS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(ERMERA_CLS_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ERMERA_CLS_SDC = $(PROJECT_ROOT)/constraints/ermera_cls_func.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
+
+# Timing repair
+# Hold keeps 10 ps over the uncertainty. With 5 ps, an input port register
+# missed hold at FF by 0.5 ps in sign-off, with extracted parasitics.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ERMERA_CLS_DIR)/global_route.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock report
+# Mean clock insertion at the partition's port registers, from the routed
+# partition's own tree, in ps.
+export PIPE_PORT_CLOCK_slow = 219.8
+export PIPE_PORT_CLOCK_fast = 121.7
+
+# GDS
+# The partitions' own GDS is merged into the top's.
+export ADDITIONAL_GDS = $(PIPE_VIEWS)/cls_pipe.gds
