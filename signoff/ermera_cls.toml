@@ -1,9 +1,9 @@
 # Ermera-CLS top level, with the eight partitions as hardened blocks
-include = "signoff/ermera_cls.limits.toml"
+include = ["signoff/ermera_cls.limits.toml", "signoff/ermera_cls_sources.toml"]
 design = "design.json"
 
 [files]
-synth = "build/ermera_cls/synth.v"
+synth = "build/ermera_cls/synth/ermera_cls.v"
 def = "build/ermera_cls/final.def"
 gds = "build/ermera_cls/final.gds"
 
@@ -16,6 +16,7 @@ model = ["sim/fakeram_256x64.sv"]
 name = "cls_pipe"
 lef = "build/cls_pipe/final/cls_pipe.lef"
 gds = "build/cls_pipe/final/cls_pipe.gds"
+report = "build/signoff_cls_pipe/report.json"
 lib = { slow = "build/cls_pipe/final/cls_pipe_slow.lib", typical = "build/cls_pipe/final/cls_pipe_typical.lib", fast = "build/cls_pipe/final/cls_pipe_fast.lib" }
 
 [[mode]]
