@@ -37,6 +37,17 @@ ci: ci-scan
 
 # Sign-off of every level built to GDS, and the project's own scripts
 .PHONY: signoff
+# The top takes its views from the routed partition, which a second make call sees.
 signoff: views-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
+	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
+	$(MAKE) --no-print-directory signoff-ermera_cls
 	$(MAKE) --no-print-directory ci-scan vt-check check-ermera_cls
+
+.PHONY: signoff-ermera_cls sources-ermera_cls
+signoff-ermera_cls:
+	signoff run signoff/ermera_cls.toml -j 12 --out $(BUILD)/signoff_ermera_cls $(SIGNOFF_FLAGS)
+
+# Regenerate the committed bump sources of the top's IR check
+sources-ermera_cls: power-sources-ermera_cls
+	cp $(TOP_BUILD)/power_sources.toml signoff/ermera_cls_sources.toml
