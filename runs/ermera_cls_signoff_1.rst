@@ -1,0 +1,48 @@
+ermera_cls sign-off 1
+=====================
+
+The first whole sign-off run of the top (``signoff run signoff/ermera_cls.toml -j 12``) read the
+routed top of run ``ermera_cls_route_1``, with each partition timed by its routed views and
+counted with the power of its own passing run (``cls_pipe_signoff_1``). Function, logic, timing,
+placement, routing, grid, power and LVS passed. Three checks did not.
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 2 items passed, 43 s
+           fail unlisted/func: 65 crossings with no [[crossing]] entry: rst_n (asynchronous) to
+           u_reset_sync.first_stage_n (clk), scan_in[63] (asynchronous) to u_pipe7.scan_in[7] (clk).
+   PASS  slack        36 of 36 items passed, 55 s
+   PASS  gatesim      20 of 20 items passed, 175 s
+   PASS  clocks       10 of 10 items passed, 178 s
+   PASS  power        3 of 3 items passed, 208 s
+   PASS  lvs          7 of 7 items passed, 537 s
+   FAIL  ir           0 of 2 items passed, 574 s
+           fail drop/VDD: 4.661 % (at most 2.5), 32.6 mV at u_pipe6 (214.091, 73.312)
+           fail drop/VSS: 4.6149 % (at most 2.5), 32.3 mV at u_pipe7 (277.088, 70.153)
+
+Crossings
+---------
+
+The reset and the functional-mode scan inputs had no entry. The configuration now lists the reset
+into ``u_reset_sync`` as a reset crossing and ``scan_in`` into the partitions as static, with its
+reason, and ``--only crossings`` passes (4 of 4 items).
+
+IR drop
+-------
+
+Every partition reads its worst drop, 30.7 to 32.6 mV, at one point on its spine-side edge
+(x = 214.09 um for the west copies). The check draws each partition's whole current, 122.4 mW at
+0.7 V, at the supply pins of its abstract, and that abstract carries pin shapes on M1, M2 and M5
+at the die edge as well as its M6 pins. The top's M7 straps stop short of that edge since the
+1.5 um halo that cleared the router violations of run ``ermera_cls_route_1``. The top's own worst
+cell, at the north edge, reads 22.5 mV (3.2%), so the top grid is also short of its 2.5% without
+the partitions' pins. The plan puts the partition's supply pins on M6 only. The fix is to write
+the partition's supply pins on M6 alone and to strengthen the top's straps over the north zone,
+which needs the partition's and the top's layouts rebuilt. It was not made in this run.
+
+Not finished
+------------
+
+The DRC deck runs in 628 windows at the top, and 241 of them had finished after 20 minutes. The
+record check has no row for the top in ``runs/signoff.csv`` until a whole run is made with
+``--record``.
