@@ -8,36 +8,41 @@ merge chooses between the exact hit, the deepest range hit and the port default.
 `ermera_cls`, stacks the partitions in four mirrored rows along a central spine and holds the key
 and result port registers, the row stations and the in-band configuration decoder.
 
-<img src="doc/images/ermera_cls_placed.png" width="260" alt="Placed top level with the eight partitions">
+<img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
-**Closed:** the partition `cls_pipe` is signed off: the whole sign-off run gives `SIGNOFF PASS`
-(run `cls_pipe_signoff_1`, fourth run; [routed picture](doc/images/cls_pipe_routed.png)).
-**Open:** the top `ermera_cls` is placed and stitched but has no clock tree, routing or GDS, so the
-design as a whole is **not signed off**. Flat timing across both levels, the bus plan table, the
-top's IR drop and the measured latency in netlist simulation of the top are not done yet.
+**Closed:** the partition `cls_pipe` is signed off: its whole sign-off run gives `SIGNOFF PASS`
+(run `cls_pipe_signoff_1`; [routed partition](doc/images/cls_pipe_routed.png)).
+**Open:** the top `ermera_cls` is routed and merged to GDS, and its first whole sign-off run passes
+function, logic, timing, routing, power and LVS, but fails static IR drop (4.66% against 2.5%),
+has no record row yet, and its DRC deck did not finish in the session. The design as a whole is
+therefore **not signed off**. Flat timing across both levels, the bus plan table, the port
+budgets against the routed top and the top's latency in netlist simulation are not done yet.
+[signoff/pending](signoff/pending) lists every open item with its figure.
 
 ## Targets and results
 
-Figures come from commit `f377977` and the runs named in [runs/runs.csv](runs/runs.csv). Paths
-through the SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates.
-Top figures are from placement with ideal clocks.
+Figures come from commit `9a263fe` and the runs named in [runs/runs.csv](runs/runs.csv):
+`cls_pipe_signoff_1` for the partition and `ermera_cls_route_1` and `ermera_cls_signoff_1` for
+the top. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, and the top
+is timed by the partition's views, so they are estimates.
 
-| Target | Specification | Partition (signed off) | Top (placed) |
+| Target | Specification | Partition (signed off) | Top (routed, not signed off) |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +13.7 ps (`ermera_cls_place_3`) |
-| Hold at FF | met | +9.0 ps | +9.2 ps at SS; FF not run |
-| Clock uncertainty | 25 ps setup, 8 ps hold | in the constraints, checked by sign-off | in the constraints |
-| Key input delay | 330 ps | station budget 500 ps | in the constraints, early sign-off passes |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +12.1 ps |
+| Hold at FF | met | +9.0 ps | +3.3 ps |
+| Clock uncertainty | 25 ps setup, 8 ps hold | in the constraints, checked by sign-off | as for the partition |
+| Key input delay | 330 ps | station budget 500 ps | met by sign-off's sdc and slack checks |
 | Result output delay | 415 ps | station budget 500 ps | as above |
 | Configuration delay | 455 ps both ways | station budget 500 ps | as above |
-| SLVT share | at most 25% of cells | 2.9% | 10.2% |
+| Port register skew | within sign-off's bound | 10.8 ps | 22.4 ps |
+| SLVT share | at most 25% of cells | 2.9% | 12.1% |
 | Partition outline | 3:2, short side on the spine, 52% start | 217.96 x 145.32 um, 52.0% | |
 | Top channels | at most 10 um | | 5.04 um |
-| Static IR drop, SRAM at 2 mW | 0.5% partition + 2.5% top | 0.435% (VDD), 0.423% (VSS) | not run |
-| Lookups per cycle | 8 | | 8.000 (testbench workload, RTL and partition netlists) |
+| Static IR drop, SRAM at 2 mW | 0.5% partition + 2.5% top | 0.435% (VDD), 0.423% (VSS) | **4.661% (VDD), 4.615% (VSS): missed** |
+| Lookups per cycle | 8 | | 8.000 (testbench workload, RTL and netlists) |
 | Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every result, spread 0 (RTL) |
-| Cells | partition about 22,000, top about 14,000 | 9,266 routed, without taps | 5,971 synthesized |
-| DRC | none | 0 markers | not routed |
+| Cells, as placed | partition about 22,000, top about 14,000 | 9,266 without taps | 14,255 without taps |
+| DRC and LVS | clean | 0 markers, LVS clean | LVS clean; DRC not finished |
 
 ## Using it
 
