@@ -4,7 +4,8 @@ ermera_cls sign-off 1
 The first whole sign-off run of the top (``signoff run signoff/ermera_cls.toml -j 12``) read the
 routed top of run ``ermera_cls_route_1``, with each partition timed by its routed views and
 counted with the power of its own passing run (``cls_pipe_signoff_1``). Function, logic, timing,
-placement, routing, grid, power and LVS passed. Three checks did not.
+placement, routing, grid, power, LVS, levels and goals passed, 26 checks in all, and the verdict
+was ``SIGNOFF FAIL ermera_cls`` on crossings, ir, drc and record.
 
 .. code-block:: text
 
@@ -19,6 +20,10 @@ placement, routing, grid, power and LVS passed. Three checks did not.
    FAIL  ir           0 of 2 items passed, 574 s
            fail drop/VDD: 4.661 % (at most 2.5), 32.6 mV at u_pipe6 (214.091, 73.312)
            fail drop/VSS: 4.6149 % (at most 2.5), 32.3 mV at u_pipe7 (277.088, 70.153)
+   FAIL  drc          3 of 4 items passed, 1813 s
+           fail rule/M4.S.2: 114 of 'Min. horizontal spacing between M4 : 40nm' at (301.11, 155.57)
+           in ermera_cls, (301.14, 155.57) in ermera_cls, (301.11, 150.97) in ermera_cls and 111 more
+   SIGNOFF FAIL ermera_cls (not signed off): 26 passed; failed: crossings, ir, drc, record
 
 Crossings
 ---------
@@ -40,9 +45,15 @@ the partitions' pins. The plan puts the partition's supply pins on M6 only. The 
 the partition's supply pins on M6 alone and to strengthen the top's straps over the north zone,
 which needs the partition's and the top's layouts rebuilt. It was not made in this run.
 
-Not finished
-------------
+DRC
+---
 
-The DRC deck runs in 628 windows at the top, and 241 of them had finished after 20 minutes. The
-record check has no row for the top in ``runs/signoff.csv`` until a whole run is made with
-``--record``.
+The deck ran on 628 of the die's 3,136 windows and found 114 markers of M4.S.2, the first at
+(301.11, 155.57) um. That point lies over ``u_pipe5``, 32.7 um east of its spine edge and 4.7 um
+above its lower edge, and the partition alone has no such marker (run ``cls_pipe_signoff_1``). The
+markers were not read further in this run, so their cause is open.
+
+Record
+------
+
+``runs/signoff.csv`` has no row for the top until a whole run is made with ``--record``.

@@ -13,8 +13,8 @@ and result port registers, the row stations and the in-band configuration decode
 **Closed:** the partition `cls_pipe` is signed off: its whole sign-off run gives `SIGNOFF PASS`
 (run `cls_pipe_signoff_1`; [routed partition](doc/images/cls_pipe_routed.png)).
 **Open:** the top `ermera_cls` is routed and merged to GDS, and its first whole sign-off run passes
-function, logic, timing, routing, power and LVS, but fails static IR drop (4.66% against 2.5%),
-has no record row yet, and its DRC deck did not finish in the session. The design as a whole is
+function, logic, timing, routing, power, LVS and levels, but fails static IR drop (4.66% against
+2.5%) and DRC (114 M4 spacing markers over one partition), and has no record row yet. The design as a whole is
 therefore **not signed off**. Flat timing across both levels, the bus plan table, the port
 budgets against the routed top and the top's latency in netlist simulation are not done yet.
 [signoff/pending](signoff/pending) lists every open item with its figure.
@@ -42,7 +42,7 @@ is timed by the partition's views, so they are estimates.
 | Lookups per cycle | 8 | | 8.000 (testbench workload, RTL and netlists) |
 | Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every result, spread 0 (RTL) |
 | Cells, as placed | partition about 22,000, top about 14,000 | 9,266 without taps | 14,255 without taps |
-| DRC and LVS | clean | 0 markers, LVS clean | LVS clean; DRC not finished |
+| DRC and LVS | clean | 0 markers, LVS clean | LVS clean; **114 M4.S.2 markers: missed** |
 
 ## Using it
 
