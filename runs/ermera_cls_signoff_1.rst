@@ -49,9 +49,11 @@ DRC
 ---
 
 The deck ran on 628 of the die's 3,136 windows and found 114 markers of M4.S.2, the first at
-(301.11, 155.57) um. That point lies over ``u_pipe5``, 32.7 um east of its spine edge and 4.7 um
-above its lower edge, and the partition alone has no such marker (run ``cls_pipe_signoff_1``). The
-markers were not read further in this run, so their cause is open.
+(301.11, 155.57) um. Read from the window reports, every marker lies inside a partition copy, at
+x = 34, 185, 301 and 453 um of the die, which is about 33 and 185 um from the spine edge in the
+west (MY) and east (R0) copies alike. The partition's own run found none (run
+``cls_pipe_signoff_1``), which may mean that its windows did not cover those places, or that the
+merge adds a shape there. The cause is open.
 
 Record
 ------

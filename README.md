@@ -14,7 +14,7 @@ and result port registers, the row stations and the in-band configuration decode
 (run `cls_pipe_signoff_1`; [routed partition](doc/images/cls_pipe_routed.png)).
 **Open:** the top `ermera_cls` is routed and merged to GDS, and its first whole sign-off run passes
 function, logic, timing, routing, power, LVS and levels, but fails static IR drop (4.66% against
-2.5%) and DRC (114 M4 spacing markers over one partition), and has no record row yet. The design as a whole is
+2.5%) and DRC (114 M4 spacing markers inside the partition copies), and has no record row yet. The design as a whole is
 therefore **not signed off**. Flat timing across both levels, the bus plan table, the port
 budgets against the routed top and the top's latency in netlist simulation are not done yet.
 [signoff/pending](signoff/pending) lists every open item with its figure.
