@@ -105,7 +105,7 @@ PIPE_ROUTE_STAGES = \
   5_1_grt.odb+5_1_grt.sdc:flow/cls_pipe/global_route.tcl \
   5_2_route.odb: \
   5_3_fillcell.odb: \
-  5_route.odb+5_route.sdc:flow/cls_pipe/eco_power.tcl
+  5_route.odb+5_route.sdc:flow/cls_pipe/eco_power.tcl,flow/cls_pipe/eco_vias.tcl
 PIPE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(PIPE_ROUTE_CONFIG)) WORK_HOME=$(PIPE_BUILD) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'

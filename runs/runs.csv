@@ -9,3 +9,4 @@ ermera_cls_place_3,ermera_cls,placement,13.7,0.0,9.2,4,n/a,n/a,n/a,"Reset synchr
 cls_pipe_route_1,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Routed, supply ECO, GDS and views. WNS at SS and hold at FF from sign-off run 4 (SIGNOFF PASS). Overflow counts gcell edges at the last global route. DRC counts router and deck violations. Estimates: SRAM model typical only."
 ermera_cls_route_1,ermera_cls,partial sign-off,12.1,0.0,3.3,0,0 router (deck not run),1976.5,14255,"Views of the routed partition. Clock tree, routing, fill and GDS with the partitions merged. WNS at SS and hold at FF from the partial sign-off run (10 checks pass), timed by the partition views. Overflow counts gcell edges at the last global route. Port skew 22.4 ps at SS. drc, lvs, power and ir not run. Estimates: SRAM model typical only."
 ermera_cls_signoff_1,ermera_cls,sign-off,12.1,0.0,3.3,0,114 (M4.S.2),1976.5,14255,"Whole run: 26 pass; FAIL crossings (listed since; passes alone), ir 4.661% VDD, drc 114 M4.S.2 inside partition copies, record (no row). LVS clean. Estimates: SRAM model typical only; partitions timed by their views."
+cls_pipe_signoff_2,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Supply vias beside SRAM signal pins taken out by the ECO stage (54). SIGNOFF PASS. DRC on 66 of 330 windows. Abstract with supply pins on M6 only. Estimates: SRAM model typical only."

@@ -122,8 +122,10 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-# Fill the rows again and save
+# Fill the rows again, take out the supply vias that crowd SRAM pins, and save
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join [file dirname [info script]] eco_vias.tcl]
+cls_pipe_eco_vias
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
