@@ -106,6 +106,88 @@ if {$low < $top} {
   lappend rects "RECT $left $low $right $top ;"
 }
 set text [string replace $text {*}$span "LAYER M6 ;\n     [join $rects "\n     "]"]
+
+# Keep the supply pins on M6 alone
+# The abstract also shows the rails' ends at the outline on M1 and M2, and an M5
+# strap's, as supply pins. The top joins the partition on its M6 straps only.
+#
+# Cut each M6 pin into pieces, one around every M5 strap of its net that it
+# crosses. The partition draws its current from M6 at those crossings, and the
+# top's IR analysis draws a block's current at the middle of each pin shape:
+# from whole straps it drew it all at x = 109 um, 2 um from the nearest M7 via.
+set m5 [[$block getTech] findLayer M5]
+foreach supply {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set strap_x($supply) [lsort -real -unique $centres]
+  if {![llength $strap_x($supply)]} {
+    utl::error FLW 14 "No M5 straps of $supply in [$block getName]."
+  }
+}
+
+proc pin_pieces {rect centres} {
+  lassign $rect x0 y0 x1 y1
+  set inside {}
+  foreach x $centres {
+    if {$x > $x0 && $x < $x1} {
+      lappend inside $x
+    }
+  }
+  set cuts {}
+  for {set i 1} {$i < [llength $inside]} {incr i} {
+    lappend cuts [format %.3f [expr {([lindex $inside $i-1] + [lindex $inside $i]) / 2}]]
+  }
+  set pieces {}
+  set left $x0
+  foreach cut [concat $cuts [list $x1]] {
+    lappend pieces [list $left $y0 $cut $y1]
+    set left $cut
+  }
+  return $pieces
+}
+
+set lines {}
+set pieces 0
+set supply ""
+set keep 1
+set kept 0
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> name]} {
+    set supply $name
+  } elseif {$supply ne "" && [regexp "^\\s*END $supply\\s*\$" $line]} {
+    set supply ""
+    set keep 1
+  } elseif {$supply ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    set keep [expr {$layer eq "M6"}]
+  } elseif {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    if {$keep} {
+      incr kept
+      foreach piece [pin_pieces [list $x0 $y0 $x1 $y1] $strap_x($supply)] {
+        lappend lines "${indent}RECT [join $piece] ;"
+        incr pieces
+      }
+      continue
+    }
+    incr dropped
+  } elseif {$supply ne "" && [regexp {^\s*END\s*$} $line]} {
+    set keep 1
+  }
+  if {$keep} {
+    lappend lines $line
+  }
+}
+set text [join $lines "\n"]
+puts "views: supply pins keep $kept M6 shapes, as $pieces pieces, and drop $dropped on other layers"
+if {!$kept} {
+  utl::error FLW 13 "The abstract of [$block getName] has no M6 supply pins."
+}
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
