@@ -63,6 +63,13 @@ export MACRO_PLACE_HALO = 0 0
 
 # Power grid
 export PDN_TCL = $(ERMERA_CLS_DIR)/pdn.tcl
+# The M5 straps' pitch and offset are shared with the pin placer, which keeps
+# the north edge's M5 pins clear of them. The offset puts a strap pair 0.4 um
+# inside the west end of the spine's rows. At a 10.8 um pitch from 1.5 um, the
+# nearest pair stood 8.3 um along the rails from a clock buffer at that end,
+# which dropped 16.8 mV.
+export TOP_M5_STRAP_PITCH = 5.4
+export TOP_M5_STRAP_OFFSET = 4.3
 
 # Placement
 # At a target density of 0.5 the placer spread the crowded north zone out to

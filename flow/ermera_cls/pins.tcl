@@ -58,32 +58,50 @@ if {[lsort $grouped] ne [lsort $ports]} {
 
 # Share the north edge out by pin count
 # Each side keeps 10 um clear at the corner and 2 um at the clock, and its pins
-# stand evenly spaced on M5 tracks.
+# stand evenly spaced on the free M5 tracks. A pin within 0.2 um of an M5 strap
+# cuts that strap short of the top row's outer rail, and the port buffers in
+# that row then hung on 150 um of bare rail (22.5 mV, run ermera_cls_signoff_1).
 set corner 10.0
 set gap 2.0
 proc place_side {groups left right y} {
   set block [ord::get_db_block]
   set m5 [[ord::get_db_tech] findLayer M5]
-  set tracks [[$block findTrackGrid $m5] getGridX]
+  set pitch $::env(TOP_M5_STRAP_PITCH)
+  set offset $::env(TOP_M5_STRAP_OFFSET)
+  set clear 0.2
+  set free {}
+  foreach track [[$block findTrackGrid $m5] getGridX] {
+    set x [ord::dbu_to_microns $track]
+    if {$x < $left || $x > $right} {
+      continue
+    }
+    set phase [expr {fmod($x - $offset + $clear, $pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $pitch}]
+    }
+    if {$phase > 2 * $clear + 0.192} {
+      lappend free $x
+    }
+  }
   set count 0
   foreach group $groups {
     incr count [llength $group]
   }
-  set pitch [expr {($right - $left) / $count}]
+  if {$count > [llength $free]} {
+    utl::error FLW 5 "$count pins for [llength $free] free M5 tracks from $left to $right um."
+  }
   set size [list [ord::dbu_to_microns [$m5 getWidth]] 0.5]
   set y [expr {$y - 0.25}]
   set slot 0
   foreach group $groups {
     foreach port $group {
-      set x [ord::microns_to_dbu [expr {$left + ($slot + 0.5) * $pitch}]]
-      set track [lsearch -sorted -integer -bisect $tracks $x]
-      set track_x [ord::dbu_to_microns [lindex $tracks $track]]
+      set track_x [lindex $free [expr {int(($slot + 0.5) * [llength $free] / $count)}]]
       place_pin -pin_name $port -layer M5 -location [list $track_x $y] \
         -pin_size $size -force_to_die_boundary
       incr slot
     }
   }
-  puts "pins: [llength $groups] groups, $count pins from $left to $right um"
+  puts "pins: [llength $groups] groups, $count pins on [llength $free] free M5 tracks from $left to $right um"
 }
 place_side $west_groups $corner [expr {$clk_x - $gap}] $die_height
 place_side $east_groups [expr {$clk_x + $gap}] [expr {$die_width - $corner}] $die_height
