@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Static IR drop of both levels"""
+
+import argparse
+import json
+import re
+import sys
+
+RAILS = ("VDD", "VSS")
+ITEM = re.compile(r"^(?P<pct>\d+(?:\.\d+)?) % \(at most (?P<limit>\d+(?:\.\d+)?)\), (?P<mv>\d+(?:\.\d+)?) mV at (?P<where>.+)$")
+
+
+class Missing(Exception):
+    pass
+
+
+def read_drops(path, level):
+    """Worst static drop of each rail from one sign-off report, in percent."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except OSError as error:
+        raise Missing(f"{level}: no report {path} ({error.strerror})")
+    except json.JSONDecodeError as error:
+        raise Missing(f"{level}: {path} is not JSON ({error})")
+
+    if "ir" in report.get("not_run", []):
+        raise Missing(f"{level}: the ir check was not run in {path}")
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise Missing(f"{level}: {path} has no ir check")
+    faults = []
+    if check.get("status") != "pass":
+        faults.append(f"{level}: the ir check reads {check.get('status')} in {path}")
+
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        rail = name[len("drop/"):]
+        match = ITEM.match(item.get("text", "").strip())
+        if not match:
+            raise Missing(f"{level}: unread ir item {name}: {item.get('text')!r}")
+        drops[rail] = {
+            "pct": float(match.group("pct")),
+            "limit": float(match.group("limit")),
+            "mv": float(match.group("mv")),
+            "where": match.group("where"),
+            "status": item.get("status"),
+        }
+    for rail in RAILS:
+        if rail not in drops:
+            raise Missing(f"{level}: no drop/{rail} item in the ir check of {path}")
+
+    # Hold the items to the report's own figure, which is the worse rail
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if figure is None:
+        raise Missing(f"{level}: {path} has no ir_drop_pct figure")
+    worst = max(drops[rail]["pct"] for rail in RAILS)
+    if abs(worst - figure) > 0.001 * max(1.0, figure):
+        raise Missing(f"{level}: the worse rail reads {worst:.4f}% but ir_drop_pct is {figure:.4f}%")
+    return drops, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that the two levels' static IR drops add to at most the limit.")
+    parser.add_argument("--partition", required=True, help="sign-off report of cls_pipe")
+    parser.add_argument("--top", required=True, help="sign-off report of ermera_cls")
+    parser.add_argument("--limit", type=float, required=True, help="limit of the sum, percent of the supply")
+    args = parser.parse_args()
+
+    print(f"ir_sum: reading {args.partition} and {args.top}", flush=True)
+    errors = []
+    levels = {}
+    for level, path in (("cls_pipe", args.partition), ("ermera_cls", args.top)):
+        try:
+            levels[level], faults = read_drops(path, level)
+            errors.extend(faults)
+        except Missing as error:
+            errors.append(str(error))
+
+    # Add the rails where both levels could be read
+    if len(levels) == 2:
+        for rail in RAILS:
+            partition, top = levels["cls_pipe"][rail], levels["ermera_cls"][rail]
+            total = partition["pct"] + top["pct"]
+            over = total > args.limit
+            print(f"ir_sum: {'over' if over else 'ok  '} {rail}: cls_pipe {partition['pct']:.4f}% "
+                  f"({partition['mv']:.2f} mV at {partition['where']}, {partition['status']}) + ermera_cls "
+                  f"{top['pct']:.4f}% ({top['mv']:.2f} mV at {top['where']}, {top['status']}) = {total:.4f}% "
+                  f"(at most {args.limit:g})")
+            if over:
+                errors.append(f"{rail}: the levels' drops add to {total:.4f}%, over {args.limit:g}%")
+
+    for error in errors:
+        print(f"ir_sum: FAIL {error}")
+    if errors:
+        sys.exit(1)
+    print("ir_sum: both rails within the limit")
+
+
+if __name__ == "__main__":
+    main()
