@@ -117,8 +117,12 @@ set text [string replace $text {*}$span "LAYER M6 ;\n     [join $rects "\n     "
 # from whole straps it drew it all at x = 109 um, 2 um from the nearest M7 via.
 set m5 [[$block getTech] findLayer M5]
 foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    utl::error FLW 15 "No supply net $supply in [$block getName]."
+  }
   set centres {}
-  foreach swire [[$block findNet $supply] getSWires] {
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
         lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
