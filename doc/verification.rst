@@ -149,9 +149,17 @@ Runs
 
 Every run starts with a reset of the minimum length from the start state, with keys in the first
 three edges after it. Outputs are judged from the fourth edge of that reset in force on, so a
-random start state has been cleared everywhere. Every run has a watchdog of 400,000 edges and ends with ``BENCH PASS`` only
-if nothing failed. Otherwise it lists each mismatch with the edge, the values seen and the values
-expected, and ends with ``BENCH FAIL``.
+random start state has been cleared everywhere. Every run has a watchdog of 400,000 edges and ends
+with ``BENCH PASS`` only if nothing failed. Otherwise it lists each mismatch with the edge, the
+values seen and the values expected, and ends with ``BENCH FAIL``.
+
+Every wait inside a test has its own limit as well. A wait that reaches its limit with beats still
+queued, responses pending or results missing ends the run with a timeout mismatch and
+``BENCH FAIL``. The drain after a table build allows 20,000 edges plus 32 for each request queued
+to the busiest instance and for each read, because an instance executes its requests one at a time
+and a port default write retires 23 edges after the partition's input register. Lookups therefore
+start only once the tables are written. Each random number is drawn in a statement of its own, so
+both simulators draw the same stimulus from a seed and give equal edge counts.
 
 Rules the testbench applies
 ---------------------------
