@@ -375,7 +375,7 @@ Power
      -
    * - M5
      - Straps 0.12 um wide, 5.4 um pitch
-     - Straps 0.12 um wide, 10.8 um pitch
+     - Straps 0.12 um wide, 5.4 um pitch, a pair just inside the west end of the spine's rows
    * - M6
      - Straps 0.288 um wide, 5.4 um pitch, between the reserved bands, as supply pins
      - Straps 0.288 um wide, 5.4 um pitch, off the partitions and the reserved bands
@@ -412,6 +412,17 @@ decides whether the M5 straps over the SRAM rows need half the pitch, which woul
 The kit's RC file gives no resistance for M8 and M9, so the top's figure comes from the IR check
 as well. With each bump taken as a single point, an earlier estimate put the top near 2%, which is
 why the pads are modelled and the top gets the larger share.
+
+The IR check takes each partition from its abstract and draws its current at the middle of every
+supply pin shape. Whole M6 straps as pins put each partition's 175 mA at x = 109 um, 2 um of M6
+from the nearest M7 via, and the top read 4.66%. The abstract therefore gives every M6 strap as
+pieces, one around each of the partition's M5 straps of that net, which is where the partition
+draws its current from M6. Its supply pins are on M6 alone. The top's own cells then read 2.4% at
+the west end of the spine's rows, 8.3 um of rail from the nearest M5 pair, and 3.2% in the top row
+under the north pins, whose M5 pins had cut the straps short of that row's outer rail. The M5
+pitch was halved with a pair just inside the rows' west end, and the pin placer keeps the north
+pins 0.2 um clear of the straps. The routed top (run ``ermera_cls_signoff_3``) drops 0.57% on VDD
+and 0.62% on VSS, and with the partition's 0.43% both rails stay near 1%, against 3%.
 
 Budgets
 -------

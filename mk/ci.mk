@@ -8,11 +8,11 @@ CI_DIR = $(BUILD)/ci
 ci: ci-function ci-flow ci-top
 	@echo "ci: every check passed"
 
-# Testbench and mutants at both levels
+# Testbench, mutants and coverage at both levels
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
-	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
+	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
+	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
 
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls

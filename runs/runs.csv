@@ -10,3 +10,7 @@ cls_pipe_route_1,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Routed, supply 
 ermera_cls_route_1,ermera_cls,partial sign-off,12.1,0.0,3.3,0,0 router (deck not run),1976.5,14255,"Views of the routed partition. Clock tree, routing, fill and GDS with the partitions merged. WNS at SS and hold at FF from the partial sign-off run (10 checks pass), timed by the partition views. Overflow counts gcell edges at the last global route. Port skew 22.4 ps at SS. drc, lvs, power and ir not run. Estimates: SRAM model typical only."
 ermera_cls_signoff_1,ermera_cls,sign-off,12.1,0.0,3.3,0,114 (M4.S.2),1976.5,14255,"Whole run: 26 pass; FAIL crossings (listed since; passes alone), ir 4.661% VDD, drc 114 M4.S.2 inside partition copies, record (no row). LVS clean. Estimates: SRAM model typical only; partitions timed by their views."
 cls_pipe_signoff_2,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Supply vias beside SRAM signal pins taken out by the ECO stage (54). SIGNOFF PASS. DRC on 66 of 330 windows. Abstract with supply pins on M6 only. Estimates: SRAM model typical only."
+ermera_cls_route_2,ermera_cls,partial sign-off,n/a,n/a,n/a,0,0 router (deck not run),n/a,n/a,"Abstract with supply pins on M6 only; north pins kept off the M5 straps. IR check alone: 4.661% VDD at every partition (current drawn at the middle of each M6 pin); top cells at most 16.8 mV. Timing not judged."
+ermera_cls_route_3,ermera_cls,sign-off,13.0,0.0,6.6,0,0,1926.5,14026,"Abstract M6 pins in pieces at the partition's M5 straps; top M5 pitch 5.4 um. Port skew 7.9 ps at SS. SLVT 13.6%. Figures from run ermera_cls_signoff_3. Estimates: SRAM model typical only; partitions timed by their views."
+ermera_cls_signoff_2,ermera_cls,partial sign-off,n/a,n/a,n/a,0,n/a,1926.5,14026,"On ermera_cls_route_3. IR 0.567% VDD, 0.619% VSS; failed on pending rows that no longer failed; stopped during DRC."
+ermera_cls_signoff_3,ermera_cls,sign-off,13.0,0.0,6.6,0,0,1926.5,14026,"Whole run with --record: SIGNOFF PASS, 29 checks. IR 0.567% VDD, 0.619% VSS. DRC on 628 of 3136 windows. Estimates: SRAM model typical only; partitions timed by their views."
