@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Flat timing sessions of both levels"""
+
+import argparse
+import gzip
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+INPUTS = ("top_netlist", "top_spef", "pipe_netlist", "pipe_spef")
+SCRIPTS = ("scripts/flat_timing.tcl", "scripts/flat_timing.py")
+
+# Warnings that the kit's own libraries raise on every read
+KNOWN_WARNINGS = ("Warning 1212:",)
+
+REQUIRED = ("mode", "corner", "check", "pipes", "reference_pin", "reference_latency", "unannotated_loaded",
+            "unannotated_dangling", "partially_annotated", "unconstrained", "worst_slack", "tns",
+            "failing_endpoints", "worst_start", "worst_end", "top_mean", "seconds", "complete")
+
+
+def say(text):
+    print(f"flat: {text}", flush=True)
+
+
+def digest(path):
+    total = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            total.update(block)
+    return total.hexdigest()
+
+
+def session_dir(build, mode, corner):
+    return os.path.join(build, f"{mode}_{corner}")
+
+
+def describe_inputs(args):
+    """Path, time, size and digest of every input, and the settings that change a session."""
+    found = {}
+    for name in INPUTS:
+        path = getattr(args, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            sys.exit(f"flat: FAIL missing input {path}")
+        status = os.stat(path)
+        found[name] = {"path": path, "modified": time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(status.st_mtime)),
+                       "bytes": status.st_size, "sha256": digest(path)}
+    settings = {"libs_slow": args.libs_slow.split(), "libs_fast": args.libs_fast.split(),
+                "sdc": {mode: digest(getattr(args, f"sdc_{mode}")) for mode in MODES},
+                "scripts": {name: digest(name) for name in SCRIPTS}, "threads": args.threads}
+    return found, settings
+
+
+def snapshot(args, build, found):
+    """Copy the inputs, so that a layout run that rewrites them cannot change a session midway."""
+    folder = os.path.join(build, "inputs")
+    os.makedirs(folder, exist_ok=True)
+    copies = {}
+    for name, entry in found.items():
+        copy = os.path.join(folder, f"{name}{os.path.splitext(entry['path'])[1]}")
+        shutil.copy2(entry["path"], copy)
+        if digest(copy) != entry["sha256"]:
+            sys.exit(f"flat: FAIL {entry['path']} changed while it was copied")
+        copies[name] = copy
+    return copies
+
+
+def patch_libraries(paths, folder):
+    """Copies of the libraries that hold clock gates, with the gated clock's condition removed.
+
+    The timer evaluates the condition of the gate's clock arc, (ENA) + (!ENA * SE),
+    as unknown where scan_en is held high, and then cuts the clock at every gate, so
+    that in shift mode most registers lose their clock."""
+    os.makedirs(folder, exist_ok=True)
+    patched = []
+    # The kit's fast RVT SIMPLE library is linked under two names; read it once.
+    for path in dict.fromkeys(os.path.realpath(path) for path in paths):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            lines = handle.readlines()
+        gates = sum(1 for line in lines if re.match(r"\s*cell \(ICG", line))
+        if not gates:
+            patched.append(path)
+            continue
+        kept = []
+        groups = []
+        removed = 0
+        for line in lines:
+            if (groups[-3:] == ["cell", "pin GCLK", "timing"] and line.strip() == 'when : "(ENA) + (!ENA * SE)";'):
+                removed += 1
+                continue
+            kept.append(line)
+            for name in re.findall(r"(\w+)\s*\(([^)]*)\)\s*\{", line):
+                groups.append(f"pin {name[1]}" if name[0] == "pin" else name[0])
+            opened = line.count("{") - len(re.findall(r"(\w+)\s*\(([^)]*)\)\s*\{", line))
+            groups.extend(["group"] * opened)
+            for _ in range(line.count("}")):
+                groups.pop()
+        if groups or removed != gates:
+            sys.exit(f"flat: FAIL {path}: {gates} clock gates, {removed} gated clock conditions removed")
+        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
+        with open(copy, "w") as handle:
+            handle.writelines(kept)
+        patched.append(copy)
+    return patched
+
+
+def stream(process, log):
+    with open(log, "w") as handle:
+        for line in process.stdout:
+            handle.write(line)
+            if line.startswith("flat: "):
+                print(line.rstrip(), flush=True)
+
+
+def run_sessions(args):
+    build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
+    found, settings = describe_inputs(args)
+    record_file = os.path.join(build, "inputs.json")
+    wanted = {"inputs": found, "settings": settings}
+    if os.path.exists(record_file) and not args.force:
+        with open(record_file) as handle:
+            done = json.load(handle)
+        same = {name: {key: entry[key] for key in ("path", "bytes", "sha256")} for name, entry in found.items()}
+        kept = {name: {key: entry.get(key) for key in ("path", "bytes", "sha256")}
+                for name, entry in done.get("inputs", {}).items()}
+        if kept == same and done.get("settings") == settings and done.get("complete"):
+            say(f"sessions of {found['top_netlist']['modified']} and {found['pipe_netlist']['modified']} are current")
+            return 0
+    if os.path.exists(record_file):
+        os.remove(record_file)
+
+    copies = snapshot(args, build, found)
+    libraries = {corner: patch_libraries(getattr(args, f"libs_{corner}").split(), os.path.join(build, "liberty"))
+                 for corner in CORNERS}
+    copied = [path for path in libraries["slow"] + libraries["fast"] if path.startswith(build)]
+    say(f"clock gate conditions removed in {len(copied)} library copies")
+    for name in INPUTS:
+        say(f"{name} {found[name]['path']} of {found[name]['modified']} UTC, sha256 {found[name]['sha256'][:12]}")
+
+    # Start the four sessions side by side
+    sessions = []
+    for mode in MODES:
+        for corner in CORNERS:
+            folder = session_dir(build, mode, corner)
+            shutil.rmtree(folder, ignore_errors=True)
+            os.makedirs(folder)
+            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=folder,
+                               FLAT_LIBS=" ".join(libraries[corner]), FLAT_SDC=os.path.abspath(getattr(args, f"sdc_{mode}")),
+                               FLAT_TOP_NETLIST=copies["top_netlist"], FLAT_TOP_SPEF=copies["top_spef"],
+                               FLAT_PIPE_NETLIST=copies["pipe_netlist"], FLAT_PIPE_SPEF=copies["pipe_spef"])
+            command = [args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                       os.path.abspath("scripts/flat_timing.tcl")]
+            process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL, text=True)
+            reader = threading.Thread(target=stream, args=(process, os.path.join(folder, "session.log")))
+            reader.start()
+            sessions.append((mode, corner, folder, process, reader, time.time()))
+            say(f"{mode} {corner} started, {args.threads} thread")
+
+    # Wait for every session and check its log
+    failed = 0
+    deadline = time.time() + args.timeout
+    for mode, corner, folder, process, reader, start in sessions:
+        try:
+            status = process.wait(timeout=max(1, deadline - time.time()))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            status = "time-out"
+        reader.join()
+        problems = session_problems(folder)
+        if status != 0 or problems:
+            failed += 1
+            say(f"FAIL {mode} {corner} session: exit {status}; " + "; ".join(problems[:5]))
+        else:
+            say(f"{mode} {corner} session done in {time.time() - start:.0f} s")
+    if failed:
+        return 1
+    wanted["complete"] = True
+    with open(record_file, "w") as handle:
+        json.dump(wanted, handle, indent=1)
+    return 0
+
+
+def session_problems(folder):
+    """Errors, unexpected warnings and missing results of one session."""
+    problems = []
+    log = os.path.join(folder, "session.log")
+    if not os.path.exists(log):
+        return ["no session log"]
+    with open(log) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith(KNOWN_WARNINGS):
+                continue
+            if text.startswith(("Error", "Warning", "[ERROR", "[WARNING")) or "error" in text.lower().split(":")[0]:
+                problems.append(text[:200])
+    results, problem = read_results(folder)
+    if problem:
+        problems.append(problem)
+    return problems
+
+
+def read_results(folder):
+    path = os.path.join(folder, "results.tsv")
+    if not os.path.exists(path):
+        return None, "no results.tsv"
+    results = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if not fields[0]:
+                return None, f"results.tsv line {number} unparsed"
+            results[fields[0]] = fields[1:]
+    missing = [key for key in REQUIRED if key not in results]
+    if missing:
+        return None, "results.tsv lacks " + ", ".join(missing)
+    return results, None
+
+
+def summarize(args):
+    build = os.path.abspath(args.build)
+    record_file = os.path.join(build, "inputs.json")
+    if not os.path.exists(record_file):
+        say("FAIL no complete set of sessions")
+        return 1
+    with open(record_file) as handle:
+        inputs = json.load(handle)["inputs"]
+
+    rows = []
+    misses = []
+    for mode in MODES:
+        for corner in CORNERS:
+            results, problem = read_results(session_dir(build, mode, corner))
+            if problem:
+                misses.append(f"{mode} {corner}: {problem}")
+                continue
+            try:
+                slack = float(results["worst_slack"][0])
+                tns = float(results["tns"][0])
+                failing = int(results["failing_endpoints"][0])
+                unannotated = int(results["unannotated_loaded"][0])
+                dangling = int(results["unannotated_dangling"][0])
+                partial = int(results["partially_annotated"][0])
+                unconstrained = int(results["unconstrained"][0])
+                seconds = int(results["seconds"][0])
+                reference_latency = float(results["reference_latency"][0])
+                top_mean = float(results["top_mean"][0])
+                parts = {owner: float(results[f"worst_in_{owner}"][0])
+                         for owner in ["top"] + [f"u_pipe{index}" for index in range(8)]}
+            except (ValueError, IndexError, KeyError) as error:
+                misses.append(f"{mode} {corner}: unparsed result ({error})")
+                continue
+            check = results["check"][0]
+            row = {"mode": mode, "corner": corner, "check": check, "slack": slack, "tns": tns, "failing": failing,
+                   "start": results["worst_start"][0], "end": results["worst_end"][0], "unannotated": unannotated,
+                   "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
+                   "reference": results["reference_pin"][0], "reference_latency": reference_latency, "top_mean": top_mean,
+                   "parts": parts}
+            rows.append(row)
+            if slack < 0 or failing:
+                misses.append(f"{mode} {corner}: {check} slack {slack:.1f} ps, {failing} failing endpoints")
+            if unannotated or partial:
+                misses.append(f"{mode} {corner}: {unannotated} unannotated nets with loads and {partial} partly "
+                              "annotated nets, at " + " ".join(results["unannotated_loaded"][1:]
+                                                               + results["partially_annotated"][1:]))
+            if unconstrained:
+                misses.append(f"{mode} {corner}: {unconstrained} unconstrained endpoints: "
+                              + " ".join(results["unconstrained"][1:]))
+
+    # Write the summary table
+    lines = ["Flat timing of ermera_cls with eight copies of cls_pipe (scripts/flat_timing.py)", ""]
+    for name in INPUTS:
+        entry = inputs[name]
+        lines.append(f"{name:13} {entry['path']}  {entry['modified']} UTC  sha256 {entry['sha256'][:12]}")
+    lines.append("")
+    header = (f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>9} {'failing':>7} {'unannotated':>11} "
+              f"{'unconstrained':>13} {'seconds':>7}  worst path")
+    lines.append(header)
+    lines.append("-" * len(header))
+    for row in rows:
+        lines.append(f"{row['mode']:6} {row['corner']:6} {row['check']:5} {row['slack']:8.1f} {row['tns']:9.1f} "
+                     f"{row['failing']:7d} {row['unannotated']:11d} {row['unconstrained']:13d} {row['seconds']:7d}  "
+                     f"{row['start']} -> {row['end']}")
+    lines.append("")
+    owners = ["top"] + [f"u_pipe{index}" for index in range(8)]
+    lines.append("Worst slack in ps at an endpoint of each part")
+    lines.append(f"{'mode':6} {'corner':6} " + " ".join(f"{owner:>7}" for owner in owners))
+    for row in rows:
+        lines.append(f"{row['mode']:6} {row['corner']:6} " + " ".join(f"{row['parts'][owner]:7.1f}" for owner in owners))
+    lines.append("")
+    for row in rows:
+        lines.append(f"{row['mode']} {row['corner']}: the top's budgets count from {row['reference']} at "
+                     f"{row['reference_latency']:.1f} ps, the mean of the top's registers is {row['top_mean']:.1f} ps")
+    dangling = sorted({row["dangling"] for row in rows})
+    lines.append(f"Drivers with no load and no parasitics, not counted: {', '.join(map(str, dangling))}")
+    lines.append("")
+    lines.extend(f"MISS {miss}" for miss in misses)
+    lines.append(f"flat timing: {'FAIL' if misses else 'PASS'}")
+    with open(os.path.join(build, "summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    for row in rows:
+        say(f"{row['mode']} {row['corner']} {row['check']} WNS {row['slack']:.1f} ps TNS {row['tns']:.1f} ps "
+            f"failing {row['failing']} unannotated {row['unannotated']} unconstrained {row['unconstrained']} "
+            f"({row['start']} -> {row['end']})")
+    for miss in misses:
+        say(f"FAIL {miss}")
+    say(f"{'FAIL' if misses else 'PASS'}, summary in {os.path.join(build, 'summary.txt')}")
+    return 1 if misses else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("action", choices=("run", "summary"))
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--pipe-netlist")
+    parser.add_argument("--pipe-spef")
+    parser.add_argument("--libs-slow", default="")
+    parser.add_argument("--libs-fast", default="")
+    parser.add_argument("--sdc-func", default="constraints/ermera_cls_func.sdc")
+    parser.add_argument("--sdc-shift", default="constraints/ermera_cls_shift.sdc")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--force", action="store_true")
+    args = parser.parse_args()
+    if args.action == "run":
+        for name in INPUTS:
+            if not getattr(args, name):
+                parser.error(f"run needs --{name.replace('_', '-')}")
+        if not args.libs_slow.split() or not args.libs_fast.split():
+            parser.error("run needs the Liberty files of both corners")
+        sys.exit(run_sessions(args))
+    sys.exit(summarize(args))
+
+
+if __name__ == "__main__":
+    main()
