@@ -13,6 +13,11 @@ FLAT_SESSIONS = $(PYTHON) scripts/flat_timing.py run --build $(FLAT) --sta $(STA
   --pipe-netlist $(PIPE_FINAL).v --pipe-spef $(PIPE_FINAL).spef \
   --libs-slow "$(FLAT_LIBS_slow)" --libs-fast "$(FLAT_LIBS_fast)"
 
+# The delay budgets come from the flat sessions. The transition and load budgets
+# come from six sessions of the top on the partition's views, four at a time.
+BUDGETS = $(abspath $(BUILD))/budgets
+BUDGET_JOBS = 4
+
 .PHONY: flat-timing port-budgets
 flat-timing:
 	@$(FLAT_SESSIONS)
@@ -20,5 +25,7 @@ flat-timing:
 
 port-budgets:
 	@$(FLAT_SESSIONS)
-	@$(PYTHON) scripts/port_budgets.py --build $(FLAT) --sta $(STA) \
-	  --libs-slow "$(FLAT_LIBS_slow)" --libs-fast "$(FLAT_LIBS_fast)"
+	@$(PYTHON) scripts/port_budgets.py --build $(FLAT) --out $(BUDGETS) --sta $(STA) --jobs $(BUDGET_JOBS) \
+	  --sram $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	  $(foreach corner,slow typical fast,--cells-$(corner) "$(PIPE_FINAL_LIBS_$(corner))" \
+	    --view-$(corner) $(PIPE_FINAL_VIEWS)/cls_pipe_$(corner).lib)

@@ -2,15 +2,25 @@
 """Partition port budgets against the routed top"""
 
 import argparse
+import concurrent.futures
+import hashlib
 import json
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flat_timing import patch_libraries  # noqa: E402
 
 MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
+DELAY_CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
+PIN_COLUMNS = ("instance", "port", "direction", "net", "drivers", "annotation", "constant", "slew_rise", "slew_fall",
+               "wire_ff", "pins_ff", "own_ff", "outside_ff")
 
 # Margins, in ps and fF, are positive where the top keeps within the budget. For an
 # instance with mean register clock arrival M (midway between early and late, at
@@ -20,16 +30,21 @@ CORNERS = ("slow", "fast")
 #   input min   (A - M) - budget          A: earliest arrival at the pin, FF
 #   output max  R - (T + M - U - budget)  R: earliest setup required time at the pin, SS
 #   output min  (M + U - budget) - R      R: latest hold required time at the pin, FF
-#   load        budget - (wire + pins)    the top's wire and cell pins on the output net
-#   transition  reference - S             S: slew behind an input pin, against the
-#                                         budget driver into the budget load, at each corner
+#   load        budget - (wire + pins)    the top's wire and the cell pins on the net
+#                                         beyond the partition's output pin, worst corner
+#   transition  reference - S             S: slew at the partition's input pin, against
+#                                         the budget driver into the budget load, each corner
 #
-# The output budgets are output delays, so the top may take up to the budget after
-# the pin for setup, and must hold data for no more than -budget after M for hold.
-# The driving cell of an input adds its own delay in the partition's timing, which
-# is not credited here.
+# The delay budgets are read in the flat sessions, at the cells behind each pin,
+# because only they see each copy's own registers. The transition and load budgets
+# are read in sessions of the top on the partition's timing views, at the pins
+# themselves, because the budgets end there and the partition's own wire is not
+# part of them. The output budgets are output delays, so the top may take up to the
+# budget after the pin for setup, and must hold data for no more than -budget after
+# M for hold. The driving cell of an input adds its own delay in the partition's
+# timing, which is not credited here.
 BUDGETS = (("input", "max"), ("input", "min"), ("output", "max"), ("output", "min"),
-           ("load", ""), ("transition", "slow"), ("transition", "fast"))
+           ("load", ""), ("transition", "slow"), ("transition", "typical"), ("transition", "fast"))
 
 
 def say(text):
@@ -41,11 +56,29 @@ def fail(text):
     sys.exit(1)
 
 
-def read_table(path):
+def digest(path):
+    total = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            total.update(block)
+    return total.hexdigest()
+
+
+def describe(path):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"missing input {path}")
+    status = os.stat(path)
+    return {"path": path, "modified": time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(status.st_mtime)),
+            "sha256": digest(path)}
+
+
+def read_table(path, columns=None):
     if not os.path.exists(path):
         fail(f"missing {path}")
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
+        if columns and tuple(header) != columns:
+            fail(f"{path} has the columns {header}, not {list(columns)}")
         rows = []
         for number, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split("\t")
@@ -65,17 +98,39 @@ def number(text):
     return None if math.isinf(value) else value
 
 
-def run_sta(args, environment, log):
+def measured(text, where):
+    """A value that every row must hold."""
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"{where}: unparsed value '{text}'")
+    if not math.isfinite(value):
+        fail(f"{where}: value {text}")
+    return value
+
+
+def session(args, environment, log):
+    """Run one timer session; the problem, or None where it ran clean."""
     command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath("scripts/port_budgets.tcl")]
-    with open(log, "w") as handle:
-        status = subprocess.run(command, env=dict(os.environ, **environment), stdout=handle, stderr=subprocess.STDOUT,
-                                stdin=subprocess.DEVNULL, timeout=600).returncode
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env=dict(os.environ, **environment), stdout=handle,
+                                    stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        return f"session {log} timed out after {args.timeout} s"
     with open(log) as handle:
         text = handle.read()
     problems = [line for line in text.splitlines()
                 if line.startswith(("Error", "Warning")) and not line.startswith("Warning 1212:")]
     if status or problems:
-        fail(f"session {log}: exit {status}; " + "; ".join(problems[:3]))
+        return f"session {log}: exit {status}; " + "; ".join(problems[:3])
+    return None
+
+
+def run_sta(args, environment, log):
+    problem = session(args, environment, log)
+    if problem:
+        fail(problem)
 
 
 def parse_budgets(path):
@@ -127,14 +182,22 @@ def parse_budgets(path):
     return budgets
 
 
-def outside_wires(path, instances):
-    """Wire capacitance in fF of the top's net at every partition pin, from the top's SPEF."""
+def spef_wires(path, instances):
+    """Wire capacitance in fF of the top's net at every partition pin, summed over the SPEF's *CAP lines."""
+    scale = None
     names = {}
     wires = {}
     with open(path) as handle:
         section = None
-        total = None
-        for line in handle:
+        pins = []
+        total = 0.0
+        for number, line in enumerate(handle, 1):
+            if line.startswith("*C_UNIT"):
+                found = re.match(r"\*C_UNIT (\S+) (PF|FF)$", line.strip())
+                if not found:
+                    fail(f"{path} line {number}: unread unit {line.strip()}")
+                scale = float(found.group(1)) * (1000 if found.group(2) == "PF" else 1)
+                continue
             if line.startswith("*NAME_MAP"):
                 section = "names"
                 continue
@@ -146,28 +209,82 @@ def outside_wires(path, instances):
                 if line.strip():
                     section = None
             if line.startswith("*D_NET"):
-                total = float(line.split()[2]) * 1000
-            elif line.startswith("*I ") and total is not None:
-                found = re.match(r"\*I \*(\d+):(\S+) ", line)
-                if found and names.get(found.group(1)) in instances:
-                    wires[(names[found.group(1)], found.group(2).replace("\\", ""))] = total
+                section = "net"
+                pins = []
+                total = 0.0
+            elif line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith(("*RES", "*INDUC")):
+                section = "rest"
             elif line.startswith("*END"):
-                total = None
+                for pin in pins:
+                    wires[pin] = total * scale
+                section = None
+            elif line.startswith("*I ") and section == "net":
+                found = re.match(r"\*I \*(\d+):(\S+) ", line)
+                if not found:
+                    fail(f"{path} line {number}: unread connection {line.strip()}")
+                if names.get(found.group(1)) in instances:
+                    pins.append((names[found.group(1)], found.group(2).replace("\\", "")))
+            elif section == "cap" and line.strip():
+                fields = line.split()
+                if len(fields) not in (3, 4):
+                    fail(f"{path} line {number}: unread capacitance {line.strip()}")
+                total += float(fields[-1])
+    if scale is None:
+        fail(f"{path} gives no *C_UNIT")
     if not wires:
         fail(f"{path} has no net at a partition pin")
     return wires
 
 
+def pin_sessions(args, folder, libraries, views, top):
+    """Time the top on the partition's views in every mode at every corner, side by side."""
+    jobs = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            written = os.path.join(folder, f"pins_{mode}_{corner}.tsv")
+            if os.path.exists(written):
+                os.remove(written)
+            jobs[(mode, corner)] = (written, {
+                "BUDGET_JOB": "pins", "BUDGET_OUT": written, "BUDGET_LIBS": " ".join(libraries[corner] + [views[corner]]),
+                "BUDGET_TOP_NETLIST": top["netlist"], "BUDGET_TOP_SPEF": top["spef"],
+                "BUDGET_SDC": os.path.abspath(getattr(args, f"top_sdc_{mode}"))})
+
+    def run(key):
+        start = time.time()
+        problem = session(args, jobs[key][1], os.path.join(folder, f"pins_{key[0]}_{key[1]}.log"))
+        say(f"{key[0]} {key[1]} pins {'FAIL ' + problem if problem else 'done'} in {time.time() - start:.0f} s")
+        return problem
+
+    say(f"timing the top on the partition's views in {len(jobs)} sessions, {args.jobs} at a time")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        problems = [problem for problem in pool.map(run, jobs) if problem]
+    if problems:
+        fail(f"{len(problems)} of the top's sessions failed: {problems[0]}")
+    return {key: read_table(written, PIN_COLUMNS) for key, (written, _) in jobs.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--build", required=True, help="the flat sessions")
+    parser.add_argument("--out", required=True, help="the top's sessions and the table")
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--libs-slow", required=True)
-    parser.add_argument("--libs-fast", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--sram", required=True)
+    for corner in CORNERS:
+        parser.add_argument(f"--cells-{corner}", required=True)
+        parser.add_argument(f"--view-{corner}", required=True)
     parser.add_argument("--sdc-func", default="constraints/cls_pipe_func.sdc")
     parser.add_argument("--sdc-shift", default="constraints/cls_pipe_shift.sdc")
+    parser.add_argument("--top-sdc-func", default="constraints/ermera_cls_func.sdc")
+    parser.add_argument("--top-sdc-shift", default="constraints/ermera_cls_shift.sdc")
+    parser.add_argument("--top-netlist", help="default: the flat sessions' copy")
+    parser.add_argument("--top-spef", help="default: the flat sessions' copy")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
+    folder = os.path.abspath(args.out)
 
     # Check that the flat sessions are complete
     record_file = os.path.join(build, "inputs.json")
@@ -177,17 +294,43 @@ def main():
         record = json.load(handle)
     if not record.get("complete"):
         fail("the flat sessions have not completed")
-    folder = os.path.join(build, "budgets")
     os.makedirs(folder, exist_ok=True)
+
+    # Check the top's layout files and copy the partition's views
+    # The top sessions read the flat sessions' copies of the top, so that both
+    # sets of budgets are measured on one layout.
+    top = {"netlist": os.path.abspath(args.top_netlist or os.path.join(build, "inputs", "top_netlist.v")),
+           "spef": os.path.abspath(args.top_spef or os.path.join(build, "inputs", "top_spef.spef"))}
+    files = {}
+    for name, key in (("netlist", "top_netlist"), ("spef", "top_spef")):
+        files[key] = describe(top[name])
+        files[key]["same"] = files[key]["sha256"] == record["inputs"][key]["sha256"]
+    copies = os.path.join(folder, "inputs")
+    os.makedirs(copies, exist_ok=True)
+    views = {}
+    for corner in CORNERS:
+        source = os.path.abspath(getattr(args, f"view_{corner}"))
+        files[f"view_{corner}"] = describe(source)
+        views[corner] = os.path.join(copies, os.path.basename(source))
+        shutil.copy2(source, views[corner])
+        if digest(views[corner]) != files[f"view_{corner}"]["sha256"]:
+            fail(f"{source} changed while it was copied")
+    for key, entry in files.items():
+        say(f"{key} {entry['path']} of {entry['modified']} UTC, sha256 {entry['sha256'][:12]}"
+            + ("" if entry.get("same", True) else ", not the flat sessions' copy"))
 
     # Read the partition's budgets in each mode
     # The kit's fast RVT SIMPLE library is linked under two names; read it once.
-    libraries = {corner: list(dict.fromkeys(os.path.realpath(path) for path in getattr(args, f"libs_{corner}").split()))
-                 for corner in CORNERS}
+    cells = {corner: list(dict.fromkeys(os.path.realpath(path) for path in getattr(args, f"cells_{corner}").split()))
+             for corner in CORNERS}
+    for corner, found in cells.items():
+        if not found:
+            fail(f"no cell libraries for the {corner} corner")
     budgets = {}
     for mode in MODES:
         written = os.path.join(folder, f"cls_pipe_{mode}.sdc")
-        run_sta(args, {"BUDGET_JOB": "budgets", "BUDGET_OUT": written, "BUDGET_LIBS": " ".join(libraries["slow"]),
+        run_sta(args, {"BUDGET_JOB": "budgets", "BUDGET_OUT": written,
+                       "BUDGET_LIBS": " ".join(cells["slow"] + [os.path.abspath(args.sram)]),
                        "BUDGET_PIPE_NETLIST": os.path.join(build, "inputs", "pipe_netlist.v"),
                        "BUDGET_SDC": os.path.abspath(getattr(args, f"sdc_{mode}"))},
                 os.path.join(folder, f"budgets_{mode}.log"))
@@ -206,91 +349,131 @@ def main():
         for value in sorted(set(load.values())):
             written = os.path.join(folder, f"reference_{corner}_{value:g}.tsv")
             run_sta(args, {"BUDGET_JOB": "reference", "BUDGET_OUT": written,
-                           "BUDGET_LIBS": " ".join(libraries[corner]), "BUDGET_DRIVER": driver,
+                           "BUDGET_LIBS": " ".join(cells[corner]), "BUDGET_DRIVER": driver,
                            "BUDGET_DRIVER_PIN": driver_pin, "BUDGET_LOAD": str(value)},
                     os.path.join(folder, f"reference_{corner}_{value:g}.log"))
             with open(written) as handle:
-                reference[(corner, value)] = {key: float(text) for key, text in (line.split("\t") for line in handle)}
+                reference[(corner, value)] = {key: measured(text, written)
+                                              for key, text in (line.rstrip("\n").split("\t") for line in handle)}
+            if set(reference[(corner, value)]) != {"slew_rise", "slew_fall"}:
+                fail(f"{written} holds {sorted(reference[(corner, value)])}")
             say(f"{corner}: {driver} into {value:g} fF gives {reference[(corner, value)]['slew_rise']:.1f} ps rising, "
                 f"{reference[(corner, value)]['slew_fall']:.1f} ps falling")
 
     # Read the measurements of the flat sessions
     instances = None
-    measured = {}
+    flat = {}
     means = {}
     for mode in MODES:
-        for corner in CORNERS:
-            session = os.path.join(build, f"{mode}_{corner}")
-            measured[(mode, corner)] = {(row["instance"], row["port"]): row
-                                        for row in read_table(os.path.join(session, "ports.tsv"))}
+        for corner in DELAY_CORNERS:
+            session_folder = os.path.join(build, f"{mode}_{corner}")
+            flat[(mode, corner)] = {(row["instance"], row["port"]): row
+                                    for row in read_table(os.path.join(session_folder, "ports.tsv"))}
             means[(mode, corner)] = {row["owner"]: float(row["mean_ps"])
-                                     for row in read_table(os.path.join(session, "means.tsv"))}
-            found = sorted({instance for instance, _ in measured[(mode, corner)]})
+                                     for row in read_table(os.path.join(session_folder, "means.tsv"))}
+            found = sorted({instance for instance, _ in flat[(mode, corner)]})
             if instances is None:
                 instances = found
             elif found != instances:
                 fail(f"{mode} {corner} measured the instances {found}, not {instances}")
-    wires = outside_wires(os.path.join(build, "inputs", "top_spef.spef"), set(instances))
-    say(f"read {len(wires)} top nets at partition pins")
+
+    # Measure the partition pins on the top
+    libraries = {corner: patch_libraries(cells[corner], os.path.join(folder, "liberty")) for corner in CORNERS}
+    pins = {key: {(row["instance"], row["port"]): row for row in rows}
+            for key, rows in pin_sessions(args, folder, libraries, views, top).items()}
+    for (mode, corner), found in pins.items():
+        if set(found) != set(flat[(mode, "slow")]):
+            extra = sorted(set(found) ^ set(flat[(mode, "slow")]))
+            fail(f"{mode} {corner}: the top session and the flat session differ in the pins {extra[:4]}")
+    wires = spef_wires(top["spef"], set(instances))
+    say(f"read {len(wires)} partition pins on nets of the top's SPEF")
+
+    # Check that every partition pin has an extracted net
+    # The timer's wire must be the SPEF's own, or a net went unread.
+    misses = []
+    for (mode, corner), found in sorted(pins.items()):
+        for (instance, port), row in sorted(found.items()):
+            where = f"{mode} {corner} {instance}/{port}"
+            if row["net"] == "none":
+                misses.append(f"{where} has no net at the top")
+            elif row["annotation"] == "undriven":
+                misses.append(f"{where}: the top net {row['net']} has no driver")
+            elif row["annotation"] != "yes":
+                misses.append(f"{where}: the top net {row['net']} driven by {row['drivers']} has "
+                              f"{'no' if row['annotation'] == 'no' else 'partial'} parasitics")
+            elif (instance, port) not in wires:
+                misses.append(f"{where}: the top net {row['net']} is not in {top['spef']}")
+            elif abs(measured(row["wire_ff"], where) - wires[(instance, port)]) > 0.01:
+                misses.append(f"{where}: the timer read {float(row['wire_ff']):.3f} fF of wire on {row['net']}, "
+                              f"the SPEF holds {wires[(instance, port)]:.3f} fF")
 
     # Work out every margin
     worst = {}
     details = []
     unchecked = {}
     checked = {}
-    misses = []
+    held = {}
     for mode in MODES:
         setting = budgets[mode]
-        for (instance, port), slow in sorted(measured[(mode, "slow")].items()):
-            fast = measured[(mode, "fast")][(instance, port)]
-            if port == "clk" or port in setting["constant"]:
-                continue
+        for (instance, port), slow in sorted(flat[(mode, "slow")].items()):
+            fast = flat[(mode, "fast")][(instance, port)]
             entry = setting["ports"].get(port, {})
-            wanted = ("input_max", "input_min") if slow["direction"] == "input" else ("output_max", "output_min", "load")
-            if any(key not in entry for key in wanted):
-                misses.append(f"{mode} {instance}/{port}: the partition's constraints give no "
-                              + ", ".join(key for key in wanted if key not in entry))
-                continue
             margins = []
+
+            # Hold every pin to the transition or the load budget
             if slow["direction"] == "input":
-                timed_slow = any(number(slow[f"slack_{rf}"]) is not None for rf in ("rise", "fall"))
-                timed_fast = any(number(fast[f"slack_{rf}"]) is not None for rf in ("rise", "fall"))
-                if timed_slow:
-                    late = max(number(slow["arrival_rise"]), number(slow["arrival_fall"]))
-                    margins.append((("input", "max"), entry["input_max"] - (late - means[(mode, "slow")][instance])))
-                if timed_fast:
-                    early = min(number(fast["arrival_rise"]), number(fast["arrival_fall"]))
-                    margins.append((("input", "min"), (early - means[(mode, "fast")][instance]) - entry["input_min"]))
-                if timed_slow or timed_fast:
-                    for corner, row in (("slow", slow), ("fast", fast)):
-                        slews = reference[(corner, load[mode])]
-                        margins.append((("transition", corner),
-                                        min(slews[f"slew_{rf}"] - number(row[f"slew_{rf}"]) for rf in ("rise", "fall"))))
+                for corner in CORNERS:
+                    row = pins[(mode, corner)][(instance, port)]
+                    if row["net"] == "none":
+                        continue
+                    slews = reference[(corner, load[mode])]
+                    margins.append((("transition", corner),
+                                    min(slews[f"slew_{rf}"] - measured(row[f"slew_{rf}"], f"{mode} {corner} {instance}/{port}")
+                                        for rf in ("rise", "fall"))))
             else:
-                if int(slow["outside_blocks"]) or int(fast["outside_blocks"]):
-                    misses.append(f"{mode} {instance}/{port} drives another partition directly")
-                if number(slow["required_rise"]) is not None or number(slow["required_fall"]) is not None:
-                    required = min(value for value in (number(slow["required_rise"]), number(slow["required_fall"]))
-                                   if value is not None)
-                    allowed = setting["period"] + means[(mode, "slow")][instance] - setting["uncertainty_setup"] \
-                        - entry["output_max"]
-                    margins.append((("output", "max"), required - allowed))
-                if number(fast["required_rise"]) is not None or number(fast["required_fall"]) is not None:
-                    required = max(value for value in (number(fast["required_rise"]), number(fast["required_fall"]))
-                                   if value is not None)
-                    allowed = means[(mode, "fast")][instance] + setting["uncertainty_hold"] - entry["output_min"]
-                    margins.append((("output", "min"), allowed - required))
-                if margins:
-                    if (instance, port) not in wires:
-                        misses.append(f"{instance}/{port} has no net in the top's SPEF")
-                    else:
-                        outside = wires[(instance, port)] + max(float(slow["outside_pin_cap"]),
-                                                                float(fast["outside_pin_cap"]))
-                        margins.append((("load", ""), entry["load"] - outside))
-            if not margins:
-                unchecked.setdefault((mode, re.sub(r"\[\d+\]", "[*]", port)), []).append(instance)
-                continue
-            checked[mode] = checked.get(mode, 0) + 1
+                rows = [pins[(mode, corner)][(instance, port)] for corner in CORNERS]
+                if "load" not in entry:
+                    misses.append(f"{mode} {instance}/{port}: the partition's constraints give no load")
+                elif all(row["net"] != "none" for row in rows):
+                    outside = max(measured(row["wire_ff"], port) + measured(row["outside_ff"], port) for row in rows)
+                    margins.append((("load", ""), entry["load"] - outside))
+            if margins:
+                held[mode] = held.get(mode, 0) + 1
+
+            # Hold the ports with timed paths to the delay budgets
+            if port != "clk" and port not in setting["constant"]:
+                wanted = ("input_max", "input_min") if slow["direction"] == "input" else ("output_max", "output_min")
+                delays = []
+                if any(key not in entry for key in wanted):
+                    misses.append(f"{mode} {instance}/{port}: the partition's constraints give no "
+                                  + ", ".join(key for key in wanted if key not in entry))
+                elif slow["direction"] == "input":
+                    if any(number(slow[f"slack_{rf}"]) is not None for rf in ("rise", "fall")):
+                        late = max(number(slow["arrival_rise"]), number(slow["arrival_fall"]))
+                        delays.append((("input", "max"), entry["input_max"] - (late - means[(mode, "slow")][instance])))
+                    if any(number(fast[f"slack_{rf}"]) is not None for rf in ("rise", "fall")):
+                        early = min(number(fast["arrival_rise"]), number(fast["arrival_fall"]))
+                        delays.append((("input", "min"), (early - means[(mode, "fast")][instance]) - entry["input_min"]))
+                else:
+                    if int(slow["outside_blocks"]) or int(fast["outside_blocks"]):
+                        misses.append(f"{mode} {instance}/{port} drives another partition directly")
+                    if number(slow["required_rise"]) is not None or number(slow["required_fall"]) is not None:
+                        required = min(value for value in (number(slow["required_rise"]), number(slow["required_fall"]))
+                                       if value is not None)
+                        allowed = setting["period"] + means[(mode, "slow")][instance] - setting["uncertainty_setup"] \
+                            - entry["output_max"]
+                        delays.append((("output", "max"), required - allowed))
+                    if number(fast["required_rise"]) is not None or number(fast["required_fall"]) is not None:
+                        required = max(value for value in (number(fast["required_rise"]), number(fast["required_fall"]))
+                                       if value is not None)
+                        allowed = means[(mode, "fast")][instance] + setting["uncertainty_hold"] - entry["output_min"]
+                        delays.append((("output", "min"), allowed - required))
+                if delays:
+                    checked[mode] = checked.get(mode, 0) + 1
+                else:
+                    unchecked.setdefault((mode, re.sub(r"\[\d+\]", "[*]", port)), []).append(instance)
+                margins.extend(delays)
+
             for budget, margin in margins:
                 details.append((mode, instance, port, *budget, margin))
                 key = (mode, budget, instance)
@@ -302,7 +485,14 @@ def main():
     entry = record["inputs"]
     lines.append(f"Top {entry['top_netlist']['path']} of {entry['top_netlist']['modified']} UTC, partition "
                  f"{entry['pipe_netlist']['path']} of {entry['pipe_netlist']['modified']} UTC")
-    for (corner, value), slews in sorted(reference.items()):
+    lines.append(f"Input and output delays: flat sessions in {build}, at the cells behind each partition pin, "
+                 "from each copy's own mean register clock arrival, SS for max and FF for min")
+    lines.append(f"Transition and load: sessions of the top in {folder} on the partition's timing views, "
+                 "at the partition pins, with the top's SPEF")
+    for key in ("top_netlist", "top_spef") + tuple(f"view_{corner}" for corner in CORNERS):
+        lines.append(f"  {key:12} {files[key]['path']} of {files[key]['modified']} UTC, sha256 {files[key]['sha256'][:12]}"
+                     + ("" if files[key].get("same", True) else ", not the flat sessions' copy"))
+    for (corner, value), slews in sorted(reference.items(), key=lambda item: CORNERS.index(item[0][0])):
         lines.append(f"Reference driver {driver} into {value:g} fF at the {corner} corner: {slews['slew_rise']:.1f} ps "
                      f"rising, {slews['slew_fall']:.1f} ps falling")
     lines.append("Worst margin in ps (load in fF) and its port; negative misses the budget")
@@ -312,25 +502,26 @@ def main():
         titles = [f"{kind} {side}".strip() for kind, side in columns]
         lines.append(f"{mode:8}" + "".join(f"{title:>25}" for title in titles))
         for instance in instances:
-            cells = []
+            cells_text = []
             for budget in columns:
                 margin, port = worst.get((mode, budget, instance), (None, ""))
-                cells.append(f"{margin:7.1f} {port[:16]:>16}" if margin is not None else f"{'-':>24}")
-            lines.append(f"{instance:8}" + "".join(f" {cell:>24}" for cell in cells))
+                cells_text.append(f"{margin:7.1f} {port[:16]:>16}" if margin is not None else f"{'-':>24}")
+            lines.append(f"{instance:8}" + "".join(f" {cell:>24}" for cell in cells_text))
     lines.append("")
     for mode in MODES:
-        lines.append(f"{mode}: {checked.get(mode, 0)} ports checked")
+        lines.append(f"{mode}: {checked.get(mode, 0)} ports checked against the delay budgets, {held.get(mode, 0)} "
+                     "pins against the transition or load budget")
     for (mode, group), found in sorted(unchecked.items()):
         lines.append(f"{mode}: {len(found)} ports {group} on {len(set(found))} instances have no timed path in the flat "
-                     "session and are not checked")
+                     "session and are not checked against a delay budget")
     for (mode, budget, instance), (margin, port) in sorted(worst.items()):
         if margin < 0:
             misses.append(f"{mode} {instance} {' '.join(budget).strip()} budget missed by {-margin:.1f} at {port}")
     lines.extend(f"MISS {miss}" for miss in misses)
     lines.append(f"port budgets: {'FAIL' if misses else 'PASS'}")
-    with open(os.path.join(build, "port_budgets.txt"), "w") as handle:
+    with open(os.path.join(folder, "port_budgets.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    with open(os.path.join(build, "port_budgets.tsv"), "w") as handle:
+    with open(os.path.join(folder, "port_budgets.tsv"), "w") as handle:
         handle.write("mode\tinstance\tport\tbudget\tside\tmargin\n")
         for row in details:
             handle.write("\t".join(str(value) for value in row[:-1]) + f"\t{row[-1]:.2f}\n")
@@ -342,10 +533,12 @@ def main():
                      if each == mode and kind == budget]
             if found:
                 margin, instance, port = min(found)
-                say(f"{mode} {' '.join(budget).strip():16} worst {margin:8.1f} at {instance}/{port}")
-    for miss in misses:
+                say(f"{mode} {' '.join(budget).strip():18} worst {margin:8.1f} at {instance}/{port}")
+    for miss in misses[:40]:
         say(f"FAIL {miss}")
-    say(f"{'FAIL' if misses else 'PASS'}, table in {os.path.join(build, 'port_budgets.txt')}")
+    if len(misses) > 40:
+        say(f"FAIL and {len(misses) - 40} more misses in the table")
+    say(f"{'FAIL' if misses else 'PASS'}, table in {os.path.join(folder, 'port_budgets.txt')}")
     sys.exit(1 if misses else 0)
 
 

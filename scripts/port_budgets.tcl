@@ -1,9 +1,12 @@
-# Partition budgets and the reference driver
+# Partition budgets, the reference driver and the partition pins
 
 fconfigure stdout -buffering line
 set out $::env(BUDGET_OUT)
 
 foreach library $::env(BUDGET_LIBS) {
+  if {![file isfile $library]} {
+    error "missing Liberty file $library"
+  }
   read_liberty $library
 }
 
@@ -16,6 +19,135 @@ if {$::env(BUDGET_JOB) eq "budgets"} {
   source $::env(BUDGET_SDC)
   write_sdc -no_timestamp $out
   puts "budgets: [file tail $::env(BUDGET_SDC)] written to $out"
+  exit 0
+}
+
+# Measure the partition pins from the top
+# Each copy is a cell of the partition's timing view here, so a slew is read at
+# the partition pin and a load stops at it, as the partition's own timing sees them.
+if {$::env(BUDGET_JOB) eq "pins"} {
+  set scene [sta::cmd_scene]
+  foreach name {BUDGET_TOP_NETLIST BUDGET_TOP_SPEF BUDGET_SDC} {
+    if {![file isfile $::env($name)] || [file size $::env($name)] == 0} {
+      error "missing input $name: $::env($name)"
+    }
+  }
+  with_output_to_variable units { report_units }
+  if {![regexp {time 1ps\M} $units] || ![regexp {capacitance 1fF\M} $units]} {
+    error "the libraries give the units {[string trim $units]}, not ps and fF"
+  }
+
+  # Link the top on the partition's view
+  read_verilog $::env(BUDGET_TOP_NETLIST)
+  if {![link_design ermera_cls]} {
+    error "ermera_cls does not link"
+  }
+  set pipes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cls_pipe" *] { get_full_name $cell }]]
+  if {$pipes ne [lmap index {0 1 2 3 4 5 6 7} { string cat u_pipe $index }]} {
+    error "the top holds the partition copies {$pipes}, not u_pipe0 to u_pipe7"
+  }
+  foreach pipe $pipes {
+    set cell [[get_cells $pipe] liberty_cell]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "$pipe is not a Liberty cell"
+    }
+  }
+  set view [get_name [[[get_cells u_pipe0] liberty_cell] liberty_library]]
+  puts "budgets: linked ermera_cls with [llength $pipes] copies of the view $view"
+
+  # Read the top's parasitics and constraints
+  read_spef $::env(BUDGET_TOP_SPEF)
+  unset -nocomplain ::env(CLS_SCAN_EN_FREE)
+  set ::clock_tree_built 1
+  source $::env(BUDGET_SDC)
+  set_propagated_clock [all_clocks]
+  worst_slack -max
+  puts "budgets: timed ermera_cls with [file tail $::env(BUDGET_SDC)]"
+
+  # List the drivers without parasitics
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set split [string first "partially unannotated" $text]
+  if {![regexp {Found (\d+) unannotated drivers\.} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers\.} $text -> partial] || $split < 0} {
+    error "report_parasitic_annotation gave no counts"
+  }
+  set missing [lmap line [regexp -all -inline -line {^ \S+$} [string range $text 0 $split]] { string trim $line }]
+  set partly [lmap line [regexp -all -inline -line {^ \S+$} [string range $text $split end]] { string trim $line }]
+  if {[llength $missing] != $unannotated || [llength $partly] != $partial} {
+    error "report_parasitic_annotation listed [llength $missing] and [llength $partly] drivers for $unannotated and $partial"
+  }
+
+  # Write every pin of every copy
+  # A load is the sum of the other cell pins on the net and the net's wire. The
+  # timer's own pin total, which also holds the partition pin, must agree with it.
+  set file [open $out w]
+  puts $file [join {instance port direction net drivers annotation constant slew_rise slew_fall
+    wire_ff pins_ff own_ff outside_ff} "\t"]
+  set rows 0
+  foreach pipe $pipes {
+    foreach pin [get_pins $pipe/*] {
+      set port [get_name $pin]
+      set direction [get_property $pin direction]
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} {
+        puts $file [join [list $pipe $port $direction none none none none none none none none none none] "\t"]
+        incr rows
+        continue
+      }
+      set own [expr {[[$pin liberty_port] capacitance $scene max] * 1e15}]
+      set outside 0.0
+      set drivers {}
+      set connected [$net connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        set name [get_full_name $other]
+        if {[$other is_top_level_port]} {
+          if {[get_property $other direction] ne "input"} {
+            error "[get_full_name $pin] reaches the top port $name, whose load is not read"
+          }
+          lappend drivers $name
+          continue
+        }
+        if {![$other is_leaf]} {
+          continue
+        }
+        if {[get_property $other direction] eq "output"} {
+          lappend drivers $name
+        }
+        if {$other ne $pin} {
+          set outside [expr {$outside + [[$other liberty_port] capacitance $scene max] * 1e15}]
+        }
+      }
+      $connected finish
+      set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
+      set pins [expr {[$net pin_capacitance $scene max] * 1e15}]
+      if {abs($pins - $own - $outside) > 0.05} {
+        error "[get_full_name $pin]: the timer's pin load is [format %.3f $pins] fF, the pins sum to [format %.3f [expr {$own + $outside}]] fF"
+      }
+      set annotation yes
+      foreach driver $drivers {
+        if {$driver in $missing} {
+          set annotation no
+        } elseif {$driver in $partly && $annotation eq "yes"} {
+          set annotation partial
+        }
+      }
+      if {![llength $drivers]} {
+        set annotation undriven
+      }
+      set row [list $pipe $port $direction [get_full_name $net] [join $drivers ,] $annotation [sta::pin_sim_logic_value $pin]]
+      foreach rf {rise fall} {
+        lappend row [format %.3f [get_property $pin slew_max_$rf]]
+      }
+      foreach value [list $wire $pins $own $outside] {
+        lappend row [format %.4f $value]
+      }
+      puts $file [join $row "\t"]
+      incr rows
+    }
+  }
+  close $file
+  puts "budgets: $rows partition pins written to $out"
   exit 0
 }
 
