@@ -49,7 +49,41 @@ if {[info exists ::env(VIEW_SPEF)]} {
 # Write the timing model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cls_pipe_$corner -cell_name cls_pipe $out/cls_pipe_$corner.lib
-puts "views: wrote $out/cls_pipe_$corner.lib"
+
+# Limit the transition at the data inputs
+# The port budgets take a BUFx4_ASAP7_75t_R into 20 fF as every input's driver,
+# whose slower edge is 80, 50 and 35 ps at SS, TT and FF. The model states a
+# little less as each input's max_transition, so that the top's repair sizes
+# its drivers to match. The model's own limit, from the cells inside, is 310 ps.
+set limit [dict get {slow 65 typical 45 fast 31.5} $corner]
+set file [open $out/cls_pipe_$corner.lib]
+set text [read $file]
+close $file
+set lines {}
+set pin ""
+set input 0
+set limited 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set input 0
+  } elseif {[regexp {^\s*direction : input;} $line]} {
+    set input [expr {$pin ne "clk"}]
+  } elseif {$input && [regexp {^(\s*)max_transition : ([0-9.eE+-]+);} $line -> indent value]} {
+    if {$value > $limit} {
+      set line "${indent}max_transition : $limit;"
+      incr limited
+    }
+    set input 0
+  }
+  lappend lines $line
+}
+if {$limited < 100} {
+  utl::error FLW 16 "Only $limited inputs of cls_pipe_$corner.lib took the $limit ps transition limit."
+}
+set file [open $out/cls_pipe_$corner.lib w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "views: wrote $out/cls_pipe_$corner.lib, $limited inputs limited to $limit ps"
 
 if {$corner ne $::env(ABSTRACT_CORNER)} {
   exit 0
