@@ -142,7 +142,8 @@ TOP_ROUTE_STAGES = \
     flow/ermera_cls/clock_report.tcl flow/scripts/port_clocks.tcl) \
   5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
   5_2_route.odb: \
-  5_3_fillcell.odb+5_route.odb+5_route.sdc:
+  5_3_fillcell.odb: \
+  5_route.odb+5_route.sdc:flow/ermera_cls/eco_timing.tcl
 TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
@@ -159,7 +160,11 @@ route-ermera_cls: place-ermera_cls
 	@$(TOP_MARK_ROUTE)
 	@test -f $(TOP_RESULTS)/5_2_route.odb || $(TOP_ROUTE_FLOW) do-5_2_route
 	@$(TOP_MARK_ROUTE)
-	@test -f $(TOP_RESULTS)/5_route.odb || $(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	@test -f $(TOP_RESULTS)/5_3_fillcell.odb || $(TOP_ROUTE_FLOW) do-5_3_fillcell
+	@$(TOP_MARK_ROUTE)
+	@test -f $(TOP_RESULTS)/5_route.odb || { $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls/eco_timing.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco > /dev/null && $(TOP_ROUTE_FLOW) do-5_route.sdc; }
+	@grep -h '^eco: ' $(TOP_LOGS)/5_4_eco.log
 	@$(TOP_MARK_ROUTE)
 
 # Final database, DEF, netlist, parasitics and GDS
