@@ -492,6 +492,12 @@ share of the cycle. The figures are from the SS Liberty with 5% OCV.
    * - Load and driver
      - 20 fF, ``BUFx4_ASAP7_75t_R``
      - About 100 um of spine wire and a station input pin.
+   * - Input transition
+     - 65, 45 and 31.5 ps at SS, TT and FF
+     - A ``BUFx4_ASAP7_75t_R`` into 20 fF gives 80, 50 and 35 ps on its slower edge. The
+       partition's timing views state these limits as each data input's ``max_transition``, so
+       that the top's repair sizes the drivers to the budget. The stations' ``INVx1`` drivers had
+       given up to 158 ps.
    * - Scan ports in shift mode
      - 6 ns
      - 60% of the 10 ns shift period, because the chains reach the top's scan ports without
@@ -563,13 +569,40 @@ One more level would add a few hundred cells and two SRAMs, so no level count in
 of 8 to 12 reaches 22,000 cells, and each count other than 10 misses the 176 SRAMs of the
 requirements. The trie therefore keeps 10 levels, and no logic is added to reach the estimate.
 
+Closure of the top
+------------------
+
+The top's timing is repaired on extracted wires after detailed routing. The global router's
+estimate is too optimistic for the north zone's input paths: it put a decoder parity register at
++7.7 ps of hold at SS, where the extracted wires of the same route gave -10.9 ps. The flow therefore
+has a timing ECO stage on the routed database. It extracts the wires and reads them at both
+corners, repairs hold and then setup, mends the slews that the hold repair breaks, and places and
+routes only the cells that it added or resized, with every other cell held. A second round mends
+the slews of the routed repair, and a third buffers every partition output whose wire outside the
+partition exceeds 17 fF, so that the 20 fF load budget holds.
+
+Hold repair there may not take a setup path below 15 ps. The parity registers of the decoder take
+the byte parities of ``cfg_in_data`` as it arrives, so their paths from the port are both the
+longest and among the shortest input paths of the top, and the 5% OCV on about 490 ps of clock
+insertion leaves them a window of about 180 ps at SS. With a setup margin of 3 ps the repair put
+a 67 ps delay cell at one register's D and broke setup.
+
+The fences are exclusive, so a cell that the ECO adds in front of a fenced register joins that
+register's fence. Otherwise it is legalized into the strips beside the north zone's register band,
+up to 110 um away.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen. It is unchanged since commit ``d847aab``, and both levels sign off
+on it. From now on an RTL change must cite a report, a review finding or a failing test.
+
 Status of the figures
 ---------------------
 
 The sizes and track counts are arithmetic on the kit's LEF. The 124 ps output path comes from
 static timing of one register and one buffer with the kit's SS Liberty. The IR and hold-buffer
-figures are estimates, and the SRAM model behind them is abstract, with typical timing only. The
-top figures come from the partition's abstract and timing views, so its timing figures are
-estimates too. Both levels have been routed, and the top's clock rules and port-register skew
-were checked on the routed top. Flat timing, the reserved M6 bands on the routed top, the
-partition budgets and the IR drop at the top are not yet checked.
+estimates above came before layout. Timing, power and IR of the routed levels are measured by the
+sign-off runs, with the SRAM's typical-only view, so paths through the SRAMs, power and IR remain
+estimates. Flat timing, the partition's budgets on the routed top, the reserved M6 bands and the
+two levels' IR sum are measured by the project's own scripts on the routed layouts.

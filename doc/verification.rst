@@ -229,6 +229,13 @@ slot holds no key, so no result changes at any rising edge. This rests on readin
 proof, and no better test was found. It stays listed as a survivor. The gate-level simulation
 check has since passed in the partition's whole sign-off run (run ``cls_pipe_signoff_1``).
 
+``make latency-netlist`` runs the ``lookup`` and ``vectors`` tests on the RTL and on the top's
+final netlist with every partition as the partition's final netlist, at zero delay from an
+unknown start. A monitor bound into the testbench matches each result to its key by tag. Every one
+of the eight instances measures 27 cycles in both, about 17,800 results each, in 18 s for the six
+runs (on the layouts of runs ``ermera_cls_route_3`` and ``cls_pipe_signoff_2``). Both simulators
+give the same edge count in all ten runs.
+
 The four-state run (``make bench-fourstate``) passes and showed no unknown value on any output
 after the reset. The reference model's self-test gave 30 passed, 0 failed.
 

@@ -43,6 +43,7 @@ signoff: views-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
 	$(MAKE) --no-print-directory signoff-ermera_cls
 	$(MAKE) --no-print-directory ci-scan vt-check check-ermera_cls
+	$(MAKE) --no-print-directory ir-sum flat-timing port-budgets latency-netlist bus-plan
 
 .PHONY: signoff-ermera_cls sources-ermera_cls
 signoff-ermera_cls:

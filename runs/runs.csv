@@ -14,3 +14,8 @@ ermera_cls_route_2,ermera_cls,partial sign-off,n/a,n/a,n/a,0,0 router (deck not 
 ermera_cls_route_3,ermera_cls,sign-off,13.0,0.0,6.6,0,0,1926.5,14026,"Abstract M6 pins in pieces at the partition's M5 straps; top M5 pitch 5.4 um. Port skew 7.9 ps at SS. SLVT 13.6%. Figures from run ermera_cls_signoff_3. Estimates: SRAM model typical only; partitions timed by their views."
 ermera_cls_signoff_2,ermera_cls,partial sign-off,n/a,n/a,n/a,0,n/a,1926.5,14026,"On ermera_cls_route_3. IR 0.567% VDD, 0.619% VSS; failed on pending rows that no longer failed; stopped during DRC."
 ermera_cls_signoff_3,ermera_cls,sign-off,13.0,0.0,6.6,0,0,1926.5,14026,"Whole run with --record: SIGNOFF PASS, 29 checks. IR 0.567% VDD, 0.619% VSS. DRC on 628 of 3136 windows. Estimates: SRAM model typical only; partitions timed by their views."
+cls_pipe_signoff_3,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Layout of cls_pipe_signoff_2; whole run again on the revised testbench. SIGNOFF PASS, record within 2%. Estimates: SRAM model typical only."
+ermera_cls_route_4,ermera_cls,sign-off,12.6,0.0,7.1,0,0,2008.9,n/a,"Partition views with input max_transition 65/45/31.5 ps. Flow alone: setup -7.1 ps, hold -10.9 ps SS. Timing ECO stage on extracted wires in three rounds: setup +12.6 ps, hold +7.1 ps (sign-off slack check). Estimates: SRAM model typical only; partitions timed by their views."
+ermera_cls_route_5,ermera_cls,partial sign-off,n/a,n/a,n/a,0,n/a,n/a,n/a,"Views also with an 18 fF output limit, ECO moving far delay cells into fences: new tree, port skew 50.4 ps against 41.7 ps at 52 port registers, 33 slew misses, setup -4.2 ps in the ECO's own figures. Taken back."
+flat_timing_2,both,flat timing,16.1,0.0,8.0,n/a,n/a,n/a,n/a,"make flat-timing on ermera_cls_route_4 and cls_pipe_signoff_2: func setup +16.1 ps SS, hold +8.0 ps FF; shift +275.7 ps and +8.0 ps. Estimates: SRAM model typical only."
+port_budgets_2,both,port budgets,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make port-budgets on ermera_cls_route_4: every budget holds at all eight copies; worst input min +7.5 ps, load +3.7 fF, transition FF +9.2 ps."
