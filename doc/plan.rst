@@ -421,8 +421,8 @@ draws its current from M6. Its supply pins are on M6 alone. The top's own cells 
 the west end of the spine's rows, 8.3 um of rail from the nearest M5 pair, and 3.2% in the top row
 under the north pins, whose M5 pins had cut the straps short of that row's outer rail. The M5
 pitch was halved with a pair just inside the rows' west end, and the pin placer keeps the north
-pins 0.2 um clear of the straps. The routed top (run ``ermera_cls_signoff_3``) drops 0.57% on VDD
-and 0.62% on VSS, and with the partition's 0.43% both rails stay near 1%, against 3%.
+pins 0.2 um clear of the straps. The routed top drops 0.63% on VDD and 0.69% on VSS (run
+``ermera_cls_signoff_5``), and with the partition's 0.43% both rails stay near 1.1%, against 3%.
 
 Budgets
 -------

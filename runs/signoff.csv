@@ -17,16 +17,16 @@ cls_pipe,wire_length_um,216963
 ermera_cls,bench_latency_cycles,27
 ermera_cls,bench_latency_spread_cycles,0
 ermera_cls,bench_lookups_per_cycle,8
-ermera_cls,cell_area_um2,1926.51
+ermera_cls,cell_area_um2,2008.88
 ermera_cls,core_area_um2,309263
 ermera_cls,die_area_um2,309789
 ermera_cls,excepted_endpoints,148
 ermera_cls,exceptions,8
-ermera_cls,hold_slack_ns,0.006594
+ermera_cls,hold_slack_ns,0.007143
 ermera_cls,max_delays_ns,0.8333
 ermera_cls,period_ns,0.8333
-ermera_cls,power_mw,989.747
-ermera_cls,setup_slack_ns,0.013026
+ermera_cls,power_mw,989.525
+ermera_cls,setup_slack_ns,0.012624
 ermera_cls,synth_cells,5960
 ermera_cls,timed_endpoints,13422
-ermera_cls,wire_length_um,582090
+ermera_cls,wire_length_um,579078
