@@ -10,61 +10,76 @@ and result port registers, the row stations and the in-band configuration decode
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
-**Closed:** the partition `cls_pipe` is signed off: its whole sign-off run gives `SIGNOFF PASS`
-(run `cls_pipe_signoff_1`; [routed partition](doc/images/cls_pipe_routed.png)).
-**Open:** the top `ermera_cls` is routed and merged to GDS, and its first whole sign-off run passes
-function, logic, timing, routing, power, LVS and levels, but fails static IR drop (4.66% against
-2.5%) and DRC (114 M4 spacing markers inside the partition copies), and has no record row yet. The design as a whole is
-therefore **not signed off**. Flat timing across both levels, the bus plan table, the port
-budgets against the routed top and the top's latency in netlist simulation are not done yet.
-[signoff/pending](signoff/pending) lists every open item with its figure.
+**Closed:** both levels are signed off. The whole sign-off run of each gives `SIGNOFF PASS`:
+`cls_pipe` in run `cls_pipe_signoff_3` and `ermera_cls` in run `ermera_cls_signoff_5`, whose figures are
+recorded in [runs/signoff.csv](runs/signoff.csv). Flat timing across both levels, the two levels'
+IR sum, every instance's latency in netlist simulation, the bus plan and the project's floorplan,
+scan and threshold checks pass on the same layouts. The RTL is frozen.
+**Open:** no target of the specification and no check of the project is missed, and
+[signoff/pending](signoff/pending) is empty. Paths through the SRAMs, power and IR rest on the
+SRAM's typical-only view, the DRC deck judges a sample of windows at each level, and the top meets
+timing only through the scripted ECO stage on its routed database (run `ermera_cls_route_4`).
+`make signoff` has not yet been run from a clean checkout in one go: its stages were run one by
+one on this machine, as the run records say.
 
 ## Targets and results
 
-Figures come from commit `9a263fe` and the runs named in [runs/runs.csv](runs/runs.csv):
-`cls_pipe_signoff_1` for the partition and `ermera_cls_route_1` and `ermera_cls_signoff_1` for
-the top. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, and the top
-is timed by the partition's views, so they are estimates.
+Figures come from commit `2289e79` and the runs named in [runs/runs.csv](runs/runs.csv):
+`cls_pipe_signoff_3` for the partition, `ermera_cls_signoff_5` for the top, `flat_timing_2` for flat timing
+and `port_budgets_2` for the partition's budgets on the routed top. Paths through the SRAMs, power
+and IR rest on the SRAM's typical-only view, so they are estimates.
 
-| Target | Specification | Partition (signed off) | Top (routed, not signed off) |
-| --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +12.1 ps |
-| Hold at FF | met | +9.0 ps | +3.3 ps |
-| Clock uncertainty | 25 ps setup, 8 ps hold | in the constraints, checked by sign-off | as for the partition |
-| Key input delay | 330 ps | station budget 500 ps | met by sign-off's sdc and slack checks |
-| Result output delay | 415 ps | station budget 500 ps | as above |
-| Configuration delay | 455 ps both ways | station budget 500 ps | as above |
-| Port register skew | within sign-off's bound | 10.8 ps | 22.4 ps |
-| SLVT share | at most 25% of cells | 2.9% | 12.1% |
-| Partition outline | 3:2, short side on the spine, 52% start | 217.96 x 145.32 um, 52.0% | |
-| Top channels | at most 10 um | | 5.04 um |
-| Static IR drop, SRAM at 2 mW | 0.5% partition + 2.5% top | 0.435% (VDD), 0.423% (VSS) | **4.661% (VDD), 4.615% (VSS): missed** |
-| Lookups per cycle | 8 | | 8.000 (testbench workload, RTL and netlists) |
-| Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every result, spread 0 (RTL) |
-| Cells, as placed | partition about 22,000, top about 14,000 | 9,266 without taps | 14,255 without taps |
-| DRC and LVS | clean | 0 markers, LVS clean | LVS clean; **114 M4.S.2 markers: missed** |
+| Target | Specification | Partition | Top | Flat, both levels |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +12.6 ps | +16.1 ps |
+| Hold at FF | met | +9.0 ps | +7.1 ps | +8.0 ps |
+| Shift mode, setup and hold | met | met | met | +275.7 ps, +8.0 ps |
+| Key input delay | 330 ps | station budget 500 ps | met (sign-off slack and sdc checks) | |
+| Result output delay | 415 ps | station budget 500 ps | met | |
+| Configuration delay | 455 ps both ways | station budget 500 ps | met | |
+| Partition port budgets, all eight copies | own budgets | | held; worst margins +7.5 ps (input min), +3.7 fF (load), +9.2 ps (edge at FF) | |
+| Port register skew | within sign-off's bound | 10.8 ps | 14.9 ps | |
+| SLVT share | at most 25% of cells | 2.9% | 13.2% | |
+| Partition outline | 3:2, short side on the spine, 52% start | 217.96 x 145.32 um, 52.0% | | |
+| Top channels | at most 10 um | | 5.04 um | |
+| M6 free over each partition | a third of the tracks | 762 of 2,270 tracks | bands kept free | |
+| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | 0.435% (VDD), 0.423% (VSS) | 0.630% (VDD), 0.693% (VSS) | sum 1.06% (VDD), 1.12% (VSS) |
+| Lookups per cycle | 8 | | 8.000 (testbench workload) | |
+| Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every instance, RTL and netlist | |
+| Cells, as placed | partition about 22,000, top about 14,000 | 9,266 without taps | 15,275 without taps | |
+| DRC and LVS | clean | clean | clean | |
 
 ## Using it
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The continuous-integration checks: testbench and mutants at both levels, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
+| `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
 | `make bench` | Every testbench run |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
-| `make signoff` | The partition from a clean checkout to GDS and its views, the whole sign-off run on it, and the own checks of both levels (scan shift, SLVT share, top floorplan) |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run on each, and the project's own checks: scan shift, SLVT share, top floorplan, IR sum, flat timing, port budgets, netlist latency and the bus plan |
+| `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top |
+| `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
+| `make bus-plan`, `make ir-sum` | The bus plan document from the routed top, and the two levels' IR drops added |
 
 The tests are run by `bash .ci/run`, which calls `make ci`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
-platform, OpenROAD, Yosys, Verilator and rumur. The tools that run synthesis, layout, the
-four-state simulation and the equivalence check are listed in [tools/README.rst](tools/README.rst).
-Only a `SIGNOFF PASS` of the sign-off command counts as signed off.
+platform, OpenROAD and OpenSTA, Yosys, Verilator, KLayout and rumur. The tools that run
+synthesis, layout, simulation and the equivalence check are listed in
+[tools/README.rst](tools/README.rst). Only a `SIGNOFF PASS` of the sign-off command counts as
+signed off.
+
+## RTL freeze
+
+The RTL in `rtl/` is frozen. It has not changed since commit `d847aab`, and both levels sign off
+on it. From now on an RTL change must cite a report, a review finding or a failing test.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and sizes
 - [doc/interface.rst](doc/interface.rst): ports, formats and behaviour at the ports
+- [doc/bus_plan.rst](doc/bus_plan.rst): every bus's stations, layers, repeaters and route length, and the pin order of the partition's spine edge, generated from the routed top
 - [doc/verification.rst](doc/verification.rst) and [doc/update_model.rst](doc/update_model.rst)
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [runs/](runs/): the table of runs and a record of each run that decided something
