@@ -21,3 +21,4 @@ flat_timing_2,both,flat timing,16.1,0.0,8.0,n/a,n/a,n/a,n/a,"make flat-timing on
 port_budgets_2,both,port budgets,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make port-budgets on ermera_cls_route_4: every budget holds at all eight copies; worst input min +7.5 ps, load +3.7 fF, transition FF +9.2 ps."
 ermera_cls_signoff_4,ermera_cls,partial sign-off,12.6,0.0,7.1,0,n/a,2008.6,n/a,"Whole run on ermera_cls_route_4 before the ECO's third round; stopped during DRC once port-budgets found the 0.2 fF load miss. All checks up to then passed."
 ermera_cls_signoff_5,ermera_cls,sign-off,12.6,0.0,7.1,0,0,2008.9,15275,"Whole run with --record on ermera_cls_route_4 after the ECO: SIGNOFF PASS, 29 checks. Port skew 14.9 ps at SS, IR 0.630% VDD and 0.693% VSS, SLVT 13.2%. DRC on 628 of 3136 windows. Estimates: SRAM model typical only; partitions timed by their views."
+make_signoff_1,both,sign-off,12.6,0.0,7.1,0,0,2008.9,15275,"make signoff from a fresh clone of a621545, 44 min: SIGNOFF PASS at both levels and every own script passes; layouts equal the signed-off runs. Estimates: SRAM model typical only."

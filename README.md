@@ -19,8 +19,8 @@ scan and threshold checks pass on the same layouts. The RTL is frozen.
 [signoff/pending](signoff/pending) is empty. Paths through the SRAMs, power and IR rest on the
 SRAM's typical-only view, the DRC deck judges a sample of windows at each level, and the top meets
 timing only through the scripted ECO stage on its routed database (run `ermera_cls_route_4`).
-`make signoff` has not yet been run from a clean checkout in one go: its stages were run one by
-one on this machine, as the run records say.
+`make signoff` from a clean checkout of commit `a621545` rebuilt both levels to the same layouts
+and passed every check in 44 minutes (run `make_signoff_1`).
 
 ## Targets and results
 
