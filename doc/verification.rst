@@ -170,7 +170,9 @@ Where the interface specification leaves a choice, the testbench takes the follo
    third edge after ``rst_n`` rises. ``cfg_in_ready`` must be low from the fourth edge on.
    Results and responses may go on as before, or already read 0, until the fifth edge, and must
    be 0 after it until the release. Until then the tag, action and kind of a result whose valid is
-   low are not checked. A beat taken in the first three edges may be lost.
+   low are not checked. A beat taken in the first three edges may be lost. This is one edge later
+   than the interface specification, whose valids are low after edge 4, so a result or response
+   still valid at the fifth edge would pass. It is a known weakness of the testbench.
 #. A request's first beat offered in the first cycle after a reset is discarded, so the testbench
    sends its all-zero beat there and the packet after it.
 #. The stall counter starts no earlier than the first request to the instance, so the top's own

@@ -49,6 +49,20 @@ and IR rest on the SRAM's typical-only view, so they are estimates.
 | Cells, as placed | partition about 22,000, top about 14,000 | 9,266 without taps | 15,275 without taps | |
 | DRC and LVS | clean | clean | clean | |
 
+## Known weaknesses
+
+- The top meets timing only through the timing ECO stage on its routed database. Each change of
+  the partition's views gave the flow a new clock tree and new misses (run `ermera_cls_route_4`).
+  The decoder's parity registers take the byte parities of `cfg_in_data` as it arrives, which
+  leaves their input paths a window of about 180 ps at SS.
+- The read-response merge of the four rows is placed at y = 342 um, so row 0's response runs down
+  the spine and back ([doc/bus_plan.rst](doc/bus_plan.rst)). It meets timing but wastes wire.
+- Flat timing reads run-time copies of the kit's sequential Liberty files with the clock gate's
+  arc condition removed, so that the shift mode keeps its checks in OpenSTA (run `flat_timing_1`).
+- The partition keeps one surviving mutant, and the testbench accepts the reset assertion one edge
+  later than the interface specification states for results and responses
+  ([doc/verification.rst](doc/verification.rst)).
+
 ## Using it
 
 | Command | What it does |
