@@ -97,7 +97,8 @@ N is the instance number, 0 to 7.
 
 The key bus has no ready. A key offered with ``keyN_valid`` high is always taken. While
 ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` are 0. While
-``cfg_out_valid`` is low, ``cfg_out_data`` is 0.
+``cfg_out_valid`` is low, ``cfg_out_data`` is 0, except in the cycle after a response beat is
+offered (see Responses).
 
 Scan chains 8N to 8N+7 run through instance N, and chains 64 to 71 through the top's own
 registers.
@@ -342,14 +343,30 @@ Responses
 
 A read is answered on ``cfg_out`` by a header beat followed by a data beat. The response header
 has the signature, opcode 1, and the instance, target, address and identifier of the request,
-with reserved bits 0 and even parity. The data beat holds the item read. ``cfg_out_valid`` stays
-high, and the beat unchanged, until ``cfg_out_ready`` is high.
+with reserved bits 0 and even parity. The data beat holds the item read.
+
+``cfg_out_ready`` goes into a register and nowhere else, so the decoder learns a cycle late
+whether a beat was taken. It therefore offers a beat for one cycle at a time, and
+``cfg_out_valid`` is never high in two cycles in a row. A beat is taken in a cycle in which
+``cfg_out_valid`` and ``cfg_out_ready`` are both high. A beat that was not taken is offered again,
+unchanged, two cycles after its last offer. The data beat of a response is offered two cycles
+after its header is taken. A response waiting behind another starts no earlier than three cycles
+after the other's data beat is taken. In the cycle after an offer, ``cfg_out_data`` still holds
+the beat offered, whether it was taken or not, unless a reset clears it (see Reset).
 
 Only one read is outstanding in the whole subsystem. From the cycle in which a read header is
 taken until the data beat of its response has left on ``cfg_out``, the decoder takes no further
-header. Responses therefore leave in the order of the reads. ``cfg_in_ready`` comes from a
-register, because the input and output budgets of the channel add to more than the period, so it
-can be low in any cycle and the sender holds each beat until it is taken.
+header. Responses therefore leave in the order of the reads.
+
+The decoder samples ``cfg_in_valid`` and ``cfg_in_data`` in port registers with no logic ahead
+of them, and ``cfg_in_ready`` comes from a register, because the input and output budgets of the
+channel add to more than the period. A beat taken on the port reaches the decoder one cycle
+later, and a skid register holds it while the decoder cannot go on. ``cfg_in_ready`` can be low
+in any cycle, and the sender holds each beat until it is taken. Because the skid register holds
+one beat, ``cfg_in_ready`` is low after the first edge at which the decoder leaves a beat untaken,
+so at most one beat is taken on the port behind a beat that waits. It rises one cycle after the
+decoder can take beats again. While the decoder takes a beat every cycle, ``cfg_in_ready`` stays
+high.
 
 .. list-table:: Status word (data beat of a status response)
    :header-rows: 1
@@ -484,10 +501,13 @@ then clears every register of the top and of every partition: the root's enable,
 defaults, every valid, every queue and credit, the decoder and the discard count. SRAM contents
 are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`` and every
 ``resN_valid`` are low, and keys are not taken. Counting the rising edges of ``clk`` after
-``rst_n`` falls, ``cfg_in_ready`` is low after edge 2, keys are dropped from edge 3, and
-``cfg_out_valid`` and every ``resN_valid`` are low after edge 4. Counting the rising edges of
-``clk`` after ``rst_n`` rises, keys offered at the first two edges are dropped and ``cfg_in_ready`` stays low
-through them. The first key and the first beat are taken at the third edge.
+``rst_n`` falls, ``cfg_in_ready`` is low after edge 3, keys are dropped from edge 3, and
+``cfg_out_valid`` and every ``resN_valid`` are low after edge 4. A beat taken at edges 1 or 2 is
+either applied or lost, and a beat taken at edge 3 is lost.
+Counting the rising edges of ``clk`` after ``rst_n`` rises, keys offered at the first two edges
+are dropped and ``cfg_in_ready`` stays low through the first three edges. ``cfg_in_ready`` is
+high after the third edge, whether a beat is offered or not. The first key is taken at the third
+edge and the first beat at the fourth.
 
 A request that is queued or in flight in a partition when the reset reaches it is either applied
 or lost. A write that was applied stays in its SRAM, so after a reset in the middle of an update
