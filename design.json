@@ -34,7 +34,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/cls_vectors.hex"
+      "tests/cases/cls_vectors.hex"
     ],
     "seconds": 40,
     "plusargs": [

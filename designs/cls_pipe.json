@@ -34,11 +34,12 @@
     ],
     "inc": [],
     "data": [
-      "tb/cls_vectors.hex"
+      "tests/cases/cls_vectors.hex"
     ],
     "instance": "dut.u_pipe0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/interface.rst",

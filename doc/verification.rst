@@ -25,9 +25,9 @@ Running it
        configuration control output is unknown once the reset has acted.
    * - ``python3 model/cls_model.py --self-test``
      - The reference model's own checks.
-   * - ``python3 model/cls_model.py --vectors tb/cls_vectors.hex --seed 1``
+   * - ``python3 model/cls_model.py --vectors tests/cases/cls_vectors.hex --seed 1``
      - Regenerates the lookup vectors that the ``vectors`` run reads. The file is committed with
-       its generator and must be regenerated, not edited.
+       its generator, names this command in its first line, and must be regenerated, not edited.
 
 The sign-off command runs the same bench with ``signoff run signoff/ermera_cls.toml --only
 lock,design,bench``, and for the partition with ``signoff/cls_pipe.toml``. The tool that runs each
@@ -48,8 +48,9 @@ the first beat must be taken.
 Every result is matched with the key that caused it. Its latency, from the edge at which the key
 port register took the key to the edge that loaded the result port register, must be exactly 27.
 A result that is one edge late is reported twice: once as missing at edge 27 and once with its
-latency. While ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` must be 0,
-and while ``cfg_out_valid`` is low, ``cfg_out_data`` must be 0.
+latency. While ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` must be 0.
+While ``cfg_out_valid`` is low, ``cfg_out_data`` must be 0, except in the cycle after an offer, in
+which it must still hold the beat offered.
 
 The testbench cannot see when a request takes its idle slot, so it checks the ordering rule of
 the specification instead of a fixed cycle. Each instance's requests are numbered in the order in
@@ -59,10 +60,15 @@ next. The prefix is at most the number of requests taken up to the key's own edg
 the number confirmed by a read response seen before the key was offered. A read must return the
 item after every earlier request to its instance.
 
-Responses must arrive in the order of the reads, with the header the specification gives, and
-``cfg_out_valid`` and ``cfg_out_data`` must hold until the beat is taken. A second read header
-must not be taken while an earlier response is still waiting. The testbench keeps the discard
-count itself and compares it, the stall flags and the free credits in every status word.
+Responses must arrive in the order of the reads, with the header the specification gives. A beat
+is offered for one cycle at a time, so ``cfg_out_valid`` must never be high in two cycles in a
+row. A beat that was not taken must be offered again, unchanged, exactly two cycles after its last
+offer, and the data beat of a response exactly two cycles after its header was taken. The
+``cfg_out_ready`` patterns of the runs (always, random at 20% to 60%, and never for a while) give
+both cases many times. On ``cfg_in`` the port takes a beat a cycle before the decoder sees it, so
+after a read header one more beat may be taken, but no second one until the data beat of that
+read's response has been taken. The testbench keeps the discard count itself and compares it, the
+stall flags and the free credits in every status word.
 
 After a reset the writes that were still in flight are either applied or lost. The testbench reads
 back every item that they touched, checks that the writes kept form a prefix of those sent, and
@@ -127,7 +133,8 @@ Runs
    * - ``test=stall``
      - Four writes queued to instance 6 while its key stream is valid every cycle. A status read
        then shows no free credit on instance 6, and a write to another instance still passes. A
-       fifth write holds the decoder, and a status read offered behind it must not be taken. The
+       fifth write holds the decoder. Of a write to instance 2 and a status read offered behind
+       it, only the write header may be taken, and the status read must not be answered. The
        top's own status packet, identifier 0xFFF, must arrive 1,024 to 1,088 cycles after the
        first write with flag 6 set. A status read after the keys stop shows no flag and four
        credits everywhere. Instances 3 and 5 then stall while a read response is held on
@@ -148,8 +155,10 @@ Runs
      - Passes. All 392 results agree with both models.
 
 Every run starts with a reset of the minimum length from the start state, with keys in the first
-three edges after it. Outputs are judged from the fourth edge of that reset in force on, so a
-random start state has been cleared everywhere. Every run has a watchdog of 400,000 edges and ends
+three edges after it. Outputs are judged from the fifth edge after ``rst_n`` falls, from which
+the specification has every output cleared, even from a random start state. The partition's only
+run, ``test=workload``, has no reset after this one, with nothing in flight, so the reset edges of
+rule 1 below are checked with traffic only in the top's ``test=reset`` and ``test=framing`` runs. Every run has a watchdog of 400,000 edges and ends
 with ``BENCH PASS`` only if nothing failed. Otherwise it lists each mismatch with the edge, the
 values seen and the values expected, and ends with ``BENCH FAIL``.
 
@@ -166,37 +175,54 @@ Rules the testbench applies
 
 Where the interface specification leaves a choice, the testbench takes the following rules.
 
-#. The reset is in force from the third edge after ``rst_n`` falls, as it is released at the
-   third edge after ``rst_n`` rises. ``cfg_in_ready`` must be low from the fourth edge on.
-   Results and responses may go on as before, or already read 0, until the fifth edge, and must
-   be 0 after it until the release. Until then the tag, action and kind of a result whose valid is
-   low are not checked. A beat taken in the first three edges may be lost. This is one edge later
-   than the interface specification, whose valids are low after edge 4, so a result or response
-   still valid at the fifth edge would pass. It is a known weakness of the testbench.
-#. A request's first beat offered in the first cycle after a reset is discarded, so the testbench
-   sends its all-zero beat there and the packet after it.
+#. The reset edges are checked where the specification puts them. Counting the rising edges of
+   ``clk`` after ``rst_n`` falls, ``cfg_in_ready`` must be low from edge 4, and
+   ``cfg_out_valid`` and every ``resN_valid`` from edge 5, until the release. Results and
+   responses may go on, or stop, at edges 3 and 4. A beat taken at edge 1 or 2 may be applied or
+   lost, like a write in flight, and ``cfg_out_data`` may still hold at edge 5 a beat offered at
+   edge 4. Counting the rising edges after ``rst_n`` rises, ``cfg_in_ready`` must be low at edges
+   1 to 3 and high at edge 4, whether a beat is offered or not.
+#. The first beat taken after a reset is discarded, so the testbench finishes the beat that it was
+   offering, then sends its all-zero beat and the packet after it.
 #. The stall counter starts no earlier than the first request to the instance, so the top's own
    status packet may not appear before 1,024 cycles after that request was sent.
 #. A status read is answered with the count of discarded beats at the time its header was taken.
-   The testbench sends nothing after a status read until its response has arrived.
-#. A read header may be taken at the edge at which the last beat of the earlier response is taken.
+   The testbench sends nothing after a status read until its response has arrived. The decoder
+   takes the header a cycle or more after the port, so free credits are compared only where no
+   request can be in flight in between.
+#. One beat may be taken on ``cfg_in`` behind a read header before the data beat of that read's
+   response has been taken, because the port takes it a cycle before the decoder sees it and the
+   skid register holds it. A second such beat is a failure. A beat that fails the header check
+   where a header is due is not counted, since the decoder may discard it while a read is
+   outstanding.
+#. The data beat of a response must be offered exactly two cycles after its header was taken. A
+   packet that is already waiting when the data beat before it is taken may be offered two cycles
+   after that beat or later. The decoder offers it three cycles after.
 #. Reads are sent with the address bits that the target does not use set to 0, so the response
    header repeats the request's address either way.
 
 Results
 -------
 
-All ten runs pass with ``make bench`` on the current RTL, in 4.0 s together (0.12 s to 0.87 s
-each). The sign-off command's bench check passes at both levels, in 16 s including the build, and
+All ten runs pass on the RTL with registered configuration ports, with ``make bench`` (0.12 s to
+1.2 s each) and in the sign-off command's bench check at both levels (build folders
+``build/s3_bench/top`` and ``build/s3_bench/pipe``, 34 s each including the build). The check
 gives ``bench_lookups_per_cycle`` 8, ``bench_latency_cycles`` 27 and
 ``bench_latency_spread_cycles`` 0. Every run measured a latency of 27 edges on every result of
 every instance. The 392 lookups of the ``vectors`` run agree with the reference model's file as
-well as with the testbench's own model.
+well as with the testbench's own model. Before the testbench took the new port timing, every run
+failed at its first reset with ``cfg_in_ready low at the third edge after reset``, because the
+port now opens at the fourth.
+
+The reset check now judges results and responses at edge 5 after ``rst_n`` falls, one edge
+earlier than before, and the RTL meets it at both levels. A copy of the RTL whose result port
+registers are cleared one edge late fails ``test=reset`` and ``test=framing`` with ``res0 not 0
+during reset`` (see the table of changed copies below).
 
 On the first complete RTL every run ended with ``BENCH FAIL`` because of the two findings below,
 and nothing else differed from the testbench's model. Both came from the decoder's input
-register, which took one more beat on ``cfg_in`` than the specification allows. The decoder was
-then changed so that ``cfg_in_ready`` falls in both cases, and the same runs pass.
+register, which took one more beat on ``cfg_in`` than the specification allowed. The decoder was
+then changed so that ``cfg_in_ready`` falls in both cases, and the same runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +248,9 @@ then changed so that ``cfg_in_ready`` falls in both cases, and the same runs pas
        and is answered at edges 6006 and 6007 while the write is still held. A write header for
        another instance offered in its place is also taken, and its data beat then waits.
 
-The sign-off command's coverage and mutants checks also pass at both levels on the current RTL.
-Lines and branches are 100% covered at both levels. At the top 30 of 30 mutants and 20 of 20
+The sign-off command's coverage and mutants checks also pass at both levels on the current RTL
+(same build folders). Lines and branches are 100% covered at both levels (327 lines and 104
+branches at the top, 165 and 59 at the partition). At the top 30 of 30 mutants and 20 of 20
 control mutants are caught, and at the partition 29 of 30 and 20 of 20. The survivor inverts the
 clock of the clock gate of port 5's default register. The register then loads on the falling edge
 inside the cycle in which the marked slot is at the merge, half a cycle before it should, and that
@@ -234,15 +261,18 @@ check has since passed in the partition's whole sign-off run (run ``cls_pipe_sig
 ``make latency-netlist`` runs the ``lookup`` and ``vectors`` tests on the RTL and on the top's
 final netlist with every partition as the partition's final netlist, at zero delay from an
 unknown start. A monitor bound into the testbench matches each result to its key by tag. Every one
-of the eight instances measures 27 cycles in both, about 17,800 results each, in 18 s for the six
-runs (on the layouts of runs ``ermera_cls_route_3`` and ``cls_pipe_signoff_2``). Both simulators
-give the same edge count in all ten runs.
+of the eight instances measured 27 cycles in both, about 17,800 results each, in 18 s for the six
+runs (on the layouts of runs ``ermera_cls_route_3`` and ``cls_pipe_signoff_2``). That was before
+the configuration ports were registered. It has not been repeated since, because no layout of
+the current RTL exists yet.
 
-The four-state run (``make bench-fourstate``) passes and showed no unknown value on any output
-after the reset. The reference model's self-test gave 30 passed, 0 failed.
+The four-state run (``make bench-fourstate``) passes and shows no unknown value on any output
+after the reset. All ten runs also pass in the four-state simulator, from an unknown start, with
+the same edge counts as in Verilator. The reference model's self-test gives 40 passed, 0 failed.
 
-To show that the checks can fail, four copies of the current RTL were each changed in one place
-and run through ``make bench``. Each change made at least one run fail.
+To show that the checks can fail, copies of the RTL were each changed in one place and run through
+the testbench. Each change made at least one run fail. The first four were made on the RTL before
+the configuration ports were registered, and the others on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +289,23 @@ and run through ``make bench``. Each change made at least one run fail.
      - ``test=stall``: the top's own status packet offered after edge 6935, expected from 6953
    * - First-beat flag cleared one cycle after reset, whether or not a beat came
      - ``test=framing``: status word with count 1, expected 0
+   * - Result port registers cleared one edge late
+     - ``test=reset`` and ``test=framing``: ``res0 not 0 during reset`` at edge 5 of a reset
+   * - Decoder's control registers cleared one edge late
+     - ``test=framing``: ``cfg_out not 0 during reset`` at edge 5, with valid 1
+   * - ``cfg_out_valid`` held high while a beat waits
+     - ``test=config``: ``cfg_out_valid high in two cycles in a row``
+   * - ``cfg_out_data`` forced to 0 while ``cfg_out_valid`` is low
+     - ``test=config``: ``cfg_out_data`` 0 in the cycle after a response header was offered
+   * - A beat not taken treated as taken
+     - ``test=config`` and ``test=lookup``: a data beat not offered again two cycles later
+   * - A beat offered every third cycle
+     - ``test=config``: ``cfg_out_data`` not 0 while valid is low, two cycles after an offer
+   * - The data beat held back one offer after its header was taken
+     - ``test=config``: ``no data beat two cycles after response header`` (20 times)
+   * - ``cfg_in_ready`` following the decoder's own reset, one edge late
+     - ``test=workload`` and ``test=reset``: ``cfg_in_ready low at the fourth edge after reset``,
+       and high at edge 4 after ``rst_n`` falls
+   * - The decoder's hold after a read header removed
+     - ``test=workload``, ``test=lookup``, ``test=update`` and ``test=config``: a beat taken on
+       ``cfg_in`` as the second beat behind a read header whose response has not left

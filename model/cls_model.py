@@ -258,8 +258,9 @@ class Top:
     """Eight partitions behind the configuration decoder.
 
     The request bus, the credit returns and the response bus take the
-    delays given here. The specification fixes the key-to-result latency
-    and the reset edges, not the decoder's own delays.
+    delays given here. The specification fixes the key-to-result latency,
+    the timing of both configuration ports and the reset edges, not the
+    decoder's own delays.
     """
 
     def __init__(self, forward_delay=2, return_delay=2):
@@ -267,6 +268,8 @@ class Top:
         self.return_delay = return_delay
         self.partitions = [Partition() for _ in range(INSTANCES)]
         self.sync = [0, 0]
+        self.core_reset = True
+        self.in_ready = False
         self.cycle = 0
         self.clear()
 
@@ -288,7 +291,20 @@ class Top:
         self.waiting = [0] * INSTANCES
         self.flags = 0
         self.status_due = False
+
+        # cfg_in: port register, skid register and the decoder's own ready
+        self.port_beat = None
+        self.skid_beat = None
+        self.decoder_ready = True
+
+        # cfg_out: packets waiting, the packet on the port and the beat offered
+        self.answers = []
         self.out_beats = []
+        self.out_answer = False
+        self.out_valid = False
+        self.out_data = 0
+        self.out_seen = 0
+        self.offer_taken = None
 
     def in_reset(self):
         return self.sync[1] == 0
@@ -299,13 +315,8 @@ class Top:
             word |= self.credits[instance] << (32 + 4 * instance)
         return word
 
-    def ready(self, beat):
-        if self.in_reset() or self.held is not None:
-            return False
-        if self.write_header is None and not self.first_beat and header_ok(beat):
-            if (beat >> 55) & 1 and (self.read_busy or self.status_due):
-                return False
-        return True
+    def busy(self):
+        return self.read_busy or self.status_due or bool(self.out_beats) or bool(self.answers)
 
     def take_beat(self, beat):
         if self.first_beat:
@@ -329,11 +340,11 @@ class Top:
         if header["target"] == TARGET_STATUS:
             if header["read"]:
                 self.read_busy = True
-                self.out_beats = [
+                self.answers.append([
                     response_header(header["instance"], TARGET_STATUS,
                                     header["address"], header["identifier"]),
                     self.status_word(),
-                ]
+                ])
             else:
                 self.discards = 0
             return
@@ -342,33 +353,87 @@ class Top:
             self.pending_read = header
         self.held = (header, data)
 
+    def take_input(self, fired, beat):
+        """Pass the port register or the skid register to the decoder."""
+        head = self.skid_beat if self.skid_beat is not None else self.port_beat
+        accept = head is not None and self.decoder_ready
+        if accept:
+            self.take_beat(head)
+        if self.skid_beat is not None:
+            if accept:
+                self.skid_beat = self.port_beat
+            elif self.port_beat is not None:
+                raise OverflowError("cfg_in beat lost behind a full skid register")
+        elif not accept:
+            self.skid_beat = self.port_beat
+        self.port_beat = beat if fired else None
+
+    def drive_output(self, fired):
+        """Offer every other cycle, and learn a cycle late whether a beat was taken."""
+        if self.out_valid:
+            self.offer_taken = fired
+            self.out_valid = False
+            return
+        if self.offer_taken:
+            self.out_beats.pop(0)
+            if not self.out_beats and self.out_answer:
+                self.read_busy = False
+            if not self.out_beats:
+                # the decoder clears its output register first, so a waiting
+                # packet is offered a cycle later
+                self.offer_taken = None
+                self.out_valid = False
+                self.out_data = 0
+                return
+        self.offer_taken = None
+        if not self.out_beats and self.answers:
+            self.out_beats = self.answers.pop(0)
+            self.out_answer = True
+        elif not self.out_beats and self.status_due:
+            self.status_due = False
+            self.out_beats = [response_header(0, TARGET_STATUS, 0, STATUS_IDENTIFIER), None]
+            self.out_answer = False
+        if self.out_beats and self.out_beats[-1] is None:
+            self.out_beats[-1] = self.status_word()
+        self.out_valid = bool(self.out_beats)
+        self.out_data = self.out_beats[0] if self.out_beats else 0
+
     def step(self, rst_n=1, keys=None, cfg_in=None, cfg_out_ready=1):
         """Clock one edge.
 
         keys holds eight (key, tag) pairs or None, cfg_in a beat or None.
         Returns the values seen before the edge: the eight results, whether
         the offered beat was taken, and the response beat offered.
+        cfg_out_data as seen before the edge is left in out_seen.
         """
         keys = keys or [None] * INSTANCES
         now = self.cycle
         results = list(self.results)
-        out = self.out_beats[0] if self.out_beats else None
-        fired_in = cfg_in is not None and self.ready(cfg_in)
-        fired_out = out is not None and bool(cfg_out_ready)
+        out = self.out_data if self.out_valid else None
+        seen = self.out_data
+        fired_in = cfg_in is not None and self.in_ready
+        fired_out = self.out_valid and bool(cfg_out_ready)
 
+        # The key port and cfg_in_ready follow the synchronizer, and the rest
+        # of the top is reset one edge later.
         reset_now = self.in_reset()
+        core_reset = self.core_reset
+        self.core_reset = reset_now
         self.sync = [rst_n, self.sync[0]]
         self.cycle += 1
         if reset_now:
+            keys = [None] * INSTANCES
+        if core_reset:
             self.clear()
+            for instance in range(INSTANCES):
+                if keys[instance] is not None:
+                    self.key_line[instance][now + 2] = keys[instance]
+            self.in_ready = not reset_now
+            self.out_seen = seen
             return results, fired_in, out
 
-        if fired_out:
-            self.out_beats.pop(0)
-            if not self.out_beats:
-                self.read_busy = False
-        if fired_in:
-            self.take_beat(cfg_in)
+        self.drive_output(fired_out)
+        self.take_input(fired_in, cfg_in)
 
         # forward a held request
         if self.held is not None:
@@ -404,11 +469,11 @@ class Top:
             returned[instance] = True
             if response is not None:
                 header = self.pending_read
-                self.out_beats = [
+                self.answers.append([
                     response_header(header["instance"], header["target"],
                                     header["address"], header["identifier"]),
                     response,
-                ]
+                ])
 
         # stall flags and the top's own status packet
         rising = 0
@@ -425,13 +490,13 @@ class Top:
                 self.flags &= ~bit
         if rising:
             self.status_due = True
-        if self.status_due and not self.out_beats and not self.read_busy:
-            self.status_due = False
-            self.read_busy = True
-            self.out_beats = [
-                response_header(0, TARGET_STATUS, 0, STATUS_IDENTIFIER),
-                self.status_word(),
-            ]
+
+        # Register both readies. The port closes with the decoder when a beat
+        # is on its way in, and stays closed while the skid register is full.
+        self.decoder_ready = self.held is None and (self.write_header is not None or not self.busy())
+        self.in_ready = (not reset_now and self.skid_beat is None
+                         and not (self.in_ready and not self.decoder_ready))
+        self.out_seen = seen
         return results, fired_in, out
 
 
@@ -536,7 +601,8 @@ def random_tables(rng, instance_tables, ranges=12, exacts=8, entries=24):
 def write_vectors(path, seed, keys_per_instance=48):
     rng = random.Random(seed)
     lines = [
-        "// Lookup vectors from model/cls_model.py --vectors --seed %d; regenerate, do not edit" % seed,
+        "// Generated by python3 model/cls_model.py --vectors %s --seed %d; regenerate, do not edit"
+        % (path, seed),
         "// [127:124] 1 write, 2 lookup, 15 end; [122:120] instance; [119:116] target;",
         "// [112:104] address; [103:64] key; [63:0] write data, or kind [25:24] and action [23:0]",
     ]
@@ -637,12 +703,13 @@ def test_header(checks):
     top = new_top()
     for _ in range(4):
         top.step(rst_n=0)
-    top.step(rst_n=1)
-    top.step(rst_n=1)
+    early = [top.step(rst_n=1, cfg_in=0)[1] for _ in range(3)]
     _, fired, _ = top.step(rst_n=1, cfg_in=0)
-    checks.check("first beat taken at the third edge after reset", fired)
-    for beat in bad + [0]:
-        top.step(cfg_in=beat)
+    checks.check("cfg_in_ready low through three edges after reset", not any(early))
+    checks.check("first beat taken at the fourth edge after reset", fired)
+    taken = [top.step(cfg_in=beat)[1] for beat in bad + [0]]
+    settle(top, 2)
+    checks.check("cfg_in_ready stays high while the decoder takes every beat", all(taken))
     checks.check("first beat uncounted, later bad beats counted", top.discards == len(bad) + 1)
 
 
@@ -680,7 +747,7 @@ def settle(top, cycles, keys=None):
 def fresh_top():
     top = new_top()
     run_top(top, 4, rst_n=0)
-    run_top(top, 2, rst_n=1)
+    run_top(top, 3, rst_n=1)
     top.step(cfg_in=0)
     return top
 
@@ -707,16 +774,58 @@ def test_framing(checks):
     send(top, [1, 1, 1])
     checks.check("discard count saturates at 0xFFFF", top.discards == DISCARD_LIMIT)
 
-    # response cut by reset
+    # a beat taken at the third edge of a reset is lost
+    top = fresh_top()
+    send(top, [make_header(False, 4, 6, 0x021, 0x004), 0x1111])
+    settle(top, 40)
+    top.step(rst_n=0)
+    fired = [top.step(rst_n=0, cfg_in=beat)[1] for beat in (make_header(False, 4, 6, 0x021, 0x005), 0x2222, 0)]
+    run_top(top, 3, rst_n=1)
+    send(top, [0, make_header(True, 4, 6, 0x021, 0x006)])
+    taken = settle(top, 60)
+    checks.check("cfg_in_ready low after edge 3 of a reset", fired == [True, True, False])
+    checks.check("write data beat taken at edge 3 of a reset is lost",
+                 top.partitions[4].tables.read(6, 0x021) == 0x1111 and taken[-1:] == [0x1111])
+
+
+def test_responses(checks):
     top = fresh_top()
     send(top, [make_header(False, 1, 5, 7, 1), 0xFEED])
     send(top, [make_header(True, 1, 5, 7, 9)])
-    for _ in range(60):
-        _, _, out = top.step(cfg_out_ready=0)
-    held = out
-    run_top(top, 4, rst_n=0, cfg_out_ready=0)
-    _, _, out = top.step(rst_n=1, cfg_out_ready=1)
-    checks.check("response offered until taken, lost at reset", held is not None and out is None)
+
+    # hold the header for a while, then take it and the data beat
+    seen = []
+    for cycle in range(80):
+        ready = cycle >= 60
+        _, _, out = top.step(cfg_out_ready=ready)
+        seen.append((out, top.out_seen, ready))
+    offers = [cycle for cycle, (out, _, _) in enumerate(seen) if out is not None]
+    taken = [cycle for cycle in offers if seen[cycle][2]]
+    held = [cycle for cycle in offers if not seen[cycle][2]]
+    spacing = [later - earlier for earlier, later in zip(offers, offers[1:])]
+    checks.check("cfg_out_valid never high in two cycles in a row", len(offers) > 2 and min(spacing) >= 2)
+    checks.check("beat not taken offered again unchanged two cycles later",
+                 len(held) > 2 and set(spacing[:len(held)]) == {2}
+                 and {seen[cycle][0] for cycle in held} == {response_header(1, 5, 7, 9)})
+    checks.check("data beat offered two cycles after the header is taken",
+                 len(taken) == 2 and taken[1] == taken[0] + 2 and seen[taken[1]][0] == 0xFEED)
+    checks.check("cfg_out_data holds the beat in the cycle after an offer",
+                 all(seen[cycle + 1][1] == seen[cycle][0] for cycle in offers))
+    checks.check("cfg_out_data 0 at every other cycle with valid low",
+                 all(data == 0 for cycle, (out, data, _) in enumerate(seen)
+                     if out is None and cycle - 1 not in offers))
+
+    # a response and results cut by a reset
+    top = fresh_top()
+    send(top, [make_header(True, 1, 5, 7, 10)])
+    keys = [(port << 37, port) for port in range(INSTANCES)]
+    run_top(top, 60, keys=keys, cfg_out_ready=0)
+    during = [top.step(rst_n=0, keys=keys, cfg_out_ready=0) for _ in range(6)]
+    checks.check("results and cfg_out_valid low after edge 4 of a reset",
+                 all(result is not None for result in during[3][0])
+                 and all(results == [None] * INSTANCES and out is None for results, _, out in during[4:]))
+    run_top(top, 4, rst_n=1)
+    checks.check("response cut by the reset is lost", not settle(top, 60))
 
 
 def test_credits_and_stall(checks):
@@ -728,31 +837,31 @@ def test_credits_and_stall(checks):
         writes += [make_header(False, 3, 2, index, index), index]
     start = top.cycle
     taken, sent = send(top, writes, keys=starve, limit=200)
-    checks.check("four requests queue, the fifth waits for a credit",
-                 sent == 10 and top.held is not None and top.credits[3] == 0)
-    _, fired, _ = top.step(keys=starve, cfg_in=make_header(True, 0, TARGET_STATUS, 0, 0x77))
-    checks.check("cfg_in_ready low while the decoder holds a request", not fired)
 
+    # offer a write to another instance and a status read behind the held write
+    behind = [make_header(False, 0, 2, 0x033, 0x078), 0x5A5A, make_header(True, 0, TARGET_STATUS, 0, 0x77)]
     packets = []
     for cycle in range(STALL_CYCLES + 40):
-        _, fired, out = top.step(keys=starve, cfg_in=make_header(True, 0, TARGET_STATUS, 0, 0x77))
+        _, fired, out = top.step(keys=starve, cfg_in=behind[0])
         if fired:
-            break
+            behind.pop(0)
         if out is not None:
             packets.append((top.cycle - start, out))
+    checks.check("four requests queue, the fifth waits for a credit",
+                 sent == 10 and top.held is not None and top.credits[3] == 0)
+    checks.check("one beat taken behind the held request", len(behind) == 2)
     headers = [beat for _, beat in packets if (beat >> 56) == SIGNATURE]
     arrival = [when for when, beat in packets if (beat >> 56) == SIGNATURE]
     checks.check("status packet 1,024 to 1,064 cycles after the first request",
                  arrival and 1024 <= arrival[0] <= 1064, "seen %s" % arrival)
     status = [beat for _, beat in packets if (beat >> 56) != SIGNATURE]
     checks.check("starved instance flags a status packet with identifier 0xFFF",
-                 len(headers) == 1 and split_header(headers[0])["identifier"] == STATUS_IDENTIFIER
-                 and not fired)
+                 len(headers) == 1 and split_header(headers[0])["identifier"] == STATUS_IDENTIFIER)
     checks.check("status word shows flag 3 and no free credit on 3",
                  len(status) == 1 and (status[0] >> 16) & 0xFF == 0x08
                  and (status[0] >> 44) & 0xF == 0 and (status[0] >> 32) & 0xF == 4)
 
-    taken, _ = send(top, [make_header(True, 0, TARGET_STATUS, 0, 0x77)])
+    taken, _ = send(top, behind)
     taken += settle(top, 200)
     taken += send(top, [make_header(True, 0, TARGET_STATUS, 0, 0x78)])[0]
     taken += settle(top, 10)
@@ -849,6 +958,7 @@ def self_test():
     test_lookup(checks)
     test_header(checks)
     test_framing(checks)
+    test_responses(checks)
     test_credits_and_stall(checks)
     test_ordering(checks)
     test_latency(checks)
