@@ -2,7 +2,6 @@
 """Flat timing sessions of both levels"""
 
 import argparse
-import gzip
 import hashlib
 import json
 import os
@@ -21,9 +20,14 @@ SCRIPTS = ("scripts/flat_timing.tcl", "scripts/flat_timing.py")
 # Warnings that the kit's own libraries raise on every read
 KNOWN_WARNINGS = ("Warning 1212:",)
 
+# The shift sessions hold each clock gate's test enable at 0 against the 1 it
+# receives, and the timer warns of that once at each gate.
+GATE_WARNING = re.compile(r"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$")
+
 REQUIRED = ("mode", "corner", "check", "pipes", "reference_pin", "reference_latency", "unannotated_loaded",
             "unannotated_dangling", "partially_annotated", "unconstrained", "worst_slack", "tns",
-            "failing_endpoints", "worst_start", "worst_end", "top_mean", "seconds", "complete")
+            "failing_endpoints", "worst_start", "worst_end", "endpoints", "clock_gates", "top_mean", "seconds",
+            "complete")
 
 
 def say(text):
@@ -72,46 +76,6 @@ def snapshot(args, build, found):
     return copies
 
 
-def patch_libraries(paths, folder):
-    """Copies of the libraries that hold clock gates, with the gated clock's condition removed.
-
-    The timer evaluates the condition of the gate's clock arc, (ENA) + (!ENA * SE),
-    as unknown where scan_en is held high, and then cuts the clock at every gate, so
-    that in shift mode most registers lose their clock."""
-    os.makedirs(folder, exist_ok=True)
-    patched = []
-    # The kit's fast RVT SIMPLE library is linked under two names; read it once.
-    for path in dict.fromkeys(os.path.realpath(path) for path in paths):
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            lines = handle.readlines()
-        gates = sum(1 for line in lines if re.match(r"\s*cell \(ICG", line))
-        if not gates:
-            patched.append(path)
-            continue
-        kept = []
-        groups = []
-        removed = 0
-        for line in lines:
-            if (groups[-3:] == ["cell", "pin GCLK", "timing"] and line.strip() == 'when : "(ENA) + (!ENA * SE)";'):
-                removed += 1
-                continue
-            kept.append(line)
-            for name in re.findall(r"(\w+)\s*\(([^)]*)\)\s*\{", line):
-                groups.append(f"pin {name[1]}" if name[0] == "pin" else name[0])
-            opened = line.count("{") - len(re.findall(r"(\w+)\s*\(([^)]*)\)\s*\{", line))
-            groups.extend(["group"] * opened)
-            for _ in range(line.count("}")):
-                groups.pop()
-        if groups or removed != gates:
-            sys.exit(f"flat: FAIL {path}: {gates} clock gates, {removed} gated clock conditions removed")
-        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
-        with open(copy, "w") as handle:
-            handle.writelines(kept)
-        patched.append(copy)
-    return patched
-
-
 def stream(process, log):
     with open(log, "w") as handle:
         for line in process.stdout:
@@ -139,10 +103,9 @@ def run_sessions(args):
         os.remove(record_file)
 
     copies = snapshot(args, build, found)
-    libraries = {corner: patch_libraries(getattr(args, f"libs_{corner}").split(), os.path.join(build, "liberty"))
+    # The kit's fast RVT SIMPLE library is linked under two names; read it once.
+    libraries = {corner: list(dict.fromkeys(os.path.realpath(path) for path in getattr(args, f"libs_{corner}").split()))
                  for corner in CORNERS}
-    copied = [path for path in libraries["slow"] + libraries["fast"] if path.startswith(build)]
-    say(f"clock gate conditions removed in {len(copied)} library copies")
     for name in INPUTS:
         say(f"{name} {found[name]['path']} of {found[name]['modified']} UTC, sha256 {found[name]['sha256'][:12]}")
 
@@ -196,10 +159,18 @@ def session_problems(folder):
     log = os.path.join(folder, "session.log")
     if not os.path.exists(log):
         return ["no session log"]
+    gate_file = os.path.join(folder, "clock_gates.txt")
+    gates = set()
+    if os.path.exists(gate_file):
+        with open(gate_file) as handle:
+            gates = {line.strip() for line in handle if line.strip()}
     with open(log) as handle:
         for line in handle:
             text = line.strip()
             if text.startswith(KNOWN_WARNINGS):
+                continue
+            match = GATE_WARNING.match(text)
+            if match and match.group(1) in gates:
                 continue
             if text.startswith(("Error", "Warning", "[ERROR", "[WARNING")) or "error" in text.lower().split(":")[0]:
                 problems.append(text[:200])
@@ -252,6 +223,9 @@ def summarize(args):
                 partial = int(results["partially_annotated"][0])
                 unconstrained = int(results["unconstrained"][0])
                 seconds = int(results["seconds"][0])
+                endpoints = int(results["endpoints"][0])
+                timed = int(results["endpoints"][1])
+                gates = int(results["clock_gates"][0])
                 reference_latency = float(results["reference_latency"][0])
                 top_mean = float(results["top_mean"][0])
                 parts = {owner: float(results[f"worst_in_{owner}"][0])
@@ -263,6 +237,7 @@ def summarize(args):
             row = {"mode": mode, "corner": corner, "check": check, "slack": slack, "tns": tns, "failing": failing,
                    "start": results["worst_start"][0], "end": results["worst_end"][0], "unannotated": unannotated,
                    "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
+                   "endpoints": endpoints, "timed": timed, "gates": gates,
                    "reference": results["reference_pin"][0], "reference_latency": reference_latency, "top_mean": top_mean,
                    "parts": parts}
             rows.append(row)
@@ -283,12 +258,13 @@ def summarize(args):
         lines.append(f"{name:13} {entry['path']}  {entry['modified']} UTC  sha256 {entry['sha256'][:12]}")
     lines.append("")
     header = (f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>9} {'failing':>7} {'unannotated':>11} "
-              f"{'unconstrained':>13} {'seconds':>7}  worst path")
+              f"{'unconstrained':>13} {'endpoints':>9} {'timed':>6} {'seconds':>7}  worst path")
     lines.append(header)
     lines.append("-" * len(header))
     for row in rows:
         lines.append(f"{row['mode']:6} {row['corner']:6} {row['check']:5} {row['slack']:8.1f} {row['tns']:9.1f} "
-                     f"{row['failing']:7d} {row['unannotated']:11d} {row['unconstrained']:13d} {row['seconds']:7d}  "
+                     f"{row['failing']:7d} {row['unannotated']:11d} {row['unconstrained']:13d} {row['endpoints']:9d} "
+                     f"{row['timed']:6d} {row['seconds']:7d}  "
                      f"{row['start']} -> {row['end']}")
     lines.append("")
     owners = ["top"] + [f"u_pipe{index}" for index in range(8)]
@@ -300,6 +276,9 @@ def summarize(args):
     for row in rows:
         lines.append(f"{row['mode']} {row['corner']}: the top's budgets count from {row['reference']} at "
                      f"{row['reference_latency']:.1f} ps, the mean of the top's registers is {row['top_mean']:.1f} ps")
+    for row in rows:
+        if row["gates"]:
+            lines.append(f"{row['mode']} {row['corner']}: the test enable of {row['gates']} clock gates is held at 0")
     dangling = sorted({row["dangling"] for row in rows})
     lines.append(f"Drivers with no load and no parasitics, not counted: {', '.join(map(str, dangling))}")
     lines.append("")

@@ -78,6 +78,31 @@ foreach pipe $pipes {
 }
 say "read the parasitics of the top and of every copy"
 
+# Hold the clock gates' test enable low in shift mode
+# The timer drops a gate's unconditional clock arc, the only one that passes a
+# rising edge, wherever the condition of its other arc, (ENA) + (!ENA * SE), is
+# true, as it is with scan_en at 1. Each gate's SE pin is held at 0 instead, so
+# that the condition stays unknown and the clock passes. The scan flip-flops
+# still take scan_en as 1. The timer warns once at each gate that the two values
+# differ, and only these warnings are accepted.
+set gate_pins {}
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set gate_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  if {![llength $gates] || [llength $gate_pins] != [llength $gates]} {
+    error "found [llength $gate_pins] test enable pins on [llength $gates] clock gates"
+  }
+  set_case_analysis 0 $gate_pins
+  say "held the test enable of [llength $gate_pins] clock gates at 0"
+}
+set gate_names [names $gate_pins]
+set listing [open $out/clock_gates.txt w]
+foreach name $gate_names {
+  puts $listing $name
+}
+close $listing
+record clock_gates [llength $gate_pins]
+
 # Read the constraints
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, which sign-off measures with the partitions as macros. The clock is
@@ -134,9 +159,16 @@ foreach pipe $pipes {
   }
   foreach pin $loads {
     set value [sta::pin_sim_logic_value $pin]
-    if {$value ne $scan_value} {
-      error "[get_full_name $pin] takes scan_en as '$value', not $scan_value"
+    set wanted [expr {[get_full_name $pin] in $gate_names ? 0 : $scan_value}]
+    if {$value ne $wanted} {
+      error "[get_full_name $pin] takes scan_en as '$value', not $wanted"
     }
+  }
+}
+foreach pin $gate_pins {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value ne "0"} {
+    error "the clock gate pin [get_full_name $pin] is '$value', not 0"
   }
 }
 say "scan_en is $scan_value at every copy, SRAM derate on [llength $typical_only] cell"
@@ -256,13 +288,16 @@ say "worst $check slack [format %.1f $worst] ps, TNS [format %.1f $tns] ps, $fai
 
 # Find the worst endpoint of the top and of each copy
 set worst_of {}
-foreach pin [sta::endpoints] {
+set endpoints [sta::endpoints]
+set timed 0
+foreach pin $endpoints {
   set name [get_full_name $pin]
   set owner [expr {[regexp {^(u_pipe\d+)/} $name -> pipe] ? $pipe : "top"}]
   set slack [get_property $pin slack_$side]
   if {$slack eq "INF" || $slack eq "-INF"} {
     continue
   }
+  incr timed
   if {![dict exists $worst_of $owner] || $slack < [lindex [dict get $worst_of $owner] 0]} {
     dict set worst_of $owner [list $slack $name]
   }
@@ -274,6 +309,8 @@ foreach owner [concat top $pipes] {
   lassign [dict get $worst_of $owner] slack name
   record worst_in_$owner [format %.1f $slack] $name
 }
+record endpoints [llength $endpoints] $timed
+say "$check slack at $timed of [llength $endpoints] endpoints"
 
 # Measure each copy's mean register clock arrival
 # at_mean_arrival's own definition is used, midway between early and late at the

@@ -14,7 +14,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flat_timing import patch_libraries  # noqa: E402
+from flat_timing import GATE_WARNING, KNOWN_WARNINGS  # noqa: E402
 
 MODES = ("func", "shift")
 DELAY_CORNERS = ("slow", "fast")
@@ -109,8 +109,19 @@ def measured(text, where):
     return value
 
 
-def session(args, environment, log):
-    """Run one timer session; the problem, or None where it ran clean."""
+def read_gates(path):
+    """The clock gate pins that a session held at 0, one a line."""
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def session(args, environment, log, gates=None):
+    """Run one timer session; the problem, or None where it ran clean.
+
+    A session that holds clock gates lists them in the file gates, and its
+    warnings that a gate's value differs from scan_en are accepted for those pins only."""
     command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath("scripts/port_budgets.tcl")]
     try:
         with open(log, "w") as handle:
@@ -118,10 +129,20 @@ def session(args, environment, log):
                                     stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
         return f"session {log} timed out after {args.timeout} s"
+    listed = set()
+    if gates:
+        if not os.path.exists(gates):
+            return f"session {log}: exit {status}; no list of clock gates {gates}"
+        listed = read_gates(gates)
     with open(log) as handle:
         text = handle.read()
-    problems = [line for line in text.splitlines()
-                if line.startswith(("Error", "Warning")) and not line.startswith("Warning 1212:")]
+    problems = []
+    for line in text.splitlines():
+        found = GATE_WARNING.match(line.strip())
+        if line.startswith(KNOWN_WARNINGS) or (found and found.group(1) in listed):
+            continue
+        if line.startswith(("Error", "Warning")):
+            problems.append(line)
     if status or problems:
         return f"session {log}: exit {status}; " + "; ".join(problems[:3])
     return None
@@ -239,21 +260,26 @@ def spef_wires(path, instances):
 
 
 def pin_sessions(args, folder, libraries, views, top):
-    """Time the top on the partition's views in every mode at every corner, side by side."""
+    """Time the top on the partition's views in every mode at every corner, side by side.
+
+    Each session's pins, and the clock gate pins it held at 0."""
     jobs = {}
     for mode in MODES:
         for corner in CORNERS:
             written = os.path.join(folder, f"pins_{mode}_{corner}.tsv")
-            if os.path.exists(written):
-                os.remove(written)
-            jobs[(mode, corner)] = (written, {
-                "BUDGET_JOB": "pins", "BUDGET_OUT": written, "BUDGET_LIBS": " ".join(libraries[corner] + [views[corner]]),
+            gates = os.path.join(folder, f"clock_gates_{mode}_{corner}.txt")
+            for path in (written, gates):
+                if os.path.exists(path):
+                    os.remove(path)
+            jobs[(mode, corner)] = (written, gates, {
+                "BUDGET_JOB": "pins", "BUDGET_OUT": written, "BUDGET_GATES": gates, "BUDGET_MODE": mode,
+                "BUDGET_LIBS": " ".join(libraries[corner] + [views[corner]]),
                 "BUDGET_TOP_NETLIST": top["netlist"], "BUDGET_TOP_SPEF": top["spef"],
                 "BUDGET_SDC": os.path.abspath(getattr(args, f"top_sdc_{mode}"))})
 
     def run(key):
         start = time.time()
-        problem = session(args, jobs[key][1], os.path.join(folder, f"pins_{key[0]}_{key[1]}.log"))
+        problem = session(args, jobs[key][2], os.path.join(folder, f"pins_{key[0]}_{key[1]}.log"), jobs[key][1])
         say(f"{key[0]} {key[1]} pins {'FAIL ' + problem if problem else 'done'} in {time.time() - start:.0f} s")
         return problem
 
@@ -262,7 +288,8 @@ def pin_sessions(args, folder, libraries, views, top):
         problems = [problem for problem in pool.map(run, jobs) if problem]
     if problems:
         fail(f"{len(problems)} of the top's sessions failed: {problems[0]}")
-    return {key: read_table(written, PIN_COLUMNS) for key, (written, _) in jobs.items()}
+    return ({key: read_table(written, PIN_COLUMNS) for key, (written, _, _) in jobs.items()},
+            {key: read_gates(gates) for key, (_, gates, _) in jobs.items()})
 
 
 def main():
@@ -378,13 +405,21 @@ def main():
                 fail(f"{mode} {corner} measured the instances {found}, not {instances}")
 
     # Measure the partition pins on the top
-    libraries = {corner: patch_libraries(cells[corner], os.path.join(folder, "liberty")) for corner in CORNERS}
-    pins = {key: {(row["instance"], row["port"]): row for row in rows}
-            for key, rows in pin_sessions(args, folder, libraries, views, top).items()}
+    tables, gates = pin_sessions(args, folder, cells, views, top)
+    pins = {key: {(row["instance"], row["port"]): row for row in rows} for key, rows in tables.items()}
     for (mode, corner), found in pins.items():
         if set(found) != set(flat[(mode, "slow")]):
             extra = sorted(set(found) ^ set(flat[(mode, "slow")]))
             fail(f"{mode} {corner}: the top session and the flat session differ in the pins {extra[:4]}")
+
+    # Check that the top's sessions hold the flat sessions' clock gates of the top
+    for (mode, corner), listed in sorted(gates.items()):
+        listing = os.path.join(build, f"{mode}_slow", "clock_gates.txt")
+        wanted = {name for name in read_gates(listing) if not re.match(r"u_pipe\d+/", name)}
+        if listed != wanted:
+            extra = sorted(listed ^ wanted)
+            fail(f"{mode} {corner}: the top session holds {len(listed)} clock gates at 0 and {listing} "
+                 f"{len(wanted)} of the top, differing in {extra[:4]}")
     wires = spef_wires(top["spef"], set(instances))
     say(f"read {len(wires)} partition pins on nets of the top's SPEF")
 
@@ -511,6 +546,10 @@ def main():
     for mode in MODES:
         lines.append(f"{mode}: {checked.get(mode, 0)} ports checked against the delay budgets, {held.get(mode, 0)} "
                      "pins against the transition or load budget")
+    for mode in MODES:
+        if gates[(mode, "slow")]:
+            lines.append(f"{mode}: the test enable of {len(gates[(mode, 'slow')])} clock gates of the top is held at 0 "
+                         "in the top's sessions, as in the flat sessions")
     for (mode, group), found in sorted(unchecked.items()):
         lines.append(f"{mode}: {len(found)} ports {group} on {len(set(found))} instances have no timed path in the flat "
                      "session and are not checked against a delay budget")

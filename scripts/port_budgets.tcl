@@ -55,14 +55,80 @@ if {$::env(BUDGET_JOB) eq "pins"} {
   set view [get_name [[[get_cells u_pipe0] liberty_cell] liberty_library]]
   puts "budgets: linked ermera_cls with [llength $pipes] copies of the view $view"
 
-  # Read the top's parasitics and constraints
+  # Read the top's parasitics
   read_spef $::env(BUDGET_TOP_SPEF)
+
+  # Hold the clock gates' test enable low in shift mode
+  # With scan_en at 1 the timer drops the only arc of a clock gate that passes a
+  # rising edge. The gates' SE pins are held at 0 before the constraints are read,
+  # as in the flat sessions, so that the top is constrained alike in both. The
+  # timer warns once at each gate that the two values differ, and only these
+  # warnings are accepted.
+  set mode $::env(BUDGET_MODE)
+  set gate_pins {}
+  if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set gate_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    if {![llength $gates] || [llength $gate_pins] != [llength $gates]} {
+      error "found [llength $gate_pins] test enable pins on [llength $gates] clock gates"
+    }
+    set_case_analysis 0 $gate_pins
+    puts "budgets: held the test enable of [llength $gate_pins] clock gates at 0"
+  }
+  set gate_names [lmap pin $gate_pins { get_full_name $pin }]
+  set listing [open $::env(BUDGET_GATES) w]
+  foreach name $gate_names {
+    puts $listing $name
+  }
+  close $listing
+
+  # Read the top's constraints
   unset -nocomplain ::env(CLS_SCAN_EN_FREE)
   set ::clock_tree_built 1
   source $::env(BUDGET_SDC)
   set_propagated_clock [all_clocks]
   worst_slack -max
   puts "budgets: timed ermera_cls with [file tail $::env(BUDGET_SDC)]"
+
+  # Check the case values behind scan_en
+  # The port reaches its loads through a tree of buffers. Every load takes the
+  # mode's value of scan_en, except the clock gates held at 0.
+  set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+  set nets [list [get_nets scan_en]]
+  set loads {}
+  set buffers 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        incr buffers
+      } else {
+        lappend loads $pin
+      }
+    }
+  }
+  set load_names [lmap pin $loads { get_full_name $pin }]
+  foreach pipe $pipes {
+    if {"$pipe/scan_en" ni $load_names} {
+      error "scan_en does not reach $pipe through buffers"
+    }
+  }
+  foreach pin $loads name $load_names {
+    set value [sta::pin_sim_logic_value $pin]
+    set wanted [expr {$name in $gate_names ? 0 : $scan_value}]
+    if {$value ne $wanted} {
+      error "$name takes scan_en as '$value', not $wanted"
+    }
+  }
+  foreach pin $gate_pins name $gate_names {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ne "0"} {
+      error "the clock gate pin $name is '$value', not 0"
+    }
+  }
+  puts "budgets: scan_en is $scan_value at [llength $loads] loads behind $buffers buffers, every copy among them"
 
   # List the drivers without parasitics
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
