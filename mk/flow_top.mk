@@ -139,7 +139,8 @@ TOP_ROUTE_CONFIG = flow/ermera_cls/route.mk
 TOP_ROUTE_STAGES = \
   4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) \
     $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(PIPE_VIEW_FAST) flow/ermera_cls/cts_pre.tcl flow/ermera_cls/cts_post.tcl \
-    flow/ermera_cls/clock_report.tcl flow/scripts/port_clocks.tcl) \
+    flow/ermera_cls/clock_trunk.tcl flow/ermera_cls/clock_balance.tcl flow/ermera_cls/clock_report.tcl \
+    flow/scripts/port_clocks.tcl) \
   5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
   5_2_route.odb: \
   5_3_fillcell.odb: \
@@ -155,7 +156,7 @@ route-ermera_cls: place-ermera_cls
 	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_RESULTS) $(TOP_ROUTE_STAGES)
 	@test -f $(TOP_RESULTS)/4_cts.odb || $(TOP_ROUTE_FLOW) do-4_1_cts do-4_cts
 	@$(TOP_MARK_ROUTE)
-	@grep -h '^port clocks:\|^clock rows:' $(TOP_LOGS)/4_1_cts.log
+	@grep -h '^balance:\|^clock trunk:\|^clock rows:' $(TOP_LOGS)/4_1_cts.log
 	@test -f $(TOP_RESULTS)/5_1_grt.odb || $(TOP_ROUTE_FLOW) do-5_1_grt
 	@$(TOP_MARK_ROUTE)
 	@test -f $(TOP_RESULTS)/5_2_route.odb || $(TOP_ROUTE_FLOW) do-5_2_route

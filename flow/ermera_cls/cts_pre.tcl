@@ -50,3 +50,6 @@ foreach bterm [$block getBTerms] {
     -buffer_name scan_output_$index -net_name scan_output_$index]
   puts "cts: [$bterm getName] buffered by [get_full_name $buffer]"
 }
+
+# Build the clock trunk
+source [file join [file dirname [info script]] clock_trunk.tcl]

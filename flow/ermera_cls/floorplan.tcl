@@ -225,6 +225,44 @@ foreach inst [$block getInsts] {
     $north_group addInst $inst
   }
 }
+# Keep the read-response merge in the north zone
+# Synthesis merges the four rows' responses in one gate a bit, ahead of the
+# decoder's reply register. Left free, the placer put those gates at the rows'
+# centroid halfway down the spine, so row 0's response ran south and back.
+set merge_cells 0
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match {u_decoder.reply_data*} [$inst getName]]} {
+    lappend front $inst
+  }
+}
+for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [$cell getGroup] ne "NULL"} {
+          continue
+        }
+        $north_group addInst $cell
+        incr merge_cells
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+puts "floorplan: $merge_cells cells of the read-response merge fenced in north_zone"
+if {$merge_cells < 64} {
+  utl::error FLW 7 "Found $merge_cells cells in front of the decoder's reply register, fewer than its 64 bits."
+}
+
 foreach group [concat $north_group [dict values $station_groups]] {
   set count [llength [$group getInsts]]
   puts "floorplan: $count registers fenced in [$group getName]"

@@ -11,9 +11,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PIPE_VIEWS)/cls_pipe_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PIPE_VIEWS)/cls_pipe_fast.lib
 
 # Clock tree
-# The tree builder reads the partitions' clock insertion from their views and
-# taps their clk pins that much earlier than the top's registers. Timing is
-# repaired in the post-tree hook, once the constraints are read again.
+# The pre-tree hook builds the trunk down the spine, its taps, the stubs to
+# the partitions' clk pins and the branch heads. The tree builder makes only
+# the levels under the branch heads, which the trunk script names. The
+# post-tree hook balances the branches with delay buffers and repairs timing
+# once the constraints are read again.
 export PRE_CTS_TCL = $(ERMERA_CLS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(ERMERA_CLS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -31,9 +33,11 @@ export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(ERMERA_CLS_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock report
+# Partition insertion
 # Mean clock insertion at the partition's port registers, from the routed
-# partition's own tree, in ps.
+# partition's own tree, in ps. The balance takes the partitions' port
+# registers this much behind their clk pins, and checks the slow figure
+# against the view's latest register.
 export PIPE_PORT_CLOCK_slow = 219.8
 export PIPE_PORT_CLOCK_fast = 121.7
 
