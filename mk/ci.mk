@@ -38,12 +38,16 @@ ci: ci-scan
 # Sign-off of every level built to GDS, and the project's own scripts
 .PHONY: signoff
 # The top takes its views from the routed partition, which a second make call sees.
+# Sign-off compares the committed views with the hand-off views built first.
 signoff: views-cls_pipe
+	$(MAKE) --no-print-directory handoff-files-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
+	$(MAKE) --no-print-directory handoff-files-ermera_cls
 	$(MAKE) --no-print-directory signoff-ermera_cls
 	$(MAKE) --no-print-directory ci-scan vt-check check-ermera_cls
 	$(MAKE) --no-print-directory ir-sum flat-timing port-budgets latency-netlist bus-plan
+	$(MAKE) --no-print-directory handoff integration-tables
 
 .PHONY: signoff-ermera_cls sources-ermera_cls
 signoff-ermera_cls:

@@ -65,3 +65,128 @@ were copies made outside the repository, and none of them is kept.
        cycles; a missing netlist
      - Instance 3 at 28 cycles against 27 and the bench's own failure; latency over the bound;
        missing netlist
+
+Hand-off views
+--------------
+
+``make handoff-selftest`` writes bad copies of the hand-off views under ``build/handoff/bad`` and
+runs each read-back check of ``make handoff`` on them. It expects every check to exit 1 and to
+print the fault that was planted, and it fails otherwise. The views were built from the layouts of
+runs ``cls_pipe_signoff_3`` and ``ermera_cls_signoff_5`` (top DEF sha256 1d3a24c2d7c09811).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scripts/check_views.py ports``
+     - The partition abstract without ``key_valid``; the top abstract with ``cfg_in_ready`` as an
+       input; a missing netlist
+     - ``port key_valid has no pin in the abstract``; ``pin cfg_in_ready is INPUT in the
+       abstract, OUTPUT in the netlist``; ``cannot read .../missing.v``
+   * - ``scripts/check_views.py liberty``
+     - The partition's slow view without the setup arcs of ``key_valid``; the top's fast view
+       without the clock to output arcs of ``res0_valid``; the top's slow view given as its fast
+       view; an abstract without ``key_valid``; a typical view cut off halfway
+     - ``input key_valid has no setup arc to clk``; ``output res0_valid has no clock to output
+       arc to clk``; ``the fast view's clock to output (858.9 ps) is not below the slow view's
+       (858.9 ps)``; ``pin key_valid is not in the abstract``; ``ends inside a group``
+   * - ``scripts/check_views.py bands``
+     - An M6 obstruction over the top's lowest band; the partition's ``key_valid`` moved onto M6
+       inside a band; a band that stops halfway across the die; every band cut to a quarter of
+       its height
+     - ``M6 obstruction (100.000 20.000) (110.000 21.000) lies in the band 13.424 to 29.680``;
+       ``M6 pin key_valid (0.000 20.000) (0.070 20.032) lies in the band 12.848 to 29.104``;
+       ``runs from x = 0.000 to 243.189, not across the die``; ``the bands at y = 0.000 hold
+       189 of 2270 M6 tracks, less than a third``
+   * - ``scripts/check_pin_order.py``
+     - The partition abstract with ``key_tag[0]`` and ``key_tag[1]`` swapped; a bus plan without
+       its pin order section
+     - ``edge position 1 (y = 142.524) holds key_tag[1], the table key_tag[0]``; ``no section
+       'Pin order of the spine edge'``
+
+Flat timing on the kit's libraries
+----------------------------------
+
+The shift sessions of ``make flat-timing`` hold the test enable of every clock gate at 0 and
+accept the timer's warning of that at each gate (run ``flat_timing_3``). The bad inputs were made
+from the sessions of that run and from the layouts it read, in copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Clock gate values (``scripts/flat_timing.tcl``)
+     - A copy of the script without the case values at the gates
+     - Both shift sessions stopped with ``the clock gate pin g_port[0].u_key_gate.u_icg/SE is
+       '1', not 0``, and the run exited 1
+   * - Gate warnings (``scripts/flat_timing.py``)
+     - A shift session log with the warning at a scan flip-flop's ``SE``; a session without its
+       list of gates
+     - The one warning reported as a problem; all 149 gate warnings reported
+   * - Endpoint counts (``flat_timing.py summary``)
+     - A ``results.tsv`` without ``endpoints``; one with a timed count of ``many``
+     - ``results.tsv lacks endpoints``; ``unparsed result (invalid literal for int() with base
+       10: 'many')``, exit 1 on each
+
+Integration tables
+------------------
+
+``make integration-tables`` was run with one input at a time replaced by a bad copy under
+``build/integration/bad``, made from the routed top of run ``ermera_cls_route_4`` (top DEF sha256
+1d3a24c2d7c09811) and the tables of run ``port_budgets_2``. Each case exited 1, and the checksums
+of the generated documents were the same before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scripts/integration_tables.py``, the routed top
+     - The routed DEF without its PINS section; the SPEF without its first net
+     - ``final_no_pins.def has no PINS section``; the SS timer session stopped with ``1 loaded
+       nets have no parasitics, first g_port\[0\].result_word\[0\]$_SDFF_PP0_/QN``
+   * - ``scripts/integration_tables.py``, the clock figures
+     - The clock tree log without its ``port clocks`` lines; the same log with ``to`` changed to
+       ``until`` in the SS line
+     - ``no 'port clocks: slow' line in ...``; ``unparsed line port clocks: slow 73 port
+       registers, insertion 489.5 until 498.4 ...``
+   * - ``scripts/integration_tables.py``, the other inputs
+     - The port-budgets table without its TT reference driver; a missing file of supply sources
+     - ``port_budgets.txt gives no reference transition at the typical corner``; ``missing input
+       build/integration/bad/missing.toml``
+
+Port budgets on the kit's libraries
+-----------------------------------
+
+The ``shift`` sessions of the top in ``make port-budgets`` hold the test enable of the top's clock
+gates at 0 and check the values behind ``scan_en`` (run ``port_budgets_3``). The bad inputs were
+made from the flat sessions of run ``flat_timing_3`` and the layouts they read, in copies outside
+the repository. The timer cases ran one session of the top at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scan_en`` values (``scripts/port_budgets.tcl``)
+     - The shift constraints with ``set_case_analysis 1`` on one gate's ``SE`` appended; a
+       ``func`` session given the shift constraints; a top netlist with ``u_pipe3/scan_en`` on
+       ``rst_n``
+     - ``u_decoder.u_beat_gate.u_icg/SE takes scan_en as '1', not 0``;
+       ``u_decoder.read_data[9]$_DFF_P_/SE takes scan_en as '1', not 0``; ``scan_en does not
+       reach u_pipe3 through buffers``, exit 1 on each
+   * - Gate warnings (``scripts/port_budgets.py``)
+     - A stand-in for the timer that prints the warning at ``u_decoder.u_beat_gate.u_icg/SE``
+       and lists another gate, no gate, or writes no list
+     - The warning reported as the session's problem in the first two; ``no list of clock
+       gates``; no problem when the pin is listed
+   * - Gates against the flat sessions (``scripts/port_budgets.py``)
+     - A copy of the flat sessions whose ``shift`` SS list lacks ``u_decoder.u_beat_gate.u_icg/SE``
+     - ``the top session holds 13 clock gates at 0 and .../clock_gates.txt 12 of the top,
+       differing in ['u_decoder.u_beat_gate.u_icg/SE']``, exit 1

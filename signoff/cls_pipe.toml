@@ -44,3 +44,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement; the RTL only declares the ports"
+
+# Hand-off views, built by make handoff and copied into views/ by make handoff-views
+[[rebuilt]]
+committed = "views/cls_pipe/*.lef"
+built = "build/handoff/cls_pipe/*.lef"
+
+[[rebuilt]]
+committed = "views/cls_pipe/*.lib"
+built = "build/handoff/cls_pipe/*.lib"
+
+[[rebuilt]]
+committed = "views/cls_pipe/*.sdc"
+built = "build/handoff/cls_pipe/*.sdc"

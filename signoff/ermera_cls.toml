@@ -67,3 +67,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement; the RTL only declares the ports"
+
+# Hand-off views, built by make handoff and copied into views/ by make handoff-views
+[[rebuilt]]
+committed = "views/ermera_cls/*.lef"
+built = "build/handoff/ermera_cls/*.lef"
+
+[[rebuilt]]
+committed = "views/ermera_cls/*.lib"
+built = "build/handoff/ermera_cls/*.lib"
+
+[[rebuilt]]
+committed = "views/ermera_cls/*.sdc"
+built = "build/handoff/ermera_cls/*.sdc"
