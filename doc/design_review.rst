@@ -1,8 +1,9 @@
 Ermera-CLS design review
 ========================
 
-The plan was reviewed against the requirements before design work (R1 to R7) and read again
-afterwards (R8 to R11). Each finding gives the failing case, its severity, the fix and the test or
+The plan was reviewed against the requirements before design work (R1 to R7), read again
+afterwards (R8 to R11), and the signed-off top was read again as its block owner would before
+accepting it (R12 to R17). Each finding gives the failing case, its severity, the fix and the test or
 run that covers it.
 
 .. list-table::
@@ -87,8 +88,11 @@ run that covers it.
      - North-zone port registers at most 200 ps after the mean clock arrival from which the
        budgets count, and held within 30 ps of it. The tree absorbs the steps down the spine, and
        a residual step is absorbed by the fallback result stations (plan, Clock tree).
-     - Not built yet. Checked on the top's clock tree: port-register skew against the mean at
-       both corners, and every row's result hop in flat timing at SS with 5% OCV.
+     - Built twice: by the tree builder (``ermera_cls_route_1`` to ``_4``) and by the trunk
+       script of R12 (``ermera_cls_route_6``). On the trunk, the north zone, the stations and the
+       partitions' port registers lie within 3 ps of one another at SS as balanced, and the top's
+       sign-off port skew check and flat timing at SS with 5% OCV pass (``ermera_cls_signoff_6``,
+       ``flat_timing_4``).
    * - R9
      - A write header is taken, then ``rst_n`` pulses while the sender holds the data beat valid.
        After reset the beat is taken where a header is due. Node data can hold the signature, a
@@ -109,8 +113,9 @@ run that covers it.
      - The top keeps its signal and power metal off the bands from its west edge to its east
        edge, spine included, and shows them free in its abstract (plan, Floorplan, Top).
      - The top floorplan blocks the bands edge to edge (``ermera_cls_place_1``). The routed top
-       has no top shape on M6 in a band (``ermera_cls_route_1``). The top's abstract is not
-       written yet.
+       has no top shape on M6 in a band (``ermera_cls_route_1``, and every top since). The top's
+       abstract from ``make handoff`` shows the bands free from edge to edge, and its read-back
+       check holds them against its obstructions (``ermera_cls_route_6``).
    * - R11
      - Instance 3 gets a key every cycle, four writes fill its queue and a fifth waits in the
        decoder, so ``cfg_in_ready`` falls. A status read sent to find the cause waits behind the
@@ -120,3 +125,61 @@ run that covers it.
      - When a stall flag rises, the top sends a status packet of its own on ``cfg_out`` with
        identifier 0xFFF, without any request (interface specification, Responses).
      - ``test=stall``, with a fifth write and a status read waiting behind it.
+   * - R12
+     - The plan asks for a trunk down the spine with a tap per row and equal stubs to each row's
+       ``clk`` pins. The flow gave the whole clock net to the tree builder, which put about
+       490 ps of insertion between the ``clk`` pin and every register, with row 3's partition
+       port registers 51 ps after their stations at SS. Each new partition view gave a new tree
+       and new misses, and the top closed only through its timing ECO (``ermera_cls_route_4``).
+     - Serious
+     - A script builds the trunk by query: a root under the ``clk`` port, a buffer on M7 at each
+       row's ``clk`` pin height, a tap per row, a head per row with stubs of 24.7 um to both
+       ``clk`` pins, and heads for the north zone's registers and clock gates. The tree builder
+       makes only the levels under the heads. A second script balances the branches with delay
+       buffers against the partition's insertion, sharing the delay that branches need alike,
+       and every run reports the taps, the ``clk`` pins and the spread of the port registers at
+       SS and FF (plan, Clock tree).
+     - ``ermera_cls_route_6``: the flow before its ECO gave setup +18.8 ps at SS and hold +1.2 ps
+       at FF (-7.1 and -10.9 ps before). A build on the placed partition's views
+       (``ermera_cls_route_6``, Two views) put the taps at the same places with the same insertion.
+   * - R13
+     - ``cfg_in_data`` went straight into the byte-parity registers and the read decode, and
+       ``cfg_out_ready`` into the enable of the output register's clock gate. The parity
+       registers had a window of about 180 ps at SS between setup and hold, the hold repair
+       broke setup there, and the worst flat setup path ran from ``cfg_out_ready``
+       (``ermera_cls_route_4``, ``flat_timing_2``).
+     - Serious
+     - Port registers take ``cfg_in_valid`` and ``cfg_in_data`` with no logic in front, and a skid
+       register holds a beat that the decoder cannot take. ``cfg_out_ready`` goes into one
+       register only, and a response beat is offered every other cycle. The interface
+       specification and the reference model give the new cycles (Responses, Reset).
+     - Every configuration test, at the new cycles (``test=config``, ``framing``, ``stall``,
+       ``reset``). At placement the configuration inputs have 298.8 ps of setup slack (32.1 ps
+       before).
+   * - R14
+     - Synthesis merges the four rows' read responses in one gate a bit, which the placer put at
+       y = 342 um, halfway down the spine, so row 0's response ran south and back.
+     - Minor
+     - The merge gates join the north zone's fence, so each row's response runs straight north.
+     - The bus plan, which gives the route length of the response buses before and after
+       (``ermera_cls_route_4`` and ``ermera_cls_route_6``).
+   * - R15
+     - The testbench let results and responses stay valid until the fifth edge after ``rst_n``
+       fell, one edge later than the interface specification states, so a result still valid at
+       the fifth edge passed.
+     - Minor
+     - The testbench checks the specified edge. The RTL meets it, so no RTL change followed.
+     - ``test=reset`` (seeds 8 and 9) at the top, and at the partition's own configuration.
+   * - R16
+     - Flat timing read run-time copies of the kit's sequential libraries with the clock gate's
+       arc condition removed, so that the shift mode kept its checks (``flat_timing_1``).
+     - Minor
+     - The flat shift sessions and the port budget sessions hold each clock gate's test enable at
+       0 by case analysis and read the kit's libraries unaltered.
+     - ``flat_timing_3`` and ``port_budgets_3``: the same endpoints and figures as with the
+       copies.
+   * - R17
+     - R8 and R10 stood as not built and not written after both had been built.
+     - Minor
+     - Both rows now name the runs that cover them.
+     - This table.

@@ -196,11 +196,36 @@ far row is placed about halfway up the spine and clocked from the tap there, so 
 hops crosses part of the wire and part of S_r. Near rows place theirs close to the north zone. Key
 hops, launched early and captured late, are checked for hold at FF.
 
-In the first routed top (run ``ermera_cls_route_1``) the tree builder balanced the tree to the
-insertion in the partition's views. Each row's stations and partition port registers were
-clocked within 25 ps of each other on average at SS and FF, and the north-zone port registers
-within 22.4 ps of their mean at SS. No row was left with a step, so the fallback stations are not
-in use.
+The trunk is built by ``flow/ermera_cls/clock_trunk.tcl`` ahead of the tree builder, which finds
+the partitions, the stations and the north zone's registers and clock gates by query. The root
+buffer stands under the ``clk`` port. A ``BUFx16f`` stands on the spine's centre line at each
+row's ``clk`` pin height, and the trunk's wires between them run on M7 at twice the width and
+spacing. Each row's tap drives a row head, which feeds two stub buffers, mirrored about the centre
+line 24.7 um from the two ``clk`` pins, and the head of the row's stations. The north zone has one
+head for its registers and one for its 14 clock gates, both behind a common head at the root. The
+tree builder makes only the levels under the heads, because the gated branches are not balanced
+against the rest when it builds the whole net.
+
+``flow/ermera_cls/clock_balance.tcl`` then adds delay buffers in two levels. The clock gates are
+balanced among themselves, the north zone's registers against its gates, and each row's stations
+against its partitions' port registers, which lie 219.8 ps (SS) and 121.7 ps (FF) behind the
+``clk`` pin on the partition's own tree. The north zone and the rows are then delayed to the
+latest of them at their common heads, so that branches below one head share that delay and lose
+less to the 5% OCV. The delay buffers are SLVT, whose delay scales from SS to FF closest to the
+partition's own tree, and a picosecond at FF counts a quarter as much as one at SS. The check at
+the start compares the partition's insertion with its view's latest register at SS.
+
+In run ``ermera_cls_route_6`` the taps are at 94.1, 140.6, 187.1 and 221.4 ps at SS (56.8 to
+146.0 ps at FF) and the ``clk`` pins at 273 to 276 ps. The port registers' mean is 495.7 ps from
+the ``clk`` pin at SS and 301.1 ps at FF. At SS the north zone's port registers lie within -7.2
+to +9.0 ps of that mean, the stations within -8.5 to +4.1 ps and the partitions' port registers
+within -2.8 to -0.1 ps. At FF the spread is -15.9 to +16.6 ps, because a buffer chain and the
+partition's tree do not scale alike. The insertion is no lower than the tree builder's 490 ps,
+because it is set by row 3's trunk and the partition's own tree, but its spread is built and
+reported rather than left to the tree builder. A build on the placed partition's views, whose
+``clk`` pin carries 1,162 fF of unbuffered clock net, put the taps at the same places with the
+same insertion (run ``ermera_cls_route_6``, Two views). No row is left with a step, so the fallback
+stations are not in use.
 
 Scan
 ----
@@ -581,11 +606,15 @@ routes only the cells that it added or resized, with every other cell held. A se
 the slews of the routed repair, and a third buffers every partition output whose wire outside the
 partition exceeds 17 fF, so that the 20 fF load budget holds.
 
-Hold repair there may not take a setup path below 15 ps. The parity registers of the decoder take
-the byte parities of ``cfg_in_data`` as it arrives, so their paths from the port are both the
-longest and among the shortest input paths of the top, and the 5% OCV on about 490 ps of clock
-insertion leaves them a window of about 180 ps at SS. With a setup margin of 3 ps the repair put
-a 67 ps delay cell at one register's D and broke setup.
+Hold repair there may not take a setup path below 15 ps. The configuration channel is registered
+at the port with no logic in front of the registers, so no input path of the top is both long and
+short. Until then the decoder's parity registers took the byte parities of ``cfg_in_data`` as it
+arrived and were left a window of about 180 ps at SS, where a repair with a 3 ps setup margin put
+a 67 ps delay cell at one register's D and broke setup (run ``ermera_cls_route_4``).
+
+On the scripted clock trunk the flow alone closes the top before its ECO at SS (+18.8 ps) and
+leaves +1.2 ps of hold at FF on extracted wires. The ECO then adds hold margin (run
+``ermera_cls_route_6``).
 
 The fences are exclusive, so a cell that the ECO adds in front of a fenced register joins that
 register's fence. Otherwise it is legalized into the strips beside the north zone's register band,
@@ -594,8 +623,9 @@ up to 110 um away.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen. It is unchanged since commit ``d847aab``, and both levels sign off
-on it. From now on an RTL change must cite a report, a review finding or a failing test.
+The RTL in ``rtl/`` is frozen. It changed once after the freeze, in commit ``bba2b41``, which
+registers the configuration channel at the top's ports for review finding R13 and cites the runs
+that showed the fault. An RTL change must cite a report, a review finding or a failing test.
 
 Status of the figures
 ---------------------
