@@ -75,7 +75,9 @@ proc clock_gates_below {net} {
 set ::register_branch [dict create]
 set gates [clock_gates_below [[ord::get_db_block] findNet clk_north_gates]]
 foreach gate $gates {
-  set branch gate_[string map {\\ {} . _} [$gate getName]]
+  # The branch names the delay buffers, so it must hold no bracket, which a
+  # netlist reads as a bus bit.
+  set branch gate_[string map {\\ {} . _ [ _ ] _} [$gate getName]]
   dict set heads $branch [list [get_pins [$gate getName]/CLK]]
   dict set probes $branch [list [get_pins [$gate getName]/GCLK]]
   foreach output [$gate getITerms] {
