@@ -11,6 +11,9 @@ SYNTHESIZE = $(SYNTHESIS) $(SYNTH_SCRIPT)
 # The layout flow runs its OpenROAD scripts in the place and route tool
 OPENROAD_EXE = $(LAYOUT)
 
+# The router's own command that keeps the clock trunk on M7
+export TRUNK_LAYER_HOOK = $(abspath tools/trunk_layers.tcl)
+
 # Equivalence of the placed partition with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the build folder's real path with its inputs one folder below. Scan is
