@@ -139,7 +139,7 @@ TOP_ROUTE_CONFIG = flow/ermera_cls/route.mk
 TOP_ROUTE_STAGES = \
   4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) \
     $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(PIPE_VIEW_FAST) flow/ermera_cls/cts_pre.tcl flow/ermera_cls/cts_post.tcl \
-    flow/ermera_cls/clock_trunk.tcl flow/ermera_cls/clock_balance.tcl flow/ermera_cls/clock_report.tcl \
+    flow/ermera_cls/clock_trunk.tcl flow/ermera_cls/clock_balance.tcl flow/ermera_cls/clock_report.tcl $(TRUNK_LAYER_HOOK) \
     flow/scripts/port_clocks.tcl) \
   5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
   5_2_route.odb: \

@@ -203,7 +203,13 @@ for {set row 0} {$row < 4} {incr row} {
 foreach name $trunk_nets {
   assign_ndr -ndr clk_trunk -net $name
 }
-set_net_routing -layers M7 $trunk_nets
+
+# Hold the trunk's wires to M7
+# Holding one net to a layer takes a command of the layout tool's own, so its
+# make include names a hook for it here.
+if {[info exists ::env(TRUNK_LAYER_HOOK)]} {
+  source $::env(TRUNK_LAYER_HOOK)
+}
 
 # Report the stub lengths
 dict for {index iterm} $partition_pins {
