@@ -1,0 +1,240 @@
+Ermera-CLS integration notes
+============================
+
+Ermera-CLS is the ingress VLAN tag classifier of a 64-port 100GbE aggregation switch, built in
+ASAP7 for a 1.2 GHz clock. The block that you place, ``ermera_cls``, holds eight copies of the
+hardened partition ``cls_pipe`` in four mirrored rows along a central north-south spine. A north
+zone along the north edge holds the key and result port registers, the configuration decoder and
+the reset synchronizer, and every port of the block is on that edge. What the ports do is given in
+the interface specification, and the plan derives the floorplan, clocking and budgets.
+
+The tables in these notes are generated from the routed layouts by ``make integration-tables``.
+Each generated part begins with a comment that names the build folder, the run and the commit that
+it was made from, and its tables name their runs. After a new layout run, set the run names in
+``mk/integration.mk`` and run the target again. It fails if an input is missing or a figure can't
+be read, and then leaves every table as it was.
+
+Outline and placement
+---------------------
+
+.. include:: integration_outline.rst
+
+The origin is the lower left corner of the die, and the DEF, the GDS and every coordinate in these
+notes use it. Place the block in R0 or MY where the parsers and the traffic manager lie north of it,
+because both keep the pins on the north edge. MY reverses the pin order, so a pin at x in these
+tables then stands at W - x, where W is the die width. Where they lie south of the block, MX or R180
+turn the pin edge south, and a y in these tables becomes H - y, where H is the die height. Never
+turn the block by 90 degrees. The M6 bands over the partitions must stay horizontal, because the
+chip's east-west crossing buses run in them (section Crossing buses on M6).
+
+If the chip keeps the kit's track offsets from its own origin, an R0 block whose origin lies on a
+multiple of the repeat given above, in x and y, has every track, row and site on the chip's grid.
+Mirroring moves each layer's tracks by the part of the die's width or height that is not a whole
+number of that layer's pitch. Work out the origin of a mirrored block from the track table for the
+layers that you connect to: M5 for the pins, M6 for the bands and M9 for the supplies.
+
+The partitions route on M1 to M6 and the top on M2 to M7, over the partitions too, and M8 and M9
+carry the supplies. Over the block, the chip may route only in the M6 bands. M7 holds the spine
+buses and straps, and the M8 and M9 straps cover the whole die.
+
+North-edge pins
+---------------
+
+Each partition copy's key, result and scan pins form one group. West of the clock the groups of
+``u_pipe0``, ``u_pipe2``, ``u_pipe4`` and ``u_pipe6`` run from the corner towards the centre, and
+east of it those of ``u_pipe7``, ``u_pipe5``, ``u_pipe3`` and ``u_pipe1`` run from the centre
+outwards. The buses of the far rows therefore enter the spine in its middle, and those of the near
+rows peel off at its sides without crossing. The configuration channel, the reset, ``scan_en`` and
+the top's own scan chains sit beside the clock. The full list of pins is at the end of these notes
+(section Pin list).
+
+.. include:: integration_pins.rst
+
+Clock
+-----
+
+The block has one clock, ``clk``, with a period of 833.3 ps in functional mode and 10 ns in scan
+shift. It enters at the centre of the north edge and is buffered down the spine with a tap for each
+row, which also drives the ``clk`` pins of the row's two partitions.
+
+The port budgets below count from the mean clock arrival at the block's registers. Clock the
+parsers' and the traffic manager's registers at these ports with the insertion below, so that they
+see the clock when the block's port registers do. Balance to the routed figures, which cover every
+port register and rest on the extracted wires. The flow's own figures come from the clock tree
+stage, before routing. The figures hold for a ``BUFx4_ASAP7_75t_R`` driving ``clk``, as the
+constraints state, and a weaker driver adds its own delay.
+
+.. include:: integration_clock.rst
+
+Port timing
+-----------
+
+Every key, result and configuration port meets a register of the north zone. Your side of each
+path gets the budget below, counted from the mean clock arrival at the block's registers, and must
+meet it with the stated driver at an input or load at an output. A key must therefore arrive at its
+pin at most 330 ps after that clock, and a result leaves the block in time for your register to
+take 415 ps from the pin, its setup included. The configuration channel takes 455 ps on each side
+in both directions. Together the two configuration budgets exceed the period, so ``cfg_in_ready``
+comes from a register. The minimum delays are 0 ps. An input may change at the mean clock arrival
+itself, and an output may change right after it, so the hold time of your registers at the outputs
+must come from your own wires and cells.
+
+``rst_n`` is asynchronous. The constraints only bound its wire to one period, from the pin to the
+first stage of the synchronizer, and give it no hold check. ``scan_en`` is held low in functional
+mode and high in shift mode, and the scan data ports are timed in shift mode alone.
+
+.. include:: integration_ports.rst
+
+Reset and bring-up
+------------------
+
+The reset is given in the interface specification, section Reset, and the start of the
+configuration channel after it in section Header check. The facts that you need at the chip are
+these.
+
+``rst_n`` is asynchronous and active low, and it must stay low for at least 4 cycles of ``clk``
+with the clock running. It passes a two-stage synchronizer in the north zone, and behind it every
+register of the block is reset synchronously. The reset clears the root's enable, the port
+defaults, every valid, queue and credit, the decoder and the discard count. The SRAM contents are
+kept.
+
+.. list-table:: What the block does at each edge of ``clk``
+   :header-rows: 1
+
+   * - Edge of ``clk``
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - 1 and 2
+     -
+     - Keys are dropped, and ``cfg_in_ready`` is low
+   * - 3
+     - Keys are dropped from this edge on. A beat taken at it is lost, and ``cfg_in_ready`` is low
+       after it.
+     - The first key is taken, and ``cfg_in_ready`` is still low
+   * - 4
+     - ``cfg_out_valid`` and every ``resN_valid`` are low after it
+     - The first beat on ``cfg_in`` is taken
+
+While the reset is in force, ``cfg_in_ready``, ``cfg_out_valid`` and every ``resN_valid`` are low
+and keys are not taken. A key taken in the first cycles after the reset gets action 0 with kind 0,
+because the root is disabled and the port defaults are 0. A request that was queued or in flight
+in a partition is either applied or lost, and a response cut off on ``cfg_out`` is lost.
+
+Bring the configuration channel up as follows.
+
+#. Complete the beat that was being offered on ``cfg_in`` when the reset came, if any.
+#. Send one all-zero beat. The first beat taken after a reset is discarded without a check, and
+   the all-zero beat fails the header check where a header is due, so a data beat left over from
+   before the reset is never taken as a header. The all-zero beat adds one to the discard count
+   unless it was itself the first beat.
+#. Start again at a packet boundary. Rewrite the items that an update cut off by the reset had
+   touched, and write the root, whose enable bit lets keys walk the trie, only after every table
+   that it reaches has been written.
+#. Request again any read whose response was lost.
+
+Keep at least one cycle with ``keyN_valid`` low in every 128 cycles of each instance, or requests
+to that instance wait. The interface specification gives the reason (section Updates in the
+partition).
+
+Scan
+----
+
+Both levels are full scan, and ``scan_en`` is also the test enable of every clock gate. Hold it low
+in functional mode. In shift mode, with ``scan_en`` high and ``clk`` at 10 ns, the tester may take
+3 ns on each side of every ``scan_in`` and ``scan_out`` port. The chains through the partitions
+reach the top's scan ports without stations.
+
+.. include:: integration_scan.rst
+
+Power
+-----
+
+The block's own grid has M1 and M2 rails, M5 and M6 straps, M7 straps that also join the
+partitions' M6 supply pins, and M8 and M9 straps over the whole die. Connect the chip's supplies to
+the M9 straps, which are the block's supply pins.
+
+The static IR check of the block took its supply from a bump array on M9. The VDD bumps stand on a
+50 um grid from (25, 25) um and the VSS bumps on the same grid moved by 25 um in x and y, and each
+16 um pad feeds source points on the M9 straps under it. If the chip feeds the block in another
+way, the top's IR drop must be checked again with the chip's sources. The specification's 3% per
+rail is shared out as 2.5% for the top and 0.5% for the partition, with each SRAM taken as 2 mW.
+
+.. include:: integration_power.rst
+
+Crossing buses on M6
+--------------------
+
+A third of the M6 tracks over each partition carry no metal of the block, for the chip's east-west
+crossing buses. The partition leaves them free across its whole width, and the top keeps them free
+from its west edge to its east edge, spine included. Route the crossing buses straight through on
+M6 inside these bands, on the block's M6 tracks. M5 and M7 are in use under and over the bands, so
+a crossing bus can't change layer over the block.
+
+.. include:: integration_bands.rst
+
+Views
+-----
+
+.. list-table:: Views handed over, built by ``make handoff``
+   :header-rows: 1
+
+   * - View
+     - Block
+     - Partition
+   * - Layout, with the partitions and SRAM views merged at the top
+     - ``build/handoff/ermera_cls/ermera_cls.gds``
+     - ``build/handoff/cls_pipe/cls_pipe.gds``
+   * - LEF abstract
+     - ``views/ermera_cls/ermera_cls.lef``
+     - ``views/cls_pipe/cls_pipe.lef``
+   * - Liberty timing views at SS, TT and FF
+     - ``views/ermera_cls/ermera_cls_{slow,typical,fast}.lib``
+     - ``views/cls_pipe/cls_pipe_{slow,typical,fast}.lib``
+   * - Netlist and extracted parasitics
+     - ``build/handoff/ermera_cls/ermera_cls.{v,spef}``
+     - ``build/handoff/cls_pipe/cls_pipe.{v,spef}``
+   * - Constraints of the functional and shift modes
+     - ``views/ermera_cls/ermera_cls_{func,shift}.sdc``
+     - ``views/cls_pipe/cls_pipe_{func,shift}.sdc``
+
+The abstracts, timing views and constraints are committed in ``views/``, and sign-off holds them
+equal to the ones rebuilt from the layouts. The GDS, netlists and parasitics are built, not
+committed, and ``build/handoff/manifest.rst`` lists their sizes and sha256. Before they are handed
+over, each abstract's pins are read back against the netlist's ports, each timing view's pins and
+arcs against the abstract, and the M6 bands against the abstract's obstructions. The block's
+abstract has its north-edge pins, its supply pins on the M8 and M9 straps, obstructions on M1 to
+M7, and the M6 bands free from the west edge to the east edge. Its timing views give each port's
+timing against the ``clk`` pin with the clock insertion inside, so that the chip can balance to
+them, and they are of the functional mode only.
+
+The views estimate or leave out the following.
+
+* The SRAM, ``fakeram_256x64``, has a typical-only timing view. Paths through the SRAMs are
+  estimates, and the constraints give them 10% of derate where every other cell gets 5%. Power and
+  IR drop take each SRAM as 2 mW.
+* At the top, each partition is timed by its Liberty view, not flat. Flat timing of both levels is
+  run on its own (``make flat-timing``).
+* The DRC deck judges a sample of windows at each level, and markers in the rules that stock
+  blocks also break are not judged. The kit has no LVS deck, so the layout's metal is traced to
+  the cells' pins and no device is extracted.
+* One set of RC rules serves the slow and the fast corner.
+* The routed DEF does not carry the bands' blockages, which only the placed DEF has. Take the
+  bands from the block's abstract, which shows them free and the rest of M6 blocked.
+* The constraints cover the functional mode and the scan shift. No capture or at-speed test mode is
+  constrained.
+
+.. include:: integration_views.rst
+
+Budgets handed over
+-------------------
+
+The partition's port budgets are derived in the plan (section Budgets). One set of budgets holds
+for both orientations and all four rows, and ``make port-budgets`` measures each copy against it
+on the routed top. The margins below are positive where the top keeps within the budget.
+
+.. include:: integration_budgets.rst
+
+Pin list
+--------
+
+.. include:: integration_pin_list.rst

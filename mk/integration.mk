@@ -1,0 +1,44 @@
+# Tables of the integration notes
+
+# Name the runs that made the layouts, because the tables cite them. A copy of
+# a run's files can stand in through the file variables below.
+INTEGRATION_TOP_RUN ?= ermera_cls_route_6
+INTEGRATION_PIPE_RUN ?= cls_pipe_signoff_2
+INTEGRATION_BUDGET_RUN ?= port_budgets_4
+INTEGRATION_TOP_SIGNOFF_RUN ?= ermera_cls_signoff_6
+INTEGRATION_PIPE_SIGNOFF_RUN ?= cls_pipe_signoff_4
+
+INTEGRATION = $(abspath $(BUILD))/integration
+INTEGRATION_JOBS = 4
+INTEGRATION_DEF ?= $(TOP_FINAL).def
+INTEGRATION_NETLIST ?= $(TOP_FINAL).v
+INTEGRATION_SPEF ?= $(TOP_FINAL).spef
+INTEGRATION_PLACED_DEF ?= $(TOP_PLACED).def
+INTEGRATION_CLOCK_LOGS ?= $(TOP_LOGS)/4_1_cts.log
+INTEGRATION_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.json
+INTEGRATION_PIPE_CHAINS ?= $(PIPE_BUILD)/scan_chains.json
+INTEGRATION_SOURCES ?= $(TOP_BUILD)/power_sources.toml
+INTEGRATION_TOP_REPORT ?= $(BUILD)/signoff_ermera_cls/report.json
+INTEGRATION_PIPE_REPORT ?= $(BUILD)/signoff_cls_pipe/report.json
+INTEGRATION_BUDGETS ?= $(BUDGETS)
+INTEGRATION_VIEWS ?= $(PIPE_FINAL_VIEWS)
+INTEGRATION_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: integration-tables
+
+# Write the generated parts of the integration notes
+# Nothing here rebuilds a layout: the target reads what the last runs left, and
+# fails where a file is missing or a figure can't be read.
+integration-tables:
+	@$(PYTHON) scripts/integration_tables.py --def $(INTEGRATION_DEF) --netlist $(INTEGRATION_NETLIST) \
+	  --spef $(INTEGRATION_SPEF) --placed-def $(INTEGRATION_PLACED_DEF) \
+	  --partition-lef $(INTEGRATION_VIEWS)/cls_pipe.lef --tech-lef $(INTEGRATION_TECH_LEF) \
+	  --clock-log $(INTEGRATION_CLOCK_LOGS) --top-chains $(INTEGRATION_TOP_CHAINS) \
+	  --partition-chains $(INTEGRATION_PIPE_CHAINS) --sources $(INTEGRATION_SOURCES) \
+	  --top-report $(INTEGRATION_TOP_REPORT) --partition-report $(INTEGRATION_PIPE_REPORT) \
+	  --budgets $(INTEGRATION_BUDGETS) --sta $(STA) --jobs $(INTEGRATION_JOBS) \
+	  $(foreach corner,slow typical fast,--cells-$(corner) "$(PIPE_FINAL_LIBS_$(corner))" \
+	    --view-$(corner) $(INTEGRATION_VIEWS)/cls_pipe_$(corner).lib) \
+	  --top-run $(INTEGRATION_TOP_RUN) --partition-run $(INTEGRATION_PIPE_RUN) --budget-run $(INTEGRATION_BUDGET_RUN) \
+	  --top-signoff-run $(INTEGRATION_TOP_SIGNOFF_RUN) --partition-signoff-run $(INTEGRATION_PIPE_SIGNOFF_RUN) \
+	  --build $(INTEGRATION) --out doc
