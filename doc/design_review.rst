@@ -91,7 +91,7 @@ run that covers it.
      - Built twice: by the tree builder (``ermera_cls_route_1`` to ``_4``) and by the trunk
        script of R12 (``ermera_cls_route_6``). On the trunk, the north zone, the stations and the
        partitions' port registers lie within 3 ps of one another at SS as balanced, and the top's
-       sign-off port skew check and flat timing at SS with 5% OCV pass (``ermera_cls_signoff_6``,
+       sign-off port skew check and flat timing at SS with 5% OCV pass (``make_signoff_2``,
        ``flat_timing_4``).
    * - R9
      - A write header is taken, then ``rst_n`` pulses while the sender holds the data beat valid.

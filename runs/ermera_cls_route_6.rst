@@ -83,4 +83,8 @@ nets, ``doc/bus_plan.rst`` of each run). A merge row by row on the way north wou
 wire, but synthesis folds the four rows' merge into one gate a bit, so it would need the stations'
 merge kept as a module of its own.
 
-Not checked in this run: the sign-off deck (run ``ermera_cls_signoff_6``).
+The first build named some delay buffers with brackets, and its sign-off run failed on them (run
+``ermera_cls_signoff_6``). After the fix the layout was built again from the clock stage, with the
+same slack at every step of the flow. Sign-off of that build: setup +13.0 ps at SS, hold +9.1 ps
+at FF, port skew 31.1 ps against the 41.7 ps bound, IR 0.606% (VDD) and 0.659% (VSS), 990.7 mW
+(run ``make_signoff_2``, which rebuilt the same layout from a clean checkout).

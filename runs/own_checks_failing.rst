@@ -190,3 +190,26 @@ the repository. The timer cases ran one session of the top at SS.
      - A copy of the flat sessions whose ``shift`` SS list lacks ``u_decoder.u_beat_gate.u_icg/SE``
      - ``the top session holds 13 clock gates at 0 and .../clock_gates.txt 12 of the top,
        differing in ['u_decoder.u_beat_gate.u_icg/SE']``, exit 1
+
+Clock trunk balance
+-------------------
+
+The balancing step of the top's clock stage (``flow/ermera_cls/clock_balance.tcl``) holds the
+partition's port-register insertion that it balances against within 10 ps of the insertion that
+the partition's slow view gives. The clock stage was run on the placement of run
+``ermera_cls_route_6`` with ``PIPE_PORT_CLOCK_slow=260`` on make's command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Insertion against the view (FLW-66)
+     - 260 ps where the view gives 217.1 ps
+     - ``[ERROR FLW-0066] The partition's view gives 217.1 ps of insertion at SS, not about 260 ps.``,
+       and the stage stopped
+   * - Table of the view (FLW-65)
+     - The placed partition's view, whose ``max_clock_tree_path`` is a scalar 0
+     - ``[ERROR FLW-0065] No template scalar in .../cls_pipe_slow.lib.``, before the script took
+       scalar tables. It now reads them, and says that the view has no clock tree.

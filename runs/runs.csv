@@ -22,3 +22,9 @@ port_budgets_2,both,port budgets,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make port-budgets 
 ermera_cls_signoff_4,ermera_cls,partial sign-off,12.6,0.0,7.1,0,n/a,2008.6,n/a,"Whole run on ermera_cls_route_4 before the ECO's third round; stopped during DRC once port-budgets found the 0.2 fF load miss. All checks up to then passed."
 ermera_cls_signoff_5,ermera_cls,sign-off,12.6,0.0,7.1,0,0,2008.9,15275,"Whole run with --record on ermera_cls_route_4 after the ECO: SIGNOFF PASS, 29 checks. Port skew 14.9 ps at SS, IR 0.630% VDD and 0.693% VSS, SLVT 13.2%. DRC on 628 of 3136 windows. Estimates: SRAM model typical only; partitions timed by their views."
 make_signoff_1,both,sign-off,12.6,0.0,7.1,0,0,2008.9,15275,"make signoff from a fresh clone of a621545, 44 min: SIGNOFF PASS at both levels and every own script passes; layouts equal the signed-off runs. Estimates: SRAM model typical only."
+flat_timing_3,both,flat timing,16.1,0.0,8.0,n/a,n/a,n/a,n/a,"make flat-timing on ermera_cls_route_4 with the kit's own libraries: clock gates' SE held at 0 in shift mode. Same figures and 51,871 endpoints as flat_timing_2."
+port_budgets_3,both,port budgets,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make port-budgets on ermera_cls_route_4 without library copies: figures identical to port_budgets_2."
+cls_pipe_signoff_4,cls_pipe,sign-off,28.5,0.0,9.0,0,0,1407.1,9266,"Layout of cls_pipe_signoff_2; whole run on the testbench of the registered configuration channel, with the reset test added at this level. SIGNOFF PASS, 30 checks."
+ermera_cls_route_6,ermera_cls,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"Registered configuration channel, response merge fenced north, scripted clock trunk with two-level balance. Flow alone: setup +18.8 ps SS, hold +1.2 ps FF; after the ECO +18.8/+9.4 (its extraction). WNS/hold from sign-off. Rebuilt from the clock stage after ermera_cls_signoff_6 with unbracketed delay-buffer names."
+ermera_cls_signoff_6,ermera_cls,sign-off,13.1,0.0,9.1,1 (M3),0,2231.2,17630,"Whole run on the first build of route 6: 27 pass, DRC 628 of 3136 windows clean; FAIL parasitics, ERROR power and ir on 11 delay-buffer nets with bracketed instance names. Fixed in 27cf85d."
+flat_timing_4,both,flat timing,11.5,0.0,9.4,n/a,n/a,n/a,n/a,"make flat-timing and make port-budgets on ermera_cls_route_6: func setup +11.5 ps SS (cfg_in_data into its port register), hold +9.4 ps FF, shift +248.0/+9.4; every partition budget held at all eight copies."

@@ -539,8 +539,8 @@ def read_clock_lines(paths):
     trunk = {}
     pattern = re.compile(r"^port clocks: (\w+) (\d+) port registers, insertion (-?[\d.]+) to (-?[\d.]+) "
                          r"mean (-?[\d.]+)")
-    trunk_pattern = re.compile(r"^clock trunk: (\w+) port registers mean (-?[\d.]+) ps from the clk pin;((?: \w+ "
-                               r"[-+][\d.]+ to [-+][\d.]+)+)$")
+    trunk_pattern = re.compile(r"^clock trunk: (\w+) port registers mean (-?[\d.]+) ps from the clk pin"
+                               r"(?:, \d+ north-zone port registers)?;((?: \w+ [-+][\d.]+ to [-+][\d.]+)+)$")
     for path in paths:
         with open(need(path)) as handle:
             for line in handle:
