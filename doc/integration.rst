@@ -66,6 +66,10 @@ constraints state, and a weaker driver adds its own delay.
 
 .. include:: integration_clock.rst
 
+The clock stage's own ``port clocks`` line counts only the configuration channel's port registers,
+because its search for port registers misses the numbered key and result ports. The trunk report
+and the routed figures cover all 868 port registers of the north zone.
+
 Port timing
 -----------
 
