@@ -11,9 +11,11 @@ decoder.
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
-**Closed:** both levels are signed off, and release 1.0 is cut from commit `98768ba`. From a clean
-checkout of that commit, `make signoff` and `make handoff` passed, and `signoff run --release`
-gave `SIGNOFF PASS` at both levels (run `release_1`). Flat timing across both levels, the two
+**Closed:** both levels are signed off, and release 1.0 is cut from commit `98768ba`. In a clean
+checkout, `make signoff` built both levels at commit `18547b6`, where both gave `SIGNOFF PASS`,
+and finished at `98768ba` after a fix to its last step, the integration tables' generator. `make
+handoff` then passed, and `signoff run --release` gave `SIGNOFF PASS` at both levels (runs
+`make_signoff_2` and `release_1`). Flat timing across both levels, the two
 levels' IR sum, every instance's latency in netlist simulation, the port budgets at all eight
 copies, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan and
 threshold checks pass on the same layouts.
