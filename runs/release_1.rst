@@ -40,4 +40,4 @@ partition's 330 windows or 628 of the top's 3,136; overlaps between draws were n
    * - ``ermera_cls``
      - default (release run), seeds 2 and 3
      - 628 of 3,136
-     - SEED3_RESULT
+     - clean in every draw

@@ -29,4 +29,4 @@ ermera_cls_route_6,ermera_cls,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"Regis
 ermera_cls_signoff_6,ermera_cls,sign-off,13.1,0.0,9.1,1 (M3),0,2231.2,17630,"Whole run on the first build of route 6: 27 pass, DRC 628 of 3136 windows clean; FAIL parasitics, ERROR power and ir on 11 delay-buffer nets with bracketed instance names. Fixed in 27cf85d."
 flat_timing_4,both,flat timing,11.5,0.0,9.4,n/a,n/a,n/a,n/a,"make flat-timing and make port-budgets on ermera_cls_route_6: func setup +11.5 ps SS (cfg_in_data into its port register), hold +9.4 ps FF, shift +248.0/+9.4; every partition budget held at all eight copies."
 make_signoff_2,both,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 18547b6, 52 min: SIGNOFF PASS at both levels, every own check passed; the last step (integration tables) failed on the trunk line's register count, fixed in 94892a1 and passed at 98768ba. Layouts equal route 6 and cls_pipe_signoff_2."
-release_1,both,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"Release 1.0 from 98768ba: signoff run --release SIGNOFF PASS at both levels (cls_pipe 30, ermera_cls 31 checks). Extra DRC draws: cls_pipe seeds 4 and 5 clean; ermera_cls seed 2 clean, seed 3 see runs/release_1.rst."
+release_1,both,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"Release 1.0 from 98768ba: signoff run --release SIGNOFF PASS at both levels (cls_pipe 30, ermera_cls 31 checks). Extra DRC draws: cls_pipe seeds 4 and 5 clean; ermera_cls seeds 2 and 3 clean."

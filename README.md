@@ -83,7 +83,9 @@ size.
   report and the sign-off port skew check cover all of them. The script is left as it is because
   it is an input of the partition's clock stage.
 - The DRC deck judges a sample of windows: 66 of 330 at the partition and 628 of 3,136 at the top
-  in each draw. DRC_SEEDS
+  in each draw. On the release layouts, two more draws at each level were clean as well
+  (partition seeds 4 and 5, top seeds 2 and 3, run `release_1`); the overlap between draws was not
+  counted.
 
 ## Using it
 
