@@ -3,6 +3,9 @@
 BUILD ?= build
 THREADS ?= 4
 
+# Speed grade of the constraints that the layout is built against
+export CLS_GRADE ?= 1g3
+
 .PHONY: all ci signoff model bench clean
 all: bench
 

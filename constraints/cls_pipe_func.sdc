@@ -1,6 +1,10 @@
 # cls_pipe functional mode
 
-set period 833.3
+# Speed grade
+# CLS_GRADE picks the functional period. The layout is built at 1g3, and each
+# grade's sign-off configuration times the same layout at its own period.
+set grade_periods {1g2 833.3 1g3 769.2}
+set period [dict get $grade_periods $::env(CLS_GRADE)]
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -31,7 +35,9 @@ if {[info exists ::env(CLS_SCAN_EN_FREE)]} {
 # Drivers and loads
 # Ports face station registers in the spine. The load is about 100 um of
 # spine wire and the station's input pin.
-set data_inputs [get_ports {rst_n key_* cfg_req_* scan_en scan_in[*]}]
+set station_inputs [get_ports {rst_n key_* cfg_req_*}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set data_inputs [concat $station_inputs $scan_inputs]
 set data_outputs [get_ports {res_* cfg_credit cfg_rsp_* scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 # The top's clock tap drives clk. Partition timing views are written from these
@@ -40,12 +46,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 20 $data_outputs
 
 # Station budgets
-# The spine's station registers take 500 ps of each port path, counted from the
-# mean clock arrival at this partition's registers; the plan derives the figure.
+# The spine's stations take these shares of each port path, counted from the
+# mean clock arrival at this partition's registers; the plan derives them. They
+# are the same at both speed grades. A station input changes no earlier than
+# 30 ps after that arrival, because the station's clock-to-output and wire come
+# first. The scan inputs come from the tester without a station.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set station_delay 500
-set_input_delay {*}$outside -max $station_delay $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $station_delay $data_outputs
+set input_budget 470
+set output_budget 380
+set_input_delay {*}$outside -max $input_budget $data_inputs
+set_input_delay {*}$outside -min 30 $station_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min -40 $data_outputs

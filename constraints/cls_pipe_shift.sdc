@@ -33,14 +33,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 20 [concat $functional_outputs $scan_outputs]
 
 # Station budgets
-# Functional ports keep their 500 ps station share, which is a wire delay and
-# does not follow the period.
+# Functional ports keep their station shares of the functional mode, which are
+# wire delays and do not follow the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set station_delay 500
-set_input_delay {*}$outside -max $station_delay $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max $station_delay $functional_outputs
+set input_budget 470
+set output_budget 380
+set_input_delay {*}$outside -max $input_budget $functional_inputs
+set_input_delay {*}$outside -min 30 $functional_inputs
+set_output_delay {*}$outside -max $output_budget $functional_outputs
 set_output_delay {*}$outside -min -40 $functional_outputs
 
 # Scan budgets

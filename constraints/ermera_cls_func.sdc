@@ -1,6 +1,10 @@
 # ermera_cls functional mode
 
-set period 833.3
+# Speed grade
+# CLS_GRADE picks the functional period. The layout is built at 1g3, and each
+# grade's sign-off configuration times the same layout at its own period.
+set grade_periods {1g2 833.3 1g3 769.2}
+set period [dict get $grade_periods $::env(CLS_GRADE)]
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]

@@ -2,6 +2,10 @@
 
 set period 10000
 
+# Functional period of the speed grade, for the reset's bound
+set grade_periods {1g2 833.3 1g3 769.2}
+set functional_period [dict get $grade_periods $::env(CLS_GRADE)]
+
 # Clock
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -65,5 +69,5 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # rst_n is asynchronous and enters the two-stage synchronizer in the north zone.
 # Its wire is bounded to one functional period and has no hold check.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $functional_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -490,7 +490,8 @@ skew. The worst case over both orientations and all four rows is taken, so one s
 every instance. It is checked against the routed top for all eight.
 
 Every partition port has a register right behind or in front of it, so the top can be given a fixed
-share of the cycle. The figures are from the SS Liberty with 5% OCV.
+share of the cycle. The figures are from the SS Liberty with 5% OCV. The same budgets serve
+both speed grades, and they are set for the shorter period of 769.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -499,18 +500,22 @@ share of the cycle. The figures are from the SS Liberty with 5% OCV.
      - Value
      - Derivation
    * - Input, maximum
-     - 500 ps
+     - 470 ps
      - Station clock-to-output about 100 ps, up to 130 um of wire from the spine along the edge
-       about 80 ps, and 30 ps of skew give about 220 ps, so 280 ps are spare. Inside, the pin to
-       its register (buffer, wire and 25 ps of setup uncertainty) needs about 70 ps of the 308 ps
-       left.
+       about 80 ps, and 30 ps of skew give about 220 ps. The routed top of release 1.0 took at
+       most 467 ps (``u_pipe7``, ``cfg_req_data``, run ``port_budgets_3``) and below 420 ps at
+       every other copy. Inside, the pin to its register needs about 210 ps of the 274 ps left at
+       769.2 ps, with the deepest input, ``cfg_req_valid``, through the sequencer's select.
    * - Output, maximum
-     - 500 ps
-     - Wire, station setup and skew need about 140 ps outside. Inside, clock-to-output, buffer
-       and wire need about 150 ps of the 308 ps left.
+     - 380 ps
+     - The routed top of release 1.0 took at most 282 ps (``u_pipe1``, ``cfg_rsp_data``). Inside,
+       clock-to-output, buffer and wire need about 260 ps of the 364 ps left at 769.2 ps.
    * - Input, minimum
-     - 0 ps
-     - Clock-to-output at FF (about 33 ps) plus wire, less 30 ps of skew, is never below 0.
+     - 30 ps (scan inputs 0 ps)
+     - Clock-to-output at FF (about 33 ps) plus wire, less 30 ps of skew. The routed top of
+       release 1.0 gave at least 44 ps. At 0 ps, hold buffers on the inputs had taken up to 73 ps
+       of the deepest input's setup at SS. The scan inputs come from the tester without a
+       station and keep 0 ps.
    * - Output, minimum
      - -40 ps
      - Station hold at FF (at most 12 ps) plus 30 ps of skew.
