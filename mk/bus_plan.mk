@@ -20,9 +20,14 @@ bus-plan:
 	  --synthesized $(BUS_PLAN_SYNTH) --partition-lef $(BUS_PLAN_LEF) --cell-lef $(BUS_PLAN_CELL_LEFS) \
 	  --build $(BUILD)/ermera_cls --run $(BUS_PLAN_RUN) -o $(BUS_PLAN_DOC)
 
-# Add the two levels' static IR drops per rail
+# Add the two levels' static IR drops per rail, each grade from its own
+# sign-off reports, which ran the power at the grade's period
 IR_LIMIT_PCT = 3.0
 
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --limit $(IR_LIMIT_PCT) \
-	  --partition $(BUILD)/signoff_cls_pipe/report.json --top $(BUILD)/signoff_ermera_cls/report.json
+	@+$(call each_grade,ir-sum)
+
+ir-sum-%:
+	$(PYTHON) scripts/ir_sum.py --limit $(IR_LIMIT_PCT) --grade $* --period-ns $(call grade_period,$*) \
+	  --partition $(BUILD)/signoff_cls_pipe$(call grade_suffix,$*)/report.json \
+	  --top $(BUILD)/signoff_ermera_cls$(call grade_suffix,$*)/report.json

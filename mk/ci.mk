@@ -21,10 +21,16 @@ early-ermera_cls: place-ermera_cls
 	signoff run signoff/ermera_cls.toml --early $(TOP_PLACED).def --out $(BUILD)/signoff_early_top
 
 # Threshold mix of both placed levels
-.PHONY: vt-check
+.PHONY: vt-check vt-check-final
 vt-check: place-cls_pipe place-ermera_cls
-	$(PYTHON) scripts/cell_count.py $(PIPE_PLACED).def --max-slvt 25
-	$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_PLACED).def --max-slvt 25
+	$(PYTHON) scripts/cell_count.py $(PIPE_PLACED).def --stage placed --max-slvt 25
+	$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_PLACED).def --stage placed --max-slvt 25
+
+# Threshold mix of both final levels, the stage that sign-off counts. CI routes
+# no level, so only make signoff runs it.
+vt-check-final: final-cls_pipe final-ermera_cls
+	$(PYTHON) scripts/cell_count.py $(PIPE_FINAL).def --stage final --max-slvt 25
+	$(PYTHON) scripts/cell_count.py --lef $(TOP_BUILD)/lef $(TOP_FINAL).def --stage final --max-slvt 25
 
 ci-top: vt-check
 
@@ -35,24 +41,66 @@ ci-scan: place-cls_pipe place-ermera_cls
 
 ci: ci-scan
 
-# Sign-off of every level built to GDS, and the project's own scripts
+# Speed grades
+# Each grade has its own design file and sign-off configurations. The names of
+# release 1.0 stay with 1g2, and 1g3's carry the suffix _1g3.
+GRADES = 1g2 1g3
+GRADE_SUFFIX_1g2 =
+GRADE_SUFFIX_1g3 = _1g3
+GRADE_DESIGN_1g2 = design.json
+GRADE_DESIGN_1g3 = designs/ermera_cls_1g3.json
+grade_design = $(or $(GRADE_DESIGN_$(1)),$(error no design file for the speed grade '$(1)'; the grades are $(GRADES)))
+grade_period = $(shell $(PYTHON) scripts/design_field.py $(call grade_design,$(1)) clocks.0.period_ns)
+grade_suffix = $(if $(call grade_design,$(1)),$(GRADE_SUFFIX_$(1)))
+
+# Run a target once for each grade, and fail after all have run if any failed
+each_grade = failed=""; for grade in $(GRADES); do \
+  $(MAKE) --no-print-directory $(1)-$$grade || failed="$$failed $$grade"; done; \
+  test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
+
+# Sign-off of every level built to GDS at both grades, and the project's own scripts
 .PHONY: signoff
 # The top takes its views from the routed partition, which a second make call sees.
-# Sign-off compares the committed views with the hand-off views built first.
+# Sign-off compares the committed views with the hand-off views built first. Each
+# whole sign-off runs alone, because two side by side do not fit in memory, and
+# 1g2, which every layout must pass, runs first.
 signoff: views-cls_pipe
 	$(MAKE) --no-print-directory handoff-files-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
 	$(MAKE) --no-print-directory handoff-files-ermera_cls
 	$(MAKE) --no-print-directory signoff-ermera_cls
-	$(MAKE) --no-print-directory ci-scan vt-check check-ermera_cls
-	$(MAKE) --no-print-directory ir-sum flat-timing port-budgets latency-netlist bus-plan
+	$(MAKE) --no-print-directory signoff-cls_pipe_1g3
+	$(MAKE) --no-print-directory signoff-ermera_cls_1g3
+	$(MAKE) --no-print-directory ci-scan vt-check vt-check-final check-ermera_cls
+	$(MAKE) --no-print-directory ir-sum
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory port-budgets
+	$(MAKE) --no-print-directory latency-netlist
+	$(MAKE) --no-print-directory bench-grades
+	$(MAKE) --no-print-directory bus-plan
 	$(MAKE) --no-print-directory handoff integration-tables
 
-.PHONY: signoff-ermera_cls sources-ermera_cls
+.PHONY: signoff-cls_pipe_1g3 signoff-ermera_cls signoff-ermera_cls_1g3 sources-ermera_cls bench-grades
+signoff-cls_pipe_1g3: final-cls_pipe
+	signoff run signoff/cls_pipe_1g3.toml -j $(FLOW_THREADS) -D build_dir=$(BUILD) \
+	  --out $(BUILD)/signoff_cls_pipe_1g3 $(SIGNOFF_FLAGS)
+
 signoff-ermera_cls:
-	signoff run signoff/ermera_cls.toml -j 12 --out $(BUILD)/signoff_ermera_cls $(SIGNOFF_FLAGS)
+	signoff run signoff/ermera_cls.toml -j 12 -D build_dir=$(BUILD) --out $(BUILD)/signoff_ermera_cls $(SIGNOFF_FLAGS)
+
+# The top's levels check reads the partition's sign-off of the same grade
+signoff-ermera_cls_1g3:
+	signoff run signoff/ermera_cls_1g3.toml -j 12 -D build_dir=$(BUILD) \
+	  --out $(BUILD)/signoff_ermera_cls_1g3 $(SIGNOFF_FLAGS)
 
 # Regenerate the committed bump sources of the top's IR check
 sources-ermera_cls: power-sources-ermera_cls
 	cp $(TOP_BUILD)/power_sources.toml signoff/ermera_cls_sources.toml
+
+# Every run of the testbench at each grade's period
+bench-grades:
+	@+$(call each_grade,bench-grade)
+
+bench-grade-%:
+	@$(MAKE) --no-print-directory bench BENCH_DESIGN=$(call grade_design,$*)

@@ -8,6 +8,9 @@ INTEGRATION_BUDGET_RUN ?= port_budgets_4
 INTEGRATION_TOP_SIGNOFF_RUN ?= ermera_cls_signoff_6
 INTEGRATION_PIPE_SIGNOFF_RUN ?= cls_pipe_signoff_4
 
+# The tables cite the sign-off reports and budgets of one speed grade, because
+# the layouts and views are the same at both.
+INTEGRATION_GRADE ?= 1g2
 INTEGRATION = $(abspath $(BUILD))/integration
 INTEGRATION_JOBS = 4
 INTEGRATION_DEF ?= $(TOP_FINAL).def
@@ -18,11 +21,12 @@ INTEGRATION_CLOCK_LOGS ?= $(TOP_LOGS)/4_1_cts.log
 INTEGRATION_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.json
 INTEGRATION_PIPE_CHAINS ?= $(PIPE_BUILD)/scan_chains.json
 INTEGRATION_SOURCES ?= $(TOP_BUILD)/power_sources.toml
-INTEGRATION_TOP_REPORT ?= $(BUILD)/signoff_ermera_cls/report.json
-INTEGRATION_PIPE_REPORT ?= $(BUILD)/signoff_cls_pipe/report.json
-INTEGRATION_BUDGETS ?= $(BUDGETS)
+INTEGRATION_TOP_REPORT ?= $(BUILD)/signoff_ermera_cls$(call grade_suffix,$(INTEGRATION_GRADE))/report.json
+INTEGRATION_PIPE_REPORT ?= $(BUILD)/signoff_cls_pipe$(call grade_suffix,$(INTEGRATION_GRADE))/report.json
+INTEGRATION_BUDGETS ?= $(call budget_folder,$(INTEGRATION_GRADE))
 INTEGRATION_VIEWS ?= $(PIPE_FINAL_VIEWS)
 INTEGRATION_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+INTEGRATION_DOC ?= doc
 
 .PHONY: integration-tables
 
@@ -36,9 +40,10 @@ integration-tables:
 	  --clock-log $(INTEGRATION_CLOCK_LOGS) --top-chains $(INTEGRATION_TOP_CHAINS) \
 	  --partition-chains $(INTEGRATION_PIPE_CHAINS) --sources $(INTEGRATION_SOURCES) \
 	  --top-report $(INTEGRATION_TOP_REPORT) --partition-report $(INTEGRATION_PIPE_REPORT) \
-	  --budgets $(INTEGRATION_BUDGETS) --sta $(STA) --jobs $(INTEGRATION_JOBS) \
+	  --budgets $(INTEGRATION_BUDGETS) --grade $(INTEGRATION_GRADE) \
+	  --signoff signoff/ermera_cls$(call grade_suffix,$(INTEGRATION_GRADE)).toml --sta $(STA) --jobs $(INTEGRATION_JOBS) \
 	  $(foreach corner,slow typical fast,--cells-$(corner) "$(PIPE_FINAL_LIBS_$(corner))" \
 	    --view-$(corner) $(INTEGRATION_VIEWS)/cls_pipe_$(corner).lib) \
 	  --top-run $(INTEGRATION_TOP_RUN) --partition-run $(INTEGRATION_PIPE_RUN) --budget-run $(INTEGRATION_BUDGET_RUN) \
 	  --top-signoff-run $(INTEGRATION_TOP_SIGNOFF_RUN) --partition-signoff-run $(INTEGRATION_PIPE_SIGNOFF_RUN) \
-	  --build $(INTEGRATION) --out doc
+	  --build $(INTEGRATION) --out $(INTEGRATION_DOC)

@@ -24,8 +24,8 @@ KNOWN_WARNINGS = ("Warning 1212:",)
 # receives, and the timer warns of that once at each gate.
 GATE_WARNING = re.compile(r"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$")
 
-REQUIRED = ("mode", "corner", "check", "pipes", "reference_pin", "reference_latency", "unannotated_loaded",
-            "unannotated_dangling", "partially_annotated", "unconstrained", "worst_slack", "tns",
+REQUIRED = ("grade", "mode", "corner", "check", "period", "pipes", "reference_pin", "reference_latency",
+            "unannotated_loaded", "unannotated_dangling", "partially_annotated", "unconstrained", "worst_slack", "tns",
             "failing_endpoints", "worst_start", "worst_end", "endpoints", "clock_gates", "top_mean", "seconds",
             "complete")
 
@@ -46,6 +46,16 @@ def session_dir(build, mode, corner):
     return os.path.join(build, f"{mode}_{corner}")
 
 
+def design_period(path):
+    """The clock period in ps of a design file."""
+    try:
+        with open(path) as handle:
+            period = json.load(handle)["clocks"][0]["period_ns"]
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        sys.exit(f"flat: FAIL no clock period in the design file {path} ({error})")
+    return round(period * 1000, 1)
+
+
 def describe_inputs(args):
     """Path, time, size and digest of every input, and the settings that change a session."""
     found = {}
@@ -58,7 +68,8 @@ def describe_inputs(args):
                        "bytes": status.st_size, "sha256": digest(path)}
     settings = {"libs_slow": args.libs_slow.split(), "libs_fast": args.libs_fast.split(),
                 "sdc": {mode: digest(getattr(args, f"sdc_{mode}")) for mode in MODES},
-                "scripts": {name: digest(name) for name in SCRIPTS}, "threads": args.threads}
+                "scripts": {name: digest(name) for name in SCRIPTS}, "threads": args.threads,
+                "grade": args.grade, "design": args.design, "period_ps": design_period(args.design)}
     return found, settings
 
 
@@ -108,6 +119,7 @@ def run_sessions(args):
                  for corner in CORNERS}
     for name in INPUTS:
         say(f"{name} {found[name]['path']} of {found[name]['modified']} UTC, sha256 {found[name]['sha256'][:12]}")
+    say(f"speed grade {args.grade}, {settings['period_ps']:.1f} ps in {args.design}")
 
     # Start the four sessions side by side
     sessions = []
@@ -116,8 +128,9 @@ def run_sessions(args):
             folder = session_dir(build, mode, corner)
             shutil.rmtree(folder, ignore_errors=True)
             os.makedirs(folder)
-            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=folder,
-                               FLAT_LIBS=" ".join(libraries[corner]), FLAT_SDC=os.path.abspath(getattr(args, f"sdc_{mode}")),
+            environment = dict(os.environ, CLS_GRADE=args.grade, FLAT_MODE=mode, FLAT_CORNER=corner,
+                               FLAT_OUT=folder, FLAT_LIBS=" ".join(libraries[corner]),
+                               FLAT_SDC=os.path.abspath(getattr(args, f"sdc_{mode}")),
                                FLAT_TOP_NETLIST=copies["top_netlist"], FLAT_TOP_SPEF=copies["top_spef"],
                                FLAT_PIPE_NETLIST=copies["pipe_netlist"], FLAT_PIPE_SPEF=copies["pipe_spef"])
             command = [args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -204,7 +217,13 @@ def summarize(args):
         say("FAIL no complete set of sessions")
         return 1
     with open(record_file) as handle:
-        inputs = json.load(handle)["inputs"]
+        record = json.load(handle)
+    inputs = record["inputs"]
+    grade = record["settings"].get("grade")
+    wanted_period = record["settings"].get("period_ps")
+    if not grade or wanted_period is None:
+        say(f"FAIL the sessions in {build} name no speed grade")
+        return 1
 
     rows = []
     misses = []
@@ -223,6 +242,7 @@ def summarize(args):
                 partial = int(results["partially_annotated"][0])
                 unconstrained = int(results["unconstrained"][0])
                 seconds = int(results["seconds"][0])
+                period = float(results["period"][0])
                 endpoints = int(results["endpoints"][0])
                 timed = int(results["endpoints"][1])
                 gates = int(results["clock_gates"][0])
@@ -234,9 +254,14 @@ def summarize(args):
                 misses.append(f"{mode} {corner}: unparsed result ({error})")
                 continue
             check = results["check"][0]
-            row = {"mode": mode, "corner": corner, "check": check, "slack": slack, "tns": tns, "failing": failing,
-                   "start": results["worst_start"][0], "end": results["worst_end"][0], "unannotated": unannotated,
-                   "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
+            if results["grade"][0] != grade:
+                misses.append(f"{mode} {corner}: the session ran at the grade {results['grade'][0]}, not {grade}")
+            if mode == "func" and abs(period - wanted_period) > 0.05:
+                misses.append(f"{mode} {corner}: the constraints give clk {period:.1f} ps, the design file "
+                              f"{record['settings']['design']} {wanted_period:.1f} ps")
+            row = {"mode": mode, "corner": corner, "period": period, "check": check, "slack": slack, "tns": tns,
+                   "failing": failing, "start": results["worst_start"][0], "end": results["worst_end"][0],
+                   "unannotated": unannotated, "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
                    "endpoints": endpoints, "timed": timed, "gates": gates,
                    "reference": results["reference_pin"][0], "reference_latency": reference_latency, "top_mean": top_mean,
                    "parts": parts}
@@ -252,20 +277,20 @@ def summarize(args):
                               + " ".join(results["unconstrained"][1:]))
 
     # Write the summary table
-    lines = ["Flat timing of ermera_cls with eight copies of cls_pipe (scripts/flat_timing.py)", ""]
+    lines = [f"Flat timing of ermera_cls with eight copies of cls_pipe at speed grade {grade}, functional clock "
+             f"{wanted_period:.1f} ps (scripts/flat_timing.py)", ""]
     for name in INPUTS:
         entry = inputs[name]
         lines.append(f"{name:13} {entry['path']}  {entry['modified']} UTC  sha256 {entry['sha256'][:12]}")
     lines.append("")
-    header = (f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>9} {'failing':>7} {'unannotated':>11} "
-              f"{'unconstrained':>13} {'endpoints':>9} {'timed':>6} {'seconds':>7}  worst path")
+    header = (f"{'mode':6} {'corner':6} {'period':>7} {'check':5} {'WNS ps':>8} {'TNS ps':>9} {'failing':>7} "
+              f"{'unannotated':>11} {'unconstrained':>13} {'endpoints':>9} {'timed':>6} {'seconds':>7}  worst path")
     lines.append(header)
     lines.append("-" * len(header))
     for row in rows:
-        lines.append(f"{row['mode']:6} {row['corner']:6} {row['check']:5} {row['slack']:8.1f} {row['tns']:9.1f} "
-                     f"{row['failing']:7d} {row['unannotated']:11d} {row['unconstrained']:13d} {row['endpoints']:9d} "
-                     f"{row['timed']:6d} {row['seconds']:7d}  "
-                     f"{row['start']} -> {row['end']}")
+        lines.append(f"{row['mode']:6} {row['corner']:6} {row['period']:7.1f} {row['check']:5} {row['slack']:8.1f} "
+                     f"{row['tns']:9.1f} {row['failing']:7d} {row['unannotated']:11d} {row['unconstrained']:13d} "
+                     f"{row['endpoints']:9d} {row['timed']:6d} {row['seconds']:7d}  {row['start']} -> {row['end']}")
     lines.append("")
     owners = ["top"] + [f"u_pipe{index}" for index in range(8)]
     lines.append("Worst slack in ps at an endpoint of each part")
@@ -283,17 +308,18 @@ def summarize(args):
     lines.append(f"Drivers with no load and no parasitics, not counted: {', '.join(map(str, dangling))}")
     lines.append("")
     lines.extend(f"MISS {miss}" for miss in misses)
-    lines.append(f"flat timing: {'FAIL' if misses else 'PASS'}")
+    lines.append(f"flat timing {grade}: {'FAIL' if misses else 'PASS'}")
     with open(os.path.join(build, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     for row in rows:
-        say(f"{row['mode']} {row['corner']} {row['check']} WNS {row['slack']:.1f} ps TNS {row['tns']:.1f} ps "
+        say(f"{grade} {row['mode']} {row['corner']} {row['check']} WNS {row['slack']:.1f} ps TNS {row['tns']:.1f} ps "
             f"failing {row['failing']} unannotated {row['unannotated']} unconstrained {row['unconstrained']} "
             f"({row['start']} -> {row['end']})")
     for miss in misses:
-        say(f"FAIL {miss}")
-    say(f"{'FAIL' if misses else 'PASS'}, summary in {os.path.join(build, 'summary.txt')}")
+        say(f"FAIL {grade} {miss}")
+    say(f"{'FAIL' if misses else 'PASS'} at {grade} ({wanted_period:.1f} ps), summary in "
+        f"{os.path.join(build, 'summary.txt')}")
     return 1 if misses else 0
 
 
@@ -309,13 +335,15 @@ def main():
     parser.add_argument("--libs-fast", default="")
     parser.add_argument("--sdc-func", default="constraints/ermera_cls_func.sdc")
     parser.add_argument("--sdc-shift", default="constraints/ermera_cls_shift.sdc")
+    parser.add_argument("--grade", help="speed grade, for CLS_GRADE in every session")
+    parser.add_argument("--design", help="design file of the grade, whose period the functional clock must have")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--force", action="store_true")
     args = parser.parse_args()
     if args.action == "run":
-        for name in INPUTS:
+        for name in INPUTS + ("grade", "design"):
             if not getattr(args, name):
                 parser.error(f"run needs --{name.replace('_', '-')}")
         if not args.libs_slow.split() or not args.libs_fast.split():

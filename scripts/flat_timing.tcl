@@ -4,12 +4,13 @@ fconfigure stdout -buffering line
 set started [clock milliseconds]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set grade $::env(CLS_GRADE)
 set out $::env(FLAT_OUT)
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 
 proc say {text} {
-  puts "flat: $::mode $::corner $text ([expr {([clock milliseconds] - $::started) / 1000}] s)"
+  puts "flat: $::grade $::mode $::corner $text ([expr {([clock milliseconds] - $::started) / 1000}] s)"
 }
 
 proc names {objects} {
@@ -30,6 +31,7 @@ proc record {key args} {
   puts $::results [join [list $key {*}$args] "\t"]
   flush $::results
 }
+record grade $grade
 record mode $mode
 record corner $corner
 record check $check
@@ -126,7 +128,9 @@ set ::clock_tree_built 1
 source [dict get $inputs FLAT_SDC]
 unset_disable_timing $pipe_clock_cells
 set_propagated_clock [all_clocks]
-say "read [file tail [dict get $inputs FLAT_SDC]]"
+set period [get_property [get_clocks clk] period]
+record period [format %.1f $period]
+say "read [file tail [dict get $inputs FLAT_SDC]] at speed grade $grade, clk period [format %.1f $period] ps"
 
 # Check the reference of the top's budgets
 if {![info exists outside] || [llength $outside] != 4} {

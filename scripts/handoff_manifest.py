@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -36,6 +37,8 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--require", nargs="+", default=[".gds", ".v", ".spef"],
                         help="kinds of file that every level must hand over")
+    parser.add_argument("--grades", nargs="+", required=True,
+                        help="speed grades, each of which must have its Liberty and constraints")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -45,23 +48,27 @@ def main():
              "Hand-off manifest", "=================", "",
              f"The views were built at commit ``{commit}``"
              + (", with local changes to tracked files." if changed else ".")
-             + " Sizes are in bytes, and each digest is the file's SHA-256.", ""]
+             + " A file named with a speed grade serves that grade alone, and the others serve every grade."
+             " Sizes are in bytes, and each digest is the file's SHA-256.", ""]
     for level in args.levels:
         folder = os.path.join(args.handoff, level)
         names = sorted(name for name in os.listdir(folder) if os.path.splitext(name)[1] in KINDS) \
             if os.path.isdir(folder) else []
         missing = [kind for kind in args.require if not any(name.endswith(kind) for name in names)]
+        missing += [f"{grade} {kind}" for grade in args.grades for kind in (".lib", ".sdc")
+                    if not any(name.startswith(f"{level}_{grade}_") and name.endswith(kind) for name in names)]
         if missing:
-            sys.exit(f"manifest: FAIL, {folder} has no {' '.join(missing)} file")
+            sys.exit(f"manifest: FAIL, {folder} has no {', '.join(missing)} file")
         lines += [level, "-" * len(level), "", ".. list-table::", "   :header-rows: 1", "",
-                  "   * - File", "     - Kind", "     - Size", "     - SHA-256"]
+                  "   * - File", "     - Kind", "     - Grade", "     - Size", "     - SHA-256"]
         for name in names:
             path = os.path.join(folder, name)
             size = os.path.getsize(path)
             if size == 0:
                 sys.exit(f"manifest: FAIL, {path} is empty")
+            found = re.match(rf"{re.escape(level)}_({'|'.join(map(re.escape, args.grades))})_", name)
             lines += [f"   * - ``{level}/{name}``", f"     - {KINDS[os.path.splitext(name)[1]]}",
-                      f"     - {size}", f"     - ``{digest(path)}``"]
+                      f"     - {found.group(1) if found else 'every'}", f"     - {size}", f"     - ``{digest(path)}``"]
             say(f"{level}/{name} {size} bytes")
         lines.append("")
     with open(args.output, "w") as handle:

@@ -719,8 +719,8 @@ def run_sessions(args, folder, jobs):
         command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script]
         try:
             with open(log, "w") as handle:
-                status = subprocess.run(command, env=dict(os.environ, **environment), stdout=handle,
-                                        stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, cwd=ROOT,
+                status = subprocess.run(command, env=dict(os.environ, CLS_GRADE=args.grade, **environment),
+                                        stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, cwd=ROOT,
                                         timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             return f"session {relative(log)} timed out after {args.timeout} s"
@@ -913,8 +913,8 @@ def signoff_entries(path):
 
 # Partition budgets
 
-def read_budget_report(folder):
-    """Reference transitions, the input files and the verdict from the port-budgets table."""
+def read_budget_report(folder, grade):
+    """Reference transitions, the input files and the verdict from one grade's port-budgets table."""
     path = need(os.path.join(folder, "port_budgets.txt"))
     with open(path) as handle:
         text = handle.read()
@@ -926,9 +926,11 @@ def read_budget_report(folder):
     for corner in CORNERS:
         if corner not in references:
             raise Failure(f"{path} gives no reference transition at the {corner} corner")
-    verdict = re.search(r"^port budgets: (PASS|FAIL)$", text, re.M)
+    verdict = re.search(r"^port budgets (\S+): (PASS|FAIL)$", text, re.M)
     if not verdict:
         raise Failure(f"{path} has no verdict")
+    if verdict.group(1) != grade:
+        raise Failure(f"{path} holds the budgets of the grade {verdict.group(1)}, not {grade}")
     misses = re.findall(r"^MISS (.+)$", text, re.M)
     layout = re.search(r"^Top (\S+) of ([\d-]+ [\d:]+) UTC, partition (\S+) of ([\d-]+ [\d:]+) UTC$", text, re.M)
     if not layout:
@@ -937,7 +939,7 @@ def read_budget_report(folder):
     digests = dict(re.findall(r"^  (top_netlist|top_spef) +\S+ of [\d-]+ [\d:]+ UTC, sha256 ([0-9a-f]+)", text, re.M))
     if set(digests) != {"top_netlist", "top_spef"}:
         raise Failure(f"{path} gives no digest of the top's netlist and parasitics")
-    return {"references": references, "verdict": verdict.group(1), "misses": misses, "layout": layout.groups(),
+    return {"references": references, "verdict": verdict.group(2), "misses": misses, "layout": layout.groups(),
             "unchecked": unchecked, "digests": digests}
 
 
@@ -1113,6 +1115,7 @@ def main():
     for corner in CORNERS:
         parser.add_argument(f"--cells-{corner}", required=True)
         parser.add_argument(f"--view-{corner}", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade of the reports and budgets, for CLS_GRADE")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
@@ -1184,7 +1187,7 @@ def generate(args):
     notes = read_notes(args.top_report, args.partition_report)
 
     # Read the partition's budgets and their margins
-    budget_report = read_budget_report(args.budgets)
+    budget_report = read_budget_report(args.budgets, args.grade)
     budgets = {mode: read_constraints(os.path.join(args.budgets, f"cls_pipe_{mode}.sdc")) for mode in MODES}
     margins = read_margins(args.budgets)
     entries = signoff_entries(args.signoff)
@@ -1291,7 +1294,8 @@ def read_notes(*paths):
                 raise Failure(f"{path}: {error}")
         if report.get("verdict") not in ("PASS", "OPEN", "PARTIAL", "FAIL"):
             raise Failure(f"{path} gives no verdict")
-        notes[report.get("name")] = {"verdict": report["verdict"], "figures": report.get("figures", {}),
+        # A grade's configuration has a name of its own, and the level is its top
+        notes[report.get("top")] = {"verdict": report["verdict"], "figures": report.get("figures", {}),
                                      "notes": {name: check.get("notes", [])
                                                for name, check in report.get("checks", {}).items()}}
     return notes
@@ -1427,9 +1431,9 @@ def ports_document(what, args, source, settings, pins, entries):
                    f"the timer reads them on {source}", what)
     periods = {mode: settings[mode]["period"] for mode in MODES}
     lines += paragraph(f"Delays count from the mean clock arrival at the top's registers. The functional mode runs at "
-                       f"{ps(periods['func'])} ps and the shift mode at {ps(periods['shift'] / 1000)} ns, both with "
-                       f"{ps(settings['func']['uncertainty_setup'])} ps of setup and "
-                       f"{ps(settings['func']['uncertainty_hold'])} ps of hold uncertainty.")
+                       f"{ps(periods['func'])} ps at the speed grade {args.grade} and the shift mode at "
+                       f"{ps(periods['shift'] / 1000)} ns, both with {ps(settings['func']['uncertainty_setup'])} ps "
+                       f"of setup and {ps(settings['func']['uncertainty_hold'])} ps of hold uncertainty.")
     lines += list_table(["Ports", "Direction", "Functional mode", "Shift mode", "Driver or load"],
                         port_budget_rows(settings, pins), title="Top port budgets", widths=[24, 9, 27, 27, 13])
     rows = []

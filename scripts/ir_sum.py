@@ -7,6 +7,7 @@ import re
 import sys
 
 RAILS = ("VDD", "VSS")
+PERIOD = re.compile(r"^the workload .* runs clk at [\d.]+ ns, and the mode \S+ signs it off at ([\d.]+) ns$")
 ITEM = re.compile(r"^(?P<pct>\d+(?:\.\d+)?) % \(at most (?P<limit>\d+(?:\.\d+)?)\), (?P<mv>\d+(?:\.\d+)?) mV at (?P<where>.+)$")
 
 
@@ -63,20 +64,43 @@ def read_drops(path, level):
     return drops, faults
 
 
+def read_period(path, level):
+    """The clock period in ns of the mode that one sign-off report ran its power in."""
+    with open(path) as handle:
+        check = json.load(handle).get("checks", {}).get("power")
+    if check is None:
+        raise Missing(f"{level}: {path} has no power check")
+    for item in check.get("items", []):
+        if item.get("name") == "period/clk":
+            match = PERIOD.match(item.get("text", "").strip())
+            if not match:
+                raise Missing(f"{level}: unread power item period/clk: {item.get('text')!r}")
+            return float(match.group(1))
+    raise Missing(f"{level}: no period/clk item in the power check of {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the two levels' static IR drops add to at most the limit.")
     parser.add_argument("--partition", required=True, help="sign-off report of cls_pipe")
     parser.add_argument("--top", required=True, help="sign-off report of ermera_cls")
     parser.add_argument("--limit", type=float, required=True, help="limit of the sum, percent of the supply")
+    parser.add_argument("--grade", required=True, help="speed grade, as it is named in the messages")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="the grade's clock period, at which both reports must have run their power")
     args = parser.parse_args()
 
-    print(f"ir_sum: reading {args.partition} and {args.top}", flush=True)
+    print(f"ir_sum: speed grade {args.grade}, {args.period_ns:g} ns: reading {args.partition} and {args.top}",
+          flush=True)
     errors = []
     levels = {}
     for level, path in (("cls_pipe", args.partition), ("ermera_cls", args.top)):
         try:
             levels[level], faults = read_drops(path, level)
             errors.extend(faults)
+            period = read_period(path, level)
+            if abs(period - args.period_ns) > 1e-6:
+                errors.append(f"{level}: {path} ran at {period:g} ns, not at the {args.period_ns:g} ns "
+                              f"of the grade {args.grade}")
         except Missing as error:
             errors.append(str(error))
 
@@ -97,7 +121,7 @@ def main():
         print(f"ir_sum: FAIL {error}")
     if errors:
         sys.exit(1)
-    print("ir_sum: both rails within the limit")
+    print(f"ir_sum: both rails within the limit at {args.grade}")
 
 
 if __name__ == "__main__":

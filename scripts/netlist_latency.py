@@ -216,7 +216,7 @@ def main():
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list and then the plusargs, run in the run folder")
-    parser.add_argument("--design", default=os.path.join(REPOSITORY, "design.json"))
+    parser.add_argument("--design", required=True, help="design file of the speed grade, for the bench and its period")
     parser.add_argument("--tests", nargs="+", default=["lookup", "vectors"])
     parser.add_argument("--bound", type=int, default=30, help="highest latency allowed, in cycles")
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for one run")
@@ -225,9 +225,14 @@ def main():
     args = parser.parse_args()
 
     os.chdir(REPOSITORY)
+    if not os.path.isfile(args.design):
+        fail(f"missing design file {args.design}")
     with open(args.design) as handle:
         design = json.load(handle)
-    period = design["clocks"][0]["period_ns"]
+    period = design.get("clocks", [{}])[0].get("period_ns")
+    if not isinstance(period, (int, float)) or period <= 0:
+        fail(f"{args.design} gives no clock period")
+    say(f"bench of {args.design}, clock period {period} ns")
     bench = design["bench"]
     runs = select_runs(design, args.tests)
     if not os.path.exists(args.cells):
@@ -289,7 +294,7 @@ def main():
 
     # Report every instance
     tests = ", ".join(name for name, _ in runs)
-    say(f"latency in cycles per instance, runs {tests}, bound {args.bound}")
+    say(f"latency in cycles per instance, runs {tests} at {period} ns, bound {args.bound}")
     header = f"{'instance':>8}  " + "  ".join(f"{level + ' results':>16}  {level + ' latency':>16}"
                                               for level in levels)
     print(header)
@@ -308,7 +313,7 @@ def main():
         say(f"FAIL, {len(faults)} faults")
         return 1
     value = span(combined["netlist"][0])
-    say(f"PASS, every instance {value} cycles in RTL and netlist")
+    say(f"PASS, every instance {value} cycles in RTL and netlist at {period} ns")
     return 0
 
 

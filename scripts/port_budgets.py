@@ -125,8 +125,9 @@ def session(args, environment, log, gates=None):
     command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath("scripts/port_budgets.tcl")]
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(command, env=dict(os.environ, **environment), stdout=handle,
-                                    stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=args.timeout).returncode
+            status = subprocess.run(command, env=dict(os.environ, CLS_GRADE=args.grade, **environment),
+                                    stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                    timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
         return f"session {log} timed out after {args.timeout} s"
     listed = set()
@@ -296,6 +297,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="the flat sessions")
     parser.add_argument("--out", required=True, help="the top's sessions and the table")
+    parser.add_argument("--grade", required=True, help="speed grade of the flat sessions, and CLS_GRADE of these")
+    parser.add_argument("--design", required=True, help="design file of the grade, whose period the budgets must have")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
@@ -321,6 +324,15 @@ def main():
         record = json.load(handle)
     if not record.get("complete"):
         fail("the flat sessions have not completed")
+    if record.get("settings", {}).get("grade") != args.grade:
+        fail(f"the flat sessions in {build} are of the grade {record.get('settings', {}).get('grade')}, "
+             f"not {args.grade}")
+    try:
+        with open(args.design) as handle:
+            period = round(json.load(handle)["clocks"][0]["period_ns"] * 1000, 1)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        fail(f"no clock period in the design file {args.design} ({error})")
+    say(f"speed grade {args.grade}, {period:.1f} ps in {args.design}")
     os.makedirs(folder, exist_ok=True)
 
     # Check the top's layout files and copy the partition's views
@@ -363,6 +375,9 @@ def main():
                 os.path.join(folder, f"budgets_{mode}.log"))
         budgets[mode] = parse_budgets(written)
         say(f"{mode}: {len(budgets[mode]['ports'])} ports, period {budgets[mode]['period']:g} ps")
+    if abs(budgets["func"]["period"] - period) > 0.05:
+        fail(f"the partition's functional clock is {budgets['func']['period']:g} ps at {args.grade}, "
+             f"the design file's {period:.1f} ps")
 
     # Time the reference driver into the budget load at each corner
     drivers = {entry["driver"] for mode in MODES for entry in budgets[mode]["ports"].values() if "driver" in entry}
@@ -516,7 +531,8 @@ def main():
                     worst[key] = (margin, port)
 
     # Write the table of worst margins
-    lines = ["Partition port budgets against the routed top (scripts/port_budgets.py)", ""]
+    lines = [f"Partition port budgets against the routed top at speed grade {args.grade}, functional clock "
+             f"{period:.1f} ps (scripts/port_budgets.py)", ""]
     entry = record["inputs"]
     lines.append(f"Top {entry['top_netlist']['path']} of {entry['top_netlist']['modified']} UTC, partition "
                  f"{entry['pipe_netlist']['path']} of {entry['pipe_netlist']['modified']} UTC")
@@ -557,7 +573,7 @@ def main():
         if margin < 0:
             misses.append(f"{mode} {instance} {' '.join(budget).strip()} budget missed by {-margin:.1f} at {port}")
     lines.extend(f"MISS {miss}" for miss in misses)
-    lines.append(f"port budgets: {'FAIL' if misses else 'PASS'}")
+    lines.append(f"port budgets {args.grade}: {'FAIL' if misses else 'PASS'}")
     with open(os.path.join(folder, "port_budgets.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "port_budgets.tsv"), "w") as handle:
@@ -577,7 +593,8 @@ def main():
         say(f"FAIL {miss}")
     if len(misses) > 40:
         say(f"FAIL and {len(misses) - 40} more misses in the table")
-    say(f"{'FAIL' if misses else 'PASS'}, table in {os.path.join(folder, 'port_budgets.txt')}")
+    say(f"{'FAIL' if misses else 'PASS'} at {args.grade} ({period:.1f} ps), table in "
+        f"{os.path.join(folder, 'port_budgets.txt')}")
     sys.exit(1 if misses else 0)
 
 

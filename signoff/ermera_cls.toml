@@ -2,10 +2,14 @@
 include = ["signoff/ermera_cls.limits.toml", "signoff/ermera_cls_sources.toml"]
 design = "design.json"
 
+# Build folder of the layouts; -D build_dir=PATH times another build
+[vars]
+build_dir = "build"
+
 [files]
-synth = "build/ermera_cls/synth/ermera_cls.v"
-def = "build/ermera_cls/final.def"
-gds = "build/ermera_cls/final.gds"
+synth = "$build_dir/ermera_cls/synth/ermera_cls.v"
+def = "$build_dir/ermera_cls/final.def"
+gds = "$build_dir/ermera_cls/final.gds"
 
 # SRAM model with the kit's pins; its own simulation model writes instead of ORing
 [[macro]]
@@ -14,18 +18,20 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "cls_pipe"
-lef = "build/cls_pipe/final/cls_pipe.lef"
-gds = "build/cls_pipe/final/cls_pipe.gds"
-report = "build/signoff_cls_pipe/report.json"
-lib = { slow = "build/cls_pipe/final/cls_pipe_slow.lib", typical = "build/cls_pipe/final/cls_pipe_typical.lib", fast = "build/cls_pipe/final/cls_pipe_fast.lib" }
+lef = "$build_dir/cls_pipe/final/cls_pipe.lef"
+gds = "$build_dir/cls_pipe/final/cls_pipe.gds"
+report = "$build_dir/signoff_cls_pipe/report.json"
+lib = { slow = "$build_dir/cls_pipe/final/cls_pipe_slow.lib", typical = "$build_dir/cls_pipe/final/cls_pipe_typical.lib", fast = "$build_dir/cls_pipe/final/cls_pipe_fast.lib" }
 
 [[mode]]
 name = "func"
 sdc = ["constraints/ermera_cls_func.sdc"]
+vars = { CLS_GRADE = "1g2" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ermera_cls_shift.sdc"]
+vars = { CLS_GRADE = "1g2" }
 
 # Ports that the specification's budgets leave out: the clock and reset, which
 # take the same driver, and the scan ports, which meet the tester in shift mode.
@@ -68,15 +74,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement; the RTL only declares the ports"
 
-# Hand-off views, built by make handoff and copied into views/ by make handoff-views
+# Hand-off views, built by make handoff and copied into views/ by make handoff-views.
+# The abstract serves both speed grades, and the timing views and constraints are 1g2's.
 [[rebuilt]]
 committed = "views/ermera_cls/*.lef"
-built = "build/handoff/ermera_cls/*.lef"
+built = "$build_dir/handoff/ermera_cls/*.lef"
 
 [[rebuilt]]
-committed = "views/ermera_cls/*.lib"
-built = "build/handoff/ermera_cls/*.lib"
+committed = "views/ermera_cls/ermera_cls_1g2_*.lib"
+built = "$build_dir/handoff/ermera_cls/ermera_cls_1g2_*.lib"
 
 [[rebuilt]]
-committed = "views/ermera_cls/*.sdc"
-built = "build/handoff/ermera_cls/*.sdc"
+committed = "views/ermera_cls/ermera_cls_1g2_*.sdc"
+built = "$build_dir/handoff/ermera_cls/ermera_cls_1g2_*.sdc"
