@@ -27,9 +27,13 @@ $(LATENCY_CELLS):
 	    printf 'read_liberty -ignore_miss_func %s; ' $$library; done) write_verilog -noattr $@.tmp" && mv $@.tmp $@
 
 # Lookup and vectors runs on the RTL, then on the top's netlist with eight
-# copies of the partition's netlist, zero-delay from an unknown start
-latency-netlist: $(LATENCY_CELLS)
-	@$(PYTHON) scripts/netlist_latency.py --top-netlist $(LATENCY_TOP_NETLIST) \
+# copies of the partition's netlist, zero-delay from an unknown start, at the
+# period of each speed grade's design file
+latency-netlist:
+	@+$(call each_grade,latency-netlist)
+
+latency-netlist-%: $(LATENCY_CELLS)
+	@$(PYTHON) scripts/netlist_latency.py --design $(call grade_design,$*) --top-netlist $(LATENCY_TOP_NETLIST) \
 	  --pipe-netlist $(LATENCY_PIPE_NETLIST) --cells $(LATENCY_CELLS) --tests $(LATENCY_TESTS) \
 	  --bound $(LATENCY_BOUND) --timeout $(LATENCY_TIMEOUT) --simulator "$(LATENCY_SIMULATOR)" \
-	  --out $(LATENCY_DIR) $(LATENCY_FLAGS)
+	  --out $(LATENCY_DIR)/$* $(LATENCY_FLAGS)

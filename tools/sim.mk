@@ -2,6 +2,7 @@
 
 BENCH_DESIGN ?= design.json
 BENCH_DIR = $(BUILD)/bench
+BENCH_LOGS = $(BENCH_DIR)/$(basename $(notdir $(BENCH_DESIGN)))
 BENCH_MODELS = sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv
 BENCH_PERIOD = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) clocks.0.period_ns)
 BENCH_TOP = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) bench.top)
@@ -20,13 +21,18 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_DESIGN)
 		-Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-# Every run of design.json's bench, with the clock period appended as sign-off does
+# Every run of the design file's bench, with its clock period appended as sign-off does.
+# The design files of the speed grades differ in the period alone, so they share
+# the binary and keep their logs apart.
 bench: $(BENCH_BINARY)
+	@test -n "$(BENCH_PERIOD)" || { echo "bench: no clock period in $(BENCH_DESIGN)"; exit 1; }
+	@mkdir -p $(BENCH_LOGS)
+	@echo "bench: runs of $(BENCH_DESIGN) at $(BENCH_PERIOD) ns"
 	@python3 scripts/design_field.py $(BENCH_DESIGN) bench.plusargs | { \
 	failed=0; number=0; \
 	while read -r arguments; do \
 		number=$$((number + 1)); \
-		log=$(BENCH_DIR)/run$$number.log; \
+		log=$(BENCH_LOGS)/run$$number.log; \
 		start=$$(date +%s%N); \
 		timeout 120 $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		code=$$?; \
@@ -40,7 +46,7 @@ bench: $(BENCH_BINARY)
 		printf 'bench: %-4s %6d ms  %s  (%s)\n' $$verdict $$milliseconds "$$arguments" $$log; \
 		grep '^FIGURE' $$log | sed 's/^/bench:     /'; \
 	done; \
-	echo "bench: $$((number - failed)) passed, $$failed failed"; \
+	echo "bench: $$((number - failed)) passed, $$failed failed at $(BENCH_PERIOD) ns"; \
 	[ $$failed -eq 0 ]; }
 
 # Short four-state run: no control output may be unknown once the reset has acted
