@@ -56,7 +56,7 @@ PIPE_STAGES = \
   2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/cls_pipe/pdn.tcl \
   3_1_place_gp_skip_io.odb: \
   3_2_place_iop.odb: \
-  3_3_place_gp.odb+$(PIPE_BUILD)/scan_chains.json:flow/cls_pipe/global_place.tcl,flow/scripts/scan_stitch.tcl \
+  3_3_place_gp.odb+$(PIPE_BUILD)/scan_chains.json:flow/cls_pipe/global_place.tcl,flow/scripts/spare_cells.tcl,flow/scripts/scan_stitch.tcl \
   3_4_place_resized.odb:flow/cls_pipe/resize.tcl \
   3_5_place_dp.odb+3_place.odb+3_place.sdc: \
   $(PIPE_PLACED).def+$(PIPE_PLACED).v:flow/scripts/place_report.tcl
@@ -185,7 +185,7 @@ views-cls_pipe: final-cls_pipe
 
 # Sign-off of the routed partition
 signoff-cls_pipe: final-cls_pipe
-	signoff run signoff/cls_pipe.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff_cls_pipe $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_pipe.toml -j $(FLOW_THREADS) -D build_dir=$(BUILD) --out $(BUILD)/signoff_cls_pipe $(SIGNOFF_FLAGS)
 
 # Picture of the routed partition
 image-routed-cls_pipe: final-cls_pipe

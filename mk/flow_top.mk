@@ -88,7 +88,7 @@ TOP_STAGES = \
   2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/ermera_cls/pdn.tcl \
   3_1_place_gp_skip_io.odb: \
   3_2_place_iop.odb: \
-  3_3_place_gp.odb+$(TOP_BUILD)/scan_chains.json:flow/scripts/scan_stitch.tcl \
+  3_3_place_gp.odb+$(TOP_BUILD)/scan_chains.json:flow/ermera_cls/global_place.tcl,flow/scripts/spare_cells.tcl,flow/scripts/scan_stitch.tcl \
   3_4_place_resized.odb: \
   3_5_place_dp.odb+3_place.odb+3_place.sdc: \
   $(TOP_PLACED).def+$(TOP_PLACED).v:flow/scripts/place_report.tcl \

@@ -13,6 +13,7 @@ PIN_GROUPS = [("key bus and reset", r"key_|rst_n$"), ("result bus", r"res_"), ("
               ("configuration", r"cfg_"), ("scan", r"scan_")]
 SRAM = "fakeram_256x64"
 ROW_LEAST = 14.0
+SPARE = re.compile(r"(?:^|\.)spare_(\w+)_([a-z0-9]+)_\d+$")
 
 
 def read_config(path):
@@ -38,6 +39,100 @@ def lef_sizes(folders):
                     elif master and len(words) >= 4 and words[0] == "SIZE":
                         sizes[master] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_pins(folders):
+    """Direction of every signal pin, by master"""
+    pins = {}
+    for folder in folders:
+        for name in glob.glob(os.path.join(folder, "*.lef")):
+            master = pin = None
+            with open(name) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) >= 2 and words[0] == "MACRO":
+                        master, pin = words[1], None
+                        pins[master] = {}
+                    elif master and len(words) >= 2 and words[0] == "PIN":
+                        pin = words[1]
+                    elif master and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] != "INOUT":
+                        pins[master][pin] = words[1]
+    return pins
+
+
+def read_spares(path, pins):
+    """Spare cells of a DEF with their clusters, kinds and connections.
+
+    A spare is an instance named spare_CLUSTER_KIND_N, also below a hierarchy.
+    Returns the spares as name: (master, cluster, kind) and the faults found:
+    a spare input that no spare tie cell drives, a gate output on a net, a tie
+    cell that drives logic, or a scan flip-flop whose clock or scan pins are open.
+    """
+    with open(path) as handle:
+        text = handle.read()
+    parts = sections(text)
+    for needed in ("COMPONENTS", "NETS"):
+        if needed not in parts:
+            sys.exit(f"spare cells: {path} has no {needed} section")
+    spares = {}
+    for words in parts["COMPONENTS"]:
+        name = words[1].replace("\\", "")
+        match = SPARE.search(name)
+        if match:
+            spares[name] = (words[2], match.group(1), match.group(2))
+    net_of = {}
+    members = {}
+    for words in parts["NETS"]:
+        net = words[1]
+        head = words[2:words.index("+")] if "+" in words else words[2:]
+        found = [(head[i + 1].replace("\\", ""), head[i + 2]) for i in range(len(head) - 3) if head[i] == "("
+                 and head[i + 3] == ")"]
+        members[net] = found
+        for instance, pin in found:
+            net_of[(instance, pin)] = net
+
+    faults = []
+    ties = {net for net, found in members.items()
+            if any(i in spares and spares[i][0].startswith("TIE") and pins.get(spares[i][0], {}).get(p) == "OUTPUT"
+                   for i, p in found)}
+    for name, (master, cluster, kind) in sorted(spares.items()):
+        directions = pins.get(master)
+        if directions is None:
+            sys.exit(f"spare cells: no LEF pins for {master}")
+        if master.startswith("TIE"):
+            net = next((net_of.get((name, p)) for p, d in directions.items() if d == "OUTPUT"), None)
+            outsiders = [i for i, p in members.get(net, []) if i not in spares]
+            if net is None or outsiders:
+                faults.append(f"tie cell {name} drives {outsiders[0] if outsiders else 'nothing'}")
+            continue
+        flop = master.startswith("SDF")
+        for pin, direction in sorted(directions.items()):
+            net = net_of.get((name, pin))
+            if flop and pin in ("CLK", "SE", "SI"):
+                if net is None:
+                    faults.append(f"{name}/{pin} is open")
+            elif direction == "INPUT" and net not in ties:
+                faults.append(f"{name}/{pin} is not tied ({net or 'open'})")
+            elif direction == "OUTPUT" and not flop and net is not None:
+                faults.append(f"{name}/{pin} drives {net}")
+    return spares, faults
+
+
+def report_spares(spares, faults, stitched, cells, check):
+    """Report the spare cells by kind and cluster, and hold them to their ties and chains"""
+    kinds = {}
+    for master, cluster, kind in spares.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    clusters = {cluster for _, cluster, _ in spares.values()}
+    share = 100 * len(spares) / cells if cells else 0.0
+    check(bool(spares), f"{len(spares)} spare cells in {len(clusters)} clusters, {share:.1f}% of {cells} cells: "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    check(not faults, "spare gates have their inputs tied and their outputs open, spare flip-flops their D tied"
+          + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
+    flops = [name for name, (master, _, _) in spares.items() if master.startswith("SDF")]
+    loose = [name for name in flops if name not in stitched]
+    check(bool(flops) and not loose, f"{len(flops) - len(loose)} of {len(flops)} spare flip-flops stitched into the chains"
+          + (f" ({loose[0]} is not)" if loose else ""))
 
 
 def sections(text):
@@ -299,6 +394,11 @@ def main():
     check(not plain, f"no flip-flop without scan" + (f" ({plain[0]} is one)" if plain else ""))
     check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
           f"{len(set(stitched))} stitched flip-flops, {len(flops)} scan flip-flops placed")
+
+    print("spare cells")
+    spares, faults = read_spares(args.design, lef_pins(args.lef))
+    logic = [c for c in design.cells if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"])]
+    report_spares(spares, faults, set(stitched), len(logic), check)
 
     if failures:
         print(f"check floorplan: FAIL, {len(failures)} failures")

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from check_floorplan import lef_pins, read_spares, report_spares
+
 CHANNEL_MAX = 10.0
 CHAIN_MAX = 500
 NORTH_PREFIXES = ("g_port", "u_decoder.", "u_reset_sync.", "north_reset_n")
@@ -299,6 +301,12 @@ def main():
                  any(fnmatch.fnmatchcase(chain["flops"][-1], pattern) for pattern in no_tail)]
     check(bool(no_tail) and not bad_tails,
           f"no chain ends on a synchronizer's first stage ({', '.join(bad_tails) or 'none'})")
+
+    # Spare cells
+    spares, faults = read_spares(args.def_file, lef_pins([args.lef_dir]))
+    logic = [name for name, master, *_ in design["components"]
+             if master != "cls_pipe" and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+    report_spares(spares, faults, set(stitched), len(logic), check)
 
     # Buffer tree of scan_en
     reached, fanouts, depth = read_scan_enable_tree(args.netlist)

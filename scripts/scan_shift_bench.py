@@ -53,6 +53,8 @@ def read_chains(path):
     with open(path) as handle:
         record = json.load(handle)
     chains = {}
+    spares = sum(1 for chain in record["chains"] for name in chain["flops"] if re.search(r"(^|\.)spare_", name))
+    print(f"scan shift bench: {path}, {len(record['chains'])} chains, {spares} spare flip-flops among them")
     for chain in record["chains"]:
         if chain["length"] != len(chain["flops"]):
             fail(f"{path}: chain {chain['index']} records {chain['length']} flip-flops but lists {len(chain['flops'])}")

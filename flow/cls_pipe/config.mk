@@ -50,3 +50,13 @@ export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(CLS_PIPE_DIR)/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLS_PIPE_DIR)/global_place.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
+
+# Spare cells
+# A cluster stands in each SRAM channel and in the pin strip beside each SRAM
+# row. The kit has no two-input mux, so AO22x1 stands in for one, with a spare
+# inverter for its select.
+export SPARE_CELLS = inv INVx2 3 buf BUFx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2 \
+  aoi21 AOI21x1 1 aoi22 AOI22x1 1 mux AO22x1 2 flop SDFHx1 2
+export SPARE_TIE = TIELOx1 L
+export SPARE_SRAM_CHANNELS = 1
+export SPARE_PIN_STRIP = 1

@@ -43,7 +43,11 @@ proc strap_pairs_in {straps row y} {
 set moves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match BUF* [$master getName]] || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
   set box [$inst getBBox]

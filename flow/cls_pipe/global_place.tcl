@@ -12,5 +12,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Add the spare cells, whose flip-flops join the chains
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+
 # Stitch the scan chains by location
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -81,9 +81,18 @@ export PLACE_DENSITY = 0.70
 # its own flip-flops. The reset synchronizer's first stage must feed nothing but
 # its second stage, because the crossing check sees any other load, so the
 # second stage follows it in its chain and it never ends one.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ERMERA_CLS_DIR)/global_place.tcl
 export SCAN_FIRST_CHAIN = 64
 export SCAN_CHAIN_COUNT = 8
 export SCAN_NO_TAIL = u_reset_sync.first_stage_n*
 export SCAN_FOLLOW = u_reset_sync.first_stage_n$$_DFF_P_ u_reset_sync.sync_rst_n$$_DFF_P_
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
+
+# Spare cells
+# Clusters stand along the north zone's fence and in each row's station
+# fences. The kit has no two-input mux, so AO22x1 stands in for one, with a
+# spare inverter for its select.
+export SPARE_CELLS = inv INVx2 3 buf BUFx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2 \
+  aoi21 AOI21x1 1 aoi22 AOI22x1 1 mux AO22x1 2 flop SDFHx1 2
+export SPARE_TIE = TIELOx1 L
+export SPARE_FENCES = north_zone 6 row*_west 2 row*_east 2
