@@ -81,7 +81,13 @@ foreach {name original} $::cls_pipe_sram_clocks {
   } else {
     set left [expr {[$sram xMin] - 2 * $dbu - [[$driver getMaster] getWidth]}]
   }
-  $buffer setLocation $left [expr {$y - [[$driver getMaster] getHeight] / 2}]
+  # Keep the buffer 3 um inside the core's north and south edges. On the edge row
+  # beside a north SRAM, the buffer's current at 1.3 GHz took the partition's
+  # static drop from 0.46% to 0.56%, over its 0.5% share.
+  set core [$block getCoreArea]
+  set height [[$driver getMaster] getHeight]
+  set bottom [expr {max([$core yMin] + 3 * $dbu, min([$core yMax] - 3 * $dbu - $height, $y - $height / 2))}]
+  $buffer setLocation $left $bottom
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_sram_$plain]
   $net setSigType CLOCK

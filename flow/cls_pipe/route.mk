@@ -16,7 +16,7 @@ export PRE_CTS_TCL = $(CLS_PIPE_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(CLS_PIPE_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLS_PIPE_SDC = $(PROJECT_ROOT)/constraints/cls_pipe_func.sdc
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
 
 # Timing repair

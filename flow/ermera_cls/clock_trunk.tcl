@@ -124,10 +124,10 @@ proc move_sinks {sinks net} {
 # Set the row pitch of the buffers beside each tap
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_cell BUFx16f_ASAP7_75t_L
-set stub_cell BUFx12_ASAP7_75t_L
-set branch_cell BUFx8_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set stub_cell BUFx12_ASAP7_75t_SL
+set branch_cell BUFx8_ASAP7_75t_SL
 set created {}
 
 # Build the root under the clk port

@@ -20,7 +20,7 @@ export PRE_CTS_TCL = $(ERMERA_CLS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(ERMERA_CLS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ERMERA_CLS_SDC = $(PROJECT_ROOT)/constraints/ermera_cls_func.sdc
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
 
 # Timing repair
@@ -38,8 +38,8 @@ export SKIP_REPORT_METRICS = 1
 # partition's own tree, in ps. The balance takes the partitions' port
 # registers this much behind their clk pins, and checks the slow figure
 # against the view's latest register.
-export PIPE_PORT_CLOCK_slow = 219.8
-export PIPE_PORT_CLOCK_fast = 121.7
+export PIPE_PORT_CLOCK_slow = 174.7
+export PIPE_PORT_CLOCK_fast = 103.3
 
 # GDS
 # The partitions' own GDS is merged into the top's.
