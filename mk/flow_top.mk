@@ -136,18 +136,26 @@ image-ermera_cls: place-ermera_cls
 # placement's, so the placed database and its stamps stay as they are. They
 # need the routed partition's views.
 TOP_ROUTE_CONFIG = flow/ermera_cls/route.mk
+
+# Partition insertion
+# The balance takes the mean clock arrival at the partition's port registers,
+# in ps behind its clk pin, from the last report of the partition's own clock
+# stage at each corner.
+PIPE_CTS_LOG = $(PIPE_BUILD)/logs/asap7/cls_pipe/base/4_1_cts.log
+pipe_port_clock = $(shell sed -n 's/^port clocks: $(1) .* mean \([0-9.]*\),.*/\1/p' $(PIPE_CTS_LOG) 2>/dev/null | tail -1)
 TOP_ROUTE_STAGES = \
   4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) \
     $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(PIPE_VIEW_FAST) flow/ermera_cls/cts_pre.tcl flow/ermera_cls/cts_post.tcl \
     flow/ermera_cls/clock_trunk.tcl flow/ermera_cls/clock_balance.tcl flow/ermera_cls/clock_report.tcl $(TRUNK_LAYER_HOOK) \
-    flow/scripts/port_clocks.tcl) \
+    flow/scripts/port_clocks.tcl $(PIPE_CTS_LOG)) \
   5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
   5_2_route.odb: \
   5_3_fillcell.odb: \
   5_route.odb+5_route.sdc:flow/ermera_cls/eco_timing.tcl
 TOP_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
-  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
+  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)' \
+  PIPE_PORT_CLOCK_slow=$(call pipe_port_clock,slow) PIPE_PORT_CLOCK_fast=$(call pipe_port_clock,fast)
 TOP_MARK_ROUTE = $(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_ROUTE_STAGES)
 
 .PHONY: route-ermera_cls final-ermera_cls image-routed-ermera_cls

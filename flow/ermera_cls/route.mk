@@ -35,11 +35,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Partition insertion
 # Mean clock insertion at the partition's port registers, from the routed
-# partition's own tree, in ps. The balance takes the partitions' port
-# registers this much behind their clk pins, and checks the slow figure
-# against the view's latest register.
-export PIPE_PORT_CLOCK_slow = 174.7
-export PIPE_PORT_CLOCK_fast = 103.3
+# partition's own tree, in ps. make reads them from the partition's clock stage
+# and passes them in.
+export PIPE_PORT_CLOCK_slow
+export PIPE_PORT_CLOCK_fast
 
 # GDS
 # The partitions' own GDS is merged into the top's.
