@@ -3,8 +3,10 @@ Ermera-CLS design review
 
 The plan was reviewed against the requirements before design work (R1 to R7), read again
 afterwards (R8 to R11), and the signed-off top was read again as its block owner would before
-accepting it (R12 to R17). Each finding gives the failing case, its severity, the fix and the test or
-run that covers it.
+accepting it (R12 to R17). Release 1.0 was then read again (R18 to R20), its layouts were timed at
+the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was reviewed before work on
+it (G1 to G5). Each finding gives the failing case, its severity, the fix and the test or run that
+covers it. Where the covering run has not been made, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +69,10 @@ run that covers it.
      - Minor
      - A chain's polarity is the parity of its length plus any inverters added in stitching, and
        the scan script records it.
-     - The scan shift simulation, which expects each chain's recorded polarity. Not written
-       yet.
+     - The scan shift simulation, which expects each chain's recorded polarity. It runs in ``make
+       signoff`` and passed at both levels in ``make_signoff_2`` (8 chains at the partition, 72 at
+       the top through the eight partitions). A chain record with one polarity flipped made it
+       fail (``scan_1``).
    * - R7
      - At about 1.2 W/mm2, bumps 50 um apart taken as one source point each gave about 2% of drop
        at the top, all of its share, while a partition fed over its M6 pins dropped about 0.2%
@@ -76,7 +80,9 @@ run that covers it.
      - Minor
      - 2.5% for the top and 0.5% for the partition. Each rail's bumps are 50 um apart, each taken
        as source points under a 16 um pad.
-     - The IR check at both levels, and the sum of the two drops against 3%. Not run yet.
+     - The IR check at both levels, and the sum of the two drops against 3%, both in ``make
+       signoff``. In ``make_signoff_2`` the partition dropped 0.435% on VDD and 0.424% on VSS, the
+       top 0.606% and 0.659%, and the sum was 1.04% and 1.08% (README, Targets and results).
    * - R8
      - Row 3's clock arrives several hundred picoseconds after the clock entry. The output
        budgets leave 393 ps on results and 353 ps on ``cfg_out`` for the port register's latency,
@@ -183,3 +189,96 @@ run that covers it.
      - Minor
      - Both rows now name the runs that cover them.
      - This table.
+   * - R18
+     - R6 still read "Not written yet" and R7 "Not run yet", though the scan shift simulation and
+       the IR sum run in ``make signoff`` and passed in ``make_signoff_2``.
+     - Minor
+     - Both rows name the runs that cover them.
+     - This table.
+   * - R19
+     - ``make signoff`` printed the SLVT share of the placed layouts (4.5% and 8.9% in
+       ``make_signoff_2``) without naming the stage, while sign-off gave 2.9% and 17.0% for the
+       final layouts. The lines read as one count, although the two stages differ by 8.1
+       points at the top.
+     - Minor
+     - The cell count must be given the stage whenever it judges the share, and names the stage
+       and the design in its verdict line. ``make signoff`` is to count the final layouts beside
+       the placed ones.
+     - The cell count stops on a share over the limit, a missing design file, an empty LEF folder,
+       a layout without standard cells and a limit without a stage. On the release 1.0 layouts it
+       gives 4.5% and 8.9% placed, and 2.9% and 17.0% final, equal to sign-off's figures. Not yet
+       run in ``make signoff``.
+   * - R20
+     - The records of sign-off and flat timing runs gave slacks but not paths, so a miss could not
+       be traced to its class or to the part of the delay that caused it.
+     - Minor
+     - Each record names the worst setup and hold path at each level and corner, with start, end,
+       slack and the largest parts of the delay (clock skew, cells, wires, hold buffers).
+     - ``measure_1g3_1`` is written this way. The records of release 1.1's sign-off and flat timing
+       runs are not written yet.
+   * - R21
+     - Timed at 769.2 ps, the release 1.0 layouts miss setup at SS by 35.6 ps at the partition (81
+       endpoints) and by 51.1 ps at the top (86 endpoints). Every miss but one is on a port path or
+       a hop between the north zone and row 3's stations. The other is the logic into
+       ``cfg_in_ready`` (-6.2 ps), and nothing inside the partition misses (worst +18.0 ps). At the
+       top, both clocks of such a path arrive 450 to 550 ps after ``clk`` and share only the root
+       buffer, so the early and late arrivals of the two branches take about 65 ps of the cycle.
+       At the partition's ports they take about 31 ps. The failing input paths of both levels also
+       carry 73 to 224 ps of hold buffers at SS, although they hold by 44 to 58 ps at FF.
+     - Serious
+     - Not fixed yet. The plan for the grade shortens the clock insertion at both levels and
+       shares more of it, trims hold buffers to the hold margin, spends SLVT on the failing
+       paths, plans the station hops again and derives the partition's port budgets again for
+       769.2 ps. The partition's SRAM read, bank and slot select and next-address paths need no RTL
+       change (+278.4 and +54.5 ps).
+     - ``measure_1g3_1`` shows the failing case. The fix is covered by the 1.3 GHz sign-off of both
+       levels and by flat timing and the port budgets at 769.2 ps on the rebuilt layouts, none of
+       which has run yet.
+   * - G1
+     - Spare scan flip-flops left out of the chains fail both levels' own chain checks, which
+       count every placed scan flip-flop as chained. Plain flip-flops fail the check that every
+       flip-flop has scan, and tied clock pins leave registers unclocked for the clock and
+       constraint checks.
+     - Serious
+     - Spare flip-flops are scan flip-flops clocked from the local branch of the tree, with D tied,
+       stitched into the local chain and recorded in the chain file. Spare gates have their inputs
+       tied and their outputs open.
+     - The scan shift simulation and the chain checks of both levels on the layouts with spares.
+       Not run yet.
+   * - G2
+     - Sign-off runs the power workload at the design file's period and holds it to the SDC's
+       within 1%. With one design file at 833.3 ps the 1.3 GHz power and IR checks fail, and at
+       769.2 ps the 1.2 GHz ones do.
+     - Serious
+     - Each grade has its own design file, equal but for the clock. The top's 1.3 GHz
+       configuration takes the partition's 1.3 GHz report, and every script that reads a period
+       takes the grade's.
+     - Power and IR passing in all four sign-off configurations. Not run yet.
+   * - G3
+     - A release run allows nothing open, so a 1.3 GHz grade still open after three attempts would
+       stop a release run of all four configurations.
+     - Serious
+     - Release 1.1 is then cut from the release runs of the configurations that pass, each in its
+       own folder, and the README says which grade is signed off. The bare ``*`` row of the locked
+       open-item list admits ``NAME:CHECK`` rows, as ``signoff lock`` and ``signoff run --only
+       lock`` both showed.
+     - The release runs of release 1.1 and the README's statement of the grades. Not run yet.
+   * - G4
+     - The chip balances the parsers and the traffic manager to the block's clock insertion (about
+       495 ps at SS, ``ermera_cls_route_6``). Lowering it on the layout that replaces release 1.0
+       moves every port path of the chip by the difference, at 1.2 GHz too.
+     - Serious
+     - The integration notes and the hand-off views give the new insertion at SS, TT and FF for
+       both grades, and the README lists it as a change from release 1.0 that the chip's clock
+       balancing must take up.
+     - The integration notes (Clock) and the views from ``make handoff`` of release 1.1, and the
+       README. Not written yet.
+   * - G5
+     - The plan's answer to a missed result hop was an extra station on every row (29 cycles),
+       which the locked testbench's 27 cycles forbid in the faster grade.
+     - Minor
+     - Stations are moved, repeated and layered again, one each way per row, and the latency stays
+       at 27 cycles.
+     - The testbench's cycle-exact latency check and the netlist latency run (every instance at 27
+       cycles) on the rebuilt top, with the station hops in the top's 1.3 GHz sign-off. Not run
+       yet. The hops of the release 1.0 top miss by up to 36.7 ps at 769.2 ps (``measure_1g3_1``).

@@ -30,3 +30,4 @@ ermera_cls_signoff_6,ermera_cls,sign-off,13.1,0.0,9.1,1 (M3),0,2231.2,17630,"Who
 flat_timing_4,both,flat timing,11.5,0.0,9.4,n/a,n/a,n/a,n/a,"make flat-timing and make port-budgets on ermera_cls_route_6: func setup +11.5 ps SS (cfg_in_data into its port register), hold +9.4 ps FF, shift +248.0/+9.4; every partition budget held at all eight copies."
 make_signoff_2,both,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 18547b6, 52 min: SIGNOFF PASS at both levels, every own check passed; the last step (integration tables) failed on the trunk line's register count, fixed in 94892a1 and passed at 98768ba. Layouts equal route 6 and cls_pipe_signoff_2."
 release_1,both,sign-off,13.0,0.0,9.1,1 (M3),0,2231.2,17630,"Release 1.0 from 98768ba: signoff run --release SIGNOFF PASS at both levels (cls_pipe 30, ermera_cls 31 checks). Extra DRC draws: cls_pipe seeds 4 and 5 clean; ermera_cls seeds 2 and 3 clean."
+measure_1g3_1,both,sign-off timing,-51.1,-1989.0,9.1,n/a,n/a,n/a,n/a,"Release 1.0 layouts (make_signoff_2) timed at 769.2 ps by --only timing of cls_pipe_1g3 and ermera_cls_1g3: setup fails at SS at both levels, hold unchanged. WNS, TNS and hold are the top's (86 endpoints); partition -35.6 ps, TNS -836.3 ps (42 input and 39 output endpoints), hold +9.0 ps FF. Misses: north-zone inputs (cfg_in_data, OCV share 65.6 ps), row 3's station hops (-36.7 ps north, -26.6 ps south), one north-zone path (-6.2 ps); nothing inside the partition (worst +18.0 ps). Flat timing not in this record."
