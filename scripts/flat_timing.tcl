@@ -195,7 +195,13 @@ set loaded {}
 set dangling 0
 foreach driver $drivers {
   set loads 0
-  set connected [[get_nets -of_objects [get_pins $driver]] connected_pin_iterator]
+  set net [get_nets -quiet -of_objects [get_pins $driver]]
+  if {$net in {"" NULL}} {
+    # An open output, as a spare gate's, loads nothing
+    incr dangling
+    continue
+  }
+  set connected [$net connected_pin_iterator]
   while {[$connected has_next]} {
     set other [$connected next]
     if {[$other is_leaf] && [get_property $other direction] eq "input"} {
