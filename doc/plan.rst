@@ -2,7 +2,7 @@ Ermera-CLS plan
 ===============
 
 Ermera-CLS classifies the VLAN tags of a 64-port 100GbE aggregation switch. It is built in ASAP7 for
-a 1.2 GHz clock. The top level, ``ermera_cls``, holds eight copies of the hardened partition
+a 1.2 GHz clock, with a 1.3 GHz speed grade on the same layout. The top level, ``ermera_cls``, holds eight copies of the hardened partition
 ``cls_pipe`` (``u_pipe0`` to ``u_pipe7``), one for each pipe of eight ports. Each copy takes one
 40-bit key per cycle and returns an action with its hit kind, which gives 9.6 G lookups/s in all.
 The ports, formats, packet protocol, update ordering and reset behaviour are given in the interface
@@ -146,12 +146,22 @@ There is one clock, ``clk``, and two modes.
    * - Mode
      - Period
      - Uncertainty, setup and hold
-   * - ``func``
+   * - ``func``, grade 1g2
      - 833.3 ps
+     - 25 ps, 8 ps
+   * - ``func``, grade 1g3
+     - 769.2 ps
      - 25 ps, 8 ps
    * - ``shift``
      - 10 ns
      - 25 ps, 8 ps
+
+One layout of each level serves both speed grades. It is built against the 1g3 constraints and
+signed off at each grade's period, each with its own design file and sign-off configuration. The
+functional constraints read the grade from ``CLS_GRADE``, and nothing else in them differs. At
+1.3 GHz, 8.4% of the cycles are idle at the pipe's 1.19 Gpps, against 0.8% at 1.2 GHz, so updates
+enter about ten times faster. The port delays of 330, 415 and 455 ps are fixed by the chip and do
+not scale with the period.
 
 Clock gates are ICG cells behind the wrapper ``cls_clock_gate``, with the test enable on
 ``scan_en``, so the gates are open during shift.
@@ -167,15 +177,15 @@ balanced to the insertion delay in the partition's timing views, so that the row
 partition's port registers are clocked within 30 ps of each other.
 
 The port budgets count from the mean clock arrival at the top's registers, so the latency that
-matters for a north-zone port register is its arrival after that mean. The output budgets leave
-833.3 - 25 - 415 = 393 ps on results and 833.3 - 25 - 455 = 353 ps on ``cfg_out`` for that
-latency, the register and the output path. Static timing of one ``SDFHx2`` register driving a
-``BUFx4`` into the 4 fF load, with the kit's SS Liberty and no wire, gives 80 + 44 = 124 ps. That
-leaves 229 ps on ``cfg_out``, and after about 20 ps for the wire to the pin and 5% OCV on the clock
-path, a north-zone port register may be at most 200 ps later than the mean at SS. Results keep
-about 40 ps more. The sign-off skew check at port registers is tighter still, and the port
-registers are held within 30 ps of the mean. That also limits the hold padding on the inputs,
-whose minimum delay is 0 ps, to about 30 ps at FF.
+matters for a north-zone port register is its arrival after that mean. At the 1.3 GHz grade's
+769.2 ps the output budgets leave 769.2 - 25 - 415 = 329 ps on results and 769.2 - 25 - 455 =
+289 ps on ``cfg_out`` for that latency, the register and the output path. Static timing of one
+``SDFHx2`` register driving a ``BUFx4`` into the 4 fF load, with the kit's SS Liberty and no wire,
+gives 80 + 44 = 124 ps. That leaves 165 ps on ``cfg_out``, and after about 20 ps for the wire to the
+pin and 5% OCV on the clock path, a north-zone port register may be at most about 120 ps later than
+the mean at SS. Results keep about 40 ps more. The sign-off skew check at port registers is tighter
+still, and the port registers are held within 30 ps of the mean. That also limits the hold padding
+on the inputs, whose minimum delay is 0 ps, to about 30 ps at FF.
 
 The absolute insertion delay from the ``clk`` pin does not enter these budgets. It is reported
 with the top's timing, because the chip balances the parsers and the traffic manager to it.
@@ -189,7 +199,7 @@ If the tree leaves a residual step at row r, S_r (the SS latency of its stations
 north-zone port registers), the key hop to the row gains it and the result hop from the row loses
 it, on the longest wire. A result hop must then meet the following at SS with 5% OCV::
 
-   t_cq + t_wire(r) + S_r + t_setup + 25 ps <= 833.3 ps
+   t_cq + t_wire(r) + S_r + t_setup + 25 ps <= 769.2 ps
 
 Where a row misses it, the fallback stations are added on every row. The extra result station of a
 far row is placed about halfway up the spine and clocked from the tap there, so each of its two
@@ -204,28 +214,30 @@ spacing. Each row's tap drives a row head, which feeds two stub buffers, mirrore
 line 24.7 um from the two ``clk`` pins, and the head of the row's stations. The north zone has one
 head for its registers and one for its 14 clock gates, both behind a common head at the root. The
 tree builder makes only the levels under the heads, because the gated branches are not balanced
-against the rest when it builds the whole net.
+against the rest when it builds the whole net. Every buffer of both levels' trees is SLVT, which
+cuts about a quarter of each buffer's delay at SS.
 
 ``flow/ermera_cls/clock_balance.tcl`` then adds delay buffers in two levels. The clock gates are
 balanced among themselves, the north zone's registers against its gates, and each row's stations
-against its partitions' port registers, which lie 219.8 ps (SS) and 121.7 ps (FF) behind the
-``clk`` pin on the partition's own tree. The north zone and the rows are then delayed to the
-latest of them at their common heads, so that branches below one head share that delay and lose
-less to the 5% OCV. The delay buffers are SLVT, whose delay scales from SS to FF closest to the
-partition's own tree, and a picosecond at FF counts a quarter as much as one at SS. The check at
-the start compares the partition's insertion with its view's latest register at SS.
+against its partitions' port registers, which lie 174.7 ps (SS) and 103.3 ps (FF) behind the
+``clk`` pin on the partition's own tree. make reads these two figures from the partition's clock
+stage. The north zone and the rows are then delayed to the latest of them at their common heads,
+so that branches below one head share that delay and lose less to the 5% OCV. The delay buffers are
+SLVT, whose delay scales from SS to FF closest to the partition's own tree, and a picosecond at FF
+counts a quarter as much as one at SS. The check at the start compares the partition's insertion
+with its view's latest register at SS, which may be up to 30 ps later.
 
-In run ``ermera_cls_route_6`` the taps are at 94.1, 140.6, 187.1 and 221.4 ps at SS (56.8 to
-146.0 ps at FF) and the ``clk`` pins at 273 to 276 ps. The port registers' mean is 495.7 ps from
-the ``clk`` pin at SS and 301.1 ps at FF. At SS the north zone's port registers lie within -7.2
-to +9.0 ps of that mean, the stations within -8.5 to +4.1 ps and the partitions' port registers
-within -2.8 to -0.1 ps. At FF the spread is -15.9 to +16.6 ps, because a buffer chain and the
-partition's tree do not scale alike. The insertion is no lower than the tree builder's 490 ps,
-because it is set by row 3's trunk and the partition's own tree, but its spread is built and
-reported rather than left to the tree builder. A build on the placed partition's views, whose
-``clk`` pin carries 1,162 fF of unbuffered clock net, put the taps at the same places with the
-same insertion (run ``ermera_cls_route_6``, Two views). No row is left with a step, so the fallback
-stations are not in use.
+The insertion is what the derates act on, because the north zone and each row share only the root
+buffer. A path between them loses about 5% of both its clocks' insertion at SS, so each
+picosecond taken off the trunk or the partition's tree gives about 0.1 ps back to every such path.
+In run ``ermera_cls_route_7`` the taps are at 80.2, 120.1, 159.9 and 190.5 ps at SS (52.4 to
+135.5 ps at FF) and the ``clk`` pins at 238 to 244 ps. The port registers' mean is 417.6 ps from the
+``clk`` pin at SS and 266.0 ps at FF, against 495.7 and 301.1 ps in release 1.0 (run
+``ermera_cls_route_6``). At SS the north zone's port registers lie within -3.7 to +12.4 ps of that
+mean, the stations within -9.2 to +5.9 ps and the partitions' port registers within -4.7 to
++1.3 ps. At FF the spread is -17.3 to +18.9 ps, because a buffer chain and the partition's tree do
+not scale alike. The insertion is set by row 3's trunk and the partition's own tree. No row is left
+with a step, so the fallback stations are not in use.
 
 Scan
 ----
@@ -243,6 +255,21 @@ stage of the reset synchronizer, because the crossing check would then see scan_
 load on that stage. You can run ``make scan-shift`` to shift a pattern through every
 chain of the placed netlists of both levels, with the partitions' chains reached through the top's
 scan ports.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional change after release can be made in metal
+alone. They are placed after global placement in clusters, each of three ``INVx2``, two ``BUFx2``,
+two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``AOI22x1``, two ``AO22x1`` (the kit has no
+two-input mux) and two ``SDFHx1`` scan flip-flops. The partition has a cluster in each of its 11
+SRAM channels and 3 in the pin strip, 224 cells in all. The top has 6 clusters along the north
+zone and 2 in each row's station fences on both sides of the spine, 352 cells in all. That is
+about 2.5% and 2.1% of the cells. Each cluster's inputs are tied to one ``TIELOx1`` and its outputs
+are open. The spare flip-flops take the local branch of the clock tree, have D tied and are
+stitched into the local chain, so that full scan and the chain checks hold as they are. Spares are
+named ``spare_<cluster>_<kind>_<n>``, and at the stations they carry the station's prefix, so
+the clock scripts put their flip-flops on that row's station branch.
 
 Floorplan
 ---------
@@ -617,8 +644,9 @@ short. Until then the decoder's parity registers took the byte parities of ``cfg
 arrived and were left a window of about 180 ps at SS, where a repair with a 3 ps setup margin put
 a 67 ps delay cell at one register's D and broke setup (run ``ermera_cls_route_4``).
 
-On the scripted clock trunk the flow alone closes the top before its ECO at SS (+18.8 ps) and
-leaves +1.2 ps of hold at FF on extracted wires. The ECO then adds hold margin (run
+At 769.2 ps, on the SLVT trunk, the flow alone leaves +54.4 ps of setup at SS and -14.0 ps of
+hold at FF on extracted wires, and the ECO ends at +35.4 and +7.3 ps in its own extraction (run
+``ermera_cls_route_7``). In release 1.0, at 833.3 ps, the flow had left +18.8 and +1.2 ps (run
 ``ermera_cls_route_6``).
 
 The fences are exclusive, so a cell that the ECO adds in front of a fenced register joins that
