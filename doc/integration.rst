@@ -2,17 +2,24 @@ Ermera-CLS integration notes
 ============================
 
 Ermera-CLS is the ingress VLAN tag classifier of a 64-port 100GbE aggregation switch, built in
-ASAP7 for a 1.2 GHz clock. The block that you place, ``ermera_cls``, holds eight copies of the
-hardened partition ``cls_pipe`` in four mirrored rows along a central north-south spine. A north
-zone along the north edge holds the key and result port registers, the configuration decoder and
-the reset synchronizer, and every port of the block is on that edge. What the ports do is given in
-the interface specification, and the plan derives the floorplan, clocking and budgets.
+ASAP7. The block that you place, ``ermera_cls``, holds eight copies of the hardened partition
+``cls_pipe`` in four mirrored rows along a central north-south spine. A north zone along the north
+edge holds the key and result port registers, the configuration decoder and the reset
+synchronizer, and every port of the block is on that edge. What the ports do is given in the
+interface specification, and the plan derives the floorplan, clocking and budgets.
 
-The tables in these notes are generated from the routed layouts by ``make integration-tables``.
-Each generated part begins with a comment that names the build folder, the run and the commit that
-it was made from, and its tables name their runs. After a new layout run, set the run names in
-``mk/integration.mk`` and run the target again. It fails if an input is missing or a figure can't
-be read, and then leaves every table as it was.
+One layout of each level serves two speed grades, which differ only in the functional clock: grade
+``1g2`` runs at 1.2 GHz (833.3 ps) and grade ``1g3`` at 1.3 GHz (769.2 ps). Each grade has a
+sign-off of its own on the same GDS, netlist and parasitics. Use the timing views and constraints
+of the grade that the chip runs at. Everything else in these notes holds for both, and where a figure depends on the
+grade, the tables give it for each.
+
+The tables in these notes are generated from the routed layouts, and from both grades' sign-off
+reports and port budgets, by ``make integration-tables``. Each generated part begins with a comment
+that names the build folder, the run and the commit that it was made from, and its tables name
+their runs. After a new layout run, set the run names in ``mk/integration.mk`` and run the target
+again. It fails if an input is missing or a figure can't be read, names every missing input and
+sign-off check, and then leaves every table as it was.
 
 Outline and placement
 ---------------------
@@ -53,22 +60,36 @@ the top's own scan chains sit beside the clock. The full list of pins is at the 
 Clock
 -----
 
-The block has one clock, ``clk``, with a period of 833.3 ps in functional mode and 10 ns in scan
-shift. It enters at the centre of the north edge and is buffered down the spine with a tap for each
-row, which also drives the ``clk`` pins of the row's two partitions.
+The block has one clock, ``clk``. In functional mode its period is 833.3 ps at grade ``1g2`` and
+769.2 ps at grade ``1g3``, and in scan shift it is 10 ns at both. It enters at the centre of the
+north edge and is buffered down the spine with a tap for each row, which also drives the ``clk``
+pins of the row's two partitions.
 
 The port budgets below count from the mean clock arrival at the block's registers. Clock the
 parsers' and the traffic manager's registers at these ports with the insertion below, so that they
 see the clock when the block's port registers do. Balance to the routed figures, which cover every
 port register and rest on the extracted wires. The flow's own figures come from the clock tree
-stage, before routing. The figures hold for a ``BUFx4_ASAP7_75t_R`` driving ``clk``, as the
-constraints state, and a weaker driver adds its own delay.
+stage, before routing. The insertion is a property of the layout, so it is the same at both
+grades. The figures hold for a ``BUFx4_ASAP7_75t_R`` driving ``clk``, as the constraints state, and
+a weaker driver adds its own delay.
+
+The insertion has changed since release 1.0. Both levels' clock trees are now built from SLVT
+buffers, and the partition's own insertion fell from 219.8 to 174.7 ps at SS (run
+``cls_pipe_route_2``), so the port registers are clocked earlier. The clock stage's trunk report
+puts their mean at 417.6 ps at SS and 266.0 ps at FF (run ``ermera_cls_route_7``), against 495.7
+and 301.1 ps in release 1.0 (run ``ermera_cls_route_6``). On that run's routed layout the means
+were 488.3 ps at SS, 360.8 ps at TT and 289.1 ps at FF. The chip's clock balancing of the parsers
+and the traffic manager must take up the new routed figures below at SS, TT and FF. Balanced to
+the figures of release 1.0, the chip's registers at these ports would be clocked later than the
+block's by about as much as the insertion fell, which no port budget allows for.
 
 .. include:: integration_clock.rst
 
-The clock stage's own ``port clocks`` line counts only the configuration channel's port registers,
-because its search for port registers misses the numbered key and result ports. The trunk report
-and the routed figures cover all 868 port registers of the north zone.
+The clock stage's own ``port clocks`` line counts only configuration channel registers, because its
+search misses the numbered key and result ports, and it looks no further than four cells from a
+``cfg_`` port. It found all 132 of them before timing repair and 67 after it (run
+``ermera_cls_route_7``). The trunk report and the routed figures cover all 868 port registers of the
+north zone.
 
 Port timing
 -----------
@@ -83,9 +104,10 @@ comes from a register. The minimum delays are 0 ps. An input may change at the m
 itself, and an output may change right after it, so the hold time of your registers at the outputs
 must come from your own wires and cells.
 
-``rst_n`` is asynchronous. The constraints only bound its wire to one period, from the pin to the
-first stage of the synchronizer, and give it no hold check. ``scan_en`` is held low in functional
-mode and high in shift mode, and the scan data ports are timed in shift mode alone.
+``rst_n`` is asynchronous. The constraints only bound its wire to one functional period of the
+grade, from the pin to the first stage of the synchronizer, and give it no hold check. ``scan_en``
+is held low in functional mode and high in shift mode, and the scan data ports are timed in shift
+mode alone.
 
 .. include:: integration_ports.rst
 
@@ -176,6 +198,34 @@ a crossing bus can't change layer over the block.
 
 .. include:: integration_bands.rst
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change to the logic after release can be made in metal
+alone, with the base layers of the block and of the partition kept. A change to the partition
+applies to all eight copies, because they are one master. The spares stand in clusters, each with
+inverters, buffers, NAND, NOR, AOI and mux gates, two scan flip-flops and a tie-low cell. The kit
+has no two-input mux, so an ``AO22x1`` stands in for one, with a spare inverter for its select. In
+the partition a cluster stands in each SRAM channel and in the pin strip beside each SRAM row. At
+the top, clusters stand along the north zone's fence and in the west and east station fences of
+every row.
+
+Every input of a cluster's gates is tied to the cluster's ``TIELOx1``, and every output is open.
+Each spare flip-flop has its D on the same tie cell, takes its clock from the nearest leaf of the
+local branch (the partition's tree, the north zone's branch or its row's station branch), and is
+stitched into the local scan chain, so the chain lengths in section Scan include them. A metal-only
+change cuts a spare's inputs from the tie net and connects them to the logic, and a spare
+flip-flop keeps its clock and its place in the chain. The gates and tie cells are held from timing
+repair, but the flip-flops are not, because a held flip-flop stops the clock tree builder. Repair
+therefore sized some spare flip-flops up from ``SDFHx1``.
+
+Spares are named ``spare_<cluster>_<kind>_<n>``, for example ``spare_channel_1_3_nand2_0`` in the
+partition. At the stations they carry the station's prefix, as in
+``g_row[2].u_station.spare_row2_west_1_flop_0``, so that the clock scripts hang their flip-flops on
+that row's station branch.
+
+.. include:: integration_spares.rst
+
 Views
 -----
 
@@ -191,25 +241,30 @@ Views
    * - LEF abstract
      - ``views/ermera_cls/ermera_cls.lef``
      - ``views/cls_pipe/cls_pipe.lef``
-   * - Liberty timing views at SS, TT and FF
-     - ``views/ermera_cls/ermera_cls_{slow,typical,fast}.lib``
-     - ``views/cls_pipe/cls_pipe_{slow,typical,fast}.lib``
+   * - Liberty timing views at SS, TT and FF, for each grade
+     - ``views/ermera_cls/ermera_cls_{1g2,1g3}_{slow,typical,fast}.lib``
+     - ``views/cls_pipe/cls_pipe_{1g2,1g3}_{slow,typical,fast}.lib``
    * - Netlist and extracted parasitics
      - ``build/handoff/ermera_cls/ermera_cls.{v,spef}``
      - ``build/handoff/cls_pipe/cls_pipe.{v,spef}``
-   * - Constraints of the functional and shift modes
-     - ``views/ermera_cls/ermera_cls_{func,shift}.sdc``
-     - ``views/cls_pipe/cls_pipe_{func,shift}.sdc``
+   * - Constraints of the functional and shift modes, for each grade
+     - ``views/ermera_cls/ermera_cls_{1g2,1g3}_{func,shift}.sdc``
+     - ``views/cls_pipe/cls_pipe_{1g2,1g3}_{func,shift}.sdc``
 
-The abstracts, timing views and constraints are committed in ``views/``, and sign-off holds them
-equal to the ones rebuilt from the layouts. The GDS, netlists and parasitics are built, not
-committed, and ``build/handoff/manifest.rst`` lists their sizes and sha256. Before they are handed
-over, each abstract's pins are read back against the netlist's ports, each timing view's pins and
-arcs against the abstract, and the M6 bands against the abstract's obstructions. The block's
-abstract has its north-edge pins, its supply pins on the M8 and M9 straps, obstructions on M1 to
-M7, and the M6 bands free from the west edge to the east edge. Its timing views give each port's
-timing against the ``clk`` pin with the clock insertion inside, so that the chip can balance to
-them, and they are of the functional mode only.
+The layout, abstract, netlist and parasitics serve both grades. The timing views and constraints
+are written for each grade, and you take those of the grade that the chip runs at. The project's
+own constraints read the grade from the environment variable ``CLS_GRADE``, and each grade's copy
+in ``views/`` has its period filled in, so it needs no such setting.
+
+The abstracts, timing views and constraints are committed in ``views/``, and sign-off holds each
+grade's copies equal to the ones rebuilt from the layouts. The GDS, netlists and parasitics are
+built, not committed, and ``build/handoff/manifest.rst`` lists their sizes and sha256. Before they
+are handed over, each abstract's pins are read back against the netlist's ports, each timing view's
+pins and arcs against the abstract, and the M6 bands against the abstract's obstructions. The
+block's abstract has its north-edge pins, its supply pins on the M8 and M9 straps, obstructions on
+M1 to M7, and the M6 bands free from the west edge to the east edge. Its timing views give each
+port's timing against the ``clk`` pin with the clock insertion inside, so that the chip can
+balance to them, and they are of the functional mode only.
 
 The views estimate or leave out the following.
 
@@ -233,8 +288,9 @@ Budgets handed over
 -------------------
 
 The partition's port budgets are derived in the plan (section Budgets). One set of budgets holds
-for both orientations and all four rows, and ``make port-budgets`` measures each copy against it
-on the routed top. The margins below are positive where the top keeps within the budget.
+for both orientations, all four rows and both grades, and ``make port-budgets`` measures each copy
+against it on the routed top at each grade's period. The margins below are positive where the top
+keeps within the budget.
 
 .. include:: integration_budgets.rst
 

@@ -213,3 +213,65 @@ the partition's slow view gives. The clock stage was run on the placement of run
      - The placed partition's view, whose ``max_clock_tree_path`` is a scalar 0
      - ``[ERROR FLW-0065] No template scalar in .../cls_pipe_slow.lib.``, before the script took
        scalar tables. It now reads them, and says that the view has no clock tree.
+
+Release 1.1
+-----------
+
+The checks that release 1.1 added or changed were run on bad copies of the rebuilt layouts
+(builds of runs ``cls_pipe_route_2`` and ``ermera_cls_route_7``) or of release 1.0's, outside the
+repository. Since the balance reads the partition's insertion from its clock stage, the clock
+stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of that log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Insertion against the view (FLW-66), with its 10 ps bound
+     - The SLVT partition tree, whose port registers stand 14.1 ps before its latest register
+     - ``[ERROR FLW-0066] The partition's view gives 188.8 ps of insertion at SS, not about
+       174.7 ps.``, so the bound became -5 to +30 ps
+   * - Insertion against the view (FLW-66), -5 to +30 ps
+     - A partition clock log whose last SS mean reads 140.0 ps
+     - ``[ERROR FLW-0066] The partition's view gives 188.8 ps of insertion at SS, not about
+       140.0 ps.``
+   * - Partition insertion read (FLW-67)
+     - An empty partition clock log
+     - ``[ERROR FLW-0067] No insertion of the partition's port registers at slow
+       (PIPE_PORT_CLOCK_slow).``
+   * - Constraints without a grade
+     - A session that sources the functional constraints with ``CLS_GRADE`` unset, or set to
+       ``1g4``
+     - A Tcl error in every flat session and in the partition views' script
+   * - Flat timing (``make flat-timing``)
+     - No grade; grade ``1g4``; the other grade's design file; sessions of the other grade or of
+       release 1.0, which name no grade
+     - Each failed with its own message
+   * - Port budgets (``make port-budgets``)
+     - Flat sessions of the other grade; a design file whose period differs from the
+       constraints'; no grade
+     - Each failed
+   * - IR sum (``make ir-sum``)
+     - A 1.2 GHz report given to the 1.3 GHz sum
+     - ``ran at 0.8333 ns, not at the 0.7692 ns``
+   * - Netlist latency and testbench at a grade
+     - A missing design file; the existing extra-stage test at 1g3
+     - Each failed
+   * - Hand-off read-back (``make handoff-selftest``)
+     - The constraints left unresolved, the other grade's constraints, a wrong period, a missing
+       grade, besides the earlier cases
+     - All 19 cases failed
+   * - Cell count (``scripts/cell_count.py``)
+     - A 2% limit on the final partition; a missing file; an empty LEF folder; a DEF without
+       standard cells; a limit without a stage; a bad stage
+     - ``FAIL SLVT 2.9% ...`` and exit 1, or a usage error and exit 2
+   * - Spare cells in the floorplan checks
+     - A partition DEF with one spare input off its tie and one spare output on a net, and a chain
+       record without one spare flip-flop; a top DEF with a spare input moved to another cell
+     - ``check_floorplan.py`` failed three items, ``check_top_floorplan.py`` one, and the scan
+       shift simulation with the short chain record gave 52 wrong bits
+   * - Integration tables (``make integration-tables``)
+     - A chain record without ``spare_strip_0_flop_1``; the 1g2 report given for 1g3; one budget
+       folder for two grades; an unknown cluster name; reports without power or DRC; missing files
+     - Each failed, with the missing checks or files listed and no table written

@@ -25,6 +25,17 @@ CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MXR90", "FW": "MYR90"}
 KNOWN_WARNINGS = ("Warning 1212:",)
+REPORT_LEVELS = {"top": "ermera_cls", "partition": "cls_pipe"}
+
+# Spare cells are named spare_CLUSTER_KIND_N, below the station's hierarchy at the stations
+SPARE_NAME = re.compile(r"^(?P<cluster>(?:\S*\.)?spare_\w+)_(?P<kind>[a-z]+\d*)_(?P<index>\d+)$")
+SPARE_KINDS = (("inv", "Inverter"), ("buf", "Buffer"), ("nand2", "Two-input NAND"), ("nor2", "Two-input NOR"),
+               ("aoi21", "AND-OR-invert, 2-1"), ("aoi22", "AND-OR-invert, 2-2"),
+               ("mux", "Two-input mux, as an AND-OR"), ("flop", "Scan flip-flop"), ("tie", "Tie-low cell"))
+SPARE_PLACES = ((r"spare_channel_(\d+)_(\d+)", "SRAM channel of SRAM row {0}, column {1}"),
+                (r"spare_strip_(\d+)", "pin strip, beside SRAM row {0}"),
+                (r"spare_north_zone_(\d+)", "north zone fence"),
+                (r"spare_row(\d+)_(west|east)_(\d+)", "row {0}'s {1} station fence"))
 
 # Partition pins and the bus each belongs to
 PARTITION_GROUPS = (
@@ -101,6 +112,38 @@ def value(number):
 
 def signed(number):
     return f"{number:+.1f}"
+
+
+def join_words(words):
+    words = list(dict.fromkeys(words))
+    return words[0] if len(words) == 1 else f"{', '.join(words[:-1])} and {words[-1]}"
+
+
+def runs_text(*names):
+    return f"run{'s' if len(set(names)) > 1 else ''} {join_words(names)}"
+
+
+def grade_words(grades):
+    return "both grades" if len(grades) == 2 else f"the grades {join_words(grades)}" if grades[1:] else grades[0]
+
+
+def merge_texts(texts):
+    """One text for every grade, with each number that differs given for each grade."""
+    values = list(texts.values())
+    if len(set(values)) == 1:
+        return values[0]
+    parts = {grade: re.split(r"(-?\d+(?:\.\d+)?)", text) for grade, text in texts.items()}
+    if len({tuple(found[0::2]) for found in parts.values()}) != 1:
+        return "; ".join(f"{text} at {grade}" for grade, text in texts.items())
+    first = next(iter(parts.values()))
+    merged = []
+    for index, part in enumerate(first):
+        numbers = [found[index] for found in parts.values()]
+        if index % 2 == 0 or len(set(numbers)) == 1:
+            merged.append(part)
+        else:
+            merged.append(" or ".join(f"{number} ({grade})" for number, grade in zip(numbers, parts)))
+    return "".join(merged)
 
 
 # Documents
@@ -193,7 +236,7 @@ def transform(point, place, orientation):
 def read_def(path, master):
     """Die, tracks, partition copies, pins and blockages of a DEF."""
     design = {"dbu": None, "die": None, "tracks": {}, "rows": set(), "sites": set(), "blocks": {}, "pins": {},
-              "blockages": []}
+              "blockages": [], "spares": []}
     seen = set()
     with open(path) as handle:
         for line in handle:
@@ -223,11 +266,22 @@ def read_def(path, master):
             elif words[0] == "COMPONENTS":
                 say(f"reading {words[1]} components of {relative(path)}")
                 for statement in statements(handle, "COMPONENTS"):
-                    if len(statement) > 2 and statement[2] == master:
-                        found = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(statement))
-                        if not found:
-                            raise Failure(f"{path}: partition copy {statement[1]} is not placed")
-                        design["blocks"][statement[1]] = (int(found.group(1)), int(found.group(2)), found.group(3))
+                    if len(statement) < 3:
+                        continue
+                    name = statement[1].replace("\\", "")
+                    spare = SPARE_NAME.match(name)
+                    if statement[2] != master and not spare:
+                        continue
+                    found = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(statement))
+                    if not found:
+                        raise Failure(f"{path}: {name} is not placed")
+                    place = (int(found.group(1)), int(found.group(2)), found.group(3))
+                    if statement[2] == master:
+                        design["blocks"][statement[1]] = place
+                    else:
+                        design["spares"].append({"name": name, "cluster": spare.group("cluster"),
+                                                 "kind": spare.group("kind"), "master": statement[2],
+                                                 "x": place[0], "y": place[1]})
                 seen.add("COMPONENTS")
             elif words[0] == "PINS":
                 say(f"reading {words[1]} pins of {relative(path)}")
@@ -643,7 +697,8 @@ foreach driver [lmap line [regexp -all -inline -line {^ \S+$} [string range $tex
     set pin [get_ports -quiet $driver]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} {
+  if {$net in {"" NULL}} {
+    # An open output, as a spare gate's, loads nothing
     continue
   }
   set connected [$net connected_pin_iterator]
@@ -719,7 +774,7 @@ def run_sessions(args, folder, jobs):
         command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script]
         try:
             with open(log, "w") as handle:
-                status = subprocess.run(command, env=dict(os.environ, CLS_GRADE=args.grade, **environment),
+                status = subprocess.run(command, env=dict(os.environ, **environment),
                                         stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, cwd=ROOT,
                                         timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
@@ -867,15 +922,19 @@ def port_budget_rows(settings, pins):
     groups = collections.OrderedDict()
     for pin in pins:
         name = pin["name"]
-        entry = settings["func"]["ports"].get(name, {})
-        if "driver" in entry:
-            electrical = f"``{entry['driver']}``"
-        elif "load" in entry:
-            electrical = f"{value(entry['load'])} fF"
-        else:
-            raise Failure(f"top port {name} has neither a driver nor a load")
+        electricals = {}
+        for grade, modes in settings.items():
+            entry = modes["func"]["ports"].get(name, {})
+            if "driver" in entry:
+                electricals[grade] = f"``{entry['driver']}``"
+            elif "load" in entry:
+                electricals[grade] = f"{value(entry['load'])} fF"
+            else:
+                raise Failure(f"top port {name} has neither a driver nor a load at {grade}")
         family, base = port_family(name, pin["direction"])
-        key = (family, pin["direction"], *(budget_text(settings[mode], name) for mode in MODES), electrical)
+        texts = [merge_texts({grade: budget_text(modes[mode], name) for grade, modes in settings.items()})
+                 for mode in MODES]
+        key = (family, pin["direction"], *texts, merge_texts(electricals))
         groups.setdefault(key, []).append(base)
     order = ("clk", "rst_n", "keyN", "resN", "cfg input", "cfg output", "scan_en", "scan_in", "scan_out")
     rows = []
@@ -971,24 +1030,34 @@ def read_margins(folder):
 
 
 def partition_budget_rows(budgets, references):
+    """Rows of the partition's budgets, with each number that differs between the grades given for each."""
     rows = []
     for label, bases in PARTITION_GROUPS:
         texts = {}
         for mode in MODES:
-            entries = {name: entry for name, entry in budgets[mode]["ports"].items() if split_bit(name)[0] in bases}
-            if not entries:
-                raise Failure(f"the partition's {mode} constraints hold no port of the {label.lower()} bus")
-            values = {budget_text(budgets[mode], name) for name in entries}
-            if len(values) != 1:
-                raise Failure(f"the {label.lower()} ports take {len(values)} budgets in {mode}: {sorted(values)}")
-            texts[mode] = values.pop()
-        entries = [entry for name, entry in budgets["func"]["ports"].items() if split_bit(name)[0] in bases]
-        if "load" in entries[0]:
-            electrical = f"{value(entries[0]['load'])} fF"
-        else:
-            reference = references["slow"]
-            electrical = f"``{entries[0].get('driver', reference['driver'])}`` into {value(reference['load'])} fF"
-        rows.append([label, ", ".join(f"``{base}``" for base in bases), texts["func"], texts["shift"], electrical])
+            found = {}
+            for grade, modes in budgets.items():
+                entries = {name: entry for name, entry in modes[mode]["ports"].items() if split_bit(name)[0] in bases}
+                if not entries:
+                    raise Failure(f"the partition's {mode} constraints at {grade} hold no port of the "
+                                  f"{label.lower()} bus")
+                values = {budget_text(modes[mode], name) for name in entries}
+                if len(values) != 1:
+                    raise Failure(f"the {label.lower()} ports take {len(values)} budgets in {mode} at {grade}: "
+                                  f"{sorted(values)}")
+                found[grade] = values.pop()
+            texts[mode] = merge_texts(found)
+        electricals = {}
+        for grade, modes in budgets.items():
+            entries = [entry for name, entry in modes["func"]["ports"].items() if split_bit(name)[0] in bases]
+            if "load" in entries[0]:
+                electricals[grade] = f"{value(entries[0]['load'])} fF"
+            else:
+                reference = references["slow"]
+                electricals[grade] = (f"``{entries[0].get('driver', reference['driver'])}`` into "
+                                      f"{value(reference['load'])} fF")
+        rows.append([label, ", ".join(f"``{base}``" for base in bases), texts["func"], texts["shift"],
+                     merge_texts(electricals)])
     return rows
 
 
@@ -1098,6 +1167,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the routed top's netlist")
     parser.add_argument("--spef", required=True, help="the routed top's parasitics")
     parser.add_argument("--placed-def", required=True, help="the placed top, whose M6 blockages mark the bands")
+    parser.add_argument("--partition-def", required=True, help="the routed partition, for its spare cells")
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--clock-log", nargs="+", required=True, help="logs or reports with 'port clocks' lines")
@@ -1106,16 +1176,19 @@ def main():
     parser.add_argument("--sources", required=True, help="the top's supply sources")
     parser.add_argument("--pdn", default="flow/ermera_cls/pdn.tcl")
     parser.add_argument("--config", default="flow/ermera_cls/config.mk")
-    parser.add_argument("--top-report", required=True, help="sign-off report of the top")
-    parser.add_argument("--partition-report", required=True, help="sign-off report of the partition")
-    parser.add_argument("--budgets", required=True, help="the port-budgets folder")
+    parser.add_argument("--top-report", nargs="+", required=True, metavar="GRADE=PATH",
+                        help="sign-off report of the top at each speed grade")
+    parser.add_argument("--partition-report", nargs="+", required=True, metavar="GRADE=PATH",
+                        help="sign-off report of the partition at each speed grade")
+    parser.add_argument("--budgets", nargs="+", required=True, metavar="GRADE=FOLDER",
+                        help="the port-budgets folder of each speed grade")
+    parser.add_argument("--signoff", nargs="+", required=True, metavar="GRADE=PATH",
+                        help="the top's sign-off configuration at each speed grade")
     parser.add_argument("--sdc-func", default="constraints/ermera_cls_func.sdc")
     parser.add_argument("--sdc-shift", default="constraints/ermera_cls_shift.sdc")
-    parser.add_argument("--signoff", default="signoff/ermera_cls.toml")
     for corner in CORNERS:
         parser.add_argument(f"--cells-{corner}", required=True)
         parser.add_argument(f"--view-{corner}", required=True)
-    parser.add_argument("--grade", required=True, help="speed grade of the reports and budgets, for CLS_GRADE")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
@@ -1126,6 +1199,8 @@ def main():
     parser.add_argument("--partition-signoff-run", required=True)
     parser.add_argument("--build", required=True, help="the sessions' folder")
     parser.add_argument("--out", default="doc", help="folder of the generated documents")
+    parser.add_argument("--keep-partial", action="store_true",
+                        help="write the documents that could be made even when others fail, for a preview")
     args = parser.parse_args()
     try:
         generate(args)
@@ -1135,17 +1210,44 @@ def main():
         sys.exit(1)
 
 
+def grade_pairs(args):
+    """The GRADE=PATH arguments, each giving the same grades in the same order."""
+    pairs = {}
+    for option in ("top_report", "partition_report", "budgets", "signoff"):
+        found = {}
+        for entry in getattr(args, option):
+            grade, sign, path = entry.partition("=")
+            if not sign or not re.fullmatch(r"\w+", grade) or not path:
+                raise Failure(f"--{option.replace('_', '-')} {entry} is not GRADE=PATH")
+            if grade in found:
+                raise Failure(f"--{option.replace('_', '-')} names the grade {grade} twice")
+            found[grade] = path
+        pairs[option] = found
+    grades = list(pairs["top_report"])
+    for option, found in pairs.items():
+        if list(found) != grades:
+            raise Failure(f"--{option.replace('_', '-')} gives the grades {', '.join(found)}, not "
+                          f"{', '.join(grades)}")
+    return grades, pairs
+
+
 def generate(args):
-    for path in [args.top_def, args.netlist, args.spef, args.placed_def, args.partition_lef, args.tech_lef,
-                 args.top_chains, args.partition_chains, args.sources, args.pdn, args.config, args.top_report,
-                 args.partition_report, args.sdc_func, args.sdc_shift, args.signoff, *args.clock_log] + \
-            [getattr(args, f"view_{corner}") for corner in CORNERS]:
-        need(path)
+    grades, pairs = grade_pairs(args)
+    budget_files = [os.path.join(folder, name) for folder in pairs["budgets"].values()
+                    for name in ("port_budgets.txt", "port_budgets.tsv", "cls_pipe_func.sdc", "cls_pipe_shift.sdc")]
+    inputs = [args.top_def, args.netlist, args.spef, args.placed_def, args.partition_def, args.partition_lef,
+              args.tech_lef, args.top_chains, args.partition_chains, args.sources, args.pdn, args.config,
+              args.sdc_func, args.sdc_shift, *args.clock_log, *pairs["top_report"].values(),
+              *pairs["partition_report"].values(), *pairs["signoff"].values(), *budget_files] + \
+        [getattr(args, f"view_{corner}") for corner in CORNERS]
+    missing = [relative(path) for path in inputs if not path or not os.path.isfile(path) or not os.path.getsize(path)]
+    if missing:
+        raise Failure(f"{len(missing)} missing inputs: {', '.join(missing)}")
     folder = os.path.abspath(args.build)
     os.makedirs(folder, exist_ok=True)
     what = {"commit": commit()}
     top_build = relative(os.path.dirname(os.path.abspath(args.top_def)))
-    say(f"commit {what['commit']}, top {relative(args.top_def)} (run {args.top_run})")
+    say(f"commit {what['commit']}, top {relative(args.top_def)} (run {args.top_run}), grades {', '.join(grades)}")
 
     # Read the routed top and the partition abstract
     master = "cls_pipe"
@@ -1156,6 +1258,9 @@ def generate(args):
     groups = pin_groups(pins)
     say(f"die {um(plan['die'][2])} x {um(plan['die'][3])} um, {len(pins)} signal pins in {len(groups)} groups")
     def_digest = digest(args.top_def)
+    partition = read_def(args.partition_def, None)
+    partition_digest = digest(args.partition_def)
+    say(f"{len(design['spares'])} spare cells in the top, {len(partition['spares'])} in the partition")
 
     # Find the M6 bands at every row
     bands = reserved_bands(used, size[1])
@@ -1171,29 +1276,26 @@ def generate(args):
         say(f"flow clock {corner}: {line['registers']} port registers, {line['low']} to {line['high']} mean "
             f"{line['mean']} ps")
 
-    # Read the scan chains, the supplies and the sign-off reports
+    # Read the scan chains, the supplies, the sign-off reports and the budgets
     chains = read_chains(args.top_chains, args.partition_chains)
     sources = read_sources(args.sources)
     straps = read_pdn(args.pdn, args.config)
     supplies = supply_pins(design)
-    drops = {}
-    for level, path in (("cls_pipe", args.partition_report), ("ermera_cls", args.top_report)):
-        try:
-            drops[level], faults = read_drops(path, level)
-        except Missing as error:
-            raise Failure(str(error))
-        if faults:
-            raise Failure(faults[0])
-    notes = read_notes(args.top_report, args.partition_report)
-
-    # Read the partition's budgets and their margins
-    budget_report = read_budget_report(args.budgets, args.grade)
-    budgets = {mode: read_constraints(os.path.join(args.budgets, f"cls_pipe_{mode}.sdc")) for mode in MODES}
-    margins = read_margins(args.budgets)
-    entries = signoff_entries(args.signoff)
+    reports = {level: read_reports(pairs[f"{key}_report"], level) for key, level in REPORT_LEVELS.items()}
+    for level, found in reports.items():
+        for grade, report in found.items():
+            say(f"sign-off report of {level} at {grade}: {relative(report['path'])}, {report['verdict']}, "
+                f"checks {', '.join(sorted(report['checks'])) or 'none'}")
+    budget_reports = {grade: read_budget_report(folder_path, grade) for grade, folder_path in pairs["budgets"].items()}
+    budgets = {grade: {mode: read_constraints(os.path.join(folder_path, f"cls_pipe_{mode}.sdc")) for mode in MODES}
+               for grade, folder_path in pairs["budgets"].items()}
+    margins = {grade: read_margins(folder_path) for grade, folder_path in pairs["budgets"].items()}
+    entries = {grade: signoff_entries(path) for grade, path in pairs["signoff"].items()}
 
     # Run the timer on the routed top
     # The kit's fast RVT SIMPLE library is linked under two names; read it once.
+    # The clock arrival does not depend on the period, so the clock sessions run
+    # at the first grade alone.
     libraries = {}
     for corner in CORNERS:
         cells = list(dict.fromkeys(os.path.realpath(path) for path in getattr(args, f"cells_{corner}").split()))
@@ -1201,15 +1303,18 @@ def generate(args):
             raise Failure(f"no cell libraries for the {corner} corner")
         libraries[corner] = cells + [os.path.abspath(getattr(args, f"view_{corner}"))]
     jobs = {}
-    for mode in MODES:
-        jobs[f"constraints {mode}"] = ({
-            "INTEGRATION_JOB": "constraints", "INTEGRATION_OUT": os.path.join(folder, f"ermera_cls_{mode}.sdc"),
-            "INTEGRATION_LIBS": " ".join(libraries["slow"]), "INTEGRATION_NETLIST": os.path.abspath(args.netlist),
-            "INTEGRATION_SDC": os.path.abspath(getattr(args, f"sdc_{mode}"))},
-            os.path.join(folder, f"constraints_{mode}.log"))
+    for grade in grades:
+        for mode in MODES:
+            jobs[f"constraints {grade} {mode}"] = ({
+                "CLS_GRADE": grade, "INTEGRATION_JOB": "constraints",
+                "INTEGRATION_OUT": os.path.join(folder, f"ermera_cls_{grade}_{mode}.sdc"),
+                "INTEGRATION_LIBS": " ".join(libraries["slow"]), "INTEGRATION_NETLIST": os.path.abspath(args.netlist),
+                "INTEGRATION_SDC": os.path.abspath(getattr(args, f"sdc_{mode}"))},
+                os.path.join(folder, f"constraints_{grade}_{mode}.log"))
     for corner in CORNERS:
         jobs[f"clock {corner}"] = ({
-            "INTEGRATION_JOB": "clock", "INTEGRATION_OUT": os.path.join(folder, f"clock_{corner}.tsv"),
+            "CLS_GRADE": grades[0], "INTEGRATION_JOB": "clock",
+            "INTEGRATION_OUT": os.path.join(folder, f"clock_{corner}.tsv"),
             "INTEGRATION_LIBS": " ".join(libraries[corner]), "INTEGRATION_NETLIST": os.path.abspath(args.netlist),
             "INTEGRATION_SPEF": os.path.abspath(args.spef), "INTEGRATION_SDC": os.path.abspath(args.sdc_func)},
             os.path.join(folder, f"clock_{corner}.log"))
@@ -1217,30 +1322,59 @@ def generate(args):
         if os.path.exists(environment["INTEGRATION_OUT"]):
             os.remove(environment["INTEGRATION_OUT"])
     run_sessions(args, folder, jobs)
-    settings = {mode: read_constraints(os.path.join(folder, f"ermera_cls_{mode}.sdc")) for mode in MODES}
+    settings = {grade: {mode: read_constraints(os.path.join(folder, f"ermera_cls_{grade}_{mode}.sdc"))
+                        for mode in MODES} for grade in grades}
+    for grade in grades:
+        say(f"constraints at {grade}: functional period {ps(settings[grade]['func']['period'])} ps")
+    for level, found in reports.items():
+        for grade, report in found.items():
+            period = report["figures"].get("period_ns")
+            if isinstance(period, (int, float)) and abs(period * 1000 - settings[grade]["func"]["period"]) > 0.05:
+                raise Failure(f"{report['path']} signs {level} off at {period} ns, not at the period of {grade}")
     insertion = {corner: read_insertion(os.path.join(folder, f"clock_{corner}.tsv")) for corner in CORNERS}
     for corner in CORNERS:
         low, mean, high = spread(insertion[corner][0].values())
         say(f"routed clock {corner}: {len(insertion[corner][0])} port registers, {low:.1f} to {high:.1f} "
             f"mean {mean:.1f} ps")
-    if digest(args.top_def) != def_digest:
-        raise Failure(f"{args.top_def} changed while it was read")
+    if digest(args.top_def) != def_digest or digest(args.partition_def) != partition_digest:
+        raise Failure(f"{args.top_def} or {args.partition_def} changed while it was read")
 
     # Write the documents
+    # Every document is tried, so that one run names every missing part, and
+    # none is written unless all are made.
     source_top = f"{top_build} (run {args.top_run}, final.def sha256 {def_digest})"
-    documents = {
-        "integration_outline.rst": outline_document(what, source_top, plan, design, layer_directions(args.tech_lef)),
-        "integration_pins.rst": pins_document(what, source_top, groups),
-        "integration_pin_list.rst": pin_list_document(what, source_top, pins),
-        "integration_clock.rst": clock_document(what, source_top, args, plan, pins, clock_lines, trunk_lines,
-                                                insertion),
-        "integration_ports.rst": ports_document(what, args, source_top, settings, pins, entries),
-        "integration_scan.rst": scan_document(what, args, chains, settings),
-        "integration_power.rst": power_document(what, args, source_top, straps, sources, supplies, drops, notes),
-        "integration_bands.rst": bands_document(what, args, source_top, design, plan, bands, band_table, track_pitch),
-        "integration_views.rst": views_document(what, args, notes),
-        "integration_budgets.rst": budgets_document(what, args, plan, budget_report, budgets, margins),
+    source_partition = (f"{relative(args.partition_def)} (run {args.partition_run}, sha256 {partition_digest}) and "
+                        f"{source_top}")
+    makers = {
+        "integration_outline.rst": lambda: outline_document(what, source_top, plan, design,
+                                                            layer_directions(args.tech_lef)),
+        "integration_pins.rst": lambda: pins_document(what, source_top, groups),
+        "integration_pin_list.rst": lambda: pin_list_document(what, source_top, pins),
+        "integration_clock.rst": lambda: clock_document(what, source_top, args, plan, pins, clock_lines, trunk_lines,
+                                                        insertion, reports["ermera_cls"]),
+        "integration_ports.rst": lambda: ports_document(what, args, source_top, settings, pins, entries,
+                                                        pairs["signoff"]),
+        "integration_scan.rst": lambda: scan_document(what, args, chains, settings),
+        "integration_power.rst": lambda: power_document(what, args, source_top, straps, sources, supplies, reports),
+        "integration_bands.rst": lambda: bands_document(what, args, source_top, design, plan, bands, band_table,
+                                                        track_pitch),
+        "integration_spares.rst": lambda: spares_document(
+            what, f"{source_partition}, with the chain records {relative(args.partition_chains)} and "
+                  f"{relative(args.top_chains)}", partition, design, chains),
+        "integration_views.rst": lambda: views_document(what, args, reports),
+        "integration_budgets.rst": lambda: budgets_document(what, args, plan, budget_reports, budgets, margins,
+                                                             pairs["budgets"]),
     }
+    documents = {}
+    problems = []
+    for name, maker in makers.items():
+        try:
+            documents[name] = maker()
+        except Failure as error:
+            problems.append(f"{name}: {error}")
+            say(f"FAIL {name}: {error}")
+    if problems and not args.keep_partial:
+        raise Failure(f"{len(problems)} of {len(makers)} documents could not be made; first {problems[0]}")
     os.makedirs(args.out, exist_ok=True)
     for name, lines in documents.items():
         path = os.path.join(args.out, name)
@@ -1250,6 +1384,10 @@ def generate(args):
         path = os.path.join(args.out, name)
         os.replace(path + ".tmp", path)
         say(f"wrote {relative(path)}")
+    if problems:
+        say(f"FAIL {len(problems)} of {len(makers)} documents could not be made, and the others were written "
+            "for a preview only")
+        sys.exit(1)
 
 
 # Scan and sign-off notes
@@ -1275,7 +1413,8 @@ def read_chains(top_path, partition_path):
                               f"flip-flops, polarity {inverting!r}")
             if chain.get("scan_in") != f"scan_in[{index}]" or chain.get("scan_out") != f"scan_out[{index}]":
                 raise Failure(f"{path}: chain {index} runs from {chain.get('scan_in')} to {chain.get('scan_out')}")
-            chains[index] = {"length": length, "inverting": inverting}
+            chains[index] = {"length": length, "inverting": inverting,
+                             "flops": {str(flop).replace("\\", "") for flop in chain["flops"]}}
         records[level] = chains
     if sorted(records["cls_pipe"]) != list(range(8)):
         raise Failure(f"{partition_path} holds the chains {sorted(records['cls_pipe'])}, not 0 to 7")
@@ -1284,9 +1423,10 @@ def read_chains(top_path, partition_path):
     return records
 
 
-def read_notes(*paths):
-    notes = {}
-    for path in paths:
+def read_reports(pairs, level):
+    """The sign-off report of one level at each grade: verdict, figures, checks and notes."""
+    reports = {}
+    for grade, path in pairs.items():
         with open(need(path)) as handle:
             try:
                 report = json.load(handle)
@@ -1295,10 +1435,27 @@ def read_notes(*paths):
         if report.get("verdict") not in ("PASS", "OPEN", "PARTIAL", "FAIL"):
             raise Failure(f"{path} gives no verdict")
         # A grade's configuration has a name of its own, and the level is its top
-        notes[report.get("top")] = {"verdict": report["verdict"], "figures": report.get("figures", {}),
-                                     "notes": {name: check.get("notes", [])
-                                               for name, check in report.get("checks", {}).items()}}
-    return notes
+        if report.get("top") != level or report.get("name") not in (level, f"{level}_{grade}"):
+            raise Failure(f"{path} is the report of {report.get('name')} ({report.get('top')}), not of {level} at "
+                          f"{grade}")
+        checks = {name: check for name, check in report.get("checks", {}).items()
+                  if name not in report.get("not_run", [])}
+        reports[grade] = {"path": path, "grade": grade, "level": level, "verdict": report["verdict"],
+                          "figures": report.get("figures", {}), "checks": checks,
+                          "notes": {name: check.get("notes", []) for name, check in checks.items()}}
+    return reports
+
+
+def require(reports, names, use):
+    """Fail, naming every report and check, where a report lacks a check that a table needs."""
+    gaps = []
+    for report in reports:
+        absent = [name for name in names if name not in report["checks"]]
+        if absent:
+            gaps.append(f"{relative(report['path'])} ({report['level']} at {report['grade']}, {report['verdict']}) "
+                        f"has no {', '.join(absent)}")
+    if gaps:
+        raise Failure(f"for {use}, " + "; ".join(gaps) + ", which a whole sign-off run gives")
 
 
 # Document writers
@@ -1374,18 +1531,22 @@ def pin_list_document(what, source, pins):
     return lines
 
 
-def clock_document(what, source, args, plan, pins, lines_found, trunk, insertion):
+def clock_document(what, source, args, plan, pins, lines_found, trunk, insertion, reports):
     clock = [pin for pin in pins if pin["name"] == "clk"]
     if len(clock) != 1:
         raise Failure("the top has no single clk pin")
     clock = clock[0]
     centre = (plan["die"][0] + plan["die"][2]) / 2
     logs = ", ".join(f"``{os.path.basename(path)}``" for path in args.clock_log)
-    lines = header(f"{source} and its logs {logs}", what)
+    grades = list(reports)
+    lines = header(f"{source}, its logs {logs} and the sign-off reports of run {args.top_signoff_run}", what)
     lines += paragraph(f"``clk`` enters on {clock['layer']} at x = {um(clock['x'])} um, {um(abs(clock['x'] - centre))} "
                        f"um {'west' if clock['x'] < centre else 'east'} of the centre of the north edge. The "
                        "insertion is the clock arrival at each port register from the ``clk`` pin, driven by the "
-                       "constraints' ``BUFx4_ASAP7_75t_R``, midway between its early and late arrival with 5% OCV.")
+                       "constraints' ``BUFx4_ASAP7_75t_R``, midway between its early and late arrival with 5% OCV. "
+                       + (f"It belongs to the layout and is the same at {grade_words(grades)}, so the timer "
+                          "measured it once, " if grades[1:] else "The timer measured it ")
+                       + f"with the functional constraints of {grades[0]}.")
     rows = []
     for corner in CORNERS:
         name = CORNER_NAMES[corner]
@@ -1423,40 +1584,77 @@ def clock_document(what, source, args, plan, pins, lines_found, trunk, insertion
         bus_rows.append([label, f"{len(insertion['slow'][1][bus]):,}", *cells])
     lines += list_table(["Buses", "Port registers", "SS (ps)", "TT (ps)", "FF (ps)"], bus_rows,
                         title="Routed insertion by bus")
+
+    # Sign-off's own reference for the port delays, at each grade
+    require(reports.values(), ["slack"], "the sign-off clock arrival")
+    arrivals = {}
+    for grade, report in reports.items():
+        for corner in CORNERS:
+            figure = report["figures"].get(f"clock_arrival_clk_func_{CORNER_NAMES[corner]}_ns")
+            if not isinstance(figure, (int, float)):
+                raise Failure(f"{report['path']} gives no clock_arrival_clk_func_{CORNER_NAMES[corner]}_ns")
+            arrivals[grade, corner] = figure * 1000
+    rows = [[CORNER_NAMES[corner], *(ps(arrivals[grade, corner]) for grade in grades)] for corner in CORNERS]
+    lines += list_table(["Corner", *(f"{grade} (ps)" for grade in grades)], rows,
+                        title=f"Mean clock arrival at the top's registers in sign-off, run {args.top_signoff_run}")
+    differences = [abs(arrivals[grade, corner] - arrivals[grades[0], corner]) for grade in grades for corner in CORNERS]
+    if not grades[1:]:
+        lines += paragraph("Sign-off counts the port delays from this arrival.")
+    elif max(differences) < 0.05:
+        lines += paragraph(f"Sign-off counts the port delays from this arrival, and it is the same at "
+                           f"{grade_words(grades)}.")
+    else:
+        lines += paragraph(f"Sign-off counts the port delays from this arrival, which differs between the grades by "
+                           f"up to {max(differences):.1f} ps.")
     return lines
 
 
-def ports_document(what, args, source, settings, pins, entries):
-    lines = header(f"{relative(args.sdc_func)}, {relative(args.sdc_shift)} and {relative(args.signoff)}, as "
-                   f"the timer reads them on {source}", what)
-    periods = {mode: settings[mode]["period"] for mode in MODES}
+def ports_document(what, args, source, settings, pins, entries, configurations):
+    grades = list(settings)
+    lines = header(f"{relative(args.sdc_func)}, {relative(args.sdc_shift)}, "
+                   f"{join_words([relative(path) for path in configurations.values()])}, as the timer reads them at "
+                   f"{join_words(grades)} on {source}", what)
+    periods = join_words([f"{ps(settings[grade]['func']['period'])} ps at {grade}" for grade in grades])
+    shift = {ps(settings[grade]["shift"]["period"] / 1000) for grade in grades}
+    uncertainty = {(settings[grade]["func"]["uncertainty_setup"], settings[grade]["func"]["uncertainty_hold"])
+                   for grade in grades}
+    if len(shift) != 1 or len(uncertainty) != 1:
+        raise Failure(f"the grades differ in the shift period {sorted(shift)} or the uncertainty {sorted(uncertainty)}")
+    setup, hold = uncertainty.pop()
     lines += paragraph(f"Delays count from the mean clock arrival at the top's registers. The functional mode runs at "
-                       f"{ps(periods['func'])} ps at the speed grade {args.grade} and the shift mode at "
-                       f"{ps(periods['shift'] / 1000)} ns, both with {ps(settings['func']['uncertainty_setup'])} ps "
-                       f"of setup and {ps(settings['func']['uncertainty_hold'])} ps of hold uncertainty.")
+                       f"{periods}, and the shift mode at {shift.pop()} ns, all with {ps(setup)} ps of setup and "
+                       f"{ps(hold)} ps of hold uncertainty."
+                       + (" Where a budget differs between the grades, the table gives the value of each."
+                          if grades[1:] else ""))
     lines += list_table(["Ports", "Direction", "Functional mode", "Shift mode", "Driver or load"],
                         port_budget_rows(settings, pins), title="Top port budgets", widths=[24, 9, 27, 27, 13])
-    rows = []
-    for entry in entries:
-        delays = []
-        for kind in ("input", "output"):
-            if f"{kind}_ns" in entry:
-                low, high = entry[f"{kind}_ns"]
-                delays.append(f"{kind} {low * 1000:g} to {high * 1000:g} ps")
-        load = f"{entry['load_ff']:g} fF" if "load_ff" in entry else ""
-        rows.append([f"``{entry['name']}``", ", ".join(entry.get("modes", ["all"])), ", ".join(delays),
-                     f"``{entry['driver']}``" if "driver" in entry else "", load, f"``{entry['file']}``"])
-    lines += paragraph("The sign-off configuration states the bounds below. Its entries for ``key*``, ``res*`` "
+    rows = collections.OrderedDict()
+    for grade, found in entries.items():
+        for entry in found:
+            delays = []
+            for kind in ("input", "output"):
+                if f"{kind}_ns" in entry:
+                    low, high = entry[f"{kind}_ns"]
+                    delays.append(f"{kind} {low * 1000:g} to {high * 1000:g} ps")
+            load = f"{entry['load_ff']:g} fF" if "load_ff" in entry else ""
+            key = (f"``{entry['name']}``", ", ".join(entry.get("modes", ["all"])), ", ".join(delays),
+                   f"``{entry['driver']}``" if "driver" in entry else "", load)
+            rows.setdefault(key, {})[grade] = entry["file"]
+    table = []
+    for key, files in rows.items():
+        where = ", ".join(f"``{file}``" for file in dict.fromkeys(files.values()))
+        table.append([*key, where if len(files) == len(grades) else f"{where}, at {', '.join(files)} only"])
+    lines += paragraph("The sign-off configurations state the bounds below. Their entries for ``key*``, ``res*`` "
                        "and ``cfg_*`` are the specification's budgets.")
-    lines += list_table(["Name", "Modes", "Delays", "Driver", "Load", "File"], rows,
-                        title="Port entries of the sign-off configuration")
+    lines += list_table(["Name", "Modes", "Delays", "Driver", "Load", "Files"], table,
+                        title="Port entries of the sign-off configurations")
     return lines
 
 
 def scan_document(what, args, chains, settings):
     lines = header(f"{relative(args.top_chains)} (run {args.top_run}) and {relative(args.partition_chains)} "
                    f"(run {args.partition_run})", what)
-    shift = settings["shift"]
+    shift = next(iter(settings.values()))["shift"]
     scan_enable = shift["ports"].get("scan_en", {}).get("case")
     if scan_enable is None:
         raise Failure("the shift mode does not hold scan_en")
@@ -1484,9 +1682,20 @@ def scan_document(what, args, chains, settings):
     return lines
 
 
-def power_document(what, args, source, straps, sources, supplies, drops, notes):
-    lines = header(f"{source}, {relative(args.pdn)}, {relative(args.sources)} and the sign-off reports of runs "
-                   f"{args.top_signoff_run} and {args.partition_signoff_run}", what)
+def power_document(what, args, source, straps, sources, supplies, reports):
+    everything = [report for found in reports.values() for report in found.values()]
+    require(everything, ["power", "ir"], "the power and IR tables")
+    grades = list(reports["ermera_cls"])
+    drops = {}
+    for report in everything:
+        try:
+            drops[report["level"], report["grade"]], faults = read_drops(report["path"], report["level"])
+        except Missing as error:
+            raise Failure(str(error))
+        if faults:
+            raise Failure(faults[0])
+    lines = header(f"{source}, {relative(args.pdn)}, {relative(args.sources)} and the sign-off reports of "
+                   f"{runs_text(args.top_signoff_run, args.partition_signoff_run)}", what)
     rows = []
     for strap in straps:
         if strap["layer"] in ("M7", "M8", "M9"):
@@ -1531,22 +1740,25 @@ def power_document(what, args, source, straps, sources, supplies, drops, notes):
     lines += list_table(["Rail", "Layer", "Bumps", "Source points", "Bump pitch (um)"], rows,
                         title="Supply sources of the IR check")
     rows = []
-    for rail in ("VDD", "VSS"):
-        top, partition = drops["ermera_cls"][rail], drops["cls_pipe"][rail]
-        rows.append([rail, f"{top['pct']:.3f}% ({top['mv']:.2f} mV), at most {top['limit']:g}%",
-                     f"{partition['pct']:.3f}% ({partition['mv']:.2f} mV), at most {partition['limit']:g}%",
-                     f"{top['pct'] + partition['pct']:.3f}%"])
-    lines += list_table(["Rail", f"Top, run {args.top_signoff_run}", f"Partition, run {args.partition_signoff_run}",
-                         "Sum"], rows, title="Static IR drop")
+    for grade in grades:
+        for rail in ("VDD", "VSS"):
+            top, partition = drops["ermera_cls", grade][rail], drops["cls_pipe", grade][rail]
+            rows.append([grade, rail, f"{top['pct']:.3f}% ({top['mv']:.2f} mV), at most {top['limit']:g}%",
+                         f"{partition['pct']:.3f}% ({partition['mv']:.2f} mV), at most {partition['limit']:g}%",
+                         f"{top['pct'] + partition['pct']:.3f}%"])
+    lines += list_table(["Grade", "Rail", f"Top, run {args.top_signoff_run}",
+                         f"Partition, run {args.partition_signoff_run}", "Sum"], rows,
+                        title="Static IR drop at each grade's power")
     power = {}
-    for level in ("ermera_cls", "cls_pipe"):
-        figure = notes.get(level, {}).get("figures", {}).get("power_mw")
+    for report in everything:
+        figure = report["figures"].get("power_mw")
         if not isinstance(figure, (int, float)):
-            raise Failure(f"the sign-off report of {level} gives no power_mw")
-        power[level] = figure
-    lines += paragraph(f"Sign-off puts the block's power at {power['ermera_cls']:.1f} mW in the testbench's sustained "
-                       f"workload (run {args.top_signoff_run}), of which each partition copy takes "
-                       f"{power['cls_pipe']:.1f} mW (run {args.partition_signoff_run}).")
+            raise Failure(f"{report['path']} gives no power_mw")
+        power[report["level"], report["grade"]] = figure
+    rows = [[grade, f"{power['ermera_cls', grade]:.1f}", f"{power['cls_pipe', grade]:.1f}"] for grade in grades]
+    lines += list_table(["Grade", f"Block (mW), run {args.top_signoff_run}",
+                         f"Each partition copy (mW), run {args.partition_signoff_run}"], rows,
+                        title="Power in the testbench's sustained workload, run at each grade's period")
     return lines
 
 
@@ -1575,25 +1787,111 @@ def bands_document(what, args, source, design, plan, bands, table, pitch):
     return lines
 
 
-def views_document(what, args, notes):
-    lines = header(f"the sign-off reports of runs {args.top_signoff_run} and {args.partition_signoff_run}", what)
+def spare_place(cluster):
+    base = cluster.rsplit(".", 1)[-1]
+    for pattern, text in SPARE_PLACES:
+        found = re.fullmatch(pattern, base)
+        if found:
+            return text.format(*found.groups())
+    raise Failure(f"spare cluster {cluster} has a name of no known place")
+
+
+def spare_span(numbers, dbu):
+    low, high = min(numbers) / dbu, max(numbers) / dbu
+    return um(low) if high - low < 0.0005 else f"{um(low)} to {um(high)}"
+
+
+def pin_edge(design):
+    clock = design["pins"].get("clk")
+    if not clock:
+        raise Failure("the partition DEF has no clk pin")
+    x = sum(shape[1] + shape[3] for shape in clock["shapes"]) / 2 / len(clock["shapes"])
+    return "west" if x < (design["die"][0] + design["die"][2]) / 2 else "east"
+
+
+def spares_document(what, source, partition, design, chains):
+    lines = header(source, what)
+    levels = (("cls_pipe", "Partition", partition), ("ermera_cls", "Top", design))
+    kinds = dict(SPARE_KINDS)
+    counts = {}
+    clusters = {}
+    for level, _, found in levels:
+        if not found["spares"]:
+            raise Failure(f"the {level} DEF holds no spare cell")
+        clusters[level] = collections.OrderedDict()
+        for spare in sorted(found["spares"], key=lambda spare: spare["name"]):
+            if spare["kind"] not in kinds:
+                raise Failure(f"spare cell {spare['name']} is of no known kind")
+            clusters[level].setdefault(spare["cluster"], []).append(spare)
+            counts.setdefault((level, spare["kind"]), collections.Counter())[spare["master"]] += 1
+
+        # Check that every spare flip-flop is in a chain of its level
+        stitched = set().union(*(chain["flops"] for chain in chains[level].values()))
+        flops = [spare["name"] for spare in found["spares"] if spare["kind"] == "flop"]
+        loose = [name for name in flops if name not in stitched]
+        if not flops or loose:
+            raise Failure(f"{len(loose)} of the {len(flops)} spare flip-flops of {level} are in no scan chain, "
+                          f"first {(loose or ['none'])[0]}")
+    totals = {level: len(found["spares"]) for level, _, found in levels}
+    flops = {level: sum(counts.get((level, "flop"), {}).values()) for level, _, _ in levels}
+    lines += paragraph(f"The partition holds {totals['cls_pipe']:,} spare cells in {len(clusters['cls_pipe'])} "
+                       f"clusters, {flops['cls_pipe']} of them flip-flops, and the top {totals['ermera_cls']:,} in "
+                       f"{len(clusters['ermera_cls'])} clusters, {flops['ermera_cls']} of them flip-flops. With "
+                       f"eight partition copies the block holds {8 * totals['cls_pipe'] + totals['ermera_cls']:,}. "
+                       "Every spare flip-flop is in a scan chain of its level.")
+    rows = []
+    for kind, label in SPARE_KINDS:
+        sizes = sorted({sum(1 for spare in members if spare["kind"] == kind)
+                        for level, _, _ in levels for members in clusters[level].values()})
+        cells = []
+        for level, _, _ in levels:
+            masters = counts.get((level, kind), collections.Counter())
+            cells.append(", ".join(f"{count} ``{master}``" for master, count in sorted(masters.items())) or "none")
+        rows.append([label, f"``{kind}``", str(sizes[0]) if len(sizes) == 1 else f"{sizes[0]} to {sizes[-1]}",
+                     *cells])
+    sizes = sorted({len(members) for level, _, _ in levels for members in clusters[level].values()})
+    rows.append(["All", "", str(sizes[0]) if len(sizes) == 1 else f"{sizes[0]} to {sizes[-1]}",
+                 f"{totals['cls_pipe']:,}", f"{totals['ermera_cls']:,}"])
+    lines += list_table(["Kind", "Name part", "In a cluster", "Partition", "Top"], rows,
+                        title="Spare cells by kind", widths=[22, 10, 10, 29, 29])
+    rows = []
+    for level, title, found in levels:
+        dbu = found["dbu"]
+        for cluster, members in clusters[level].items():
+            rows.append([title, f"``{cluster}``", spare_place(cluster),
+                         spare_span([spare["x"] for spare in members], dbu),
+                         spare_span([spare["y"] for spare in members], dbu), str(len(members))])
+    lines += paragraph("The places below are the lower left corners of the cluster's cells, in the partition's own "
+                       "coordinates for the partition and in the block's for the top. SRAM rows count from the north "
+                       f"and columns from the west, and the pin strip lies along the partition's {pin_edge(partition)} "
+                       "edge.")
+    lines += list_table(["Level", "Cluster", "Place", "x (um)", "y (um)", "Cells"], rows,
+                        title="Spare clusters", widths=[10, 34, 26, 12, 12, 6])
+    return lines
+
+
+def views_document(what, args, reports):
     wanted = (("drc", r"deck ran on"), ("drc", r"stock blocks"), ("slack", r"typical only|not flat"),
               ("power", r"fakeram|activity"), ("lvs", r"no LVS deck|not checked inside|black boxes"),
               ("corners", r"RC rules"), ("ir", r"ideal supplies"), ("antenna", r"antenna"))
+    require([report for found in reports.values() for report in found.values()],
+            sorted({check for check, _ in wanted}), "the table of what sign-off left out")
+    lines = header(f"the sign-off reports of {runs_text(args.top_signoff_run, args.partition_signoff_run)}", what)
     rows = []
     for level in ("ermera_cls", "cls_pipe"):
-        if level not in notes:
-            raise Failure(f"no sign-off report of {level}")
-        found = notes[level]["notes"]
-        for check, pattern in wanted:
-            for note in found.get(check, []):
-                if re.search(pattern, note):
-                    text = re.sub(r"(\w)_(?=\W|$)", r"\1\\_", note.replace("*", r"\*").replace("`", "'"))
-                    rows.append([f"``{level}``", check, text])
+        found = collections.OrderedDict()
+        for grade, report in reports[level].items():
+            for check, pattern in wanted:
+                for note in report["notes"].get(check, []):
+                    if re.search(pattern, note):
+                        found.setdefault((check, note), []).append(grade)
+        for (check, note), grades in found.items():
+            text = re.sub(r"(\w)_(?=\W|$)", r"\1\\_", note.replace("*", r"\*").replace("`", "'"))
+            rows.append([f"``{level}``", ", ".join(grades), check, text])
     if not rows:
         raise Failure("the sign-off reports hold none of the notes looked for")
-    lines += list_table(["Level", "Check", "Note of the sign-off run"], rows, title="What sign-off left out or "
-                        "estimated", widths=[14, 12, 74])
+    lines += list_table(["Level", "Grades", "Check", "Note of the sign-off run"], rows,
+                        title="What sign-off left out or estimated", widths=[14, 10, 10, 66])
     return lines
 
 
@@ -1601,34 +1899,65 @@ def title_of(budget):
     return BUDGET_TITLES[budget] + (" (fF)" if budget[0] == "load" else " (ps)")
 
 
-def budgets_document(what, args, plan, report, budgets, margins):
-    folder = relative(args.budgets)
-    top, top_time, partition, partition_time = report["layout"]
-    lines = header(f"{folder} (run {args.budget_run}), on the top {relative(top)} of {top_time} UTC and the "
+def budgets_document(what, args, plan, reports, budgets, margins, folders):
+    grades = list(reports)
+    first = reports[grades[0]]
+    for grade, report in reports.items():
+        if report["layout"] != first["layout"] or report["references"] != first["references"]:
+            raise Failure(f"the budgets of {grade} and {grades[0]} were measured on other layouts or reference "
+                          "transitions")
+    folders = join_words([relative(folder) for folder in folders.values()])
+    top, top_time, partition, partition_time = first["layout"]
+    lines = header(f"{folders} (run {args.budget_run}), on the top {relative(top)} of {top_time} UTC and the "
                    f"partition {relative(partition)} of {partition_time} UTC", what)
-    references = report["references"]
+    references = first["references"]
     lines += paragraph("Every partition port has one budget, which holds for both orientations and all four rows. "
                        "Input and output delays count from the mean clock arrival at the copy's own registers. An "
                        "input is held to the edges of the reference driver "
                        f"``{references['slow']['driver']}`` into {value(references['slow']['load'])} fF at its pin, "
-                       "and an output to its load, the top's wire and pins beyond the partition pin.")
-    lines += list_table(["Bus", "Ports", "Functional mode", "Shift mode", "Driver or load"],
-                        partition_budget_rows(budgets, references), title="Partition port budgets",
-                        widths=[14, 24, 26, 26, 10])
+                       "and an output to its load, the top's wire and pins beyond the partition pin. The margins were "
+                       "measured at " + join_words([f"{grade} ({ps(budgets[grade]['func']['period'])} ps)"
+                                                     for grade in grades]) + ".")
+    rows = partition_budget_rows(budgets, references)
+    lines += list_table(["Bus", "Ports", "Functional mode", "Shift mode", "Driver or load"], rows,
+                        title="Partition port budgets", widths=[14, 24, 26, 26, 10])
+    differ = [row[0].lower() for row in rows if row[0] != "Clock" and any(f"({grades[-1]})" in cell for cell in row)]
+    if len(grades) > 1:
+        if differ:
+            lines += paragraph(f"The budgets of the {', '.join(differ)} ports differ between the grades, and the "
+                               "table gives each grade's value.")
+        else:
+            lines += paragraph(f"The budgets are the same at {grade_words(grades)}, and only the clock's period "
+                               "differs.")
     rows = [[CORNER_NAMES[corner], ps(references[corner]["rise"]), ps(references[corner]["fall"])]
             for corner in CORNERS]
     lines += list_table(["Corner", "Rising (ps)", "Falling (ps)"], rows, title="Input transition budget")
+
+    # Take the worse margin of the grades
+    worst = {}
+    for grade, found in margins.items():
+        for key, (margin, port) in found.items():
+            if key not in worst or margin < worst[key][0]:
+                worst[key] = (margin, port, grade)
+    differences = [abs(found[key][0] - margins[grades[0]][key][0]) for found in margins.values() for key in found
+                   if key in margins[grades[0]]]
     copies = []
     for row in plan["rows"]:
         for x, name, orientation in (row["west"], row["east"]):
             copies.append((name, row["row"], ORIENTATIONS.get(orientation, orientation)))
     copies.sort()
-    columns = [budget for budget in BUDGET_COLUMNS if any(key[:2] == ("func", budget) for key in margins)]
+    if len(grades) > 1 and max(differences) < 0.05:
+        lines += paragraph(f"The margins below are the worse of {join_words(grades)}, which agree within 0.1 ps "
+                           "(fF for the load) at every copy and bus.")
+    elif len(grades) > 1:
+        lines += paragraph(f"The margins below are the worse of {join_words(grades)}, which differ by up to "
+                           f"{max(differences):.1f} ps (fF for the load) at a copy or bus.")
+    columns = [budget for budget in BUDGET_COLUMNS if any(key[:2] == ("func", budget) for key in worst)]
     rows = []
     for name, row, orientation in copies:
         cells = []
         for budget in columns:
-            found = margins.get(("func", budget, name))
+            found = worst.get(("func", budget, name))
             cells.append(f"{signed(found[0])} ``{found[1]}``" if found else "")
         rows.append([f"``{name}``", f"{row}, {orientation}", *cells])
     lines += list_table(["Copy", "Row, orientation", *(title_of(budget) for budget in columns)], rows,
@@ -1637,7 +1966,7 @@ def budgets_document(what, args, plan, report, budgets, margins):
     for label, _ in PARTITION_GROUPS:
         cells = []
         for budget in BUDGET_COLUMNS:
-            found = [(margins[key][0], key[2]) for key in margins
+            found = [(worst[key][0], key[2]) for key in worst
                      if len(key) == 4 and key[0] == "func" and key[1] == budget and key[3] == label]
             cells.append(f"{signed(min(found)[0])} ``{min(found)[1]}``" if found else "")
         rows.append([label, *cells])
@@ -1651,7 +1980,7 @@ def budgets_document(what, args, plan, report, budgets, margins):
     for name, row, orientation in copies:
         cells = []
         for label, budget in scan_budgets:
-            found = margins.get(("shift", budget, name, label))
+            found = worst.get(("shift", budget, name, label))
             cells.append(f"{signed(found[0])} ``{found[1]}``" if found else "")
         rows.append([f"``{name}``", f"{row}, {orientation}", *cells])
     if not any(cell for row in rows for cell in row[2:]):
@@ -1659,8 +1988,8 @@ def budgets_document(what, args, plan, report, budgets, margins):
     lines += list_table(["Copy", "Row, orientation", *(f"{label}, {title_of(budget)[0].lower()}{title_of(budget)[1:]}"
                                                         for label, budget in scan_budgets)], rows,
                         title="Worst margin of the scan ports at each copy, shift mode")
-    differences = [abs(margins[key][0] - margins[("func", *key[1:])][0]) for key in margins
-                   if len(key) == 4 and key[0] == "shift" and ("func", *key[1:]) in margins
+    differences = [abs(worst[key][0] - worst[("func", *key[1:])][0]) for key in worst
+                   if len(key) == 4 and key[0] == "shift" and ("func", *key[1:]) in worst
                    and key[3] not in ("Scan in", "Scan out")]
     if not differences:
         raise Failure("no margin of the functional ports in shift mode")
@@ -1669,25 +1998,28 @@ def budgets_document(what, args, plan, report, budgets, margins):
     else:
         lines += paragraph(f"In shift mode every other margin of every bus is within {max(differences):.1f} ps of "
                            "the functional one.")
-    same = all(digest(getattr(args, name), len(found)) == found
-               for name, found in (("netlist", report["digests"]["top_netlist"]),
-                                   ("spef", report["digests"]["top_spef"])))
-    if same:
-        lines += paragraph("The run measured the same netlist and parasitics of the top as the other tables of these "
-                           f"notes (sha256 {report['digests']['top_netlist']} and {report['digests']['top_spef']}).")
+    measured = {(report["digests"]["top_netlist"], report["digests"]["top_spef"]) for report in reports.values()}
+    if len(measured) != 1:
+        raise Failure("the grades' budgets were measured on different netlists or parasitics of the top")
+    netlist, spef = measured.pop()
+    if digest(args.netlist, len(netlist)) == netlist and digest(args.spef, len(spef)) == spef:
+        lines += paragraph("The runs measured the same netlist and parasitics of the top as the other tables of these "
+                           f"notes (sha256 {netlist} and {spef}).")
     else:
-        lines += paragraph(f"The run measured a netlist and parasitics of the top (sha256 "
-                           f"{report['digests']['top_netlist']} and {report['digests']['top_spef']}) other than those "
-                           f"of the other tables, {relative(args.netlist)} and {relative(args.spef)}.")
+        lines += paragraph(f"The runs measured a netlist and parasitics of the top (sha256 {netlist} and {spef}) "
+                           f"other than those of the other tables, {relative(args.netlist)} and "
+                           f"{relative(args.spef)}.")
     modes = {"func": "functional", "shift": "shift"}
-    unchecked = [f"{count} ``{group}`` ports in {modes.get(mode, mode)} mode"
-                 for mode, count, group, _ in report["unchecked"]]
-    text = f"The run's verdict is {report['verdict']}."
-    if report["misses"]:
-        text += f" It lists {len(report['misses'])} misses, first {report['misses'][0]}."
+    verdicts = [f"{report['verdict']} at {grade}" for grade, report in reports.items()]
+    texts = [f"The verdict is {join_words(verdicts)}."]
+    for grade, report in reports.items():
+        if report["misses"]:
+            texts.append(f"At {grade} it lists {len(report['misses'])} misses, first {report['misses'][0]}.")
+    unchecked = list(dict.fromkeys(f"{count} ``{group}`` ports in {modes.get(mode, mode)} mode"
+                                   for report in reports.values() for mode, count, group, _ in report["unchecked"]))
     if unchecked:
-        text += " No timed path, and so no delay margin, was found for " + " and ".join(unchecked) + "."
-    lines += paragraph(text)
+        texts.append("No timed path, and so no delay margin, was found for " + " and ".join(unchecked) + ".")
+    lines += paragraph(" ".join(texts))
     return lines
 
 
