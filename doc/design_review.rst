@@ -206,16 +206,16 @@ covers it. Where the covering run has not been made, the row says so.
        the placed ones.
      - The cell count stops on a share over the limit, a missing design file, an empty LEF folder,
        a layout without standard cells and a limit without a stage. On the release 1.0 layouts it
-       gives 4.5% and 8.9% placed, and 2.9% and 17.0% final, equal to sign-off's figures. Not yet
-       run in ``make signoff``.
+       gives 4.5% and 8.9% placed, and 2.9% and 17.0% final, equal to sign-off's figures. In
+       ``make_signoff_3`` it counted 7.5% and 9.3% placed and 7.7% and 20.9% final.
    * - R20
      - The records of sign-off and flat timing runs gave slacks but not paths, so a miss could not
        be traced to its class or to the part of the delay that caused it.
      - Minor
      - Each record names the worst setup and hold path at each level and corner, with start, end,
        slack and the largest parts of the delay (clock skew, cells, wires, hold buffers).
-     - ``measure_1g3_1`` is written this way. The records of release 1.1's sign-off and flat timing
-       runs are not written yet.
+     - ``measure_1g3_1`` and ``make_signoff_3`` are written this way. The older records were left as
+       they were.
    * - R21
      - Timed at 769.2 ps, the release 1.0 layouts miss setup at SS by 35.6 ps at the partition (81
        endpoints) and by 51.1 ps at the top (86 endpoints). Every miss but one is on a port path or
@@ -226,14 +226,15 @@ covers it. Where the covering run has not been made, the row says so.
        At the partition's ports they take about 31 ps. The failing input paths of both levels also
        carry 73 to 224 ps of hold buffers at SS, although they hold by 44 to 58 ps at FF.
      - Serious
-     - Not fixed yet. The plan for the grade shortens the clock insertion at both levels and
-       shares more of it, trims hold buffers to the hold margin, spends SLVT on the failing
-       paths, plans the station hops again and derives the partition's port budgets again for
-       769.2 ps. The partition's SRAM read, bank and slot select and next-address paths need no RTL
-       change (+278.4 and +54.5 ps).
-     - ``measure_1g3_1`` shows the failing case. The fix is covered by the 1.3 GHz sign-off of both
-       levels and by flat timing and the port budgets at 769.2 ps on the rebuilt layouts, none of
-       which has run yet.
+     - Both levels' clock trees are built from SLVT buffers, which took the port registers' mean
+       insertion from 495.7 to 417.6 ps at SS. The partition's budgets became 470 ps in and 380 ps
+       out with 30 ps of least delay on the station inputs, so their hold buffers went. The layout
+       is built at 769.2 ps, where the flow's repair sized row 3's hops up. No RTL changed, since the
+       partition's SRAM read, bank and slot select and next-address paths had room (+278.4 and
+       +54.5 ps).
+     - ``measure_1g3_1`` shows the failing case. In ``make_signoff_3`` the 1.3 GHz sign-off passed
+       at both levels (setup +37.8 and +16.6 ps), flat timing gave +17.2 ps and the port budgets
+       held at all eight copies (``cls_pipe_route_2``, ``ermera_cls_route_7``).
    * - G1
      - Spare scan flip-flops left out of the chains fail both levels' own chain checks, which
        count every placed scan flip-flop as chained. Plain flip-flops fail the check that every
@@ -243,8 +244,8 @@ covers it. Where the covering run has not been made, the row says so.
      - Spare flip-flops are scan flip-flops clocked from the local branch of the tree, with D tied,
        stitched into the local chain and recorded in the chain file. Spare gates have their inputs
        tied and their outputs open.
-     - The scan shift simulation and the chain checks of both levels on the layouts with spares.
-       Not run yet.
+     - The scan shift simulation (8 and 72 chains) and the chain checks of both levels passed on
+       the layouts with spares in ``make_signoff_3``, with all 28 and 44 spare flip-flops stitched.
    * - G2
      - Sign-off runs the power workload at the design file's period and holds it to the SDC's
        within 1%. With one design file at 833.3 ps the 1.3 GHz power and IR checks fail, and at
@@ -253,7 +254,7 @@ covers it. Where the covering run has not been made, the row says so.
      - Each grade has its own design file, equal but for the clock. The top's 1.3 GHz
        configuration takes the partition's 1.3 GHz report, and every script that reads a period
        takes the grade's.
-     - Power and IR passing in all four sign-off configurations. Not run yet.
+     - Power and IR passed in all four sign-off configurations in ``make_signoff_3``.
    * - G3
      - A release run allows nothing open, so a 1.3 GHz grade still open after three attempts would
        stop a release run of all four configurations.
@@ -271,14 +272,15 @@ covers it. Where the covering run has not been made, the row says so.
      - The integration notes and the hand-off views give the new insertion at SS, TT and FF for
        both grades, and the README lists it as a change from release 1.0 that the chip's clock
        balancing must take up.
-     - The integration notes (Clock) and the views from ``make handoff`` of release 1.1, and the
-       README. Not written yet.
+     - The integration notes (Clock) give the routed insertion of ``ermera_cls_route_7`` (411.3,
+       308.2 and 251.8 ps at SS, TT and FF, against 488.3, 360.8 and 289.1 ps), the views of both
+       grades carry it, and the README lists the change.
    * - G5
      - The plan's answer to a missed result hop was an extra station on every row (29 cycles),
        which the locked testbench's 27 cycles forbid in the faster grade.
      - Minor
      - Stations are moved, repeated and layered again, one each way per row, and the latency stays
        at 27 cycles.
-     - The testbench's cycle-exact latency check and the netlist latency run (every instance at 27
-       cycles) on the rebuilt top, with the station hops in the top's 1.3 GHz sign-off. Not run
-       yet. The hops of the release 1.0 top miss by up to 36.7 ps at 769.2 ps (``measure_1g3_1``).
+     - In ``make_signoff_3`` the testbench and the netlist latency run gave 27 cycles on every
+       instance at both periods, and the station hops met the top's 1.3 GHz sign-off. The hops of
+       the release 1.0 top had missed by up to 36.7 ps at 769.2 ps (``measure_1g3_1``).

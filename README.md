@@ -1,91 +1,98 @@
 # Ermera-CLS
 
 Ermera-CLS is the ingress VLAN tag classifier of a 64-port 100GbE broadband aggregation switch,
-built in ASAP7 for a 1.2 GHz clock. Eight copies of one hardened partition, `cls_pipe`, each
-classify one pipe of eight ports at one 40-bit key per cycle, 9.6 G lookups/s in all. A key walks
-a ten-level multibit trie with a 4-bit stride, one level per pair of 256x64 SRAMs, and a priority
-merge chooses between the exact hit, the deepest range hit and the port default. The top level,
-`ermera_cls`, stacks the partitions in four mirrored rows along a central spine and holds the key
-and result port registers, the row stations, the clock trunk and the in-band configuration
-decoder.
+built in ASAP7 for a 1.2 GHz clock, with a 1.3 GHz speed grade on the same layout. Eight copies of
+one hardened partition, `cls_pipe`, each classify one pipe of eight ports at one 40-bit key per
+cycle, 9.6 G lookups/s in all at 1.2 GHz and 10.4 G at 1.3 GHz. A key walks a ten-level multibit
+trie with a 4-bit stride, one level per pair of 256x64 SRAMs, and a priority merge chooses between
+the exact hit, the deepest range hit and the port default. The top level, `ermera_cls`, stacks the
+partitions in four mirrored rows along a central spine and holds the key and result port
+registers, the row stations, the clock trunk and the in-band configuration decoder.
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
-**Closed:** both levels are signed off, and release 1.0 is cut from commit `98768ba`. In a clean
-checkout, `make signoff` built both levels at commit `18547b6`, where both gave `SIGNOFF PASS`,
-and finished at `98768ba` after a fix to its last step, the integration tables' generator. `make
-handoff` then passed, and `signoff run --release` gave `SIGNOFF PASS` at both levels (runs
-`make_signoff_2` and `release_1`). Flat timing across both levels, the two
-levels' IR sum, every instance's latency in netlist simulation, the port budgets at all eight
-copies, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan and
-threshold checks pass on the same layouts.
-**Open:** no target of the specification and no check of the project is missed, and
-[signoff/pending](signoff/pending) is empty. Paths through the SRAMs, power and IR rest on the
-SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known
-weaknesses).
+**Closed:** both levels are signed off at both speed grades on one layout each. In a clean checkout of commit `94964e4`, `make signoff SIGNOFF_FLAGS=--record` (run `make_signoff_3`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`, `cls_pipe_1g3` and `ermera_cls_1g3`, and every own check passed up to its last step, the integration tables, whose generator was fixed in `2d1e74f` and then passed in the same checkout. Flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies at both clocks, the IR sums, every instance's latency in RTL and netlist simulation at both periods, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan, spare and threshold checks pass on the same layouts.
+**Open:** no target of the specification and no check of the project is missed, and [tb/pending](tb/pending) is empty. @@RELEASE@@ Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known weaknesses).
 
 ## Targets and results
 
-Figures come from the layouts of release 1.0, which `make signoff` built from a clean checkout
-of commit `18547b6` (run `make_signoff_2`, the same layouts as run `ermera_cls_route_6` and
-`cls_pipe_signoff_2`), with flat timing and the port budgets from run `flat_timing_4`. Paths
-through the SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates.
+Each level has one layout, built against the 1.3 GHz constraints and signed off at both clocks.
+Figures come from run `make_signoff_3`, `make signoff` in a clean checkout of commit `94964e4`,
+which gave the layouts of runs `cls_pipe_route_2` and `ermera_cls_route_7`. Paths through the
+SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates.
 
-| Target | Specification | Partition | Top | Flat, both levels |
-| --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps met | +28.5 ps | +13.0 ps | +11.5 ps |
-| Hold at FF | met | +9.0 ps | +9.1 ps | +9.4 ps |
-| Shift mode, setup and hold | met | met | met | +248.0 ps, +9.4 ps |
-| Key input delay | 330 ps | station budget 500 ps | met (sign-off slack and sdc checks) | |
-| Result output delay | 415 ps | station budget 500 ps | met | |
-| Configuration delay | 455 ps both ways | station budget 500 ps | met, ports registered | |
-| Partition port budgets, all eight copies | own budgets | | held; worst margins +32.8 ps (input max), +44.1 ps (input min), +2.7 fF (load), +10.1 ps (edge at FF) | |
-| Port register skew | within sign-off's bound (41.7 ps) | 10.8 ps | 31.1 ps | |
-| Clock insertion, `clk` pin to the port registers | reported | | 495.7 ps at SS, 301.1 ps at FF, trunk taps 94 to 221 ps at SS | |
-| SLVT share | at most 25% of cells | 2.9% | 17.0% | |
-| Partition outline | 3:2, short side on the spine, 52% start; at most 31,700 um2 | 217.96 x 145.32 um (31,666 um2), 52.0% | | |
-| Top outline | channels at most 10 um; at most 317,100 um2 | | 486.4 x 636.9 um (309,789 um2), channels 5.04 um | |
-| M6 free over each partition | a third of the tracks | 762 of 2,270 tracks | bands kept free edge to edge | |
-| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | 0.435% (VDD), 0.424% (VSS) | 0.606% (VDD), 0.659% (VSS) | sum 1.04% (VDD), 1.08% (VSS) |
-| Lookups per cycle | 8 | | 8.000 (testbench workload) | |
-| Latency | at most 30 cycles, equal for all | 23 at the partition | 27 on every instance, RTL and netlist | |
-| Cells, as placed | estimates: 22,000 per partition, 14,000 at the top; plan, as corrected: about 15,000 per partition like for like | 9,266 without taps | 17,630 without taps | |
-| SRAMs | 176 | 22 | 176 | |
-| DRC and LVS | clean | clean | clean | |
+| Target | Specification | 1.2 GHz grade (833.3 ps) | 1.3 GHz grade (769.2 ps) |
+| --- | --- | --- | --- |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +101.9 ps, top +80.7 ps, flat +81.3 ps | partition +37.8 ps, top +16.6 ps, flat +17.2 ps |
+| Hold at FF | met | partition +4.4 ps, top +8.7 ps, flat +3.8 ps | partition +4.4 ps, top +8.7 ps, flat +3.8 ps |
+| Shift mode, setup and hold | met | flat +337.0 ps, +3.8 ps | flat +272.9 ps, +3.8 ps |
+| Key, result and configuration port delays | 330, 415, 455 ps | met (sign-off slack and sdc checks) | met |
+| Partition port budgets, all eight copies | 470 ps in, 380 ps out, 30 ps least in, -40 ps least out | held; worst margins +28.9 ps (input max), +12.2 ps (input min), +94.8 ps (output max), +32.9 ps (output min), +2.9 fF (load) | held; worst margins the same, within 0.1 ps |
+| Port register skew | within sign-off's bound (5% of the period) | partition 8.1 ps, top 35.3 ps (bound 41.7) | partition 8.1 ps, top 35.3 ps (bound 38.5) |
+| Clock insertion, `clk` pin to the port registers | reported | 417.4 ps mean at SS in sign-off (release 1.0: about 495 ps) | the same layout |
+| SLVT share | at most 25% of cells | partition 7.7%, top 20.9% | the same layout |
+| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | partition 0.435%, top 0.733% (VDD) and 0.820% (VSS), sum 1.17% (VDD), 1.24% (VSS) | partition 0.457%, top 0.792% (VDD) and 0.882% (VSS), sum 1.25% (VDD), 1.33% (VSS) |
+| Power at the workload | reported | partition 122.6 mW, top 992.4 mW | partition 128.9 mW, top 1,043.8 mW |
+| Lookups per cycle | 8 | 8.000 (testbench workload) | 8.000 |
+| Latency | at most 30 cycles, equal for all | 27 on every instance, RTL and netlist | 27 on every instance, RTL and netlist |
+| Partition outline | 3:2, short side on the spine, 52% start; at most 31,700 um2 | 217.96 x 145.32 um (31,665 um2) | the same layout |
+| Top outline | channels at most 10 um; at most 317,100 um2 | 486.4 x 636.9 um (309,789 um2), channels 5.04 um | the same layout |
+| M6 free over each partition | a third of the tracks | bands kept free edge to edge | the same layout |
+| Cells, as placed | estimates: 22,000 per partition, 14,000 at the top | 9,044 and 16,912 without taps, spares included | the same layout |
+| Spare cells | a few percent of each level's cells | 224 in the partition (2.5%), 352 at the top (2.1%) | the same layout |
+| SRAMs | 176 | 22 per partition, 176 | the same layout |
+| DRC and LVS | clean | clean at both levels | clean at both levels |
 
 The cell counts are smaller than the estimates because the logic around the SRAMs is smaller
 than estimated; the plan (Size and level count) keeps ten levels and adds no logic to reach a
 size.
 
+## Changes from release 1.0
+
+- **Clock insertion.** Both levels' clock trees are now built from SLVT buffers. The mean
+  insertion from the `clk` pin to the port registers fell from about 495 ps to 417.4 ps at SS
+  (sign-off of each grade). On the routed top with extracted wires it is 411.3, 308.2 and
+  251.8 ps at SS, TT and FF, against 488.3, 360.8 and 289.1 ps in release 1.0. The chip balances
+  the parsers and the traffic manager to this insertion, so its clock balancing must take up the
+  new figures, which [doc/integration.rst](doc/integration.rst) (Clock) gives.
+- **Speed grades.** Each grade has its own design file, sign-off configuration and hand-off
+  Liberty views and constraints (`views/*/*_1g2_*` and `*_1g3_*`). The GDS, abstract, netlist and
+  parasitics serve both.
+- **Partition budgets.** The partition's station budgets are 470 ps in and 380 ps out, with 30 ps
+  of least input delay on the station inputs, at both grades (plan, Budgets), against 500, 500 and
+  0 ps in release 1.0.
+- **Spare cells.** Both layouts carry clusters of tied spare gates and chained spare scan
+  flip-flops for metal-only ECOs (plan, Spare cells; integration notes, Spare cells).
+
 ## Known weaknesses
 
-- The top's clock insertion is about 495 ps at SS, as it was with the tree builder's own tree,
-  because row 3's trunk and the partition's own tree set it, and 5% OCV takes its share of it on
-  every path between the north zone, the stations and the partitions. The trunk's delay chains
-  scale a little less from SS to FF than the partition's tree, so the port registers spread by
-  -15.9 to +16.6 ps about their mean at FF (run `ermera_cls_route_6`).
-- The top still has a timing ECO stage on its routed database. The flow alone now meets setup
-  (+18.8 ps at SS) and leaves +1.2 ps of hold at FF on extracted wires, and the ECO adds hold
-  margin.
-- The read response of each row now runs straight to the north zone, so rows 1 to 3 carry their
-  own 130 bits up the spine: 69,109 um of wire against 46,371 um with the merge halfway down
-  ([doc/bus_plan.rst](doc/bus_plan.rst)). A merge row by row would use less, but synthesis folds
-  the four rows' merge into one gate a bit.
+- Hold inside the partition is the tightest figure: +4.4 ps at FF alone and +3.8 ps in flat timing,
+  on a scan path into a gated queue word (`res_action[10]` to `u_update.queue[2].word[62]`). It
+  was +9.0 ps in release 1.0.
+- The port registers still spread by -17.3 to +18.9 ps about their mean at FF (clock stage of run
+  `ermera_cls_route_7`), because the stations' delay chains scale from SS to FF differently from
+  the partition's tree.
+- The top's IR drop rose from 0.606% and 0.659% to 0.733% and 0.820% at 1.2 GHz power, with the
+  worst cells among row 3's stations. The cause was not traced; it stays well inside the top's
+  2.5% share.
+- The top still has a timing ECO stage on its routed database. At 769.2 ps the flow alone leaves
+  +54.4 ps of setup at SS and -14.0 ps of hold at FF on extracted wires, and the ECO repairs the
+  hold.
+- The read response of each row runs straight to the north zone, so rows 1 to 3 carry their own
+  130 bits up the spine ([doc/bus_plan.rst](doc/bus_plan.rst)). A merge row by row would use less
+  wire, but synthesis folds the four rows' merge into one gate a bit.
 - In flat timing and the port budgets, the shift sessions hold the test enable of every clock gate
   at 0 against `scan_en`'s 1, because OpenSTA otherwise drops the gate's rising clock arc. No flat
-  session times the `scan_en` net itself (run `flat_timing_3`).
+  session times the `scan_en` net itself.
 - The partition keeps one surviving mutant, an inverted clock on one port default's clock gate,
   which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
   constraints.
-- The clock stage's own `port clocks` line counts only the configuration channel's port
-  registers, because its search pattern misses the numbered key and result ports. The trunk
-  report and the sign-off port skew check cover all of them. The script is left as it is because
-  it is an input of the partition's clock stage.
-- The DRC deck judges a sample of windows: 66 of 330 at the partition and 628 of 3,136 at the top
-  in each draw. On the release layouts, two more draws at each level were clean as well
-  (partition seeds 4 and 5, top seeds 2 and 3, run `release_1`); the overlap between draws was not
-  counted.
+- The clock stage's own `port clocks` line counts only the configuration channel's registers that
+  stand within four cells of a `cfg_` port, because its search pattern misses the numbered key
+  and result ports. The trunk report and the sign-off port skew check cover all of them.
+- The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
+  3,136 at the top in each draw.
 
 ## Using it
 
@@ -95,10 +102,10 @@ size.
 | `make bench` | Every testbench run |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run on each, and the project's own checks: scan shift, SLVT share, top floorplan, IR sum, flat timing, port budgets, netlist latency, the bus plan, the hand-off views and the integration tables |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), and the project's own checks: scan shift, SLVT share, top floorplan, and at both grades the IR sum, flat timing, port budgets, netlist latency and testbench, then the bus plan, the hand-off views and the integration tables |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
-| `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top |
+| `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
 | `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
 | `make bus-plan`, `make ir-sum`, `make integration-tables` | The bus plan and the integration notes' tables from the routed top, and the two levels' IR drops added |
 
@@ -114,16 +121,17 @@ signed off.
 
 ## Hand-off
 
-Release 1.0 hands over, for each level, the GDS, the LEF abstract, Liberty views at SS, TT and
-FF, the final netlist, the SPEF and the constraints of the functional and shift modes, built by
-`make handoff` into `build/handoff`. The abstracts, Liberty views and constraints are committed
-in [views/](views/), and sign-off's rebuilt check holds them equal to the rebuilt ones;
-[views/manifest.rst](views/manifest.rst) lists the GDS, netlists and parasitics with their sizes
-and sha256 at the release commit. [doc/integration.rst](doc/integration.rst) gives the outline,
-the pin order of the north edge, the clock insertion, the port budgets, reset, scan, power, the
-free M6 bands and the partition's budgets with their margins at all eight copies, and
-[doc/bus_plan.rst](doc/bus_plan.rst) the bus plan and the pin order of the partition's spine
-edge, which a script compares with the partition's abstract.
+Each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
+grades, and for each grade Liberty views at SS, TT and FF and the constraints of the functional
+and shift modes with the grade's period filled in, all built by `make handoff` into
+`build/handoff`. The abstracts, Liberty views and constraints are committed in [views/](views/),
+and sign-off's rebuilt check of each configuration holds its grade's copies equal to the rebuilt
+ones; [views/manifest.rst](views/manifest.rst) lists the GDS, netlists and parasitics with their
+sizes and sha256 at the release commit. [doc/integration.rst](doc/integration.rst) gives the
+outline, the pin order of the north edge, the clock insertion, the port budgets, reset, scan,
+power, the spare cells, the free M6 bands and the partition's budgets with their margins at all
+eight copies, and [doc/bus_plan.rst](doc/bus_plan.rst) the bus plan and the pin order of the
+partition's spine edge, which a script compares with the partition's abstract.
 
 ## RTL freeze
 
