@@ -34,3 +34,4 @@ measure_1g3_1,both,sign-off timing,-51.1,-1989.0,9.1,n/a,n/a,n/a,n/a,"Release 1.
 cls_pipe_route_2,cls_pipe,partial sign-off,37.8,0.0,4.4,n/a,n/a,1388.5,9044,"Built at 769.2 ps: SLVT clock tree (port registers 174.7 ps SS, 103.3 ps FF, from 219.8 and 121.7), station budgets 470/380 ps with 30 ps minimum on station inputs, SRAM clock buffers kept 3 um inside the core edges, 224 spare cells. WNS at 769.2 ps; +101.9 ps at 833.3 ps. IR 0.457% at 1.3 GHz power. Timing group and power/ir only. Estimates: SRAM model typical only."
 ermera_cls_route_7,ermera_cls,partial sign-off,16.6,0.0,8.7,n/a,n/a,2256.0,16912,"Built at 769.2 ps on cls_pipe_route_2's views: SLVT trunk and branches, port registers 417.6 ps SS and 266.0 ps FF (from 495.7 and 301.1), 644 + 161 hold buffers, 352 spare cells, SLVT 20.9%. WNS at 769.2 ps; +80.7 ps at 833.3 ps. Flat +17.2/+3.8 ps at 769.2 ps, +81.3/+3.8 at 833.3 ps; budgets held at both. Timing group only. Estimates: SRAM model typical only; partitions timed by their views."
 make_signoff_3,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 94964e4, 71 min: SIGNOFF PASS for cls_pipe, ermera_cls, cls_pipe_1g3 and ermera_cls_1g3; every own check passed at both grades; the integration tables failed on a spare gate's open output, fixed in 2d1e74f and passed at d695dff. WNS is the top's at 769.2 ps and hold the partition's. Layouts equal cls_pipe_route_2 and ermera_cls_route_7. Estimates: SRAM model typical only."
+release_2,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"Release 1.1 from d695dff: signoff run --release SIGNOFF PASS in all four configurations (cls_pipe and cls_pipe_1g3 30 checks, ermera_cls and ermera_cls_1g3 31). Layouts of make_signoff_3."

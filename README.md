@@ -11,8 +11,20 @@ registers, the row stations, the clock trunk and the in-band configuration decod
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
-**Closed:** both levels are signed off at both speed grades on one layout each. In a clean checkout of commit `94964e4`, `make signoff SIGNOFF_FLAGS=--record` (run `make_signoff_3`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`, `cls_pipe_1g3` and `ermera_cls_1g3`, and every own check passed up to its last step, the integration tables, whose generator was fixed in `2d1e74f` and then passed in the same checkout. Flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies at both clocks, the IR sums, every instance's latency in RTL and netlist simulation at both periods, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan, spare and threshold checks pass on the same layouts.
-**Open:** no target of the specification and no check of the project is missed, and [tb/pending](tb/pending) is empty. Release 1.1, from these layouts, is being cut by the release runs of all four configurations; until its record is in runs/, release 1.0 (commit `98768ba`) is the last release. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known weaknesses).
+**Closed:** both levels are signed off at both speed grades on one layout each, and release 1.1
+is cut from commit `d695dff`. In a clean checkout of commit `94964e4`, `make signoff
+SIGNOFF_FLAGS=--record` (run `make_signoff_3`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`,
+`cls_pipe_1g3` and `ermera_cls_1g3`, and every own check passed up to its last step, the
+integration tables, whose generator was fixed in `2d1e74f` and then passed in the same checkout at
+`d695dff`. `signoff run --release` then gave `SIGNOFF PASS` in all four configurations there (run
+`release_2`). Flat timing of both levels at both clocks and in both modes, the port budgets at all
+eight copies at both clocks, the IR sums, every instance's latency in RTL and netlist simulation at
+both periods, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan,
+spare and threshold checks pass on the same layouts.
+**Open:** no target of the specification and no check of the project is missed, and
+[tb/pending](tb/pending) is empty. Paths through the SRAMs, power and IR rest on the SRAM's
+typical-only view, and the DRC deck judges a sample of windows at each level (see Known
+weaknesses).
 
 ## Targets and results
 
@@ -121,7 +133,7 @@ signed off.
 
 ## Hand-off
 
-Each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
+Release 1.1 (commit `d695dff`) replaces release 1.0 (commit `98768ba`). Each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
 grades, and for each grade Liberty views at SS, TT and FF and the constraints of the functional
 and shift modes with the grade's period filled in, all built by `make handoff` into
 `build/handoff`. The abstracts, Liberty views and constraints are committed in [views/](views/),
