@@ -263,7 +263,9 @@ covers it. Where the covering run has not been made, the row says so.
        own folder, and the README says which grade is signed off. The bare ``*`` row of the locked
        open-item list admits ``NAME:CHECK`` rows, as ``signoff lock`` and ``signoff run --only
        lock`` both showed.
-     - The release runs of release 1.1 and the README's statement of the grades. Not run yet.
+     - All four configurations passed, so release 1.1 is cut from a release run of each, each in
+       its own folder, and the fallback was not needed (``release_2``). The README says that both
+       grades are signed off.
    * - G4
      - The chip balances the parsers and the traffic manager to the block's clock insertion (about
        495 ps at SS, ``ermera_cls_route_6``). Lowering it on the layout that replaces release 1.0
