@@ -72,6 +72,7 @@ signoff: views-cls_pipe
 	$(MAKE) --no-print-directory signoff-ermera_cls
 	$(MAKE) --no-print-directory signoff-cls_pipe_1g3
 	$(MAKE) --no-print-directory signoff-ermera_cls_1g3
+	$(MAKE) --no-print-directory signoff-paths
 	$(MAKE) --no-print-directory ci-scan vt-check vt-check-final check-ermera_cls
 	$(MAKE) --no-print-directory ir-sum
 	$(MAKE) --no-print-directory flat-timing
@@ -93,6 +94,14 @@ signoff-ermera_cls:
 signoff-ermera_cls_1g3:
 	signoff run signoff/ermera_cls_1g3.toml -j 12 -D build_dir=$(BUILD) \
 	  --out $(BUILD)/signoff_ermera_cls_1g3 $(SIGNOFF_FLAGS)
+
+# Worst paths of every sign-off run, split into clocks, cells and wires
+.PHONY: signoff-paths
+SIGNOFF_RUNS = cls_pipe ermera_cls cls_pipe_1g3 ermera_cls_1g3
+signoff-paths:
+	@mkdir -p $(BUILD)/paths
+	$(PYTHON) scripts/path_split.py $(foreach run,$(SIGNOFF_RUNS),--signoff $(BUILD)/signoff_$(run)) \
+	  --out $(BUILD)/paths/signoff_paths.txt
 
 # Regenerate the committed bump sources of the top's IR check
 sources-ermera_cls: power-sources-ermera_cls

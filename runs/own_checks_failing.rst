@@ -275,3 +275,12 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
      - A chain record without ``spare_strip_0_flop_1``; the 1g2 report given for 1g3; one budget
        folder for two grades; an unknown cluster name; reports without power or DRC; missing files
      - Each failed, with the missing checks or files listed and no table written
+   * - Path split (``scripts/path_split.py``, ``make signoff-paths``)
+     - A flat session's worst path with one line misspelt (``library hold tyme``), cut off before
+       its slack, with the endpoint's clock pin renamed, and empty; a sign-off folder without its
+       reports
+     - ``unknown line``, ``the last path has no slack line``, ``no capture clock pin of the
+       endpoint``, ``the report holds no path`` and ``missing .../setup.rpt``, each with exit 1
+   * - Flat timing summary with the path split
+     - The misspelt worst path in the FF session of the 1g3 sessions of ``make_signoff_3``
+     - ``FAIL 1g3 func fast: worst path not read (line 78: unknown line 'library hold tyme')``

@@ -12,10 +12,12 @@ import sys
 import threading
 import time
 
+import path_split
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 INPUTS = ("top_netlist", "top_spef", "pipe_netlist", "pipe_spef")
-SCRIPTS = ("scripts/flat_timing.tcl", "scripts/flat_timing.py")
+SCRIPTS = ("scripts/flat_timing.tcl", "scripts/flat_timing.py", "scripts/path_split.py")
 
 # Warnings that the kit's own libraries raise on every read
 KNOWN_WARNINGS = ("Warning 1212:",)
@@ -265,6 +267,15 @@ def summarize(args):
                    "endpoints": endpoints, "timed": timed, "gates": gates,
                    "reference": results["reference_pin"][0], "reference_latency": reference_latency, "top_mean": top_mean,
                    "parts": parts}
+            try:
+                with open(os.path.join(session_dir(build, mode, corner), "worst_path.rpt")) as handle:
+                    row["path"] = path_split.worst(path_split.parse(handle.read(), 1.0))
+            except (OSError, path_split.Unparsed) as error:
+                misses.append(f"{mode} {corner}: worst path not read ({error})")
+                row["path"] = None
+            if row["path"] and abs(row["path"]["slack"] - slack) > 0.05:
+                misses.append(f"{mode} {corner}: the worst path's slack {row['path']['slack']:.1f} ps differs "
+                              f"from the session's {slack:.1f} ps")
             rows.append(row)
             if slack < 0 or failing:
                 misses.append(f"{mode} {corner}: {check} slack {slack:.1f} ps, {failing} failing endpoints")
@@ -297,6 +308,11 @@ def summarize(args):
     lines.append(f"{'mode':6} {'corner':6} " + " ".join(f"{owner:>7}" for owner in owners))
     for row in rows:
         lines.append(f"{row['mode']:6} {row['corner']:6} " + " ".join(f"{row['parts'][owner]:7.1f}" for owner in owners))
+    lines.append("")
+    lines.append("Parts of each worst path in ps (scripts/path_split.py)")
+    for row in rows:
+        if row["path"]:
+            lines.append(f"{row['mode']} {row['corner']} {row['check']}: {path_split.describe(row['path'])}")
     lines.append("")
     for row in rows:
         lines.append(f"{row['mode']} {row['corner']}: the top's budgets count from {row['reference']} at "
