@@ -36,7 +36,7 @@ proc port_clock_registers {net direction depth} {
 
 set port_registers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^(key_|res_|cfg_)} [$bterm getName]]} {
+  if {![regexp {^(key[0-7]?_|res[0-7]?_|cfg_)} [$bterm getName]]} {
     continue
   }
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
