@@ -284,3 +284,7 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
    * - Flat timing summary with the path split
      - The misspelt worst path in the FF session of the 1g3 sessions of ``make_signoff_3``
      - ``FAIL 1g3 func fast: worst path not read (line 78: unknown line 'library hold tyme')``
+   * - IR hot spots (``scripts/ir_hotspots.py``)
+     - A copy of the release 1.1 run with one voltage value replaced by ``n/a``; a missing run
+       folder; release 1.0's first top sign-off run, whose power check had failed
+     - An unparsed row, a missing input and ``no IR items``, each with exit 1

@@ -35,3 +35,5 @@ cls_pipe_route_2,cls_pipe,partial sign-off,37.8,0.0,4.4,n/a,n/a,1388.5,9044,"Bui
 ermera_cls_route_7,ermera_cls,partial sign-off,16.6,0.0,8.7,n/a,n/a,2256.0,16912,"Built at 769.2 ps on cls_pipe_route_2's views: SLVT trunk and branches, port registers 417.6 ps SS and 266.0 ps FF (from 495.7 and 301.1), 644 + 161 hold buffers, 352 spare cells, SLVT 20.9%. WNS at 769.2 ps; +80.7 ps at 833.3 ps. Flat +17.2/+3.8 ps at 769.2 ps, +81.3/+3.8 at 833.3 ps; budgets held at both. Timing group only. Estimates: SRAM model typical only; partitions timed by their views."
 make_signoff_3,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 94964e4, 71 min: SIGNOFF PASS for cls_pipe, ermera_cls, cls_pipe_1g3 and ermera_cls_1g3; every own check passed at both grades; the integration tables failed on a spare gate's open output, fixed in 2d1e74f and passed at d695dff. WNS is the top's at 769.2 ps and hold the partition's. Layouts equal cls_pipe_route_2 and ermera_cls_route_7. Estimates: SRAM model typical only."
 release_2,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"Release 1.1 from d695dff: signoff run --release SIGNOFF PASS in all four configurations (cls_pipe and cls_pipe_1g3 30 checks, ermera_cls and ermera_cls_1g3 31). Layouts of make_signoff_3."
+ir_trace_1,ermera_cls,power and IR,,,,n/a,n/a,n/a,n/a,"Release 1.0 layouts (make_signoff_2) run again with --only power,ir from 98768ba: 990.7 mW, 0.606% VDD and 0.659% VSS, equal to the release figures. Compared with make_signoff_3's 1.2 GHz run by scripts/ir_hotspots.py: the rise to 0.733% and 0.820% lies where the reserved M6 bands cross the spine at rows 3 and 1, from more current there (row 3: 525.2 -> 679.2 uW within 12.5 um: resized SLVT station flip-flops, flip-flops placed into the band, SLVT clock buffers); the grid is the same. No fix run. Estimates: SRAM model typical only."
+drc_draws_1,both,DRC,,,,n/a,0,n/a,n/a,"Extra DRC draws on the release 1.1 layouts: cls_pipe seeds 6 to 9, ermera_cls seed 4, all clean. About 135 of the partition's 330 windows and 960 of the top's 3,136 covered with the default draw (counted by window centre)."
