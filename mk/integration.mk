@@ -4,9 +4,9 @@
 # a run's files can stand in through the file variables below.
 INTEGRATION_TOP_RUN ?= ermera_cls_route_7
 INTEGRATION_PIPE_RUN ?= cls_pipe_route_2
-INTEGRATION_BUDGET_RUN ?= make_signoff_3
-INTEGRATION_TOP_SIGNOFF_RUN ?= make_signoff_3
-INTEGRATION_PIPE_SIGNOFF_RUN ?= make_signoff_3
+INTEGRATION_BUDGET_RUN ?= make_signoff_4
+INTEGRATION_TOP_SIGNOFF_RUN ?= make_signoff_4
+INTEGRATION_PIPE_SIGNOFF_RUN ?= make_signoff_4
 
 # Every speed grade's sign-off reports and budgets
 # The layouts and the clock insertion are the same at every grade, and the
