@@ -214,8 +214,10 @@ covers it. Where the covering run has not been made, the row says so.
      - Minor
      - Each record names the worst setup and hold path at each level and corner, with start, end,
        slack and the largest parts of the delay (clock skew, cells, wires, hold buffers).
-     - ``measure_1g3_1`` and ``make_signoff_3`` are written this way. The older records were left as
-       they were.
+     - ``measure_1g3_1`` and ``make_signoff_3`` are written this way, from the reports read by hand.
+       Since ``make_signoff_4``, ``scripts/path_split.py`` writes the split of every sign-off run's
+       worst paths (``make signoff-paths``) and of each flat session's (``make flat-timing``), and
+       fails on a report it can't read. The older records were left as they were.
    * - R21
      - Timed at 769.2 ps, the release 1.0 layouts miss setup at SS by 35.6 ps at the partition (81
        endpoints) and by 51.1 ps at the top (86 endpoints). Every miss but one is on a port path or

@@ -12,15 +12,16 @@ registers, the row stations, the clock trunk and the in-band configuration decod
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
 **Closed:** both levels are signed off at both speed grades on one layout each, and release 1.1
-is cut from commit `d695dff`. In a clean checkout of commit `94964e4`, `make signoff
-SIGNOFF_FLAGS=--record` (run `make_signoff_3`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`,
-`cls_pipe_1g3` and `ermera_cls_1g3`, and every own check passed up to its last step, the
-integration tables, whose generator was fixed in `2d1e74f` and then passed in the same checkout at
-`d695dff`. `signoff run --release` then gave `SIGNOFF PASS` in all four configurations there (run
-`release_2`). Flat timing of both levels at both clocks and in both modes, the port budgets at all
-eight copies at both clocks, the IR sums, every instance's latency in RTL and netlist simulation at
-both periods, the bus plan, the hand-off views' read-back checks and the project's floorplan, scan,
-spare and threshold checks pass on the same layouts.
+is cut from commit `d695dff`. In a clean checkout of commit `472f38c`, `make signoff
+SIGNOFF_FLAGS=--record` (run `make_signoff_4`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`,
+`cls_pipe_1g3` and `ermera_cls_1g3`, with the lock check passing in each, and every own check
+passed. It built the same layouts and views as run `make_signoff_3` (commit `94964e4`), from
+which release 1.1 was cut, and recorded the same figures. `signoff run --release` gave `SIGNOFF
+PASS` in all four configurations at `d695dff` (run `release_2`). Flat timing of both levels at
+both clocks and in both modes, the port budgets at all eight copies at both clocks, the IR sums,
+every instance's latency in RTL and netlist simulation at both periods, the bus plan, the hand-off
+views' read-back checks and the project's floorplan, scan, spare and threshold checks pass on the
+same layouts.
 **Open:** no target of the specification and no check of the project is missed, and
 [tb/pending](tb/pending) is empty. Paths through the SRAMs, power and IR rest on the SRAM's
 typical-only view, and the DRC deck judges a sample of windows at each level (see Known
@@ -29,9 +30,10 @@ weaknesses).
 ## Targets and results
 
 Each level has one layout, built against the 1.3 GHz constraints and signed off at both clocks.
-Figures come from run `make_signoff_3`, `make signoff` in a clean checkout of commit `94964e4`,
-which gave the layouts of runs `cls_pipe_route_2` and `ermera_cls_route_7`. Paths through the
-SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates.
+Figures come from run `make_signoff_4`, `make signoff` in a clean checkout of commit `472f38c`,
+which gave the layouts of runs `cls_pipe_route_2` and `ermera_cls_route_7` and the same figures as
+run `make_signoff_3`. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view,
+so they are estimates.
 
 | Target | Specification | 1.2 GHz grade (833.3 ps) | 1.3 GHz grade (769.2 ps) |
 | --- | --- | --- | --- |
@@ -84,12 +86,19 @@ size.
 - The port registers still spread by -17.3 to +18.9 ps about their mean at FF (clock stage of run
   `ermera_cls_route_7`), because the stations' delay chains scale from SS to FF differently from
   the partition's tree.
-- The top's IR drop rose from 0.606% and 0.659% to 0.733% and 0.820% at 1.2 GHz power, with the
-  worst cells among row 3's stations. The cause was not traced; it stays well inside the top's
-  2.5% share.
+- The top's IR drop rose from 0.606% and 0.659% to 0.733% and 0.820% at 1.2 GHz power, well inside
+  the top's 2.5% share. Run `ir_trace_1` places the rise where the reserved M6 bands cross the
+  spine at rows 3 and 1, where the stations' current runs on M5 to the bands' edges. The grid is
+  unchanged. The current there rose because repair at 769.2 ps gave station flip-flops larger
+  SLVT cells, placement moved more of them into row 3's band and the SLVT station tree put a
+  BUFx16f branch buffer there. No fix was run.
 - The top still has a timing ECO stage on its routed database. At 769.2 ps the flow alone leaves
   +54.4 ps of setup at SS and -14.0 ps of hold at FF on extracted wires, and the ECO repairs the
   hold.
+- The top's worst setup path, `cfg_in_data[32]` into its port register, carries 152 ps of hold
+  buffers at SS (run `make_signoff_4`, Worst paths). The flow puts them on the configuration
+  inputs for hold at FF against their least input delay of 0 ps. The 1.3 GHz grade's setup
+  margin of +16.6 ps is set by them.
 - The read response of each row runs straight to the north zone, so rows 1 to 3 carry their own
   130 bits up the spine ([doc/bus_plan.rst](doc/bus_plan.rst)). A merge row by row would use less
   wire, but synthesis folds the four rows' merge into one gate a bit.
@@ -100,11 +109,12 @@ size.
   which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
   constraints.
-- The clock stage's own `port clocks` line counts only the configuration channel's registers that
-  stand within four cells of a `cfg_` port, because its search pattern misses the numbered key
-  and result ports. The trunk report and the sign-off port skew check cover all of them.
+- The clock stage's own `port clocks` line counts the port registers within four cells of a port,
+  868 after balancing and 803 after repair at the top, which puts more buffers in front of some.
+  The trunk report and the sign-off port skew check cover all 868.
 - The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
-  3,136 at the top in each draw.
+  3,136 at the top in each draw. Five draws of the partition and two of the top, all clean, cover
+  about 135 and 960 windows (run `drc_draws_1`). The rest were not checked.
 
 ## Using it
 
@@ -119,6 +129,7 @@ size.
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
 | `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
 | `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
+| `make signoff-paths` | The worst setup and hold path of every sign-off run, split into clocks, cells and wires |
 | `make bus-plan`, `make ir-sum`, `make integration-tables` | The bus plan and the integration notes' tables from the routed top, and the two levels' IR drops added |
 
 The tests are run by `bash .ci/run`, which calls `make ci`. The testbench's own inputs are in
