@@ -288,3 +288,8 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
      - A copy of the release 1.1 run with one voltage value replaced by ``n/a``; a missing run
        folder; release 1.0's first top sign-off run, whose power check had failed
      - An unparsed row, a missing input and ``no IR items``, each with exit 1
+   * - Flat timing's scan_en figures
+     - The 1g3 sessions of ``make_signoff_4`` with ``scan_en_slack`` taken out of the FF shift session
+       and the timed pin count lowered to 19,000 in the SS one
+     - ``FAIL 1g3 shift fast: no timing of scan_en`` and ``FAIL 1g3 shift slow: scan_en reaches 19000
+       of 19535 scan enable pins as a timed path``

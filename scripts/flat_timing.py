@@ -261,7 +261,14 @@ def summarize(args):
             if mode == "func" and abs(period - wanted_period) > 0.05:
                 misses.append(f"{mode} {corner}: the constraints give clk {period:.1f} ps, the design file "
                               f"{record['settings']['design']} {wanted_period:.1f} ps")
-            row = {"mode": mode, "corner": corner, "period": period, "check": check, "slack": slack, "tns": tns,
+            enable = None
+            if mode == "shift":
+                try:
+                    enable = {"pins": int(results["scan_en_pins"][0]), "timed": int(results["scan_en_pins"][1]),
+                              "slack": float(results["scan_en_slack"][0]), "pin": results["scan_en_slack"][1]}
+                except (ValueError, IndexError, KeyError) as error:
+                    misses.append(f"{mode} {corner}: no timing of scan_en ({error})")
+            row = {"mode": mode, "corner": corner, "enable": enable, "period": period, "check": check, "slack": slack, "tns": tns,
                    "failing": failing, "start": results["worst_start"][0], "end": results["worst_end"][0],
                    "unannotated": unannotated, "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
                    "endpoints": endpoints, "timed": timed, "gates": gates,
@@ -279,6 +286,11 @@ def summarize(args):
             rows.append(row)
             if slack < 0 or failing:
                 misses.append(f"{mode} {corner}: {check} slack {slack:.1f} ps, {failing} failing endpoints")
+            if enable and enable["slack"] < 0:
+                misses.append(f"{mode} {corner}: scan_en {check} slack {enable['slack']:.1f} ps at {enable['pin']}")
+            if enable and enable["timed"] != enable["pins"]:
+                misses.append(f"{mode} {corner}: scan_en reaches {enable['timed']} of {enable['pins']} scan enable "
+                              "pins as a timed path")
             if unannotated or partial:
                 misses.append(f"{mode} {corner}: {unannotated} unannotated nets with loads and {partial} partly "
                               "annotated nets, at " + " ".join(results["unannotated_loaded"][1:]
@@ -317,6 +329,11 @@ def summarize(args):
     for row in rows:
         lines.append(f"{row['mode']} {row['corner']}: the top's budgets count from {row['reference']} at "
                      f"{row['reference_latency']:.1f} ps, the mean of the top's registers is {row['top_mean']:.1f} ps")
+    for row in rows:
+        if row["enable"]:
+            enable = row["enable"]
+            lines.append(f"{row['mode']} {row['corner']}: scan_en freed, {row['check']} slack {enable['slack']:.1f} ps "
+                         f"at {enable['pin']}, {enable['timed']} of {enable['pins']} scan enable pins timed")
     for row in rows:
         if row["gates"]:
             lines.append(f"{row['mode']} {row['corner']}: the test enable of {row['gates']} clock gates is held at 0")

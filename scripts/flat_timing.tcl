@@ -424,6 +424,40 @@ foreach pipe $pipes {
 close $ports
 say "measured the ports of every copy"
 
+# Time scan_en itself in shift mode
+# Sign-off and the rest of this session hold scan_en at 1, so its own net is
+# timed nowhere else. Freed here, it reaches every scan flip-flop's SE pin as
+# data within the tester's budget, while the clock gates' test enable stays
+# held at 0.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
+  if {![llength $enable_pins]} {
+    error "no scan enable pin of a scan flip-flop found"
+  }
+  set timed_enables 0
+  set enable_worst ""
+  foreach pin $enable_pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "INF" || $slack eq "-INF"} {
+      continue
+    }
+    incr timed_enables
+    if {$enable_worst eq "" || $slack < [lindex $enable_worst 0]} {
+      set enable_worst [list $slack [get_full_name $pin]]
+    }
+  }
+  if {$enable_worst eq ""} {
+    error "scan_en reaches no timed scan enable pin"
+  }
+  record scan_en_pins [llength $enable_pins] $timed_enables
+  record scan_en_slack [format %.1f [lindex $enable_worst 0]] [lindex $enable_worst 1]
+  report_checks -path_delay $side -from [get_ports scan_en] -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $out/scan_en_path.rpt
+  say "scan_en $check slack [format %.1f [lindex $enable_worst 0]] ps at $timed_enables of [llength $enable_pins] enable pins"
+}
+
 record seconds [expr {([clock milliseconds] - $started) / 1000}]
 record complete yes
 close $results

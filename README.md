@@ -103,8 +103,10 @@ size.
   130 bits up the spine ([doc/bus_plan.rst](doc/bus_plan.rst)). A merge row by row would use less
   wire, but synthesis folds the four rows' merge into one gate a bit.
 - In flat timing and the port budgets, the shift sessions hold the test enable of every clock gate
-  at 0 against `scan_en`'s 1, because OpenSTA otherwise drops the gate's rising clock arc. No flat
-  session times the `scan_en` net itself.
+  at 0 against `scan_en`'s 1, because OpenSTA otherwise drops the gate's rising clock arc. The
+  `scan_en` net itself is timed only at the end of each flat shift session, with its case value
+  taken off (run `flat_timing_5`: +4,031.6 ps setup, +75.6 ps hold). Repair built it as a chain of
+  about 30 buffers, 2.8 ns long at SS, which serves the 10 ns shift clock only.
 - The partition keeps one surviving mutant, an inverted clock on one port default's clock gate,
   which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
