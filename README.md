@@ -12,11 +12,11 @@ registers, the row stations, the clock trunk and the in-band configuration decod
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
 
 **Closed:** both levels are signed off at both speed grades on one layout each, and release 1.1
-is cut from commit `d695dff`. In a clean checkout of commit `472f38c`, `make signoff
-SIGNOFF_FLAGS=--record` (run `make_signoff_4`) gave `SIGNOFF PASS` for `cls_pipe`, `ermera_cls`,
-`cls_pipe_1g3` and `ermera_cls_1g3`, with the lock check passing in each, and every own check
-passed. It built the same layouts and views as run `make_signoff_3` (commit `94964e4`), from
-which release 1.1 was cut, and recorded the same figures. `signoff run --release` gave `SIGNOFF
+is cut from commit `d695dff`. In clean checkouts of commits `472f38c` and `f22a10d`, `make
+signoff SIGNOFF_FLAGS=--record` (runs `make_signoff_4` and `make_signoff_5`) gave `SIGNOFF PASS`
+for `cls_pipe`, `ermera_cls`, `cls_pipe_1g3` and `ermera_cls_1g3`, with the lock check passing in
+each, and every own check passed. Both built the same layouts and views as run `make_signoff_3`
+(commit `94964e4`), from which release 1.1 was cut, and recorded the same figures. `signoff run --release` gave `SIGNOFF
 PASS` in all four configurations at `d695dff` (run `release_2`). Flat timing of both levels at
 both clocks and in both modes, the port budgets at all eight copies at both clocks, the IR sums,
 every instance's latency in RTL and netlist simulation at both periods, the bus plan, the hand-off
