@@ -234,7 +234,15 @@ is never read by a lookup, because index 0 means no hit, but it can be written a
    * - [63:32]
      - Stored and read back, not used by lookups
 
-The merge chooses the result as follows:
+From release 1.2, an entry whose priority is 0 gives no hit. A lookup whose range index or
+exact index names such an entry is merged as if that table had missed, so one write of an action
+entry withdraws every leaf that names it at once. Entries in use take priorities 1 to 255. A
+deeper range leaf that names a withdrawn entry still hides every shallower range leaf of the
+walk, so such a key gets the exact hit or the port default, not the enclosing range. Release 1.1
+treats priority 0 like any other priority.
+
+The merge chooses the result as follows. A hit here is a nonzero index that names an entry of
+nonzero priority (release 1.2), or any nonzero index (release 1.1).
 
 #. With an exact hit and a range hit, the exact hit wins if its priority is greater than or equal
    to the range hit's, otherwise the range hit wins.
@@ -243,6 +251,30 @@ The merge chooses the result as follows:
 
 Kind is 2 for an exact hit and 1 for a range hit. Kind 3 is never produced. While the root is
 disabled, every key gets its port default with kind 0 and no SRAM is read.
+
+.. list-table:: Merge in release 1.2 (priority of the entry named, or none for index 0)
+   :header-rows: 1
+
+   * - Exact entry
+     - Range entry
+     - Result
+   * - none or priority 0
+     - none or priority 0
+     - Port default, kind 0
+   * - priority 1 to 255
+     - none or priority 0
+     - Exact action, kind 2
+   * - none or priority 0
+     - priority 1 to 255
+     - Range action, kind 1
+   * - priority e, 1 to 255
+     - priority r, 1 to 255
+     - Exact action, kind 2, if e >= r, else range action, kind 1
+
+Read-back returns every entry as written, priority 0 included.
+
+Software that ran on release 1.1 and wrote priority 0 to entries in use must move them to
+priorities 1 to 255 before it runs on release 1.2.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,6 +524,19 @@ Where requests meet
        again.
    * - A key or request in the first cycle after a reset
      - Taken. The root is disabled and port defaults are 0, so a key gets action 0 with kind 0.
+   * - An action write of priority 0 while lookups are in flight (release 1.2)
+     - As for a row: a lookup that entered before the write's slot merges with the old entry, and
+       one that entered after it merges as if that table had missed.
+   * - A freed entry, written as all zero, that a leaf still names (release 1.2)
+     - The leaf gives no hit. A lookup gets the other table's hit or the port default, never
+       action 0 with a hit kind. In release 1.1 it gets action 0 with kind 1 or 2.
+   * - Both entries at priority 0 (release 1.2)
+     - The port default with kind 0.
+   * - A deeper range leaf that names a withdrawn entry (release 1.2)
+     - It still hides every shallower range leaf. The key gets the exact hit or the port default.
+   * - An entry withdrawn and then written again with a priority of 1 to 255 (release 1.2)
+     - Lookups that entered after the second write hit it again. Read-back returns each value as
+       written.
 
 Reset
 -----
