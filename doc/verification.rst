@@ -309,3 +309,282 @@ the configuration ports were registered, and the others on the current RTL.
    * - The decoder's hold after a read header removed
      - ``test=workload``, ``test=lookup``, ``test=update`` and ``test=config``: a beat taken on
        ``cfg_in`` as the second beat behind a read header whose response has not left
+
+Release 1.2
+-----------
+
+From release 1.2, an action entry of priority 0 gives no hit, and the lookup is merged as if that
+table had missed (interface specification, Action tables and merge). Release 1.1 is rebuilt from
+the locked RTL, testbench, reference model and vector file, so these stay as they are. The
+changes of release 1.2 are patches in ``eco/``, which make applies to a copy in ``build/eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - What it changes
+   * - ``eco/eco1_rtl.patch``
+     - The merge of the partition
+   * - ``eco/eco1_model.patch``
+     - The reference model's merge, 12 more self-test checks, and the vector generator
+   * - ``eco/eco1_tb.patch``
+     - The testbench's own lookup, its random stimulus, the vector file that it reads, and the
+       run ``test=withdraw``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco1-copy``
+     - Copies ``rtl/``, ``tb/`` and ``model/`` into ``build/eco1`` and applies the three patches.
+       A patch that needs an offset or fuzz, or leaves a rejected hunk, stops the target. The
+       copy is made again only when the sha256 sums of the sources, the patches or
+       ``mk/eco_copy.mk`` differ from those kept in ``build/eco1/sources.sha256``.
+   * - ``make eco1-vectors``
+     - Runs the patched model's self-test, regenerates the vectors in ``build/eco1/vectors`` and
+       fails if they differ from ``tests/cases/cls_vectors_eco1.hex``.
+   * - ``make bench-eco1``
+     - Every run of ``designs/ermera_cls_eco1.json`` and ``designs/ermera_cls_eco1_1g3.json``.
+       The binary and the logs are kept in ``build/eco1/bench``, apart from the released bench
+       in ``build/bench``.
+   * - ``make bench-eco1-negative``
+     - Runs the patched testbench on release 1.1's RTL in ``build/eco1/negative``. The target
+       fails if the testbench passes there.
+
+The design files ``designs/cls_pipe_eco1.json``, ``designs/ermera_cls_eco1.json`` and their
+``_1g3`` twins name the copy's RTL, testbench and model, so run ``make eco1-copy`` before the
+sign-off configurations ``cls_pipe_eco1``, ``ermera_cls_eco1`` and their twins. ``make bench``
+and the released configurations still read the locked files.
+
+What the testbench patch adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's own lookup merges as release 1.2 does. A nonzero index whose entry has priority
+0 is no hit, and the deepest range leaf is kept even when its entry is withdrawn, so a shallower
+range leaf never shows through it. The released vector file cannot serve, because some of its
+lookups name entries of priority 0, so the vectors run reads the new file
+``tests/cases/cls_vectors_eco1.hex``.
+
+The random stimulus of every run meets withdrawn and freed entries:
+
+* A quarter of the entries written take priority 0, where a sixth did before.
+* A table build frees one entry in ten by writing it all zero, while leaves may still name it.
+* Of the action writes in the update mix, a quarter withdraw an entry (priority 0, with its
+  action and unused bits kept), a quarter free it, and the rest write it with a random priority.
+
+Every run prints how many results named an entry of priority 0, and how many of those release
+1.1 merges otherwise.
+
+The run ``test=withdraw`` (seed 11) has three parts:
+
+#. Every pairing of the two sides of the merge, where each side names no entry, a withdrawn
+   entry, a freed entry, or an entry of priority 1, 0x80 or 0xFF. The 36 cases are spread over
+   the eight instances, with the range leaf at each of levels 0 to 8. They include the ties at
+   priority 0 (both sides withdrawn or freed) and the ties at 1, 0x80 and 0xFF, which exact must
+   win. A side with no entry is a walk that stops before level 9 or a level-9 slot with index 0.
+   Each instance also has a deeper range leaf that names a withdrawn or freed entry over a
+   shallower live one, with and without an exact hit of priority 1, and a key that leaves the
+   path between the two leaves, which must get the shallower range hit. Each result is compared
+   with the testbench's own lookup and with a result written out from the specification's table
+   in the test itself. Every entry of priority 0 is then read back and must hold what was
+   written.
+#. On each instance one entry is withdrawn with a single write while keys at 90% load look it
+   up: a range entry named by four leaves at levels 1 to 4 on the even instances, and an exact
+   entry named by four keys on the odd ones. The entry is read back, and every key offered after
+   that response must get the port default. The entry is then written again with another action
+   and a priority of 1 to 255, and read back.
+#. The results of the keys that name the watched entry are sorted by the state that they show:
+   live, withdrawn or written again. Every state must be seen on every instance, and no result
+   may show an earlier state than the result before it.
+
+The partition's design files add ``test=withdraw`` to its two runs, and the top's add it as the
+eleventh run.
+
+Vectors of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/cls_vectors_eco1.hex`` is written by the patched model with seed 1, and its first
+line gives the command. The tables are drawn as in release 1.1. After the leaves are written, each
+instance then withdraws four entries of each table, keeping their actions, and frees one entry of
+each. The lookups take the key of every exact entry as well as the random keys. The 448 lookups
+fall into these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range entry
+     - Exact entry
+     - Lookups
+   * - live
+     - live
+     - 9
+   * - live
+     - none
+     - 88
+   * - live
+     - priority 0
+     - 2
+   * - none
+     - live
+     - 30
+   * - none
+     - none
+     - 205
+   * - none
+     - priority 0
+     - 17
+   * - priority 0
+     - live
+     - 12
+   * - priority 0
+     - none
+     - 82
+   * - priority 0
+     - priority 0
+     - 3
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-eco1`` passes all eleven runs at 833.3 ps and at 769.2 ps, with the same edge and
+result counts at both periods (logs in ``build/eco1/bench/ermera_cls_eco1`` and
+``build/eco1/bench/ermera_cls_eco1_1g3``). The workload still gives ``FIGURE lookups_per_cycle``
+8.000, and every run a latency of 27 with spread 0. The times are those at 833.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Results
+     - Named an entry of priority 0
+     - Merged otherwise in release 1.1
+     - Time
+   * - ``test=workload``
+     - 127,174
+     - 28,114
+     - 18,633
+     - 482 ms
+   * - ``test=lookup`` (seed 2)
+     - 45,376
+     - 8,003
+     - 6,864
+     - 483 ms
+   * - ``test=lookup`` (seed 3)
+     - 39,707
+     - 9,898
+     - 7,895
+     - 358 ms
+   * - ``test=update``
+     - 72,885
+     - 16,044
+     - 12,702
+     - 555 ms
+   * - ``test=config``
+     - 2,224
+     - 292
+     - 266
+     - 825 ms
+   * - ``test=framing``
+     - 17,845
+     - 785
+     - 586
+     - 169 ms
+   * - ``test=stall``
+     - 15,291
+     - 2,034
+     - 1,778
+     - 161 ms
+   * - ``test=reset`` (seed 8)
+     - 8,573
+     - 182
+     - 137
+     - 194 ms
+   * - ``test=reset`` (seed 9)
+     - 21,764
+     - 187
+     - 168
+     - 249 ms
+   * - ``test=vectors``
+     - 456
+     - 116
+     - 102
+     - 146 ms
+   * - ``test=withdraw``
+     - 9,504
+     - 3,430
+     - 3,410
+     - 234 ms
+
+In ``test=withdraw`` each instance gave 55 to 68 results of the live entry, 347 to 391 of the
+withdrawn entry and 253 to 306 after it was written again. The first withdrawn result came 2 to 5
+edges after the last live one. The released ``make bench`` still passes its ten runs at both
+periods on the locked files. In the four-state simulator, ``make bench-fourstate
+BENCH_DESIGN=designs/ermera_cls_eco1.json BENCH_DIR=build/eco1/bench`` passes on the copy, and
+``test=withdraw`` and ``test=vectors`` pass there with the same edge counts as in Verilator.
+
+The sign-off command's function checks were run on the copy with ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration (output folder)
+     - Checks
+     - Result
+   * - ``ermera_cls_eco1`` (``build/eco1/function_ermera_cls_eco1``)
+     - lock, design, bench, coverage, mutants
+     - All pass. 11 runs. Lines 327 of 327 and branches 104 of 104. Mutants 30 of 30 and
+       control mutants 20 of 20 caught.
+   * - ``cls_pipe_eco1`` (``build/eco1/function_cls_pipe_eco1``)
+     - lock, design, bench, coverage, mutants
+     - All pass. 3 runs. Lines 165 of 165 and branches 59 of 59. Mutants 29 of 30 and control
+       mutants 20 of 20 caught.
+   * - ``ermera_cls_eco1_1g3`` (``build/eco1/function_ermera_cls_eco1_1g3``)
+     - lock, design, bench
+     - All pass
+   * - ``cls_pipe_eco1_1g3`` (``build/eco1/function_cls_pipe_eco1_1g3``)
+     - lock, design, bench
+     - All pass
+
+The partition's survivor is the one of release 1.1, the inverted clock of port 5's default
+register. No better test was found for it. Coverage and mutants were not run at 769.2 ps, and
+gate-level simulation and equivalence were not run here, since they need the ECO's netlists.
+
+No mutant of either draw fell on the changed merge. Nine copies of the patched RTL were therefore
+each changed in one term of the merge, and run with ``make bench-eco1-negative
+ECO1_NEGATIVE_RTL=FOLDER``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Runs failed
+   * - Range entry counted as a hit whatever its priority
+     - All 11
+   * - Exact entry counted as a hit whatever its priority
+     - All 11
+   * - Bit 31 left out of the range entry's zero test
+     - All 11
+   * - Bit 31 left out of the exact entry's zero test
+     - All 11
+   * - Range entry's zero test on the exact priority
+     - All 11
+   * - Exact entry's zero test on the range priority
+     - All 11
+   * - Range hit without its zero test where range wins
+     - All 11
+   * - Exact hit without its zero test where exact wins
+     - All 11
+   * - Range hit without its zero test where exact wins
+     - None
+
+The last change cannot be seen at the ports. It differs only where the range entry has priority
+0, and there the exact entry's priority is always at least the range entry's, so exact wins
+either way.
+
+On release 1.1's RTL (``make bench-eco1-negative``) all eleven runs fail. Every first mismatch is a
+result of kind 1 or 2 where the port default with kind 0 is expected, for example in
+``test=withdraw`` at edge 9866 on instance 1, action 85ff88 with kind 2 where the test's own table
+gives the default b86d9a with kind 0. In the same run every instance fails the watch with no
+result in the withdrawn state.
