@@ -9,10 +9,16 @@ ci: ci-function ci-flow ci-top
 	@echo "ci: every check passed"
 
 # Testbench, mutants and coverage at both levels
-ci-function:
+# Release 1.2's runs take the patched copy of the RTL, testbench and model, and
+# its vectors must be the ones that the patched model writes.
+ci-function: eco1-vectors
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
 	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
+	signoff run signoff/cls_pipe_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_DIR)/function_cls_pipe_eco1
+	signoff run signoff/ermera_cls_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_DIR)/function_ermera_cls_eco1
 
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls
