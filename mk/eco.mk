@@ -14,7 +14,7 @@ PIPE_ECO_VIEWS = $(PIPE_ECO)/views
 TOP_ECO = $(TOP_BUILD)/eco1
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/ermera_cls/eco1
 
-.PHONY: synth-cls_pipe-eco1 eco-cls_pipe views-cls_pipe-eco1 gds-ermera_cls-eco1 eco-timing start-ermera_cls-eco1 \
+.PHONY: synth-cls_pipe-eco1 eco-cls_pipe views-cls_pipe-eco1 gds-ermera_cls-eco1 eco-timing start-ermera_cls-eco1 eco-spares \
   signoff-cls_pipe_eco1 signoff-cls_pipe_eco1_1g3 signoff-ermera_cls_eco1 signoff-ermera_cls_eco1_1g3
 
 # Synthesis of the patched RTL
@@ -106,7 +106,7 @@ views-cls_pipe-eco1: eco-cls_pipe views-cls_pipe
 TOP_ECO_GDS_STAGE = 6_final.gds:$(TOP_RESULTS)/6_final.def,$(PIPE_ECO_VIEWS)/cls_pipe.gds,$(PIPE_ECO_VIEWS)/cls_pipe.lef
 
 gds-ermera_cls-eco1: views-cls_pipe-eco1 final-ermera_cls
-	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO) $(TOP_BUILD)/logs/asap7/ermera_cls/eco1
 	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_ECO_RESULTS) '$(TOP_ECO_GDS_STAGE)'
 	@cmp -s $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def || cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
 	@test -f $(TOP_ECO_RESULTS)/6_final.gds || $(TOP_ROUTE_FLOW) FLOW_VARIANT=eco1 PIPE_VIEWS=$(PIPE_ECO_VIEWS) do-gds
@@ -163,3 +163,9 @@ eco-timing: eco-cls_pipe
 	    grep -h '^eco1 timing: ' $(PIPE_ECO_LOGS)/6_5_timing_$${layout}_$$grade.log; \
 	  done; \
 	done
+
+# Spare cells used and left, for the integration notes
+ECO_SPARES_RUN ?= cls_pipe_eco1_1
+eco-spares: eco-cls_pipe
+	$(PYTHON) scripts/eco_spares.py --partition $(PIPE_ECO)/final.v --top $(TOP_FINAL).v \
+	  --gates $(PIPE_ECO_REPORTS)/eco1_gates.tsv --run $(ECO_SPARES_RUN) --out doc/integration_eco1_spares.rst

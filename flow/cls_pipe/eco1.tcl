@@ -205,7 +205,7 @@ foreach table $tables {
   set cluster [dict get $found $table cluster]
   set hit_net [dict get $found $table hit_net]
   set priority_nets [dict get $found $table priority_nets]
-  set nets [dict create hit $hit_net]
+  set nets {}
   foreach {kind pins inputs output} $mapping {
     set inst [free_spare $cluster $kind]
     dict set used [$inst getName] 1
@@ -218,9 +218,12 @@ foreach table $tables {
       if {[string is integer $input]} {
         set source [lindex $priority_nets $input]
         lappend names "${table}_entry\[[expr {24 + $input}]\]"
+      } elseif {$input eq "hit"} {
+        set source $hit_net
+        lappend names ${table}_hit
       } else {
         set source [dict get $nets $input]
-        lappend names $input
+        lappend names eco1_${table}_$input
       }
       set term [$inst findITerm $pin]
       set tie [$term getNet]
