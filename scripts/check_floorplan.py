@@ -60,13 +60,15 @@ def lef_pins(folders):
     return pins
 
 
-def read_spares(path, pins):
+def read_spares(path, pins, taken=None):
     """Spare cells of a DEF with their clusters, kinds and connections.
 
     A spare is an instance named spare_CLUSTER_KIND_N, also below a hierarchy.
     Returns the spares as name: (master, cluster, kind) and the faults found:
     a spare input that no spare tie cell drives, a gate output on a net, a tie
     cell that drives logic, or a scan flip-flop whose clock or scan pins are open.
+    The gates in taken were connected by an ECO, and each must instead drive a
+    net and take at least one input from logic.
     """
     with open(path) as handle:
         text = handle.read()
@@ -95,10 +97,20 @@ def read_spares(path, pins):
     ties = {net for net, found in members.items()
             if any(i in spares and spares[i][0].startswith("TIE") and pins.get(spares[i][0], {}).get(p) == "OUTPUT"
                    for i, p in found)}
+    for name in sorted(set(taken or ()) - set(spares)):
+        faults.append(f"{name} is taken by the ECO but is no spare cell of the layout")
     for name, (master, cluster, kind) in sorted(spares.items()):
         directions = pins.get(master)
         if directions is None:
             sys.exit(f"spare cells: no LEF pins for {master}")
+        if taken is not None and name in taken:
+            output = next((net_of.get((name, p)) for p, d in directions.items() if d == "OUTPUT"), None)
+            logic = [net_of.get((name, p)) for p, d in directions.items()
+                     if d == "INPUT" and net_of.get((name, p)) not in ties | {None}]
+            if master.startswith(("TIE", "SDF")) or output is None or not logic:
+                faults.append(f"{name} is taken by the ECO but drives {output or 'nothing'} from "
+                              f"{len(logic)} inputs of logic")
+            continue
         if master.startswith("TIE"):
             net = next((net_of.get((name, p)) for p, d in directions.items() if d == "OUTPUT"), None)
             outsiders = [i for i, p in members.get(net, []) if i not in spares]
@@ -118,7 +130,7 @@ def read_spares(path, pins):
     return spares, faults
 
 
-def report_spares(spares, faults, stitched, cells, check):
+def report_spares(spares, faults, stitched, cells, check, taken=None):
     """Report the spare cells by kind and cluster, and hold them to their ties and chains"""
     kinds = {}
     for master, cluster, kind in spares.values():
@@ -127,7 +139,11 @@ def report_spares(spares, faults, stitched, cells, check):
     share = 100 * len(spares) / cells if cells else 0.0
     check(bool(spares), f"{len(spares)} spare cells in {len(clusters)} clusters, {share:.1f}% of {cells} cells: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    if taken is not None:
+        used = sorted({spares[name][1] for name in taken if name in spares})
+        check(bool(taken), f"{len(taken)} spare gates taken by the ECO, in the clusters {', '.join(used) or 'none'}")
     check(not faults, "spare gates have their inputs tied and their outputs open, spare flip-flops their D tied"
+          + (", and the ECO's gates drive logic" if taken is not None else "")
           + (f" ({len(faults)} faults, such as {faults[0]})" if faults else ""))
     flops = [name for name, (master, _, _) in spares.items() if master.startswith("SDF")]
     loose = [name for name in flops if name not in stitched]
@@ -152,6 +168,29 @@ def points(words, start):
         found.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
         index += 4
     return found, index
+
+
+def blockages(parts, dbu):
+    found = []
+    for words in parts.get("BLOCKAGES", []):
+        if "LAYER" in words and "RECT" in words:
+            layer = words[words.index("LAYER") + 1]
+            corners, _ = points(words, words.index("RECT") + 1)
+            found.append((layer, [c / dbu for corner in corners for c in corner]))
+    return found
+
+
+def read_taken(path):
+    """Spare gates that an ECO connected, from the spare column of its gate list"""
+    try:
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    except OSError as error:
+        sys.exit(f"check floorplan: cannot read the ECO's gate list {path} ({error.strerror})")
+    if not rows or "spare" not in rows[0]:
+        sys.exit(f"check floorplan: {path} has no spare column")
+    column = rows[0].index("spare")
+    return {row[column] for row in rows[1:]}
 
 
 class Design:
@@ -226,12 +265,7 @@ class Design:
                     self.add_wire(layer, width, found, via)
                     continue
                 index += 1
-        self.blockages = []
-        for words in parts.get("BLOCKAGES", []):
-            if "LAYER" in words and "RECT" in words:
-                layer = words[words.index("LAYER") + 1]
-                corners, _ = points(words, words.index("RECT") + 1)
-                self.blockages.append((layer, [c / self.dbu for corner in corners for c in corner]))
+        self.blockages = blockages(parts, self.dbu)
 
     def add_wire(self, layer, width, found, via):
         scaled = [(x / self.dbu, y / self.dbu) for x, y in found]
@@ -251,6 +285,9 @@ def main():
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch step")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--bands-def", help="placed DEF whose M6 blockages mark the bands, for a routed DEF, "
+                        "which carries none")
+    parser.add_argument("--eco-spares", help="an ECO's gate list, whose spare column names the spare gates it connected")
     parser.add_argument("--lef", action="append", default=[os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")])
     args = parser.parse_args()
@@ -270,6 +307,17 @@ def main():
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "nan"))
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "nan"))
     print(f"check floorplan: {args.design}, die {width:.2f} x {height:.2f} um")
+
+    # Take the bands from the placed DEF
+    if args.bands_def:
+        with open(args.bands_def) as handle:
+            text = handle.read()
+        dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(v) / dbu for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+        if die != design.die:
+            sys.exit(f"check floorplan: the die of {args.bands_def} differs from that of {args.design}")
+        design.blockages = blockages(sections(text), dbu)
+        print(f"check floorplan: bands from the blockages of {args.bands_def}")
 
     print("outline and utilization")
     check(abs(width / height - 1.5) < 0.01, f"outline {width / height:.3f}:1, 3:2 wide east to west")
@@ -396,9 +444,10 @@ def main():
           f"{len(set(stitched))} stitched flip-flops, {len(flops)} scan flip-flops placed")
 
     print("spare cells")
-    spares, faults = read_spares(args.design, lef_pins(args.lef))
+    taken = read_taken(args.eco_spares) if args.eco_spares else None
+    spares, faults = read_spares(args.design, lef_pins(args.lef), taken)
     logic = [c for c in design.cells if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"])]
-    report_spares(spares, faults, set(stitched), len(logic), check)
+    report_spares(spares, faults, set(stitched), len(logic), check, taken)
 
     if failures:
         print(f"check floorplan: FAIL, {len(failures)} failures")
