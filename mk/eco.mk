@@ -14,7 +14,7 @@ PIPE_ECO_VIEWS = $(PIPE_ECO)/views
 TOP_ECO = $(TOP_BUILD)/eco1
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/ermera_cls/eco1
 
-.PHONY: synth-cls_pipe-eco1 eco-cls_pipe views-cls_pipe-eco1 gds-ermera_cls-eco1 eco-timing start-ermera_cls-eco1 eco-spares \
+.PHONY: synth-cls_pipe-eco1 eco-cls_pipe views-cls_pipe-eco1 gds-ermera_cls-eco1 eco-timing start-ermera_cls-eco1 eco-spares image-eco-cls_pipe \
   signoff-cls_pipe_eco1 signoff-cls_pipe_eco1_1g3 signoff-ermera_cls_eco1 signoff-ermera_cls_eco1_1g3
 
 # Synthesis of the patched RTL
@@ -169,3 +169,10 @@ ECO_SPARES_RUN ?= cls_pipe_eco1_1
 eco-spares: eco-cls_pipe
 	$(PYTHON) scripts/eco_spares.py --partition $(PIPE_ECO)/final.v --top $(TOP_FINAL).v \
 	  --gates $(PIPE_ECO_REPORTS)/eco1_gates.tsv --run $(ECO_SPARES_RUN) --out doc/integration_eco1_spares.rst
+
+# Picture of the ECO's nets on the partition
+image-eco-cls_pipe: eco-cls_pipe
+	@QT_QPA_PLATFORM=offscreen LAYOUT=$(PIPE_ECO)/final IMAGE=$(abspath doc/images/cls_pipe_eco1.png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/scripts/eco_image.tcl > $(PIPE_ECO)/image.log 2>&1 \
+	  || { tail -20 $(PIPE_ECO)/image.log; exit 1; }
+	@grep '^image:' $(PIPE_ECO)/image.log
