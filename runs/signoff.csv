@@ -29,6 +29,36 @@ cls_pipe_1g3,setup_slack_ns,0.037827
 cls_pipe_1g3,synth_cells,6744
 cls_pipe_1g3,timed_endpoints,11836
 cls_pipe_1g3,wire_length_um,220156
+cls_pipe_eco1,bench_latency_cycles,27
+cls_pipe_eco1,bench_latency_spread_cycles,0
+cls_pipe_eco1,bench_lookups_per_cycle,8
+cls_pipe_eco1,cell_area_um2,1388.45
+cls_pipe_eco1,core_area_um2,31650.7
+cls_pipe_eco1,die_area_um2,31665.3
+cls_pipe_eco1,excepted_endpoints,0
+cls_pipe_eco1,exceptions,2
+cls_pipe_eco1,hold_slack_ns,0.004613
+cls_pipe_eco1,period_ns,0.8333
+cls_pipe_eco1,power_mw,122.559
+cls_pipe_eco1,setup_slack_ns,0.101826
+cls_pipe_eco1,synth_cells,6748
+cls_pipe_eco1,timed_endpoints,11836
+cls_pipe_eco1,wire_length_um,220786
+cls_pipe_eco1_1g3,bench_latency_cycles,27
+cls_pipe_eco1_1g3,bench_latency_spread_cycles,0
+cls_pipe_eco1_1g3,bench_lookups_per_cycle,8
+cls_pipe_eco1_1g3,cell_area_um2,1388.45
+cls_pipe_eco1_1g3,core_area_um2,31650.7
+cls_pipe_eco1_1g3,die_area_um2,31665.3
+cls_pipe_eco1_1g3,excepted_endpoints,0
+cls_pipe_eco1_1g3,exceptions,2
+cls_pipe_eco1_1g3,hold_slack_ns,0.004613
+cls_pipe_eco1_1g3,period_ns,0.7692
+cls_pipe_eco1_1g3,power_mw,128.86
+cls_pipe_eco1_1g3,setup_slack_ns,0.037726
+cls_pipe_eco1_1g3,synth_cells,6748
+cls_pipe_eco1_1g3,timed_endpoints,11836
+cls_pipe_eco1_1g3,wire_length_um,220786
 ermera_cls,bench_latency_cycles,27
 ermera_cls,bench_latency_spread_cycles,0
 ermera_cls,bench_lookups_per_cycle,8
