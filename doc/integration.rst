@@ -21,6 +21,25 @@ their runs. After a new layout run, set the run names in ``mk/integration.mk`` a
 again. It fails if an input is missing or a figure can't be read, names every missing input and
 sign-off check, and then leaves every table as it was.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the merge: an action entry of either table whose priority is 0
+gives no hit, and the lookup is merged as if that table had missed (interface specification,
+Action tables and merge). One write of an action entry therefore withdraws every range leaf that
+names it, and a freed entry written as all zero can no longer return action 0 with a hit kind.
+Ports, latency, read-back and every other behaviour stay as in release 1.1.
+
+Software that ran on release 1.1 and wrote priority 0 to entries in use must move them to
+priorities 1 to 255 before it runs on release 1.2.
+
+The change is made in metal alone on release 1.1's layouts, from spare gates of the partition
+(section Spare cells), so every copy takes it. No cell is added, removed, moved or resized, and
+only M1 to M5 and V1 to V4 of the partition change. The outline, pins, pin order, abstract, scan
+chains, clock tree and M6 bands of both levels are those of release 1.1, and the top's own layout
+is unchanged. Release 1.2's views stand beside release 1.1's (section Views), and only the GDS
+and the timing views of the partition and the block are new.
+
 Outline and placement
 ---------------------
 
@@ -226,6 +245,11 @@ that row's station branch.
 
 .. include:: integration_spares.rst
 
+Release 1.2 uses 14 of the partition's spare gates, seven from each of two SRAM channel clusters,
+and none of the top's. Every spare flip-flop stays in its chain.
+
+.. include:: integration_eco1_spares.rst
+
 Views
 -----
 
@@ -250,6 +274,25 @@ Views
    * - Constraints of the functional and shift modes, for each grade
      - ``views/ermera_cls/ermera_cls_{1g2,1g3}_{func,shift}.sdc``
      - ``views/cls_pipe/cls_pipe_{1g2,1g3}_{func,shift}.sdc``
+
+.. list-table:: Views of release 1.2 that differ from release 1.1's
+   :header-rows: 1
+
+   * - View
+     - Block
+     - Partition
+   * - Layout, with the partitions and SRAM views merged at the top
+     - ``build/handoff/ermera_cls/eco1/ermera_cls_eco1.gds``
+     - ``build/handoff/cls_pipe/eco1/cls_pipe_eco1.gds``
+   * - Liberty timing views at SS, TT and FF, for each grade
+     - ``views/ermera_cls/eco1/ermera_cls_eco1_{1g2,1g3}_{slow,typical,fast}.lib``
+     - ``views/cls_pipe/eco1/cls_pipe_eco1_{1g2,1g3}_{slow,typical,fast}.lib``
+   * - Netlist and extracted parasitics
+     - release 1.1's
+     - ``build/handoff/cls_pipe/eco1/cls_pipe_eco1.{v,spef}``
+
+In release 1.2 the abstracts and constraints of both levels, and the block's netlist and
+parasitics, are release 1.1's files, and ``views/manifest.rst`` lists both releases.
 
 The layout, abstract, netlist and parasitics serve both grades. The timing views and constraints
 are written for each grade, and you take those of the grade that the chip runs at. The project's

@@ -271,6 +271,52 @@ stitched into the local chain, so that full scan and the chain checks hold as th
 named ``spare_<cluster>_<kind>_<n>``, and at the stations they carry the station's prefix, so
 the clock scripts put their flip-flops on that row's station branch.
 
+ECO 1 (release 1.2)
+-------------------
+
+From release 1.2, an entry of either action table whose priority is 0 gives no hit (interface
+specification, Action tables and merge). The change lies in the merge, between the P22 entry
+registers and the P23 result registers, so no cycle moves and the latency stays 27. It is made in
+metal alone on the routed release 1.1 partition, and all eight copies take it with the partition.
+The top's own layout does not change, and its GDS merges the new partition.
+
+The released RTL, testbench, vectors and flow scripts stay as they are, so ``make`` still rebuilds
+release 1.1 bit for bit. The RTL, reference model and testbench changes are patches in ``eco/``,
+applied to a copy in ``build/eco1``, and release 1.2's vectors are a file of their own in
+``tests/cases``. A synthesis of the patched copy is what sign-off's equivalence and gate-level
+runs compare the ECO's netlist with.
+
+Each table needs an 8-bit zero detect of its priority and an AND into its hit. Every register
+has only QN, so the priority bits and the hit arrive inverted, and the logic is mapped onto the
+spare gates of one cluster as follows.
+
+.. list-table:: Gate mapping of one table
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``nand2_0``, ``nand2_1``
+     - priority bits [24:25] and [26:27], inverted
+     - OR of each pair
+   * - ``aoi21_0``, ``aoi22_0``, with their other inputs left tied low
+     - priority bits [28:29] and [30:31], inverted
+     - OR of each pair
+   * - ``nor2_0``, ``nor2_1``
+     - the four pair ORs
+     - priority [27:24] is 0, priority [31:28] is 0
+   * - ``mux_0`` (``AO22x1``), with B1 and B2 both on the hit
+     - both zero flags and the inverted hit
+     - inverted valid, which replaces the inverted hit at every merge pin
+
+That is three levels of logic and seven gates a table. The exact table takes the cluster
+``spare_channel_1_0``, about 23 um from its registers, and the range table takes
+``spare_channel_2_0``, about 39 um away. The merge paths through the hits had 238 to 249 ps of
+setup slack at 769.2 ps before the change, so the longer wires and three gates fit. No cell is
+added, removed, moved or resized. Only the 34 nets whose pins change are routed again, held to M2
+to M5, so M1 to M5 and V1 to V4 change and V5 and M6 keep release 1.1's masks. The partition's
+pins, abstract and scan chains stay as they are.
+
 Floorplan
 ---------
 
