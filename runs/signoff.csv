@@ -91,3 +91,19 @@ ermera_cls_1g3,setup_slack_ns,0.016569
 ermera_cls_1g3,synth_cells,6344
 ermera_cls_1g3,timed_endpoints,14084
 ermera_cls_1g3,wire_length_um,629513
+ermera_cls_eco1,bench_latency_cycles,27
+ermera_cls_eco1,bench_latency_spread_cycles,0
+ermera_cls_eco1,bench_lookups_per_cycle,8
+ermera_cls_eco1,cell_area_um2,2256.04
+ermera_cls_eco1,core_area_um2,309263
+ermera_cls_eco1,die_area_um2,309789
+ermera_cls_eco1,excepted_endpoints,148
+ermera_cls_eco1,exceptions,8
+ermera_cls_eco1,hold_slack_ns,0.008664
+ermera_cls_eco1,max_delays_ns,0.8333
+ermera_cls_eco1,period_ns,0.8333
+ermera_cls_eco1,power_mw,992.515
+ermera_cls_eco1,setup_slack_ns,0.080669
+ermera_cls_eco1,synth_cells,6344
+ermera_cls_eco1,timed_endpoints,14084
+ermera_cls_eco1,wire_length_um,629513
