@@ -107,3 +107,19 @@ ermera_cls_eco1,setup_slack_ns,0.080669
 ermera_cls_eco1,synth_cells,6344
 ermera_cls_eco1,timed_endpoints,14084
 ermera_cls_eco1,wire_length_um,629513
+ermera_cls_eco1_1g3,bench_latency_cycles,27
+ermera_cls_eco1_1g3,bench_latency_spread_cycles,0
+ermera_cls_eco1_1g3,bench_lookups_per_cycle,8
+ermera_cls_eco1_1g3,cell_area_um2,2256.04
+ermera_cls_eco1_1g3,core_area_um2,309263
+ermera_cls_eco1_1g3,die_area_um2,309789
+ermera_cls_eco1_1g3,excepted_endpoints,148
+ermera_cls_eco1_1g3,exceptions,8
+ermera_cls_eco1_1g3,hold_slack_ns,0.008664
+ermera_cls_eco1_1g3,max_delays_ns,0.7692
+ermera_cls_eco1_1g3,period_ns,0.7692
+ermera_cls_eco1_1g3,power_mw,1043.92
+ermera_cls_eco1_1g3,setup_slack_ns,0.016569
+ermera_cls_eco1_1g3,synth_cells,6344
+ermera_cls_eco1_1g3,timed_endpoints,14084
+ermera_cls_eco1_1g3,wire_length_um,629513
