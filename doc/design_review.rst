@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work (R1 to R7), re
 afterwards (R8 to R11), and the signed-off top was read again as its block owner would before
 accepting it (R12 to R17). Release 1.0 was then read again (R18 to R20), its layouts were timed at
 the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was reviewed before work on
-it (G1 to G5). Each finding gives the failing case, its severity, the fix and the test or run that
+it (G1 to G5). The plan of ECO 1 (release 1.2) was reviewed before work on it (E1 to E4), and the
+serious problems that the ECO met on the way are entered as E5 to E7. Each finding gives the failing case, its severity, the fix and the test or run that
 covers it. Where the covering run has not been made, the row says so.
 
 .. list-table::
@@ -288,3 +289,65 @@ covers it. Where the covering run has not been made, the row says so.
      - In ``make_signoff_3`` the testbench and the netlist latency run gave 27 cycles on every
        instance at both periods, and the station hops met the top's 1.3 GHz sign-off. The hops of
        the release 1.0 top had missed by up to 36.7 ps at 769.2 ps (``measure_1g3_1``).
+   * - E1
+     - The testbench package names the locked vector file. Its write of range entry 1 of instance
+       0 with priority 0 and its later lookup that expects a range hit with that action fail
+       under the new rule, and so do 23 more of its 384 lookups, so the vector run fails in both
+       top ECO configurations.
+     - Serious
+     - Release 1.2's vectors are a new file, ``tests/cases/cls_vectors_eco1.hex``, written by the
+       patched model, and the testbench patch points at it. The locked file stays.
+     - ``make eco1-vectors`` in CI regenerates the file and compares it. ``test=vectors`` passes
+       in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3`` and still passes in the released
+       configurations (``make_signoff_6``).
+   * - E2
+     - The released partition configurations take release 1.1's synthesis as ``files.synth``.
+       Equivalence of the ECO's netlist with it fails on ``res_kind`` for a range entry of
+       priority 0 with no exact hit, and gate-level simulation of the patched workload fails.
+     - Serious
+     - A synthesis of the patched copy, in ``build/eco1/synth``, is the ECO configurations'
+       ``files.synth``.
+     - ``equiv``, ``rtl`` and ``gatesim`` pass in ``cls_pipe_eco1`` and ``cls_pipe_eco1_1g3``
+       (``make_signoff_6``).
+   * - E3
+     - The top's layout is unchanged, so its ECO configurations sign off release 1.1's DEF. A
+       frozen start of that DEF stops the frozen check, and its goals get no figures.
+     - Minor
+     - The top's frozen start is release 1.1's routed ``6_final.odb``. The check reads it through
+       open OpenROAD, which can't read the layout tool's schema, so the start is that database
+       written out as DEF (E7).
+     - ``frozen`` passes at the top with no cell added, removed, moved or resized and every layer
+       unchanged (``make_signoff_6``).
+   * - E4
+     - The interface specification said that a lone range hit wins. For a range entry of priority
+       0 and no exact hit it gave kind 1 where release 1.2 gives kind 0, and the testbench is
+       written from it.
+     - Minor
+     - The specification states the release 1.2 rule, marked by release, in Action tables and
+       merge, with a table of every combination and the cases in Where requests meet.
+     - ``test=withdraw`` checks each combination against a table typed from that section, and
+       fails on release 1.1's RTL (``make bench-eco1-negative``).
+   * - E5
+     - ``detailed_route -top_routing_layer M5``, meant to keep the ECO's wires off M6, took every
+       net with wire on M6 as out of range and routed 2,352 nets anew, with 64,304 violations and
+       a layout whose extraction was refused.
+     - Serious
+     - Only the ECO's nets are held to M2 to M5, by the router's per-net command behind a hook of
+       the tools' make include. Nets that only gain a pin keep their wires, so the one whose
+       released wire runs on M6 keeps it.
+     - ``cls_pipe_eco1_1``: 34 nets rerouted and the M6 and V5 masks unchanged in the frozen check.
+   * - E6
+     - The frozen table's ``layers`` key names the layers that the check holds unchanged. Listing
+       the ECO's changed layers there, M1 to M5 and V1 to V4, failed the check on each of them.
+     - Minor
+     - The partition's frozen table lists V5 and M6, the layers that keep release 1.1's masks, and
+       the record names the changed ones.
+     - ``frozen`` in ``cls_pipe_eco1`` and ``cls_pipe_eco1_1g3``.
+   * - E7
+     - The frozen check could not run at the top: its start, ``6_final.odb``, has a database schema
+       that open OpenROAD does not read.
+     - Serious
+     - ``make start-ermera_cls-eco1`` writes that database out as DEF with the layout tool, and
+       the top's frozen table starts from it. It differs from the signed-off DEF only in the
+       routing blockages of the M6 bands, which the final stage removes.
+     - ``frozen`` passes at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``.
