@@ -547,8 +547,9 @@ The sign-off command's function checks were run on the copy with ``-j 4``:
      - All pass
 
 The partition's survivor is the one of release 1.1, the inverted clock of port 5's default
-register. No better test was found for it. Coverage and mutants were not run at 769.2 ps, and
-gate-level simulation and equivalence were not run here, since they need the ECO's netlists.
+register. No better test was found for it. Coverage and mutants were not run at 769.2 ps in
+these runs. Gate-level simulation and equivalence need the ECO's netlists, and passed in all four
+ECO configurations of run ``make_signoff_6``, which also ran every check at 769.2 ps.
 
 No mutant of either draw fell on the changed merge. Nine copies of the patched RTL were therefore
 each changed in one term of the merge, and run with ``make bench-eco1-negative
