@@ -10,50 +10,64 @@ partitions in four mirrored rows along a central spine and holds the key and res
 registers, the row stations, the clock trunk and the in-band configuration decoder.
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
+<img src="doc/images/cls_pipe_eco1.png" width="300" alt="The nets of ECO 1 in the partition's SRAM channel">
 
-**Closed:** both levels are signed off at both speed grades on one layout each, and release 1.1
-is cut from commit `d695dff`. In clean checkouts of commits `472f38c` and `f22a10d`, `make
-signoff SIGNOFF_FLAGS=--record` (runs `make_signoff_4` and `make_signoff_5`) gave `SIGNOFF PASS`
-for `cls_pipe`, `ermera_cls`, `cls_pipe_1g3` and `ermera_cls_1g3`, with the lock check passing in
-each, and every own check passed. Both built the same layouts and views as run `make_signoff_3`
-(commit `94964e4`), from which release 1.1 was cut, and recorded the same figures. `signoff run --release` gave `SIGNOFF
-PASS` in all four configurations at `d695dff` (run `release_2`). Flat timing of both levels at
-both clocks and in both modes, the port budgets at all eight copies at both clocks, the IR sums,
-every instance's latency in RTL and netlist simulation at both periods, the bus plan, the hand-off
-views' read-back checks and the project's floorplan, scan, spare and threshold checks pass on the
-same layouts.
+Release 1.2 changes one rule of the merge: an action entry of priority 0 gives no hit, so one
+write withdraws a range rule however many leaves name it (interface specification, Action tables
+and merge). It is ECO 1, made in metal alone on release 1.1's layouts with 14 spare gates of the
+partition (right: the 34 nets routed again, drawn by `make image-eco-cls_pipe`). No cell is added,
+removed, moved or resized, M1 to M5 and V1 to V4 of the partition change, and the top's own
+layout is release 1.1's. Release 1.1's RTL, testbench and scripts stay as released, and `make`
+rebuilds its databases bit for bit; release 1.2's changes are patches in [eco/](eco/) that make
+applies to a copy.
+
+**Closed:** both levels are signed off at both speed grades for release 1.1 and release 1.2. In a
+clean checkout of commit `947aaee`, `make signoff SIGNOFF_FLAGS=--record` (run `make_signoff_6`)
+rebuilt release 1.1's databases with their released sha256, applied ECO 1, and gave `SIGNOFF PASS`
+in all eight configurations (`cls_pipe`, `ermera_cls` and their `_1g3`, `_eco1` and `_eco1_1g3`
+twins), with the lock check passing in each, and every own check passed on both sets of layouts:
+flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies,
+the IR sums, every instance's latency in RTL and netlist simulation, the scan shift through every
+chain, the bus plan, the hand-off views' read-back checks and the floorplan, spare and threshold
+checks. Release 1.2 is cut from commit `7755476`: `signoff run --release` gave `SIGNOFF PASS` in its four
+configurations there (run `release_3`), and in three of release 1.1's, whose layouts are
+unchanged. Release 1.1 (commit `d695dff`) stays as released.
 **Open:** no target of the specification and no check of the project is missed, and
-[tb/pending](tb/pending) is empty. Paths through the SRAMs, power and IR rest on the SRAM's
-typical-only view, and the DRC deck judges a sample of windows at each level (see Known
+[tb/pending](tb/pending) is empty. The release bars of `ermera_cls_1g3` were not run again for release 1.2 for want of
+time; its layout passed them in release 1.1 (`release_2`) and its sign-off passed in
+`make_signoff_6`. Paths through the SRAMs, power and IR rest on the
+SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known
 weaknesses).
 
 ## Targets and results
 
-Each level has one layout, built against the 1.3 GHz constraints and signed off at both clocks.
-Figures come from run `make_signoff_4`, `make signoff` in a clean checkout of commit `472f38c`,
-which gave the layouts of runs `cls_pipe_route_2` and `ermera_cls_route_7` and the same figures as
-run `make_signoff_3`. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view,
-so they are estimates.
+Each release has one layout of each level, built against the 1.3 GHz constraints and signed off
+at both clocks, and release 1.2's partition is release 1.1's with ECO 1 in its metal. The table gives release 1.2's figures, on the ECO layouts, from run `make_signoff_6`, `make
+signoff` in a clean checkout of commit `947aaee`, which also rebuilt release 1.1 and signed it off
+with the figures of run `make_signoff_5`. Paths through the SRAMs, power and IR rest on the SRAM's
+typical-only view, so they are estimates.
 
 | Target | Specification | 1.2 GHz grade (833.3 ps) | 1.3 GHz grade (769.2 ps) |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +101.9 ps, top +80.7 ps, flat +81.3 ps | partition +37.8 ps, top +16.6 ps, flat +17.2 ps |
-| Hold at FF | met | partition +4.4 ps, top +8.7 ps, flat +3.8 ps | partition +4.4 ps, top +8.7 ps, flat +3.8 ps |
-| Shift mode, setup and hold | met | flat +337.0 ps, +3.8 ps | flat +272.9 ps, +3.8 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +101.8 ps, top +80.7 ps, flat +81.3 ps | partition +37.7 ps, top +16.6 ps, flat +17.2 ps |
+| Hold at FF | met | partition +4.6 ps, top +8.7 ps, flat +4.0 ps | partition +4.6 ps, top +8.7 ps, flat +4.0 ps |
+| Shift mode, setup and hold | met | flat +337.0 ps, +4.0 ps | flat +272.9 ps, +4.0 ps |
+| Paths through ECO 1's gates, setup at SS and hold at FF | met | +152.9 ps, +119.5 ps | +88.8 ps, +119.5 ps |
 | Key, result and configuration port delays | 330, 415, 455 ps | met (sign-off slack and sdc checks) | met |
-| Partition port budgets, all eight copies | 470 ps in, 380 ps out, 30 ps least in, -40 ps least out | held; worst margins +28.9 ps (input max), +12.2 ps (input min), +94.8 ps (output max), +32.9 ps (output min), +2.9 fF (load) | held; worst margins the same, within 0.1 ps |
-| Port register skew | within sign-off's bound (5% of the period) | partition 8.1 ps, top 35.3 ps (bound 41.7) | partition 8.1 ps, top 35.3 ps (bound 38.5) |
-| Clock insertion, `clk` pin to the port registers | reported | 417.4 ps mean at SS in sign-off (release 1.0: about 495 ps) | the same layout |
+| Partition port budgets, all eight copies | 470 ps in, 380 ps out, 30 ps least in, -40 ps least out | held; worst margins +29.0 ps (input max), +12.1 ps (input min), +94.6 ps (output max), +33.0 ps (output min), +2.9 fF (load) | held; worst margins the same, within 0.1 ps |
+| Port register skew | within sign-off's bound (5% of the period) | partition 8.2 ps, top 35.3 ps (bound 41.7) | partition 8.2 ps, top 35.3 ps (bound 38.5) |
+| Clock insertion, `clk` pin to the port registers | reported | 417.4 ps mean at SS in sign-off, as in release 1.1 | the same layout |
 | SLVT share | at most 25% of cells | partition 7.7%, top 20.9% | the same layout |
-| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | partition 0.435%, top 0.733% (VDD) and 0.820% (VSS), sum 1.17% (VDD), 1.24% (VSS) | partition 0.457%, top 0.792% (VDD) and 0.882% (VSS), sum 1.25% (VDD), 1.33% (VSS) |
-| Power at the workload | reported | partition 122.6 mW, top 992.4 mW | partition 128.9 mW, top 1,043.8 mW |
+| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | partition 0.435%, top 0.736% (VDD) and 0.822% (VSS), sum 1.17% (VDD), 1.25% (VSS) | partition 0.457%, top 0.794% (VDD) and 0.884% (VSS), sum 1.25% (VDD), 1.33% (VSS) |
+| Power at the workload | reported | partition 122.6 mW, top 992.5 mW | partition 128.9 mW, top 1,043.9 mW |
 | Lookups per cycle | 8 | 8.000 (testbench workload) | 8.000 |
 | Latency | at most 30 cycles, equal for all | 27 on every instance, RTL and netlist | 27 on every instance, RTL and netlist |
+| Metal-only change | no cell added, removed, moved or resized | none at either level; 34 nets of the partition routed again, M1 to M5 and V1 to V4 changed, V5 and M6 kept; the top's layout unchanged | the same layout |
 | Partition outline | 3:2, short side on the spine, 52% start; at most 31,700 um2 | 217.96 x 145.32 um (31,665 um2) | the same layout |
 | Top outline | channels at most 10 um; at most 317,100 um2 | 486.4 x 636.9 um (309,789 um2), channels 5.04 um | the same layout |
 | M6 free over each partition | a third of the tracks | bands kept free edge to edge | the same layout |
 | Cells, as placed | estimates: 22,000 per partition, 14,000 at the top | 9,044 and 16,912 without taps, spares included | the same layout |
-| Spare cells | a few percent of each level's cells | 224 in the partition (2.5%), 352 at the top (2.1%) | the same layout |
+| Spare cells | a few percent of each level's cells | 224 in the partition (2.5%), 14 of them in use by ECO 1; 352 at the top (2.1%) | the same layout |
 | SRAMs | 176 | 22 per partition, 176 | the same layout |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
 
@@ -61,7 +75,26 @@ The cell counts are smaller than the estimates because the logic around the SRAM
 than estimated; the plan (Size and level count) keeps ten levels and adds no logic to reach a
 size.
 
-## Changes from release 1.0
+## Changes in release 1.2
+
+- **Merge.** An action entry of either table with priority 0 gives no hit, and the lookup is
+  merged as if that table had missed. Software that wrote priority 0 to entries in use must move
+  them to priorities 1 to 255. Ports, latency, read-back and the other rules are unchanged.
+- **Layout.** ECO 1 takes a NAND2, NAND2, AOI21, AOI22, NOR2, NOR2 and AO22 from the spare
+  clusters `spare_channel_1_0` (exact table) and `spare_channel_2_0` (range table) of the
+  partition, and routes the 34 nets on their pins again on M2 to M5 (plan, ECO 1; run
+  [cls_pipe_eco1_1](runs/cls_pipe_eco1_1.rst)). The worst path through the new gates keeps
+  +88.8 ps at 769.2 ps, and the partition's worst setup and hold move by 0.2 ps at most.
+- **Views.** The partition's GDS, netlist, SPEF and Liberty views, and the block's GDS and Liberty
+  views, are new and stand in `eco1` folders beside release 1.1's. The abstracts, the constraints
+  and the block's netlist and SPEF are release 1.1's files: the partition's abstract built from
+  the ECO equals release 1.1's (sha256 `871ca608dc8f`).
+- **Sign-off.** Four configurations of their own, `cls_pipe_eco1`, `cls_pipe_eco1_1g3`,
+  `ermera_cls_eco1` and `ermera_cls_eco1_1g3`, include the locked limits of their grade and add a
+  frozen table against release 1.1's routed databases, with goals of no cell added, removed,
+  moved or resized.
+
+## Changes in release 1.1, from release 1.0
 
 - **Clock insertion.** Both levels' clock trees are now built from SLVT buffers. The mean
   insertion from the `clk` pin to the port registers fell from about 495 ps to 417.4 ps at SS
@@ -80,9 +113,24 @@ size.
 
 ## Known weaknesses
 
-- Hold inside the partition is the tightest figure: +4.4 ps at FF alone and +3.8 ps in flat timing,
-  on a scan path into a gated queue word (`res_action[10]` to `u_update.queue[2].word[62]`). It
-  was +9.0 ps in release 1.0.
+- Release 1.2's merge paths keep less margin: the worst path through the new gates has +88.8 ps
+  at 769.2 ps, against +248.6 ps through the hits in release 1.1 (run `cls_pipe_eco1_1`). It is
+  still not the partition's worst path. The spare buffers near the merge were not needed.
+- The frozen check of the top starts from release 1.1's routed `6_final.odb` written out as DEF,
+  because the check reads the start through open OpenROAD, which can't read the layout tool's
+  database schema (review finding E7).
+- CI does not build the ECO layouts, because it routes no level. It runs release 1.2's function
+  checks on the patched copy, and `make signoff` runs everything else. No early sign-off run
+  judges the ECO configurations.
+- Neither sign-off draw of mutants in the ECO configurations fell on the changed merge lines. Nine
+  hand-made copies of the patched RTL, each with one term of the new merge changed, were run
+  through the patched testbench: eight failed, and the ninth (the range side's priority check
+  dropped where exact wins) changes no output ([doc/verification.rst](doc/verification.rst),
+  Release 1.2).
+
+- Hold inside the partition is the tightest figure: +4.6 ps at FF alone and +4.0 ps in flat timing
+  in release 1.2, and +4.4 and +3.8 ps in release 1.1, on a scan path into a gated queue word
+  (`res_action[10]` to `u_update.queue[2].word[62]`). It was +9.0 ps in release 1.0.
 - The port registers still spread by -17.3 to +18.9 ps about their mean at FF (clock stage of run
   `ermera_cls_route_7`), because the stations' delay chains scale from SS to FF differently from
   the partition's tree.
@@ -126,13 +174,17 @@ size.
 | `make bench` | Every testbench run |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), and the project's own checks: scan shift, SLVT share, top floorplan, and at both grades the IR sum, flat timing, port budgets, netlist latency and testbench, then the bus plan, the hand-off views and the integration tables |
+| `make signoff` | Both levels from a clean checkout to GDS, ECO 1 on them, the whole sign-off run of each level at each grade for both releases (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml` and their `_eco1` twins), and the project's own checks on both sets of layouts: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency and testbench, then the bus plan, the hand-off views and the integration tables |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
 | `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
 | `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
 | `make signoff-paths` | The worst setup and hold path of every sign-off run, split into clocks, cells and wires |
 | `make bus-plan`, `make ir-sum`, `make integration-tables` | The bus plan and the integration notes' tables from the routed top, and the two levels' IR drops added |
+| `make eco-cls_pipe`, `make gds-ermera_cls-eco1` | ECO 1 on the routed release 1.1 partition, its final stage and GDS, and the top's GDS with the changed partition |
+| `make eco1-copy`, `make bench-eco1` | The patched copy of the RTL, testbench and model in `build/eco1`, and every testbench run of release 1.2 at both grades |
+| `make eco-timing`, `make eco1-checks` | The merge paths of both releases at both grades, and the project's own checks on the ECO layouts |
+| `make handoff-eco1`, `make handoff-views-eco1` | Release 1.2's hand-off views, read back, and their copies in `views/*/eco1` |
 
 The tests are run by `bash .ci/run`, which calls `make ci`. The testbench's own inputs are in
 [tests/cases](tests/cases), each naming its generator. The project takes no test files from
@@ -146,7 +198,11 @@ signed off.
 
 ## Hand-off
 
-Release 1.1 (commit `d695dff`) replaces release 1.0 (commit `98768ba`). Each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
+Release 1.2 (ECO 1, commit `7755476`) stands beside release 1.1 (commit `d695dff`), which replaced release 1.0
+(commit `98768ba`). Release 1.2's partition GDS, netlist, SPEF and Liberty views and the block's
+GDS and Liberty views are built by `make handoff-eco1` into `build/handoff/*/eco1`, and its
+Liberty views are committed in `views/*/eco1`. Everything else that it hands over is release
+1.1's. For release 1.1, each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
 grades, and for each grade Liberty views at SS, TT and FF and the constraints of the functional
 and shift modes with the grade's period filled in, all built by `make handoff` into
 `build/handoff`. The abstracts, Liberty views and constraints are committed in [views/](views/),
@@ -160,9 +216,10 @@ partition's spine edge, which a script compares with the partition's abstract.
 
 ## RTL freeze
 
-The RTL in `rtl/` is frozen. It changed once after the freeze, in commit `bba2b41`, which
-registers the configuration channel at the top's ports (review finding R13). An RTL change must
-cite a report, a review finding or a failing test.
+The RTL in `rtl/` is frozen as released. It changed once after the freeze, in commit `bba2b41`,
+which registers the configuration channel at the top's ports (review finding R13). Release 1.2's
+change is the patch `eco/eco1_rtl.patch`, applied to a copy. An RTL change must cite a report, a
+review finding or a failing test.
 
 ## Documents
 
