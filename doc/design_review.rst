@@ -350,4 +350,6 @@ covers it. Where the covering run has not been made, the row says so.
      - ``make start-ermera_cls-eco1`` writes that database out as DEF with the layout tool, and
        the top's frozen table starts from it. It differs from the signed-off DEF only in the
        routing blockages of the M6 bands, which the final stage removes.
-     - ``frozen`` passes at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``.
+     - ``frozen`` passes at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``. Tried
+       again in ``release_3``: OpenROAD 26Q2 still refuses the database (schema 0.139 over
+       0.129).

@@ -42,4 +42,4 @@ flat_timing_5,both,flat timing,17.2,0.0,3.8,n/a,n/a,n/a,n/a,"make flat-timing po
 make_signoff_5,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of f22a10d with the locked files beside it, 71 min: SIGNOFF PASS in all four configurations, every own check passed, scan_en timed in the flat shift sessions (+4031.6/+75.6 ps). Layouts, views and figures equal make_signoff_4. Estimates: SRAM model typical only."
 cls_pipe_eco1_1,cls_pipe,ECO route and final,36.2,0.0,4.0,n/a,0,1388.5,9044,"ECO 1 on the rebuilt release 1.1 partition (make eco-cls_pipe): 14 spare gates in spare_channel_1_0 and spare_channel_2_0, 34 nets routed again on M2-M5, router 0 violations, V5 and M6 unchanged. WNS and hold at 769.2 ps on extracted wires (make eco-timing); worst path through the new gates +88.8 ps (+248.6 through the hits before). Four tries on the routing, recorded. Estimates: SRAM model typical only."
 make_signoff_6,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 947aaee with the locked files beside it, 172 min: release 1.1 rebuilt with its released sha256 and ECO 1 applied; SIGNOFF PASS in all eight configurations (released and _eco1 at both grades), lock passing in each; every own check passed on both sets of layouts. Release 1.2 figures: partition +37.7/+4.6 ps, top +16.6/+8.7, flat +17.2/+4.0 at 769.2 ps (WNS and hold here are release 1.1's at 1g3). Frozen: 0 cells added, removed, moved or resized, 34 nets rerouted. Estimates: SRAM model typical only."
-release_3,both,release,16.6,0.0,4.6,n/a,0,2256.0,16912,"Release 1.2 cut from 7755476 in the make_signoff_6 checkout: signoff run --release SIGNOFF PASS for cls_pipe_eco1, cls_pipe_eco1_1g3 (31 passed each), ermera_cls_eco1 and ermera_cls_eco1_1g3 (32 passed each). Release 1.1's cls_pipe, cls_pipe_1g3 and ermera_cls passed the release bars again in the working build; ermera_cls_1g3's were not run again. WNS and hold are release 1.2's at 1g3. Estimates: SRAM model typical only."
+release_3,both,release,16.6,0.0,4.6,n/a,0,2256.0,16912,"Release 1.2 cut from 7755476 in the make_signoff_6 checkout: signoff run --release SIGNOFF PASS for cls_pipe_eco1, cls_pipe_eco1_1g3 (31 passed each), ermera_cls_eco1 and ermera_cls_eco1_1g3 (32 passed each); release 1.1's cls_pipe, cls_pipe_1g3 (30 passed each), ermera_cls and ermera_cls_1g3 (31 passed each) in the same checkout and build at d5037c6, which adds only documents. WNS and hold are release 1.2's at 1g3. Estimates: SRAM model typical only."

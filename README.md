@@ -29,13 +29,12 @@ twins), with the lock check passing in each, and every own check passed on both 
 flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies,
 the IR sums, every instance's latency in RTL and netlist simulation, the scan shift through every
 chain, the bus plan, the hand-off views' read-back checks and the floorplan, spare and threshold
-checks. Release 1.2 is cut from commit `7755476`: `signoff run --release` gave `SIGNOFF PASS` in its four
-configurations there (run `release_3`), and in three of release 1.1's, whose layouts are
-unchanged. Release 1.1 (commit `d695dff`) stays as released.
+checks. Release 1.2 is cut from commit `7755476`: in that same checkout and build,
+`signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
+`7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
+Release 1.1 (commit `d695dff`) stays as released.
 **Open:** no target of the specification and no check of the project is missed, and
-[tb/pending](tb/pending) is empty. The release bars of `ermera_cls_1g3` were not run again for release 1.2 for want of
-time; its layout passed them in release 1.1 (`release_2`) and its sign-off passed in
-`make_signoff_6`. Paths through the SRAMs, power and IR rest on the
+[tb/pending](tb/pending) is empty. Paths through the SRAMs, power and IR rest on the
 SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known
 weaknesses).
 
@@ -118,7 +117,7 @@ size.
   still not the partition's worst path. The spare buffers near the merge were not needed.
 - The frozen check of the top starts from release 1.1's routed `6_final.odb` written out as DEF,
   because the check reads the start through open OpenROAD, which can't read the layout tool's
-  database schema (review finding E7).
+  database schema (review finding E7; tried again in run `release_3`).
 - CI does not build the ECO layouts, because it routes no level. It runs release 1.2's function
   checks on the patched copy, and `make signoff` runs everything else. No early sign-off run
   judges the ECO configurations.
