@@ -30,7 +30,8 @@
       "build/eco1/rtl/ermera_cls.sv",
       "build/eco1/tb/cls_tb_pkg.sv",
       "build/eco1/tb/cls_bench.sv",
-      "build/eco1/tb/ermera_cls_tb.sv"
+      "build/eco1/tb/ermera_cls_tb.sv",
+      "build/eco1/tb/cls_pipe_port_check.sv"
     ],
     "inc": [],
     "data": [
@@ -40,7 +41,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=withdraw +seed=11"
+      "+test=withdraw +seed=11",
+      "+test=rows +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

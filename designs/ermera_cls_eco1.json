@@ -48,7 +48,8 @@
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=vectors +seed=10",
-      "+test=withdraw +seed=11"
+      "+test=withdraw +seed=11",
+      "+test=rows +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -328,8 +328,8 @@ changes of release 1.2 are patches in ``eco/``, which make applies to a copy in 
    * - ``eco/eco1_model.patch``
      - The reference model's merge, 12 more self-test checks, and the vector generator
    * - ``eco/eco1_tb.patch``
-     - The testbench's own lookup, its random stimulus, the vector file that it reads, and the
-       run ``test=withdraw``
+     - The testbench's own lookup, its random stimulus, the vector file that it reads, the runs
+       ``test=withdraw`` and ``test=rows``, and a check of the partition's ports
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +398,42 @@ The run ``test=withdraw`` (seed 11) has three parts:
    live, withdrawn or written again. Every state must be seen on every instance, and no result
    may show an earlier state than the result before it.
 
-The partition's design files add ``test=withdraw`` to its two runs, and the top's add it as the
-eleventh run.
+The run ``test=rows`` (seed 13) was added after seeded draws of the sign-off command's mutants
+check showed mutants that the other runs leave alive (run ``mutant_draws_1``). The released
+testbench places every node at an odd base or at 255 and draws entry indices that are mostly odd,
+so no child pointer or leaf is ever a value with bit 0 clear and one other bit set, and it writes
+and reads the two SRAMs of a level in an order that hides a write reaching the other one. The run
+has four parts:
+
+#. Every SRAM of every level of every instance is written at row 0 and at the eight rows of one
+   bit, each with a word of its own, while no node is in use, and every row is read back. An
+   address bit held at 0 or 1, or a write that also reaches the level's other SRAM, changes a
+   word that is read.
+#. In two phases, each instance gets a trie whose nodes below the root sit at bases of one bit:
+   key j's node at each level is at base 1 << (2 * ((j + level) % 4) + odd), where odd is 0 or 1
+   by phase and instance. Both tables hold live entries at the eight indices of one bit. Each of
+   the four keys ends in the exact entry 1 << (2 * j + odd), which outranks every range entry,
+   so a walk that stops early gives another result. At each of levels 0 to 8 a sibling of the key
+   leaves the path into a slot whose leaf names range entry 1 << ((2 * j + odd + level) % 8).
+   Over the two phases, every bit of a child pointer, of a range leaf and of an exact leaf is
+   the only bit set at every level of every instance. A sibling that leaves at the last level,
+   and keys whose first nibble names no child, must get their port's default, which was written
+   before every other item. Each expected result comes from the testbench's own lookup and from
+   the specification's table written out in the test.
+#. One row of both SRAMs of every level is written with different words, SRAM A first in one row
+   and SRAM B first in the next, with the trie in use, and all four words are read back.
+#. Every port default and every entry of one bit is read back.
+
+``tb/cls_pipe_port_check.sv``, which the patch adds, holds the partition's outputs to the
+partition's interface (interface specification, Partition ports): results and read data are 0
+while their valid is low, and a read response and a credit last one cycle. The partition's design
+files bind it into every ``cls_pipe`` of the testbench, in RTL and in gate-level simulation, and
+a miss stops the run with an error. The top's design files leave it out, because the top's
+mutants check simulates a flattened copy of the top, where no ``cls_pipe`` is left to bind to; the
+top's own ports are checked by the testbench in every run.
+
+The partition's design files add ``test=withdraw`` and ``test=rows`` to its two runs, and the
+top's add them as the eleventh and twelfth runs.
 
 Vectors of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

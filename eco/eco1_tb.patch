@@ -222,7 +222,7 @@
            end
            2: begin
              logic [23:0] action;
-@@ -1928,6 +2001,237 @@
+@@ -1928,6 +2001,399 @@
        wait_keys();
      endtask
  
@@ -457,10 +457,172 @@
 +      status_read(8'h00, 1);
 +    endtask
 +
++    // SRAM rows, node bases and entry indices of one bit
++
++    // Every SRAM of every level written at row 0 and at each row of one bit, with a word of its
++    // own in each, then read back, so that an address bit held at 0 or 1, or a write that
++    // reaches the other SRAM of the level, is seen. No node is in use yet, so every row is free.
++    task check_row_addresses();
++      int requests;
++      requests = 0;
++      for (int n = 0; n < INSTANCES; n++) begin
++        for (int level = 0; level < LEVELS; level++)
++          for (int sram = 0; sram < 2; sram++)
++            for (int row = 0; row < 9; row++)
++              plan_write(n, level, {sram[0], row == 0 ? 8'd0 : 8'd1 << (row - 1)}, random_word());
++        for (int level = 0; level < LEVELS; level++)
++          for (int sram = 0; sram < 2; sram++)
++            for (int row = 0; row < 9; row++) begin
++              plan_read(n, level, {sram[0], row == 0 ? 8'd0 : 8'd1 << (row - 1)});
++              requests += 2;
++            end
++      end
++      send_plans();
++      wait_responses(20000 + 32 * requests);
++    endtask
++
++    // A trie in which key j has its node of each level below the root at base
++    // 1 << (2 * ((j + level) % 4) + odd), where odd is 0 or 1 by phase and instance, so that
++    // over the two phases each bit of a child pointer is, at every level of every instance, the
++    // only bit set. Both tables hold live entries at the eight indices of one bit. Key j ends in
++    // exact entry 1 << (2 * j + odd), so a walk that stops early gives another result. At each
++    // level from 0 to 8 a sibling of key j leaves the path into a slot whose leaf names range
++    // entry 1 << ((2 * j + odd + level) % 8), so that every bit of a leaf is, at every level,
++    // the only bit set; a sibling that leaves at the last level, and keys whose first nibble
++    // names no child, get their port's default. The port defaults are written first, so that
++    // every later write must leave them as they are.
++    function void build_bases_trie(int instance_number, int phase);
++      logic [39:0] key;
++      logic [39:0] sibling;
++      logic [63:0] range_word [8];
++      logic [63:0] exact_word [8];
++      logic [7:0]  parent;
++      logic [7:0]  base;
++      logic [7:0]  chain_base [LEVELS];
++      int          bit_number;
++      int          odd;
++
++      odd = (instance_number + phase) % 2;
++      for (int level = 0; level < LEVELS; level++)
++        for (int row = 0; row < 256; row++) node_used[instance_number][level][row] = 0;
++      for (int table_number = 0; table_number < 2; table_number++) begin
++        action_list[instance_number][table_number].delete();
++        for (int entry = 0; entry < 256; entry++) action_used[instance_number][table_number][entry] = 0;
++      end
++      pool_size[instance_number] = 0;
++      trie_root[instance_number] = 8'(random_word());
++      for (int port = 0; port < PORTS; port++) default_image[instance_number][port] = 24'(random_word());
++      write_defaults(instance_number);
++      init_node(instance_number, 0, trie_root[instance_number]);
++
++      for (int k = 0; k < 8; k++) begin
++        range_word[k] = random_word();
++        range_word[k][31:24] = 8'(1 + random_below(127));
++        exact_word[k] = random_word();
++        exact_word[k][31:24] = 8'(128 + random_below(128));
++        put_action(instance_number, 0, 8'd1 << k, range_word[k]);
++        put_action(instance_number, 1, 8'd1 << k, exact_word[k]);
++      end
++
++      for (int j = 0; j < 4; j++) begin
++        key = 40'(random_word());
++        key[39:36] = 4'(j);
++        parent = trie_root[instance_number];
++        chain_base[0] = parent;
++        for (int level = 1; level < LEVELS; level++) begin
++          base = 8'd1 << (2 * ((j + level) % 4) + odd);
++          if (node_used[instance_number][level][base]) fail($sformatf("rows: base %0d used twice", base));
++          init_node(instance_number, level, base);
++          set_child(instance_number, level - 1, parent, nibble(key, level - 1), base);
++          chain_base[level] = base;
++          parent = base;
++        end
++        bit_number = 2 * j + odd;
++        set_leaf(instance_number, LEVELS - 1, parent, nibble(key, LEVELS - 1), 8'd1 << bit_number);
++        expect_key(instance_number, key, merge_expected(instance_number, key, 0, 64'd0, 1,
++                                                        exact_word[bit_number]));
++        sibling = key ^ 40'h1;
++        expect_key(instance_number, sibling, merge_expected(instance_number, sibling, 0, 64'd0, 0, 64'd0));
++        for (int level = 0; level < LEVELS - 1; level++) begin
++          bit_number = (2 * j + odd + level) % 8;
++          sibling = key ^ ((level == 0 ? 40'h8 : 40'h4) << (36 - 4 * level));
++          set_leaf(instance_number, level, chain_base[level], nibble(sibling, level), 8'd1 << bit_number);
++          expect_key(instance_number, sibling, merge_expected(instance_number, sibling, 1,
++                                                              range_word[bit_number], 0, 64'd0));
++        end
++      end
++      for (int first = 4; first < 16; first++) begin
++        if (first >= 8 && first < 12) continue;
++        key = 40'(random_word());
++        key[39:36] = 4'(first);
++        expect_key(instance_number, key, merge_expected(instance_number, key, 0, 64'd0, 0, 64'd0));
++      end
++
++      write_root(instance_number, 1);
++    endfunction
++
++    // One row of both SRAMs of every level written with different words, SRAM A first in one
++    // row and SRAM B first in the next, then read back, while the trie is in use
++    task check_rows_both_sides();
++      int requests;
++      requests = 0;
++      for (int n = 0; n < INSTANCES; n++)
++        for (int level = 0; level < LEVELS; level++) begin
++          logic [7:0]  row [2];
++          logic [63:0] word;
++          for (int copy = 0; copy < 2; copy++) begin
++            row[copy] = spare_row(n, level, copy);
++            if (row[copy] == 0) fail($sformatf("rows: no spare row on level %0d of instance %0d", level, n));
++          end
++          word = random_word();
++          plan_write(n, level, {1'b0, row[0]}, word);
++          plan_write(n, level, {1'b1, row[0]}, ~word);
++          word = random_word();
++          plan_write(n, level, {1'b1, row[1]}, word);
++          plan_write(n, level, {1'b0, row[1]}, ~word);
++          for (int copy = 0; copy < 2; copy++)
++            for (int sram = 0; sram < 2; sram++) plan_read(n, level, {sram[0], row[copy]});
++          requests += 8;
++        end
++      send_plans();
++      wait_responses(20000 + 32 * requests);
++    endtask
++
++    task test_rows();
++      note("rows: row 0 and the rows of one bit of every SRAM of every instance");
++      check_row_addresses();
++
++      for (int phase = 0; phase < 2; phase++) begin
++        note($sformatf("rows: nodes, leaves and entries at values of one bit on every level, phase %0d", phase));
++        for (int n = 0; n < INSTANCES; n++) build_bases_trie(n, phase);
++        send_plans();
++        drain();
++        keys_all(KEYS_VECTORS);
++        wait_vector_keys();
++        keys_all(KEYS_OFF);
++        wait_keys();
++      end
++
++      note("rows: different words in one row of both SRAMs of every level, in both orders");
++      check_rows_both_sides();
++
++      note("rows: read-back of every port default and of the entries of one bit");
++      for (int n = 0; n < INSTANCES; n++) begin
++        for (int port = 0; port < PORTS; port++) plan_read(n, TARGET_DEFAULT, 9'(port));
++        for (int k = 0; k < 8; k++)
++          for (int table_number = 0; table_number < 2; table_number++)
++            plan_read(n, TARGET_RANGE + table_number, {1'b0, 8'd1 << k});
++      end
++      send_plans();
++      wait_responses(20000 + 32 * INSTANCES * (PORTS + 16));
++      drain();
++      status_read(8'h00, 1);
++    endtask
++
      // End of a run
  
      function void finish_run();
-@@ -1943,6 +2247,8 @@
+@@ -1943,6 +2409,8 @@
        end
        $display("run %s: %0d edges, %0d results, %0d responses, %0d mismatches", test_name,
                 edge_number, results_seen, responses_seen, errors);
@@ -469,7 +631,7 @@
        if (errors == 0 && results_seen > 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -1988,7 +2294,14 @@
+@@ -1988,7 +2456,14 @@
          clear_instance(n);
          for (int level = 0; level < LEVELS; level++)
            for (int base = 0; base < 256; base++) node_used[n][level][base] = 0;
@@ -484,11 +646,56 @@
        model_overflow = 0;
        keys_after_reset = 0;
        post_reset_keys = 0;
-@@ -2067,6 +2380,7 @@
+@@ -2067,6 +2542,8 @@
          "stall":    test_stall();
          "reset":    test_reset();
          "vectors":  test_vectors();
 +        "withdraw": test_withdraw();
++        "rows":     test_rows();
          "smoke":    test_smoke();
          default:    fail($sformatf("unknown test %s", test_name));
        endcase
+--- /dev/null
++++ b/tb/cls_pipe_port_check.sv
+@@ -0,0 +1,41 @@
++// Partition ports held to the partition's interface (interface specification, Partition ports):
++// results and read data are 0 while their valid is low, and a read response and a credit last
++// one cycle. The partition's configurations bind it into every cls_pipe of the testbench, in the
++// RTL and in the netlist. Its checks start once rst_n has been low at three edges, by when the
++// partition's registered reset has acted. A miss stops the run with an error.
++
++module cls_pipe_port_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        res_valid,
++  input logic [11:0] res_tag,
++  input logic [23:0] res_action,
++  input logic [1:0]  res_kind,
++  input logic        cfg_credit,
++  input logic        cfg_rsp_valid,
++  input logic [63:0] cfg_rsp_data
++);
++
++  int low_edges = 0;
++  bit rsp_before = 1'b0;
++  bit credit_before = 1'b0;
++
++  always @(posedge clk) begin
++    if (low_edges >= 3) begin
++      if (res_valid !== 1'b1 && {res_tag, res_action, res_kind} !== 38'd0)
++        $error("%m: result word %h while res_valid is %b", {res_tag, res_action, res_kind}, res_valid);
++      if (cfg_rsp_valid !== 1'b1 && cfg_rsp_data !== 64'd0)
++        $error("%m: cfg_rsp_data %h while cfg_rsp_valid is %b", cfg_rsp_data, cfg_rsp_valid);
++      if (cfg_rsp_valid === 1'b1 && rsp_before)
++        $error("%m: cfg_rsp_valid high in two cycles in a row");
++      if (cfg_credit === 1'b1 && credit_before)
++        $error("%m: cfg_credit high in two cycles in a row");
++    end
++    rsp_before = cfg_rsp_valid === 1'b1;
++    credit_before = cfg_credit === 1'b1;
++    if (rst_n === 1'b0 && low_edges < 3) low_edges++;
++  end
++
++endmodule
++
++bind cls_pipe cls_pipe_port_check u_port_check (.*);

@@ -33,10 +33,12 @@ checks. Release 1.2 is cut from commit `7755476`: in that same checkout and buil
 `signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
 `7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
 Release 1.1 (commit `d695dff`) stays as released.
-**Open:** no target of the specification and no check of the project is missed, and
-[tb/pending](tb/pending) is empty. Paths through the SRAMs, power and IR rest on the
-SRAM's typical-only view, and the DRC deck judges a sample of windows at each level (see Known
-weaknesses).
+**Open:** no target of the specification and no check of the project is missed. Seeded draws of
+the mutants check found mutants that the locked testbench of release 1.1 leaves alive; release
+1.2's testbench patch catches them, but one, in the configuration decoder, survives both and is
+not analysed. The three rows stand in [tb/pending](tb/pending). Paths through the SRAMs, power and
+IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of windows at each level
+(see Known weaknesses).
 
 ## Targets and results
 
@@ -154,8 +156,16 @@ size.
   `scan_en` net itself is timed only at the end of each flat shift session, with its case value
   taken off (run `flat_timing_5`: +4,031.6 ps setup, +75.6 ps hold). Repair built it as a chain of
   about 30 buffers, 2.8 ns long at SS, which serves the 10 ns shift clock only.
-- The partition keeps one surviving mutant, an inverted clock on one port default's clock gate,
-  which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
+- The partition keeps one surviving mutant in the default draw, an inverted clock on one port
+  default's clock gate, which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
+- Seeded draws of the mutants check (run [mutant_draws_1](runs/mutant_draws_1.rst), seeds 2 to 7
+  at the partition and 2 and 3 at the top) found mutants that the testbench left alive. Six could
+  be seen by a test, and release 1.2's testbench patch now catches them with the run `test=rows`
+  and a check of the partition's ports. The released testbench is locked and still misses them
+  ([tb/pending](tb/pending)). Of the rest, twelve are clock gates loading half a cycle early,
+  pipeline valids without a reset, decoders of requests that can't reach them, and extra holds of
+  the configuration input, which no port shows, by reading of the RTL rather than by proof; one,
+  in the decoder's hold after a write to an instance without a credit, is not analysed and open.
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
   constraints.
 - The clock stage's own `port clocks` line counts the port registers within four cells of a port,
