@@ -136,6 +136,30 @@ eco1-latency-%: eco1-copy
 	  LATENCY_DIR=$(ECO1_CHECKS)/netlist_sim LATENCY_TOP_NETLIST=$(ECO1_TOP_VERILOG) \
 	  LATENCY_PIPE_NETLIST=$(ECO1_PIPE_VERILOG) LATENCY_TESTS="$(ECO1_LATENCY_TESTS)"
 
+# Extra DRC draws of the ECO's partition, and the part of the ECO's new wire that
+# the windows of every draw judge (run drc_draws_2). Each draw is a sign-off DRC
+# run of its own with another seed; the default draw is that of the partition's
+# sign-off run, which must exist. This is a measurement, not a check of make
+# signoff.
+ECO1_DRC_SEEDS ?= 10 11 12 13 14 15
+ECO1_DRC_JOBS ?= 3
+ECO1_DRC_DIR = $(ECO1_CHECKS)/drc_draws
+ECO1_DRC_DEFAULT ?= $(BUILD)/signoff_cls_pipe_eco1
+
+.PHONY: eco1-drc-draws
+
+eco1-drc-draws:
+	@$(call eco1_inputs,eco1-drc-draws,$(PIPE_FINAL).def $(ECO1_PIPE_DEF) $(ECO1_DRC_DEFAULT)/drc/window0.gds)
+	@mkdir -p $(ECO1_DRC_DIR)
+	@for seed in $(ECO1_DRC_SEEDS); do \
+	  signoff run signoff/cls_pipe_eco1.toml -j $(ECO1_DRC_JOBS) -D build_dir=$(BUILD) --only drc --seed $$seed \
+	    --out $(ECO1_DRC_DIR)/seed$$seed > $(ECO1_DRC_DIR)/seed$$seed.log 2>&1; \
+	  grep -q '^PASS  drc' $(ECO1_DRC_DIR)/seed$$seed.log || { cat $(ECO1_DRC_DIR)/seed$$seed.log; exit 1; }; \
+	  grep '^PASS  drc' $(ECO1_DRC_DIR)/seed$$seed.log | sed "s/^/eco1-drc-draws: seed $$seed: /"; \
+	done
+	@$(PYTHON) scripts/drc_window_cover.py $(PIPE_FINAL).def $(ECO1_PIPE_DEF) $(ECO1_DRC_DEFAULT) \
+	  $(foreach seed,$(ECO1_DRC_SEEDS),$(ECO1_DRC_DIR)/seed$(seed))
+
 # See the checks' own logic fail on bad inputs
 # Each case must fail and print the fault that was planted.
 ECO1_BAD = $(ECO1_CHECKS)/bad

@@ -293,3 +293,13 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
        and the timed pin count lowered to 19,000 in the SS one
      - ``FAIL 1g3 shift fast: no timing of scan_en`` and ``FAIL 1g3 shift slow: scan_en reaches 19000
        of 19535 scan enable pins as a timed path``
+   * - DRC window cover (``scripts/drc_window_cover.py``, ``make eco1-drc-draws``)
+     - The released partition DEF given as start and result; a missing result DEF; a draw folder
+       with no windows; an ECO wire with a token ``~~`` after its last point; a result DEF cut off
+       inside its nets
+     - ``no net differs between the two DEF files``, ``no such file``, ``no window*.gds``,
+       ``token '~~' not read`` and ``no complete NETS section``, each with exit 1
+   * - Partition port check (``tb/cls_pipe_port_check.sv`` of release 1.2's testbench patch)
+     - The patched RTL with the read response register loading while the response is not valid
+     - All four runs of ``designs/cls_pipe_eco1.json`` stop with ``cfg_rsp_data 00000000000001ff
+       while cfg_rsp_valid is 0`` at ``u_pipe0``
