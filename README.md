@@ -173,7 +173,10 @@ size.
   The trunk report and the sign-off port skew check cover all 868.
 - The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
   3,136 at the top in each draw. Five draws of the partition and two of the top, all clean, cover
-  about 135 and 960 windows (run `drc_draws_1`). The rest were not checked.
+  about 135 and 960 windows (run `drc_draws_1`). The rest were not checked. On the ECO's
+  partition the default draw judged 345 of the 653 um of wire that the ECO added; with six more
+  draws, all clean, 581 um on all 34 rerouted nets (run [drc_draws_2](runs/drc_draws_2.rst)).
+  The other 72 um were not checked by the deck.
 
 ## Using it
 
@@ -193,6 +196,7 @@ size.
 | `make eco-cls_pipe`, `make gds-ermera_cls-eco1` | ECO 1 on the routed release 1.1 partition, its final stage and GDS, and the top's GDS with the changed partition |
 | `make eco1-copy`, `make bench-eco1` | The patched copy of the RTL, testbench and model in `build/eco1`, and every testbench run of release 1.2 at both grades |
 | `make eco-timing`, `make eco1-checks` | The merge paths of both releases at both grades, and the project's own checks on the ECO layouts |
+| `make eco1-drc-draws` | More DRC draws of the ECO partition, and how much of the ECO's new wire their windows judge (not in `make signoff`) |
 | `make handoff-eco1`, `make handoff-views-eco1` | Release 1.2's hand-off views, read back, and their copies in `views/*/eco1` |
 
 The tests are run by `bash .ci/run`, which calls `make ci`. The testbench's own inputs are in
