@@ -30,8 +30,7 @@
       "build/eco1/rtl/ermera_cls.sv",
       "build/eco1/tb/cls_tb_pkg.sv",
       "build/eco1/tb/cls_bench.sv",
-      "build/eco1/tb/ermera_cls_tb.sv",
-      "build/eco1/tb/cls_pipe_port_check.sv"
+      "build/eco1/tb/ermera_cls_tb.sv"
     ],
     "inc": [],
     "data": [

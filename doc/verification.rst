@@ -426,11 +426,13 @@ has four parts:
 
 ``tb/cls_pipe_port_check.sv``, which the patch adds, holds the partition's outputs to the
 partition's interface (interface specification, Partition ports): results and read data are 0
-while their valid is low, and a read response and a credit last one cycle. The partition's design
-files bind it into every ``cls_pipe`` of the testbench, in RTL and in gate-level simulation, and
-a miss stops the run with an error. The top's design files leave it out, because the top's
-mutants check simulates a flattened copy of the top, where no ``cls_pipe`` is left to bind to; the
-top's own ports are checked by the testbench in every run.
+while their valid is low, and a read response and a credit last one cycle. ``make
+bench-eco1-ports`` binds it into every ``cls_pipe`` of the testbench and runs the partition's
+four runs at both grades; a miss stops the run with an error. It is not in the design files,
+because the sign-off command's bench may not reach inside the design under test, and a bind into
+``cls_pipe`` or into the top above it fails its design check (``bench/inside``). So the sign-off
+command's mutants check does not see it. The top's own ports are checked by the testbench in
+every run. ``make signoff`` and ``make ci`` run ``make bench-eco1-ports``.
 
 The partition's design files add ``test=withdraw`` and ``test=rows`` to its two runs, and the
 top's add them as the eleventh and twelfth runs.

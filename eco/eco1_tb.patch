@@ -657,12 +657,13 @@
        endcase
 --- /dev/null
 +++ b/tb/cls_pipe_port_check.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,42 @@
 +// Partition ports held to the partition's interface (interface specification, Partition ports):
 +// results and read data are 0 while their valid is low, and a read response and a credit last
-+// one cycle. The partition's configurations bind it into every cls_pipe of the testbench, in the
-+// RTL and in the netlist. Its checks start once rst_n has been low at three edges, by when the
-+// partition's registered reset has acted. A miss stops the run with an error.
++// one cycle. make bench-eco1-ports binds it into every cls_pipe of the testbench and runs the
++// partition's runs. The sign-off command's bench may not reach inside the design under test, so
++// the check is not in the design files. Its checks start once rst_n has been low at three edges,
++// by when the partition's registered reset has acted. A miss stops the run with an error.
 +
 +module cls_pipe_port_check (
 +  input logic        clk,

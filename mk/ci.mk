@@ -19,6 +19,7 @@ ci-function: eco1-vectors
 	  --out $(CI_DIR)/function_cls_pipe_eco1
 	signoff run signoff/ermera_cls_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(CI_DIR)/function_ermera_cls_eco1
+	$(MAKE) --no-print-directory bench-eco1-ports
 
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls
@@ -92,7 +93,7 @@ signoff: views-cls_pipe
 	$(MAKE) --no-print-directory latency-netlist
 	$(MAKE) --no-print-directory bench-grades
 	$(MAKE) --no-print-directory bus-plan
-	$(MAKE) --no-print-directory eco-timing eco1-checks bench-eco1 bench-eco1-negative
+	$(MAKE) --no-print-directory eco-timing eco1-checks bench-eco1 bench-eco1-ports bench-eco1-negative
 	$(MAKE) --no-print-directory handoff integration-tables
 	$(MAKE) --no-print-directory handoff-eco1
 

@@ -78,6 +78,34 @@ bench-eco1: eco1-copy
 	done; \
 	test -z "$$failed" || { echo "bench-eco1: failed in$$failed"; exit 1; }
 
+# The partition's runs with the port check of the patched testbench bound into
+# every cls_pipe (tb/cls_pipe_port_check.sv of the copy). The sign-off command's
+# bench may not reach inside the design under test, so the check runs here, on a
+# design file written into the build folder from the partition's ones, which
+# adds it to the bench's files. ECO1_PORTS_RTL names another RTL folder, as for
+# the negative run below.
+ECO1_PORTS_DIR = $(ECO1_DIR)/ports
+ECO1_PORTS_RTL ?= $(ECO1_DIR)/rtl
+ECO1_PORTS_DESIGNS = designs/cls_pipe_eco1.json designs/cls_pipe_eco1_1g3.json
+
+.PHONY: bench-eco1-ports
+
+bench-eco1-ports: eco1-copy
+	@test -s $(ECO1_DIR)/tb/cls_pipe_port_check.sv || { echo "bench-eco1-ports: no port check in $(ECO1_DIR)/tb"; exit 1; }
+	@mkdir -p $(ECO1_PORTS_DIR)
+	@failed=""; \
+	for design in $(ECO1_PORTS_DESIGNS); do \
+	  name=$$(basename $$design .json)_ports; \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [f.replace("$(ECO1_DIR)/rtl/", sys.argv[3].rstrip("/") + "/") for f in d["files"]]; \
+	    d["bench"]["files"].append("$(ECO1_DIR)/tb/cls_pipe_port_check.sv"); \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $$design $(ECO1_PORTS_DIR)/$$name.json $(ECO1_PORTS_RTL) || exit 1; \
+	  $(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO1_PORTS_DIR)/$$name.json BENCH_DIR=$(ECO1_PORTS_DIR) \
+	    || failed="$$failed $$design"; \
+	done; \
+	test -z "$$failed" || { echo "bench-eco1-ports: failed in$$failed"; exit 1; }; \
+	echo "bench-eco1-ports: every partition run passes with the port check"
+
 # The patched testbench on release 1.1's RTL must fail, or it does not see the
 # new merge. The bench target's own verdict is inverted here.
 ECO1_NEGATIVE_DIR = $(ECO1_DIR)/negative

@@ -12,14 +12,15 @@ and on release 1.2's patched copy, each in a folder of its own:
 
 The released configurations ran from a clean checkout of commit ``d5037c6`` (the locked
 testbench). The ECO configurations ran twice: first with the testbench patch of release 1.2 as
-cut (commit ``7755476``), then with the patch that adds the run ``test=rows`` and the partition's
-port check (verification plan, Release 1.2). The RTL, and so every draw, is the same in both.
+cut (commit ``7755476``), then with the patch that adds the run ``test=rows`` (verification plan,
+Release 1.2). The RTL, and so every draw, is the same in both.
 
 Survivors
 ---------
 
-"Before" is the testbench patch of release 1.2 as cut, "after" the patch with ``test=rows`` and
-the port check. A control mutant is marked (c). Lines are those of the patched copy; in release
+"Before" is the testbench patch of release 1.2 as cut, "after" the patch with ``test=rows``. The
+"after" runs were made with the partition's port check in the bench; a second set of runs
+without it gave the same survivors apart from 109 (see below). A control mutant is marked (c). Lines are those of the patched copy; in release
 1.1's RTL the same logic is two lines higher in ``cls_pipe.sv``.
 
 .. list-table::
@@ -93,7 +94,7 @@ the port check. A control mutant is marked (c). Lines are those of the patched c
      - 109 (c): the read response register's enable loads when the response is not valid, so the
        read data stays one cycle after ``cfg_rsp_valid`` falls
      - survives
-     - caught
+     - survives (F)
    * - ``ermera_cls_eco1``
      - seed 2
      - 17: bit 2 of ``u_pipe1``'s level-9 leaf held at 0 in the exact fetch test
@@ -163,6 +164,11 @@ decoder is not target 13's.
 ``cfg_in_ready`` be low in any cycle, and the sender holds each beat until it is taken, so only
 throughput changes.
 
+(F) Only the partition's ports show it: the station above ORs the partitions' read data, and only
+one read is in flight. The port check of ``make bench-eco1-ports`` catches it, but the sign-off
+command's bench may not reach inside the design under test, so its mutants check can't hold the
+port check (verification plan, Release 1.2). It is open in ``tb/pending``.
+
 (E) Not analysed. It stops the decoder holding the beat after a write's data beat for an instance
 with no credit, which could let a header be taken while that write waits. No run sends a header
 right behind the data beat of a write to a starved instance. It is open in ``tb/pending``.
@@ -191,8 +197,9 @@ on the partition's design file pointed at the copy (its 4 runs):
    * - Bit 3 left out of level 5's range leaf test
      - top: rows
    * - Read response register loaded when the response is not valid (109)
-     - partition: all 4, at the port check (``cfg_rsp_data 00000000000001ff while cfg_rsp_valid
-       is 0``); top: all 12
+     - with the port check (``make bench-eco1-ports ECO1_PORTS_RTL=FOLDER``): all 4 at both
+       grades (``cfg_rsp_data 00000000000001ff while cfg_rsp_valid is 0`` at ``u_pipe0``);
+       without it, none of the partition's 4 runs or the top's 12
    * - Port-default write enable without its target test (95)
      - none, as (C) gives
 

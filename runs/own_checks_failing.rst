@@ -299,7 +299,9 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
        inside its nets
      - ``no net differs between the two DEF files``, ``no such file``, ``no window*.gds``,
        ``token '~~' not read`` and ``no complete NETS section``, each with exit 1
-   * - Partition port check (``tb/cls_pipe_port_check.sv`` of release 1.2's testbench patch)
+   * - Partition port check (``make bench-eco1-ports``, ``tb/cls_pipe_port_check.sv`` of release
+       1.2's testbench patch)
      - The patched RTL with the read response register loading while the response is not valid
-     - All four runs of ``designs/cls_pipe_eco1.json`` stop with ``cfg_rsp_data 00000000000001ff
-       while cfg_rsp_valid is 0`` at ``u_pipe0``
+       (``ECO1_PORTS_RTL=FOLDER``)
+     - All four runs at both grades stop with ``cfg_rsp_data 00000000000001ff while
+       cfg_rsp_valid is 0`` at ``u_pipe0``, and the target fails
