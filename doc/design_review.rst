@@ -6,7 +6,8 @@ afterwards (R8 to R11), and the signed-off top was read again as its block owner
 accepting it (R12 to R17). Release 1.0 was then read again (R18 to R20), its layouts were timed at
 the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was reviewed before work on
 it (G1 to G5). The plan of ECO 1 (release 1.2) was reviewed before work on it (E1 to E4), and the
-serious problems that the ECO met on the way are entered as E5 to E7. Each finding gives the failing case, its severity, the fix and the test or run that
+serious problems that the ECO met on the way are entered as E5 to E7. After release 1.2 was cut,
+seeded draws of the mutants check were read (R22 and R23). Each finding gives the failing case, its severity, the fix and the test or run that
 covers it. Where the covering run has not been made, the row says so.
 
 .. list-table::
@@ -353,3 +354,27 @@ covers it. Where the covering run has not been made, the row says so.
      - ``frozen`` passes at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``. Tried
        again in ``release_3``: OpenROAD 26Q2 still refuses the database (schema 0.139 over
        0.129).
+   * - R22
+     - The testbench leaves alive mutants that drop one bit of a child pointer's or a leaf's zero
+       test, hold a row address bit of one SRAM, or let a request to SRAM B enable SRAM A. Its
+       tries place nodes only at odd bases and 255 and draw random entry indices, so a value with
+       one bit set seldom occurs, and it writes the two SRAMs of a level in an order that hides
+       the second case.
+     - Minor
+     - Release 1.2's testbench patch adds ``test=rows``: every SRAM row 0 and row of one bit
+       written and read, nodes, leaves and entries at values of one bit at every level of every
+       instance, both SRAMs of a level written in both orders. The locked testbench of release
+       1.1 can't take it, so the released configurations' misses stand in ``tb/pending``.
+     - ``mutant_draws_1``: five survivors of the ECO configurations' seeded draws caught, and
+       five hand-made copies of the RTL each failing ``test=rows``.
+   * - R23
+     - The partition's own port rules (read data and results 0 while their valid is low,
+       responses and credits of one cycle) are checked by no run: the top ORs the partitions'
+       read data, so a partition that holds its read data one cycle too long passes every run.
+     - Minor
+     - ``make bench-eco1-ports`` binds a port check into every ``cls_pipe`` and runs the
+       partition's runs at both grades, in ``make signoff`` and ``make ci``. The sign-off bench
+       may not reach inside the design under test, so the sign-off mutants check still counts
+       the mutant as a survivor (``tb/pending``).
+     - ``mutant_draws_1``: control mutant 109 of seed 7 fails all four runs at both grades with
+       the port check, and none without it.
