@@ -7,7 +7,7 @@ accepting it (R12 to R17). Release 1.0 was then read again (R18 to R20), its lay
 the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was reviewed before work on
 it (G1 to G5). The plan of ECO 1 (release 1.2) was reviewed before work on it (E1 to E4), and the
 serious problems that the ECO met on the way are entered as E5 to E7. After release 1.2 was cut,
-seeded draws of the mutants check were read (R22 and R23). Each finding gives the failing case, its severity, the fix and the test or run that
+seeded draws of the mutants check were read (R22 to R24). Each finding gives the failing case, its severity, the fix and the test or run that
 covers it. Where the covering run has not been made, the row says so.
 
 .. list-table::
@@ -378,3 +378,14 @@ covers it. Where the covering run has not been made, the row says so.
        the mutant as a survivor (``tb/pending``).
      - ``mutant_draws_1``: control mutant 109 of seed 7 fails all four runs at both grades with
        the port check, and none without it.
+   * - R24
+     - With the decoder's hold after the data beat of a write to an instance without a credit
+       dropped, a status read right behind that beat is answered while the write waits, where
+       the specification has every other packet wait. The stall test sends the next packet at
+       once behind the header, whose own hold covers it, so no run sees the case.
+     - Minor
+     - Release 1.2's testbench patch adds a last part to ``test=stall``: the fifth write's data
+       beat four cycles after its header, with a status read right behind it, which must not be
+       answered for 200 cycles. The released testbench can't take it (``tb/pending``).
+     - ``mutant_draws_1``: the top's seed 3 mutant 18 caught; a copy of the RTL without the hold
+       fails ``test=stall`` alone.

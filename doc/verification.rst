@@ -329,7 +329,8 @@ changes of release 1.2 are patches in ``eco/``, which make applies to a copy in 
      - The reference model's merge, 12 more self-test checks, and the vector generator
    * - ``eco/eco1_tb.patch``
      - The testbench's own lookup, its random stimulus, the vector file that it reads, the runs
-       ``test=withdraw`` and ``test=rows``, and a check of the partition's ports
+       ``test=withdraw`` and ``test=rows``, a last part of ``test=stall``, and a check of the
+       partition's ports
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +435,15 @@ because the sign-off command's bench may not reach inside the design under test,
 command's mutants check does not see it. The top's own ports are checked by the testbench in
 every run. ``make signoff`` and ``make ci`` run ``make bench-eco1-ports``.
 
+``test=stall`` gains a last part, for a survivor of the same draws in the configuration
+decoder. Instance 6 is starved again with four writes, and a fifth write's header is sent alone;
+four cycles later its data beat and a status read go out back to back. The status read must not be
+answered in the next 200 cycles, while the write waits for a credit, since packets for every
+other instance wait too (interface specification, Configuration ports). It is answered once the
+keys are released.
+
 The partition's design files add ``test=withdraw`` and ``test=rows`` to its two runs, and the
-top's add them as the eleventh and twelfth runs.
+top's add them as the eleventh and twelfth runs, which is the sign-off command's limit of twelve.
 
 Vectors of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

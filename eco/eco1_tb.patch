@@ -222,7 +222,39 @@
            end
            2: begin
              logic [23:0] action;
-@@ -1928,6 +2001,399 @@
+@@ -1839,6 +1912,31 @@
+       wait_responses();
+       drain();
+       status_read(8'h00, 1);
++
++      // A packet right behind the data beat of a write to an instance without a credit waits
++      // with the sender until that write has gone (interface specification, Configuration
++      // ports): a status read there must not be answered while the write waits
++      note("stall: a status read right behind a fifth write to a starved instance");
++      key_mode[6] = KEYS_FULL;
++      cycles(8);
++      for (int count = 0; count < QUEUE_DEPTH; count++) send_write(6, TARGET_RANGE, 9'h100, 64'(count + 16'hBB00));
++      wait_until_sent();
++      for (int n = 0; n < INSTANCES; n++) credit_care[n] = 0;
++      status_flags = 8'h00;
++      // the write's header first, then, a few cycles later, its data beat and the read at once
++      send_beat(make_header(0, 6, TARGET_RANGE, 9'h100, identifier()), 1);
++      wait_until_sent();
++      cycles(4);
++      send_beat(64'hBB04, 0);
++      send_read(0, TARGET_STATUS, 9'd0);
++      start = responses_seen;
++      cycles(200);
++      if (responses_seen != start)
++        fail("the status read behind a write to a starved instance was answered while the write waited");
++      key_mode[6] = KEYS_RANDOM;
++      wait_responses();
++      drain();
++      status_read(8'h00, 1);
+       keys_all(KEYS_OFF);
+       wait_keys();
+     endtask
+@@ -1928,6 +2026,399 @@
        wait_keys();
      endtask
  
@@ -622,7 +654,7 @@
      // End of a run
  
      function void finish_run();
-@@ -1943,6 +2409,8 @@
+@@ -1943,6 +2434,8 @@
        end
        $display("run %s: %0d edges, %0d results, %0d responses, %0d mismatches", test_name,
                 edge_number, results_seen, responses_seen, errors);
@@ -631,7 +663,7 @@
        if (errors == 0 && results_seen > 0) begin
          $display("BENCH PASS");
        end else begin
-@@ -1988,7 +2456,14 @@
+@@ -1988,7 +2481,14 @@
          clear_instance(n);
          for (int level = 0; level < LEVELS; level++)
            for (int base = 0; base < 256; base++) node_used[n][level][base] = 0;
@@ -646,7 +678,7 @@
        model_overflow = 0;
        keys_after_reset = 0;
        post_reset_keys = 0;
-@@ -2067,6 +2542,8 @@
+@@ -2067,6 +2567,8 @@
          "stall":    test_stall();
          "reset":    test_reset();
          "vectors":  test_vectors();

@@ -12,15 +12,16 @@ and on release 1.2's patched copy, each in a folder of its own:
 
 The released configurations ran from a clean checkout of commit ``d5037c6`` (the locked
 testbench). The ECO configurations ran twice: first with the testbench patch of release 1.2 as
-cut (commit ``7755476``), then with the patch that adds the run ``test=rows`` (verification plan,
-Release 1.2). The RTL, and so every draw, is the same in both.
+cut (commit ``7755476``), then with the patch that adds the run ``test=rows`` and a last part of
+``test=stall`` (verification plan, Release 1.2). The RTL, and so every draw, is the same in both.
 
 Survivors
 ---------
 
-"Before" is the testbench patch of release 1.2 as cut, "after" the patch with ``test=rows``. The
-"after" runs were made with the partition's port check in the bench; a second set of runs
-without it gave the same survivors apart from 109 (see below). A control mutant is marked (c). Lines are those of the patched copy; in release
+"Before" is the testbench patch of release 1.2 as cut, "after" the patch with ``test=rows`` and
+the new part of ``test=stall``. The partition's "after" runs were made once with its port check
+in the bench and once without it, with the same survivors apart from 109 (see below); the top's
+seed 3 was run again with the new part of ``test=stall``. A control mutant is marked (c). Lines are those of the patched copy; in release
 1.1's RTL the same logic is two lines higher in ``cls_pipe.sv``.
 
 .. list-table::
@@ -110,7 +111,7 @@ without it gave the same survivors apart from 109 (see below). A control mutant 
      - seed 3
      - 18: ``header_status`` held at 1 in ``!header_status`` of ``write_held``
      - survives
-     - survives (E)
+     - caught (E)
    * - ``ermera_cls_eco1``
      - seed 3
      - 2: bit 2 of the target held at 1 in one of ``u_pipe3``'s target decoders
@@ -169,9 +170,14 @@ one read is in flight. The port check of ``make bench-eco1-ports`` catches it, b
 command's bench may not reach inside the design under test, so its mutants check can't hold the
 port check (verification plan, Release 1.2). It is open in ``tb/pending``.
 
-(E) Not analysed. It stops the decoder holding the beat after a write's data beat for an instance
-with no credit, which could let a header be taken while that write waits. No run sends a header
-right behind the data beat of a write to a starved instance. It is open in ``tb/pending``.
+(E) It stops the decoder holding the beat after a write's data beat for an instance with no
+credit. When that data beat comes some cycles after its header, the next beat is then taken, and a
+status read there is answered while the write waits, where the specification has every other
+packet wait. The released stall test sends the next packet at once behind the header, where the
+header's own hold already covers it. The last part of ``test=stall`` sends the data beat four
+cycles after the header with a status read right behind it, and fails on the mutant (``the status
+read behind a write to a starved instance was answered while the write waited``); the unchanged
+RTL passes.
 
 Tests that catch them
 ---------------------
@@ -200,6 +206,8 @@ on the partition's design file pointed at the copy (its 4 runs):
      - with the port check (``make bench-eco1-ports ECO1_PORTS_RTL=FOLDER``): all 4 at both
        grades (``cfg_rsp_data 00000000000001ff while cfg_rsp_valid is 0`` at ``u_pipe0``);
        without it, none of the partition's 4 runs or the top's 12
+   * - The decoder's hold after write data without its status test (18)
+     - top: stall
    * - Port-default write enable without its target test (95)
      - none, as (C) gives
 

@@ -43,5 +43,5 @@ make_signoff_5,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNO
 cls_pipe_eco1_1,cls_pipe,ECO route and final,36.2,0.0,4.0,n/a,0,1388.5,9044,"ECO 1 on the rebuilt release 1.1 partition (make eco-cls_pipe): 14 spare gates in spare_channel_1_0 and spare_channel_2_0, 34 nets routed again on M2-M5, router 0 violations, V5 and M6 unchanged. WNS and hold at 769.2 ps on extracted wires (make eco-timing); worst path through the new gates +88.8 ps (+248.6 through the hits before). Four tries on the routing, recorded. Estimates: SRAM model typical only."
 make_signoff_6,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 947aaee with the locked files beside it, 172 min: release 1.1 rebuilt with its released sha256 and ECO 1 applied; SIGNOFF PASS in all eight configurations (released and _eco1 at both grades), lock passing in each; every own check passed on both sets of layouts. Release 1.2 figures: partition +37.7/+4.6 ps, top +16.6/+8.7, flat +17.2/+4.0 at 769.2 ps (WNS and hold here are release 1.1's at 1g3). Frozen: 0 cells added, removed, moved or resized, 34 nets rerouted. Estimates: SRAM model typical only."
 release_3,both,release,16.6,0.0,4.6,n/a,0,2256.0,16912,"Release 1.2 cut from 7755476 in the make_signoff_6 checkout: signoff run --release SIGNOFF PASS for cls_pipe_eco1, cls_pipe_eco1_1g3 (31 passed each), ermera_cls_eco1 and ermera_cls_eco1_1g3 (32 passed each); release 1.1's cls_pipe, cls_pipe_1g3 (30 passed each), ermera_cls and ermera_cls_1g3 (31 passed each) in the same checkout and build at d5037c6, which adds only documents. WNS and hold are release 1.2's at 1g3. Estimates: SRAM model typical only."
-mutant_draws_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Seeded draws of the mutants check: cls_pipe and cls_pipe_eco1 seeds 2 to 7, ermera_cls and ermera_cls_eco1 seeds 2 and 3. Six survivors that a test can see: five caught by release 1.2's test=rows, one only by the port check of make bench-eco1-ports, outside the sign-off mutants check; the locked testbench still misses them (tb/pending). One decoder survivor not analysed; twelve others no port shows, by reading of the RTL."
+mutant_draws_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Seeded draws of the mutants check: cls_pipe and cls_pipe_eco1 seeds 2 to 7, ermera_cls and ermera_cls_eco1 seeds 2 and 3. Seven survivors that a test can see: six caught by release 1.2's test=rows and the last part of its test=stall, one only by the port check of make bench-eco1-ports, outside the sign-off mutants check; the locked testbench still misses them (tb/pending). Twelve others no port shows, by reading of the RTL."
 drc_draws_2,cls_pipe,DRC,,,,n/a,0,n/a,n/a,"Six extra DRC draws (seeds 10 to 15) on the ECO partition of make_signoff_6, all clean. With the default draw they judge 580.8 of the ECO's 652.6 um of new wire (upper estimate by clip boxes) and all 34 rerouted nets; the default draw alone 345.3 um and 32 nets."

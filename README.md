@@ -34,10 +34,9 @@ checks. Release 1.2 is cut from commit `7755476`: in that same checkout and buil
 `7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
 Release 1.1 (commit `d695dff`) stays as released.
 **Open:** no target of the specification and no check of the project is missed. Seeded draws of
-the mutants check found mutants that the locked testbench of release 1.1 leaves alive; release
-1.2's testbench patch catches them, one of them only in a port check outside the sign-off
-command's mutants check, and one in the configuration decoder survives both and is not
-analysed. The four rows stand in [tb/pending](tb/pending). Paths through the SRAMs, power and
+the mutants check found mutants that the locked testbench of release 1.1 leaves alive. Release
+1.2's testbench patch catches them, one only in a port check outside the sign-off command's
+mutants check. The three rows stand in [tb/pending](tb/pending). Paths through the SRAMs, power and
 IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of windows at each level
 (see Known weaknesses).
 
@@ -160,14 +159,15 @@ size.
 - The partition keeps one surviving mutant in the default draw, an inverted clock on one port
   default's clock gate, which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
 - Seeded draws of the mutants check (run [mutant_draws_1](runs/mutant_draws_1.rst), seeds 2 to 7
-  at the partition and 2 and 3 at the top) found mutants that the testbench left alive. Six could
-  be seen by a test. Release 1.2's testbench patch catches five with the run `test=rows`; the
-  sixth shows only at the partition's ports, which the sign-off bench may not reach, and a port
-  check of the project's own (`make bench-eco1-ports`) catches it outside the sign-off mutants
-  check. The released testbench is locked and still misses them ([tb/pending](tb/pending)). Of the rest, twelve are clock gates loading half a cycle early,
-  pipeline valids without a reset, decoders of requests that can't reach them, and extra holds of
-  the configuration input, which no port shows, by reading of the RTL rather than by proof; one,
-  in the decoder's hold after a write to an instance without a credit, is not analysed and open.
+  at the partition and 2 and 3 at the top) found mutants that the testbench left alive. Seven could
+  be seen by a test. Release 1.2's testbench patch catches six with the run `test=rows` and a last
+  part of `test=stall`; the seventh shows only at the partition's ports, which the sign-off bench
+  may not reach, and a port check of the project's own (`make bench-eco1-ports`) catches it
+  outside the sign-off mutants check. The released testbench is locked and still misses them
+  ([tb/pending](tb/pending)). The other twelve, besides the default draw's survivor, are clock
+  gates loading half a cycle early, pipeline valids without a reset, decoders of requests that
+  can't reach them, and extra holds of the configuration input, which no port shows, by reading of
+  the RTL rather than by proof.
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
   constraints.
 - The clock stage's own `port clocks` line counts the port registers within four cells of a port,
