@@ -45,3 +45,4 @@ make_signoff_6,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNO
 release_3,both,release,16.6,0.0,4.6,n/a,0,2256.0,16912,"Release 1.2 cut from 7755476 in the make_signoff_6 checkout: signoff run --release SIGNOFF PASS for cls_pipe_eco1, cls_pipe_eco1_1g3 (31 passed each), ermera_cls_eco1 and ermera_cls_eco1_1g3 (32 passed each); release 1.1's cls_pipe, cls_pipe_1g3 (30 passed each), ermera_cls and ermera_cls_1g3 (31 passed each) in the same checkout and build at d5037c6, which adds only documents. WNS and hold are release 1.2's at 1g3. Estimates: SRAM model typical only."
 mutant_draws_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Seeded draws of the mutants check: cls_pipe and cls_pipe_eco1 seeds 2 to 7, ermera_cls and ermera_cls_eco1 seeds 2 and 3. Seven survivors that a test can see: six caught by release 1.2's test=rows and the last part of its test=stall, one only by the port check of make bench-eco1-ports, outside the sign-off mutants check; the locked testbench still misses them (tb/pending). Twelve others no port shows, by reading of the RTL."
 drc_draws_2,cls_pipe,DRC,,,,n/a,0,n/a,n/a,"Six extra DRC draws (seeds 10 to 15) on the ECO partition of make_signoff_6, all clean. With the default draw they judge 580.8 of the ECO's 652.6 um of new wire (upper estimate by clip boxes) and all 34 rerouted nets; the default draw alone 345.3 um and 32 nets."
+make_signoff_7,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of d955c58 (release 1.2's testbench patch with test=rows, the last part of test=stall and make bench-eco1-ports; tb/pending rows) with the locked files beside it, 138 min: SIGNOFF PASS in all eight configurations, lock passing in each; every own check passed; release 1.1's sha256 and every figure equal make_signoff_6, runs/signoff.csv unchanged. Estimates: SRAM model typical only."

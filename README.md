@@ -22,8 +22,8 @@ rebuilds its databases bit for bit; release 1.2's changes are patches in [eco/](
 applies to a copy.
 
 **Closed:** both levels are signed off at both speed grades for release 1.1 and release 1.2. In a
-clean checkout of commit `947aaee`, `make signoff SIGNOFF_FLAGS=--record` (run `make_signoff_6`)
-rebuilt release 1.1's databases with their released sha256, applied ECO 1, and gave `SIGNOFF PASS`
+clean checkout of commit `d955c58`, `make signoff SIGNOFF_FLAGS=--record` (run
+[make_signoff_7](runs/make_signoff_7.rst), as run `make_signoff_6` did at `947aaee`) rebuilt release 1.1's databases with their released sha256, applied ECO 1, and gave `SIGNOFF PASS`
 in all eight configurations (`cls_pipe`, `ermera_cls` and their `_1g3`, `_eco1` and `_eco1_1g3`
 twins), with the lock check passing in each, and every own check passed on both sets of layouts:
 flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies,
@@ -32,7 +32,9 @@ chain, the bus plan, the hand-off views' read-back checks and the floorplan, spa
 checks. Release 1.2 is cut from commit `7755476`: in that same checkout and build,
 `signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
 `7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
-Release 1.1 (commit `d695dff`) stays as released.
+Since the cut, release 1.2's testbench patch has gained the run `test=rows`, a last part of
+`test=stall` and a port check of the partition (run `mutant_draws_1`); the layouts, views and
+figures are unchanged. Release 1.1 (commit `d695dff`) stays as released.
 **Open:** no target of the specification and no check of the project is missed. Seeded draws of
 the mutants check found mutants that the locked testbench of release 1.1 leaves alive. Release
 1.2's testbench patch catches them, one only in a port check outside the sign-off command's
@@ -45,7 +47,8 @@ IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of win
 Each release has one layout of each level, built against the 1.3 GHz constraints and signed off
 at both clocks, and release 1.2's partition is release 1.1's with ECO 1 in its metal. The table gives release 1.2's figures, on the ECO layouts, from run `make_signoff_6`, `make
 signoff` in a clean checkout of commit `947aaee`, which also rebuilt release 1.1 and signed it off
-with the figures of run `make_signoff_5`. Paths through the SRAMs, power and IR rest on the SRAM's
+with the figures of run `make_signoff_5`; run `make_signoff_7` at `d955c58` gave every figure
+again. Paths through the SRAMs, power and IR rest on the SRAM's
 typical-only view, so they are estimates.
 
 | Target | Specification | 1.2 GHz grade (833.3 ps) | 1.3 GHz grade (769.2 ps) |
