@@ -29,8 +29,8 @@ twins), with the lock check passing in each, and every own check passed on both 
 flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies,
 the IR sums, every instance's latency in RTL and netlist simulation, the scan shift through every
 chain, the bus plan, the hand-off views' read-back checks and the floorplan, spare and threshold
-checks. Release 1.2 is cut from commit `7755476`: in that same checkout and build,
-`signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
+checks. Release 1.2 is cut from commit `7755476`: in the checkout and build of run
+`make_signoff_6`, `signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
 `7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
 Since the cut, release 1.2's testbench patch has gained the run `test=rows`, a last part of
 `test=stall` and a port check of the partition (run `mutant_draws_1`); the layouts, views and
