@@ -34,12 +34,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/cls_vectors.hex"
+      "tests/cases/cls_vectors_eco1.hex"
     ],
     "instance": "dut.u_pipe0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=withdraw +seed=11",
+      "+test=rows +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

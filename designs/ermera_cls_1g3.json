@@ -34,7 +34,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/cls_vectors.hex"
+      "tests/cases/cls_vectors_eco1.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -47,7 +47,9 @@
       "+test=stall +seed=7",
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=withdraw +seed=11",
+      "+test=rows +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
