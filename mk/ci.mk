@@ -9,9 +9,8 @@ ci: ci-function ci-flow ci-top
 	@echo "ci: every check passed"
 
 # Testbench, mutants and coverage at both levels
-# Release 1.2's runs take the patched copy of the RTL, testbench and model, and
-# its vectors must be the ones that the patched model writes.
-ci-function: eco1-vectors
+# The vector file must hold what the reference model writes.
+ci-function: vectors-check
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
 	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls

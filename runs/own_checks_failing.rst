@@ -305,3 +305,29 @@ stage of the top was run with ``PIPE_CTS_LOG`` pointing at a doctored copy of th
        (``ECO1_PORTS_RTL=FOLDER``)
      - All four runs at both grades stop with ``cfg_rsp_data 00000000000001ff while
        cfg_rsp_valid is 0`` at ``u_pipe0``, and the target fails
+
+Release 2.0
+-----------
+
+``make vectors-check`` was run on bad copies made under ``/tmp``, each given to it by a variable
+on make's command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Vectors against the model (``make vectors-check``)
+     - ``VECTORS_FILE``: a copy of ``tests/cases/cls_vectors_eco1.hex`` with the last digit of
+       line 500 changed; a file that does not exist
+     - ``500c500`` and ``differs from the model's vectors after its first line``; ``FAIL, missing
+       .../missing.hex``; exit 2 from make in both
+   * - Vectors against the model, a failing model
+     - ``VECTORS_MODEL``: a copy of the model in which exact must win by a higher priority; a copy
+       whose vector file can't be opened
+     - ``self-test: 50 passed, 2 failed`` and ``the model fails its self-test``; the traceback
+       and ``the model wrote no vectors``
+   * - Vectors against the model, first line only
+     - A copy whose first line names ``model/cls_model.py`` in place of the patched copy
+     - Passed, as it must, since the first line is not compared
