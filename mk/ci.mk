@@ -14,11 +14,6 @@ ci-function: vectors-check
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
 	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
-	signoff run signoff/cls_pipe_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out $(CI_DIR)/function_cls_pipe_eco1
-	signoff run signoff/ermera_cls_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out $(CI_DIR)/function_ermera_cls_eco1
-	$(MAKE) --no-print-directory bench-eco1-ports
 
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls
@@ -71,19 +66,13 @@ each_grade = failed=""; for grade in $(GRADES); do \
 # tops' runs go one after the other, because two side by side do not fit in
 # memory, and 1g2, which every layout must pass, runs first. A partition's run
 # fits beside a top's, so the partitions' later runs go beside the first top run.
-# Release 1.2's ECO runs on the rebuilt release 1.1 layouts, and its tops read the
-# ECO partitions' reports.
 signoff: views-cls_pipe
 	$(MAKE) --no-print-directory handoff-files-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
 	$(MAKE) --no-print-directory handoff-files-ermera_cls
-	$(MAKE) --no-print-directory gds-ermera_cls-eco1 synth-cls_pipe-eco1 start-ermera_cls-eco1
-	$(MAKE) --no-print-directory handoff-files-eco1-cls_pipe handoff-files-eco1-ermera_cls
 	$(MAKE) --no-print-directory -j 2 signoff-ermera_cls signoff-partitions-later
 	$(MAKE) --no-print-directory signoff-ermera_cls_1g3
-	$(MAKE) --no-print-directory signoff-ermera_cls_eco1
-	$(MAKE) --no-print-directory signoff-ermera_cls_eco1_1g3
 	$(MAKE) --no-print-directory signoff-paths
 	$(MAKE) --no-print-directory ci-scan vt-check vt-check-final check-ermera_cls
 	$(MAKE) --no-print-directory ir-sum
@@ -92,16 +81,12 @@ signoff: views-cls_pipe
 	$(MAKE) --no-print-directory latency-netlist
 	$(MAKE) --no-print-directory bench-grades
 	$(MAKE) --no-print-directory bus-plan
-	$(MAKE) --no-print-directory eco-timing eco1-checks bench-eco1 bench-eco1-ports bench-eco1-negative
 	$(MAKE) --no-print-directory handoff integration-tables
-	$(MAKE) --no-print-directory handoff-eco1
 
 # The partitions' runs after the first, one after the other
 .PHONY: signoff-partitions-later
 signoff-partitions-later:
 	$(MAKE) --no-print-directory signoff-cls_pipe_1g3
-	$(MAKE) --no-print-directory signoff-cls_pipe_eco1
-	$(MAKE) --no-print-directory signoff-cls_pipe_eco1_1g3
 
 .PHONY: signoff-cls_pipe_1g3 signoff-ermera_cls signoff-ermera_cls_1g3 sources-ermera_cls bench-grades
 signoff-cls_pipe_1g3: final-cls_pipe
@@ -118,7 +103,7 @@ signoff-ermera_cls_1g3:
 
 # Worst paths of every sign-off run, split into clocks, cells and wires
 .PHONY: signoff-paths
-SIGNOFF_RUNS = cls_pipe ermera_cls cls_pipe_1g3 ermera_cls_1g3 cls_pipe_eco1 ermera_cls_eco1 cls_pipe_eco1_1g3 ermera_cls_eco1_1g3
+SIGNOFF_RUNS = cls_pipe ermera_cls cls_pipe_1g3 ermera_cls_1g3
 signoff-paths:
 	@mkdir -p $(BUILD)/paths
 	$(PYTHON) scripts/path_split.py $(foreach run,$(SIGNOFF_RUNS),--signoff $(BUILD)/signoff_$(run)) \

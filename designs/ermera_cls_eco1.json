@@ -1,76 +1,0 @@
-{
-  "top": "ermera_cls",
-  "files": [
-    "build/eco1/rtl/cls_clock_gate.sv",
-    "build/eco1/rtl/cls_sram_256x64.sv",
-    "build/eco1/rtl/cls_level.sv",
-    "build/eco1/rtl/cls_readback.sv",
-    "build/eco1/rtl/cls_update.sv",
-    "build/eco1/rtl/cls_pipe.sv",
-    "build/eco1/rtl/cls_reset_sync.sv",
-    "build/eco1/rtl/cls_row_station.sv",
-    "build/eco1/rtl/cls_cfg_decoder.sv",
-    "build/eco1/rtl/ermera_cls.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.8333,
-      "target_ns": 0.8333
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "ermera_cls_tb",
-    "files": [
-      "build/eco1/tb/cls_tb_pkg.sv",
-      "build/eco1/tb/cls_bench.sv",
-      "build/eco1/tb/ermera_cls_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/cls_vectors_eco1.hex"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=lookup +seed=2",
-      "+test=lookup +seed=3",
-      "+test=update +seed=4",
-      "+test=config +seed=5",
-      "+test=framing +seed=6",
-      "+test=stall +seed=7",
-      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=vectors +seed=10",
-      "+test=withdraw +seed=11",
-      "+test=rows +seed=13"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco1/model/cls_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "cls_pipe"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/ermera_cls/config.mk",
-    "sdc": [
-      "constraints/ermera_cls_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
