@@ -14,9 +14,6 @@ OPENROAD_EXE = $(LAYOUT)
 # The router's own command that keeps the clock trunk on M7
 export TRUNK_LAYER_HOOK = $(abspath tools/trunk_layers.tcl)
 
-# The router's own command that keeps an ECO's nets on the layers it chose
-export ECO_LAYER_HOOK = $(abspath tools/eco_layers.tcl)
-
 # Equivalence of the placed partition with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the build folder's real path with its inputs one folder below. Scan is
