@@ -9,11 +9,14 @@ ci: ci-function ci-flow ci-top
 	@echo "ci: every check passed"
 
 # Testbench, mutants and coverage at both levels
-# The vector file must hold what the reference model writes.
+# The vector file must hold what the reference model writes. The partition's
+# port check and the SRAM clock gate check are bound outside the sign-off bench,
+# so they run as targets of their own.
 ci-function: vectors-check
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/cls_pipe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe
 	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
+	$(MAKE) --no-print-directory bench-ports bench-gates
 
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls
@@ -60,33 +63,39 @@ each_grade = failed=""; for grade in $(GRADES); do \
   test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
 
 # Sign-off of every level built to GDS at both grades, and the project's own scripts
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 # The top takes its views from the routed partition, which a second make call sees.
 # Sign-off compares the committed views with the hand-off views built first. The
-# tops' runs go one after the other, because two side by side do not fit in
-# memory, and 1g2, which every layout must pass, runs first. A partition's run
-# fits beside a top's, so the partitions' later runs go beside the first top run.
+# top's levels check reads the partition's report of the same grade, so each
+# partition run ends before its grade's top run starts. The tops' runs go one
+# after the other, because two side by side do not fit in memory, and 1g2, which
+# every layout must pass, runs first. A partition's run fits beside a top's, so
+# the partition's 1g3 run goes beside the first top run.
 signoff: views-cls_pipe
 	$(MAKE) --no-print-directory handoff-files-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls
 	$(MAKE) --no-print-directory handoff-files-ermera_cls
-	$(MAKE) --no-print-directory -j 2 signoff-ermera_cls signoff-partitions-later
+	$(MAKE) --no-print-directory -j 2 signoff-ermera_cls signoff-cls_pipe_1g3
 	$(MAKE) --no-print-directory signoff-ermera_cls_1g3
-	$(MAKE) --no-print-directory signoff-paths
-	$(MAKE) --no-print-directory ci-scan vt-check vt-check-final check-ermera_cls
-	$(MAKE) --no-print-directory ir-sum
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory port-budgets
-	$(MAKE) --no-print-directory latency-netlist
-	$(MAKE) --no-print-directory bench-grades
-	$(MAKE) --no-print-directory bus-plan
-	$(MAKE) --no-print-directory handoff integration-tables
+	$(MAKE) --no-print-directory signoff-checks
 
-# The partitions' runs after the first, one after the other
-.PHONY: signoff-partitions-later
-signoff-partitions-later:
-	$(MAKE) --no-print-directory signoff-cls_pipe_1g3
+# Own checks after the sign-off runs, in this order
+# Other make files add theirs with SIGNOFF_EXTRA_CHECKS += TARGET, which runs
+# after this list. The variable is not set here, so the make files read before
+# this one keep what they added.
+SIGNOFF_CHECKS = signoff-paths ci-scan vt-check vt-check-final check-ermera_cls ir-sum flat-timing \
+  port-budgets latency-netlist bench-grades bench-ports bench-gates vectors-check bus-plan \
+  handoff integration-tables $(SIGNOFF_EXTRA_CHECKS)
+
+# Run every check, and fail after all have run if any failed
+signoff-checks:
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: own checks failed:$$failed"; exit 1; }; \
+	echo "signoff: every own check passed"
 
 .PHONY: signoff-cls_pipe_1g3 signoff-ermera_cls signoff-ermera_cls_1g3 sources-ermera_cls bench-grades
 signoff-cls_pipe_1g3: final-cls_pipe
