@@ -298,9 +298,10 @@ covers it. Where the covering run has not been made, the row says so.
      - Serious
      - Release 1.2's vectors are a new file, ``tests/cases/cls_vectors_eco1.hex``, written by the
        patched model, and the testbench patch points at it. The locked file stays.
-     - ``make eco1-vectors`` in CI regenerates the file and compares it. ``test=vectors`` passes
-       in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3`` and still passes in the released
-       configurations (``make_signoff_6``).
+     - ``make vectors-check`` in CI (``make eco1-vectors`` in release 1.2) regenerates the file
+       and compares it. ``test=vectors`` passes in ``ermera_cls_eco1`` and
+       ``ermera_cls_eco1_1g3`` and still passes in the released configurations
+       (``make_signoff_6``).
    * - E2
      - The released partition configurations take release 1.1's synthesis as ``files.synth``.
        Equivalence of the ECO's netlist with it fails on ``res_kind`` for a range entry of

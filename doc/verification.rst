@@ -25,9 +25,10 @@ Running it
        configuration control output is unknown once the reset has acted.
    * - ``python3 model/cls_model.py --self-test``
      - The reference model's own checks.
-   * - ``python3 model/cls_model.py --vectors tests/cases/cls_vectors.hex --seed 1``
-     - Regenerates the lookup vectors that the ``vectors`` run reads. The file is committed with
-       its generator, names this command in its first line, and must be regenerated, not edited.
+   * - ``make vectors-check``
+     - Runs the model's self-test, writes the lookup vectors that the ``vectors`` run reads into
+       ``build/vectors`` (``python3 model/cls_model.py --vectors FILE --seed 1``), and fails if any
+       line after the first differs from ``tests/cases/cls_vectors_eco1.hex``. CI runs it.
 
 The sign-off command runs the same bench with ``signoff run signoff/ermera_cls.toml --only
 lock,design,bench``, and for the partition with ``signoff/cls_pipe.toml``. The tool that runs each
@@ -314,9 +315,11 @@ Release 1.2
 -----------
 
 From release 1.2, an action entry of priority 0 gives no hit, and the lookup is merged as if that
-table had missed (interface specification, Action tables and merge). Release 1.1 is rebuilt from
-the locked RTL, testbench, reference model and vector file, so these stay as they are. The
-changes of release 1.2 are patches in ``eco/``, which make applies to a copy in ``build/eco1``.
+table had missed (interface specification, Action tables and merge). Release 1.2 made its
+changes as patches in ``eco/``, which make applied to a copy in ``build/eco1``, so that release
+1.1 was rebuilt from its own RTL, testbench, reference model and vector file. From release 2.0 the
+patches are folded into ``rtl/``, ``model/`` and ``tb/``, and the copy, its design files and its
+make targets are gone. Release 1.2's commit (``7755476``) still builds them.
 
 .. list-table::
    :header-rows: 1
@@ -331,32 +334,6 @@ changes of release 1.2 are patches in ``eco/``, which make applies to a copy in 
      - The testbench's own lookup, its random stimulus, the vector file that it reads, the runs
        ``test=withdraw`` and ``test=rows``, a last part of ``test=stall``, and a check of the
        partition's ports
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - What it does
-   * - ``make eco1-copy``
-     - Copies ``rtl/``, ``tb/`` and ``model/`` into ``build/eco1`` and applies the three patches.
-       A patch that needs an offset or fuzz, or leaves a rejected hunk, stops the target. The
-       copy is made again only when the sha256 sums of the sources, the patches or
-       ``mk/eco_copy.mk`` differ from those kept in ``build/eco1/sources.sha256``.
-   * - ``make eco1-vectors``
-     - Runs the patched model's self-test, regenerates the vectors in ``build/eco1/vectors`` and
-       fails if they differ from ``tests/cases/cls_vectors_eco1.hex``.
-   * - ``make bench-eco1``
-     - Every run of ``designs/ermera_cls_eco1.json`` and ``designs/ermera_cls_eco1_1g3.json``.
-       The binary and the logs are kept in ``build/eco1/bench``, apart from the released bench
-       in ``build/bench``.
-   * - ``make bench-eco1-negative``
-     - Runs the patched testbench on release 1.1's RTL in ``build/eco1/negative``. The target
-       fails if the testbench passes there.
-
-The design files ``designs/cls_pipe_eco1.json``, ``designs/ermera_cls_eco1.json`` and their
-``_1g3`` twins name the copy's RTL, testbench and model, so run ``make eco1-copy`` before the
-sign-off configurations ``cls_pipe_eco1``, ``ermera_cls_eco1`` and their twins. ``make bench``
-and the released configurations still read the locked files.
 
 What the testbench patch adds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

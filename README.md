@@ -187,22 +187,18 @@ size.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
+| `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels, the vectors check, the partition's port check and the SRAM clock gate check, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
 | `make bench` | Every testbench run |
+| `make vectors-check` | The reference model's self-test, and release 1.2's vectors written again into `build/vectors` and compared with `tests/cases/cls_vectors_eco1.hex` after its first line |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
-| `make signoff` | Both levels from a clean checkout to GDS, ECO 1 on them, the whole sign-off run of each level at each grade for both releases (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml` and their `_eco1` twins), and the project's own checks on both sets of layouts: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency and testbench, then the bus plan, the hand-off views and the integration tables |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check in `SIGNOFF_CHECKS`: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views and the integration tables |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
 | `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
 | `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
 | `make signoff-paths` | The worst setup and hold path of every sign-off run, split into clocks, cells and wires |
 | `make bus-plan`, `make ir-sum`, `make integration-tables` | The bus plan and the integration notes' tables from the routed top, and the two levels' IR drops added |
-| `make eco-cls_pipe`, `make gds-ermera_cls-eco1` | ECO 1 on the routed release 1.1 partition, its final stage and GDS, and the top's GDS with the changed partition |
-| `make eco1-copy`, `make bench-eco1` | The patched copy of the RTL, testbench and model in `build/eco1`, and every testbench run of release 1.2 at both grades |
-| `make eco-timing`, `make eco1-checks` | The merge paths of both releases at both grades, and the project's own checks on the ECO layouts |
-| `make eco1-drc-draws` | More DRC draws of the ECO partition, and how much of the ECO's new wire their windows judge (not in `make signoff`) |
-| `make handoff-eco1`, `make handoff-views-eco1` | Release 1.2's hand-off views, read back, and their copies in `views/*/eco1` |
 
 The tests are run by `bash .ci/run`, which calls `make ci`. The testbench's own inputs are in
 [tests/cases](tests/cases), each naming its generator. The project takes no test files from
