@@ -331,3 +331,33 @@ on make's command line.
    * - Vectors against the model, first line only
      - A copy whose first line names ``model/cls_model.py`` in place of the patched copy
      - Passed, as it must, since the first line is not compared
+
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` (``make power-breakdown``) was run on copies of release 1.2's
+sign-off runs of ``make_signoff_7``, outside the repository, each with one fault planted. It wrote
+no breakdown in any case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Unread lines and missing inputs
+     - The partition's ``instances.tsv`` with the tab after ``level[3].u_level.u_sram_b.u_macro``
+       replaced by a space; ``report.json`` without ``switching_power_mw``; ``activity.tcl`` with
+       a comma between density and duty of ``level[5].u_level.u_sram_a.u_macro.ce_in``; no
+       ``activity/run.log``
+     - ``instances.tsv line 61407: unparsed line``, ``report.json lacks the figures
+       switching_power_mw``, ``activity.tcl line 22135: unparsed line`` and ``cannot read
+       .../activity/run.log``, exit 1 on each
+   * - Sums against the report
+     - ``u_range_table.u_macro`` given 1 mW more internal power in ``instances.tsv``
+     - ``internal power of the instances adds to 74.9991 mW, the report gives 73.9991 mW``, with the
+       total and the macro group, exit 1
+   * - What the run adds
+     - The partition without its limits file; the 1.3 GHz top given the 1.2 GHz partition run
+     - ``holds SRAMs, so the limits that add their power must be given``; ``the top counts
+       cls_pipe with 128.9 mW, but .../signoff_cls_pipe_eco1 gives 122.559 mW``, exit 1 on each
