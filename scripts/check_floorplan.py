@@ -12,6 +12,8 @@ SUPPLY = {"VDD", "VSS"}
 PIN_GROUPS = [("key bus and reset", r"key_|rst_n$"), ("result bus", r"res_"), ("clock", r"clk$"),
               ("configuration", r"cfg_"), ("scan", r"scan_")]
 SRAM = "fakeram_256x64"
+# Outline of release 1.1, kept by every later release
+OUTLINE = (217.935, 145.297)
 ROW_LEAST = 14.0
 SPARE = re.compile(r"(?:^|\.)spare_(\w+)_([a-z0-9]+)_\d+$")
 
@@ -321,8 +323,7 @@ def main():
 
     print("outline and utilization")
     check(abs(width / height - 1.5) < 0.01, f"outline {width / height:.3f}:1, 3:2 wide east to west")
-    target = float(config.get("CORE_UTILIZATION", "nan"))
-    check(target == 52, f"the flow sizes the core at {target:g}% utilization")
+    check((width, height) == OUTLINE, f"outline {width:.3f} x {height:.3f} um, {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} as released")
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in design.macros)
     cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design.cells
                     if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"]))

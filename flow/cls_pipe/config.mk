@@ -28,10 +28,11 @@ export CLS_SCAN_EN_FREE = 1
 export LAYER_PARASITICS_FILE = $(CLS_PIPE_DIR)/wire_rc.tcl
 
 # Floorplan
-# The outline is 3:2, wide east to west, sized at 52% over cells and SRAMs.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 0
+# The outline is 3:2, wide east to west. It was sized at 52% over the cells and
+# SRAMs of the first synthesis, and is now held at that size, so that every
+# release keeps the pins and abstract that the top was built around.
+export DIE_AREA = 0 0 217.935 145.297
+export CORE_AREA = 0 0 217.89 145.26
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(CLS_PIPE_DIR)/floorplan.tcl
