@@ -52,6 +52,11 @@ export POST_RESIZE_TCL = $(CLS_PIPE_DIR)/resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLS_PIPE_DIR)/global_place.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
 
+# SRAM clock gates
+# Each SRAM's gate drives its clock pin and stands in for a leaf buffer of the
+# tree, so it takes the strongest gate and the tree buffers' threshold.
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
+
 # Spare cells
 # A cluster stands in each SRAM channel and in the pin strip beside each SRAM
 # row. The kit has no two-input mux, so AO22x1 stands in for one, with a spare

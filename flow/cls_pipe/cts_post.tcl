@@ -4,8 +4,7 @@ set block [ord::get_db_block]
 
 # Find the leaf buffers of the register tree
 # A leaf buffer drives flip-flops and is reached from clk through buffers
-# alone. Subtrees behind a clock gate are left out, since the SRAMs' clock is
-# free running.
+# alone. Subtrees behind other clock gates are left out.
 set clock_net [[$block findBTerm clk] getNet]
 proc driver_of {net} {
   foreach term [$net getITerms] {
@@ -53,14 +52,14 @@ if {![dict size $leaves]} {
   error "cts: no leaf buffers on the free-running register tree"
 }
 
-# Give each SRAM a leaf buffer of its own
-# The buffer copies the nearest leaf buffer and shares its input, so the SRAM
-# is clocked at the registers' leaf level. Hung on a leaf net itself, two SRAMs'
-# 25 fF clock pins took that net's slew over the limit.
+# Hang each SRAM's clock gate on the branch of the nearest leaf buffer
+# The gate takes a leaf buffer's place in the tree and drives its SRAM alone,
+# so the SRAM is clocked at the registers' leaf level. Hung on a leaf net
+# itself, two SRAMs' clock pins took that net's slew over the limit.
 set dbu [$block getDbUnitsPerMicron]
-foreach {name original} $::cls_pipe_sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  set box [$pin getBBox]
+foreach {name gate_name} $::cls_pipe_sram_gates {
+  set gate [$block findInst $gate_name]
+  set box [$gate getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -73,28 +72,9 @@ foreach {name original} $::cls_pipe_sram_clocks {
   }
   lassign $best distance leaf driver
   set input [[$driver findITerm A] getNet]
-  set plain [string map {\\ {} [ _ ] _ . _} $name]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$plain]
-  set sram [[$block findInst $name] getBBox]
-  if {$x > ([$sram xMin] + [$sram xMax]) / 2} {
-    set left [expr {[$sram xMax] + 2 * $dbu}]
-  } else {
-    set left [expr {[$sram xMin] - 2 * $dbu - [[$driver getMaster] getWidth]}]
-  }
-  # Keep the buffer 3 um inside the core's north and south edges. On the edge row
-  # beside a north SRAM, the buffer's current at 1.3 GHz took the partition's
-  # static drop from 0.46% to 0.56%, over its 0.5% share.
-  set core [$block getCoreArea]
-  set height [[$driver getMaster] getHeight]
-  set bottom [expr {max([$core yMin] + 3 * $dbu, min([$core yMax] - 3 * $dbu - $height, $y - $height / 2))}]
-  $buffer setLocation $left $bottom
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$plain]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "cts: [string map {\\ {}} $name] clocked by [$buffer getName], a copy of leaf [$driver getName] on [$input getName], [format %.1f $distance] um away"
+  [$gate findITerm CLK] connect $input
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts "cts: [string map {\\ {}} $name] gated by [string map {\\ {}} $gate_name] on [$input getName] beside leaf [$driver getName], [format %.1f $distance] um away"
 }
 global_connect
 detailed_placement
