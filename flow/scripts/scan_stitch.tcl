@@ -189,9 +189,21 @@ for {set stripe_index 0} {$stripe_index < $chain_count} {incr stripe_index} {
     $input disconnect
     $input connect $tail_net
   } else {
+    # Give the port a buffer of its own where placement left none. Sign-off wants
+    # a buffer at every port that switches, and the tail may be any flip-flop.
     set old_net $out_net
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [$core xMin] [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
     $scan_out disconnect
-    $scan_out connect $tail_net
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $tail_net
+    puts "scan stitch: scan_out\[$chain\] had no port buffer, gave it [$buffer getName]"
   }
   scan_prune $old_net
 
@@ -202,6 +214,9 @@ for {set stripe_index 0} {$stripe_index < $chain_count} {incr stripe_index} {
     [expr {$size % 2 ? "true" : "false"}] [join $names ", "]]
   puts "scan stitch: chain $chain holds $size flip-flops, [expr {$size % 2 ? {inverting} : {not inverting}}]"
 }
+
+# Connect the supplies of the port buffers added
+global_connect
 
 set file [open $::env(SCAN_CHAINS_FILE) w]
 puts $file "{\"design\": [scan_json [$block getName]], \"chains\": \[\n  [join $records ",\n  "]\n\]}"
