@@ -17,6 +17,9 @@ import path_split
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 INPUTS = ("top_netlist", "top_spef", "pipe_netlist", "pipe_spef")
+
+# Eight copies of 22 SRAMs, each behind its own clock gate
+SRAM_GATES = 176
 SCRIPTS = ("scripts/flat_timing.tcl", "scripts/flat_timing.py", "scripts/path_split.py")
 
 # Warnings that the kit's own libraries raise on every read
@@ -250,6 +253,10 @@ def summarize(args):
                 gates = int(results["clock_gates"][0])
                 reference_latency = float(results["reference_latency"][0])
                 top_mean = float(results["top_mean"][0])
+                sram = {"gates": int(results["sram_gates"][0]),
+                        "enable": float(results["sram_gate_slack"][0]), "gate": results["sram_gate_slack"][1],
+                        "inputs": float(results["sram_input_slack"][0]), "sram": results["sram_input_slack"][1],
+                        "early": float(results["sram_clock_offset"][0]), "late": float(results["sram_clock_offset"][1])}
                 parts = {owner: float(results[f"worst_in_{owner}"][0])
                          for owner in ["top"] + [f"u_pipe{index}" for index in range(8)]}
             except (ValueError, IndexError, KeyError) as error:
@@ -273,6 +280,7 @@ def summarize(args):
                    "unannotated": unannotated, "dangling": dangling, "unconstrained": unconstrained, "seconds": seconds,
                    "endpoints": endpoints, "timed": timed, "gates": gates,
                    "reference": results["reference_pin"][0], "reference_latency": reference_latency, "top_mean": top_mean,
+                   "sram": sram,
                    "parts": parts}
             try:
                 with open(os.path.join(session_dir(build, mode, corner), "worst_path.rpt")) as handle:
@@ -291,6 +299,12 @@ def summarize(args):
             if enable and enable["timed"] != enable["pins"]:
                 misses.append(f"{mode} {corner}: scan_en reaches {enable['timed']} of {enable['pins']} scan enable "
                               "pins as a timed path")
+            if sram["gates"] != SRAM_GATES:
+                misses.append(f"{mode} {corner}: {sram['gates']} SRAM clock gates timed, not {SRAM_GATES}")
+            if sram["enable"] < 0:
+                misses.append(f"{mode} {corner}: SRAM clock gate enable {check} slack {sram['enable']:.1f} ps at {sram['gate']}")
+            if sram["inputs"] < 0:
+                misses.append(f"{mode} {corner}: SRAM input {check} slack {sram['inputs']:.1f} ps at {sram['sram']}")
             if unannotated or partial:
                 misses.append(f"{mode} {corner}: {unannotated} unannotated nets with loads and {partial} partly "
                               "annotated nets, at " + " ".join(results["unannotated_loaded"][1:]
@@ -334,6 +348,11 @@ def summarize(args):
             enable = row["enable"]
             lines.append(f"{row['mode']} {row['corner']}: scan_en freed, {row['check']} slack {enable['slack']:.1f} ps "
                          f"at {enable['pin']}, {enable['timed']} of {enable['pins']} scan enable pins timed")
+    for row in rows:
+        sram = row["sram"]
+        lines.append(f"{row['mode']} {row['corner']}: {sram['gates']} SRAM clock gates, enable {row['check']} slack "
+                     f"{sram['enable']:.1f} ps at {sram['gate']}, SRAM inputs {sram['inputs']:.1f} ps at {sram['sram']}, "
+                     f"SRAM clocks {sram['early']:.1f} to {sram['late']:.1f} ps from their copy's register mean")
     for row in rows:
         if row["gates"]:
             lines.append(f"{row['mode']} {row['corner']}: the test enable of {row['gates']} clock gates is held at 0")

@@ -355,6 +355,75 @@ close $means
 record top_mean [format %.2f [dict get $mean_of top]]
 say "mean clock arrival [format %.1f [dict get $mean_of top]] ps at the top's registers"
 
+# Time the SRAMs' clock gates
+# Each SRAM is clocked through its own gate. The gate's enable is timed against
+# the gate's clock, which arrives before the SRAM's, and
+# the SRAM's inputs against the SRAM's clock. The SRAM's clock arrival, midway
+# between early and late as the registers' mean, is given against that mean.
+proc clock_driver {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return [get_cells -of_objects $other]
+    }
+  }
+  return ""
+}
+set gate_count 0
+set gate_worst ""
+set input_worst ""
+set offsets {}
+set sram_clocks [open $out/sram_clocks.tsv w]
+puts $sram_clocks [join {sram gate enable_slack input_slack clock_ps copy_mean_ps offset_ps} "\t"]
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+  set name [get_full_name $sram]
+  set clock_pin [get_pins $name/clk]
+  set gate [clock_driver $clock_pin]
+  if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+    error "the clock pin of $name is not driven by a clock gate"
+  }
+  set enable_slack [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_$side]
+  if {$enable_slack eq "INF" || $enable_slack eq "-INF"} {
+    error "the enable of the clock gate [get_full_name $gate] is not timed"
+  }
+  set input_slack ""
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[get_name $pin] eq "clk"} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "INF" && $slack ne "-INF" && ($input_slack eq "" || $slack < $input_slack)} {
+      set input_slack $slack
+    }
+  }
+  if {$input_slack eq ""} {
+    error "no input of $name is timed"
+  }
+  set owner [expr {[regexp {^(u_pipe\d+)/} $name -> pipe] ? $pipe : "top"}]
+  set clock_time [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
+  set offset [expr {$clock_time - [dict get $mean_of $owner]}]
+  lappend offsets $offset
+  puts $sram_clocks [join [list $name [get_full_name $gate] [format %.2f $enable_slack] [format %.2f $input_slack] \
+    [format %.2f $clock_time] [format %.2f [dict get $mean_of $owner]] [format %.2f $offset]] "\t"]
+  if {$gate_worst eq "" || $enable_slack < [lindex $gate_worst 0]} {
+    set gate_worst [list $enable_slack [get_full_name $gate]]
+  }
+  if {$input_worst eq "" || $input_slack < [lindex $input_worst 0]} {
+    set input_worst [list $input_slack $name]
+  }
+  incr gate_count
+}
+close $sram_clocks
+if {!$gate_count} {
+  error "no SRAM found"
+}
+record sram_gates $gate_count
+record sram_gate_slack [format %.1f [lindex $gate_worst 0]] [lindex $gate_worst 1]
+record sram_input_slack [format %.1f [lindex $input_worst 0]] [lindex $input_worst 1]
+record sram_clock_offset [extreme min $offsets] [extreme max $offsets]
+report_checks -path_delay $side -to [get_pins [lindex $gate_worst 1]/ENA] -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out/sram_gate_path.rpt
+say "$gate_count SRAM clock gates, enable $check slack [format %.1f [lindex $gate_worst 0]] ps, SRAM inputs [format %.1f [lindex $input_worst 0]] ps, SRAM clocks [extreme min $offsets] to [extreme max $offsets] ps from their copy's mean"
+
 # Measure the partition ports
 # Inputs are read at the cells behind the pin, outputs at the cell that drives
 # it. The wire between pin and cell lies inside the partition and adds well
