@@ -234,15 +234,14 @@ is never read by a lookup, because index 0 means no hit, but it can be written a
    * - [63:32]
      - Stored and read back, not used by lookups
 
-From release 1.2, an entry whose priority is 0 gives no hit. A lookup whose range index or
-exact index names such an entry is merged as if that table had missed, so one write of an action
-entry withdraws every leaf that names it at once. Entries in use take priorities 1 to 255. A
-deeper range leaf that names a withdrawn entry still hides every shallower range leaf of the
-walk, so such a key gets the exact hit or the port default, not the enclosing range. Release 1.1
-treats priority 0 like any other priority.
+An entry whose priority is 0 gives no hit. A lookup whose range index or exact index names such
+an entry is merged as if that table had missed, so one write of an action entry withdraws every
+leaf that names it at once. Entries in use take priorities 1 to 255. A deeper range leaf that
+names a withdrawn entry still hides every shallower range leaf of the walk, so such a key gets the
+exact hit or the port default, not the enclosing range.
 
 The merge chooses the result as follows. A hit here is a nonzero index that names an entry of
-nonzero priority (release 1.2), or any nonzero index (release 1.1).
+nonzero priority.
 
 #. With an exact hit and a range hit, the exact hit wins if its priority is greater than or equal
    to the range hit's, otherwise the range hit wins.
@@ -252,7 +251,7 @@ nonzero priority (release 1.2), or any nonzero index (release 1.1).
 Kind is 2 for an exact hit and 1 for a range hit. Kind 3 is never produced. While the root is
 disabled, every key gets its port default with kind 0 and no SRAM is read.
 
-.. list-table:: Merge in release 1.2 (priority of the entry named, or none for index 0)
+.. list-table:: Merge (priority of the entry named, or none for index 0)
    :header-rows: 1
 
    * - Exact entry
@@ -273,8 +272,13 @@ disabled, every key gets its port default with kind 0 and no SRAM is read.
 
 Read-back returns every entry as written, priority 0 included.
 
-Software that ran on release 1.1 and wrote priority 0 to entries in use must move them to
-priorities 1 to 255 before it runs on release 1.2.
+Software written for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule for priority 0 was added in release 1.2. Release 1.1 treats priority 0 like any other
+priority, so a freed entry written as all zero returns action 0 with kind 1 or 2 there. Software
+written for release 1.1 must give every entry in use a priority of 1 to 255. A freed entry written
+as zero then gives no hit.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -524,17 +528,17 @@ Where requests meet
        again.
    * - A key or request in the first cycle after a reset
      - Taken. The root is disabled and port defaults are 0, so a key gets action 0 with kind 0.
-   * - An action write of priority 0 while lookups are in flight (release 1.2)
+   * - An action write of priority 0 while lookups are in flight
      - As for a row: a lookup that entered before the write's slot merges with the old entry, and
        one that entered after it merges as if that table had missed.
-   * - A freed entry, written as all zero, that a leaf still names (release 1.2)
+   * - A freed entry, written as all zero, that a leaf still names
      - The leaf gives no hit. A lookup gets the other table's hit or the port default, never
-       action 0 with a hit kind. In release 1.1 it gets action 0 with kind 1 or 2.
-   * - Both entries at priority 0 (release 1.2)
+       action 0 with a hit kind.
+   * - Both entries at priority 0
      - The port default with kind 0.
-   * - A deeper range leaf that names a withdrawn entry (release 1.2)
+   * - A deeper range leaf that names a withdrawn entry
      - It still hides every shallower range leaf. The key gets the exact hit or the port default.
-   * - An entry withdrawn and then written again with a priority of 1 to 255 (release 1.2)
+   * - An entry withdrawn and then written again with a priority of 1 to 255
      - Lookups that entered after the second write hit it again. Read-back returns each value as
        written.
 
