@@ -12,7 +12,12 @@ PORT_CHECK_RUNS = designs/cls_pipe.json
 PORT_CHECK_DIR = $(BENCH_CHECKS_DIR)/ports
 PORT_CHECK_BOUND = 8
 
-.PHONY: bench-ports
+GATE_CHECK = sim/cls_sram_gate_check.sv
+GATE_CHECK_DIR = $(BENCH_CHECKS_DIR)/gates
+# 22 SRAMs in each of the 8 partitions
+GATE_CHECK_BOUND = 176
+
+.PHONY: bench-ports bench-gates
 
 # Write a grade's design file with the RTL of RTL_DIR and the check added to
 # the bench's files, and the runs of another design file if one is given. The
@@ -99,3 +104,41 @@ bench-ports:
 	done; \
 	test -z "$$failed" || { echo "bench-ports: FAIL at$$failed"; exit 1; }; \
 	echo "bench-ports: PASS, every partition run passes with the port check at every grade"
+
+# SRAM clock gate check
+# Every run of the top testbench, with the gate check bound into every SRAM
+# wrapper, at each grade's period. Each run must end with a summary line from
+# every SRAM.
+bench-gates:
+	@$(call bench_check_inputs,bench-gates,$(GATE_CHECK))
+	@mkdir -p $(GATE_CHECK_DIR)
+	@$(foreach grade,$(GRADES),$(PYTHON) -c "$$bench_check_design_script" $(call grade_design,$(grade)) \
+	  $(GATE_CHECK_DIR)/gates_$(grade).json $(RTL_DIR) $(GATE_CHECK) &&) true
+	@echo "bench-gates: counting the gate checks bound in the testbench of $(RTL_DIR)"
+	@counts=$$($(call bench_check_count,$(GATE_CHECK_DIR)/gates_$(firstword $(GRADES)).json,$(GATE_CHECK_DIR)/elaborate,cls_pipe cls_sram_256x64 cls_sram_gate_check)) \
+	  || { tail -20 $(GATE_CHECK_DIR)/elaborate/elaborate.log; echo "bench-gates: FAIL, the testbench does not elaborate"; exit 1; }; \
+	set -- $$counts; \
+	echo "bench-gates: $$3 gate checks bound on $$2 SRAMs in $$1 partitions"; \
+	[ "$$2" -eq $(GATE_CHECK_BOUND) ] && [ "$$3" -eq $(GATE_CHECK_BOUND) ] \
+	  || { echo "bench-gates: FAIL, $(GATE_CHECK_BOUND) gate checks must be bound"; exit 1; }
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  rm -rf $(GATE_CHECK_DIR)/gates_$$grade; missed=""; \
+	  $(MAKE) --no-print-directory bench BENCH_DESIGN=$(GATE_CHECK_DIR)/gates_$$grade.json BENCH_DIR=$(GATE_CHECK_DIR) \
+	    || missed=yes; \
+	  for log in $$(ls -v $(GATE_CHECK_DIR)/gates_$$grade/run*.log); do \
+	    summaries=$$(grep -c '^- gate-check: ' $$log); \
+	    if [ "$$summaries" -eq $(GATE_CHECK_BOUND) ]; then \
+	      grep '^- gate-check: ' $$log | awk -v run="$$grade $$(basename $$log .log)" \
+	        '{ gated += $$4; enabled += $$7; cycles += $$11 } \
+	         END { printf "bench-gates: %s: %d SRAMs, %d gated edges, %d enabled cycles of %d\n", run, NR, gated, enabled, cycles }'; \
+	    else \
+	      echo "bench-gates: $$log holds $$summaries SRAM summaries, not $(GATE_CHECK_BOUND)"; \
+	      grep -m 1 'u_gate_check' $$log | sed 's/^/bench-gates:   /'; \
+	      missed=yes; \
+	    fi; \
+	  done; \
+	  [ -z "$$missed" ] || failed="$$failed $$grade"; \
+	done; \
+	test -z "$$failed" || { echo "bench-gates: FAIL at$$failed"; exit 1; }; \
+	echo "bench-gates: PASS, every SRAM's clock rose exactly in its enabled cycles in every run at every grade"
