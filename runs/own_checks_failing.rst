@@ -361,3 +361,41 @@ no breakdown in any case.
      - The partition without its limits file; the 1.3 GHz top given the 1.2 GHz partition run
      - ``holds SRAMs, so the limits that add their power must be given``; ``the top counts
        cls_pipe with 128.9 mW, but .../signoff_cls_pipe_eco1 gives 122.559 mW``, exit 1 on each
+
+Release 2.0
+-----------
+
+The two checks that are bound into the top testbench outside the sign-off bench were run on
+copies of ``rtl/`` made outside the repository, with ``RTL_DIR=FOLDER``, and on copies of the
+checks without their ``bind`` statement, given as ``PORT_CHECK=FILE`` or ``GATE_CHECK=FILE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Partition port check (``make bench-ports``, ``tb/cls_pipe_port_check.sv``)
+     - The read response register cleared one cycle late, so the read data stays one cycle after
+       ``cfg_rsp_valid`` falls; the same with the change of control mutant 109 of seed 7
+       (``!response_valid`` in the register's enable)
+     - Both copies: all four runs at both grades stop at ``u_pipe0``, the workload with
+       ``cfg_rsp_data 00000000000001ff while cfg_rsp_valid is 0``, and the target fails
+   * - Count of bound port checks
+     - The port check without its ``bind``
+     - ``0 port checks bound in 8 partitions``, then ``FAIL, 8 port checks must be bound``
+   * - SRAM clock gate check (``make bench-gates``, ``sim/cls_sram_gate_check.sv``)
+     - The SRAM wrapper's gate enable tied to 1, while the macro's ``ce_in`` keeps the enable
+     - All 12 runs at both grades stop at the first edge checked with ``macro clock rose 1 times
+       at an edge with enable 0 and test_enable 0`` at ``u_pipe0.u_range_table``, and the target
+       fails
+   * - SRAM clock gate check, one SRAM
+     - The test enable of one SRAM's gate held at 1 inside the wrapper, at level 4's SRAM A and,
+       in a second copy, level 1's SRAM A (mutant 2 of seed 5 and mutant 5 of seed 7, run
+       ``mutants_gated_1``)
+     - All 24 runs of each copy stop at ``u_pipe0.level[4].u_level.u_sram_a`` or
+       ``u_pipe0.level[1].u_level.u_sram_a`` with the same message
+   * - Count of bound gate checks
+     - The gate check without its ``bind``
+     - ``0 gate checks bound on 176 SRAMs in 8 partitions``, then ``FAIL, 176 gate checks must
+       be bound``
