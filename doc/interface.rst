@@ -357,6 +357,8 @@ beat; a read is a header beat alone.
      - A write clears the discard count; data not used
    * - 15
      - None; the header check fails
+     -
+     -
 
 Address and data bits that a target does not use are ignored on a write and read back as 0.
 
