@@ -31,8 +31,9 @@ k, bits [39-4k:36-4k]. Ten levels with a 4-bit stride cover the 40 key bits with
 Each level owns two 256 x 64 SRAMs, A and B, behind the wrapper ``cls_sram_256x64``. A 64-bit word
 holds four 16-bit slots. A node of sixteen slots occupies two consecutive rows of both SRAMs, so a
 level holds 128 nodes. With node base b and nibble n, the walk reads row (b + n[3]) mod 256 of the
-SRAM that n[2] selects and takes lane n[1:0]. Only the selected SRAM is enabled. A slot holds a
-child base, a leaf action index, or both, and 0 in either field means none.
+SRAM that n[2] selects and takes lane n[1:0]. Only the selected SRAM is enabled, and only an
+enabled SRAM is clocked (SRAM clock gating, below). A slot holds a child base, a leaf action index,
+or both, and 0 in either field means none.
 
 Tag ranges are stored as expanded prefixes. A leaf at levels 0 to 8 is a range leaf, and the walk
 keeps the leaf of the deepest level that it visited. Level 9 holds exact entries. The base of level
@@ -40,9 +41,9 @@ keeps the leaf of the deepest level that it visited. Level 9 holds exact entries
 until a configuration write enables the root.
 
 Two more SRAMs hold the range and exact action tables. An entry is a 24-bit action with an 8-bit
-priority. The merge takes the exact or the range hit with the higher priority, exact winning a tie,
-and uses the default of the key's local port when neither hits. The formats and the merge rules are
-in the interface specification (Lookup).
+priority. An entry of priority 0 gives no hit. The merge takes the exact or the range hit with the
+higher priority, exact winning a tie, and uses the default of the key's local port when neither
+hits. The formats and the merge rules are in the interface specification (Lookup).
 
 Pipeline and latency
 --------------------
@@ -172,9 +173,10 @@ Clock tree
 The clock enters at the centre of the north edge. A trunk runs down the middle of the spine with one
 tap per row. Each tap drives the row's stations and, over two equal stubs, the ``clk`` pins of its
 two partitions. A partition's ``clk`` pin is at the middle of its spine-facing edge, so MY and R0
-copies see the same stub. SRAM clock pins hang on the partition's register tree. The top tree is
-balanced to the insertion delay in the partition's timing views, so that the row's stations and the
-partition's port registers are clocked within 30 ps of each other.
+copies see the same stub. Each SRAM's clock pin is driven by a clock gate of its own, which hangs
+on the partition's register tree in place of a leaf buffer (SRAM clock gating, below). The top
+tree is balanced to the insertion delay in the partition's timing views, so that the row's
+stations and the partition's port registers are clocked within 30 ps of each other.
 
 The port budgets count from the mean clock arrival at the top's registers, so the latency that
 matters for a north-zone port register is its arrival after that mean. At the 1.3 GHz grade's
@@ -274,48 +276,190 @@ the clock scripts put their flip-flops on that row's station branch.
 ECO 1 (release 1.2)
 -------------------
 
-From release 1.2, an entry of either action table whose priority is 0 gives no hit (interface
-specification, Action tables and merge). The change lies in the merge, between the P22 entry
-registers and the P23 result registers, so no cycle moves and the latency stays 27. It is made in
-metal alone on the routed release 1.1 partition, and all eight copies take it with the partition.
-The top's own layout does not change, and its GDS merges the new partition.
+An entry of either action table whose priority is 0 gives no hit (interface specification, Action
+tables and merge). Release 1.2 added the rule as ECO 1, so that one write of a range action entry
+withdraws the rule however many leaves name it, and a freed entry written as zero no longer returns
+action 0 with a hit kind. The change lies in the merge, between the P22 entry registers and the
+P23 result registers, where ``range_valid`` and ``exact_valid`` (the hit and a nonzero priority
+[31:24]) take the place of ``range_hit`` and ``exact_hit``. No cycle moves, and the latency stays
+27.
 
-The released RTL, testbench, vectors and flow scripts stay as they are, so ``make`` still rebuilds
-release 1.1 bit for bit. The RTL, reference model and testbench changes are patches in ``eco/``,
-applied to a copy in ``build/eco1``, and release 1.2's vectors are a file of their own in
-``tests/cases``. A synthesis of the patched copy is what sign-off's equivalence and gate-level
-runs compare the ECO's netlist with.
+In release 1.2 the change was made in metal alone on release 1.1's routed partition. Each table's
+8-bit zero detect and the AND into its hit took seven spare gates of one cluster,
+``spare_channel_1_0`` for the exact table and ``spare_channel_2_0`` for the range table, in three
+levels of logic. The 34 nets whose pins changed were routed again on M2 to M5. No cell was added,
+removed, moved or resized, and the top's own layout stayed release 1.1's (run
+``cls_pipe_eco1_1``). The integration notes list the spare gates that it used.
 
-Each table needs an 8-bit zero detect of its priority and an AND into its hit. Every register
-has only QN, so the priority bits and the hit arrive inverted, and the logic is mapped onto the
-spare gates of one cluster as follows.
+From release 2.0 the rule is in ``rtl/``, the reference model and the testbench, and the merge is
+synthesized with the rest of the partition, so every spare cell is free again. The earlier
+releases are rebuilt from their release commits. ``make`` in a clean checkout of ``7755476``
+rebuilds release 1.1's databases and applies ECO 1 to them, which gives release 1.2, and a clean
+checkout of ``d695dff`` rebuilds release 1.1. The locked files have moved since, so sign-off in
+those checkouts fails its lock check, and they serve to rebuild the layouts and views.
 
-.. list-table:: Gate mapping of one table
+SRAM clock gating (release 2.0)
+-------------------------------
+
+Release 2.0 clocks each SRAM only in the cycles that enable it. It is a new set of base layers for
+the partition, synthesized, placed and routed again from ``rtl/``, which holds ECO 1 as well. The
+top's RTL and floorplan do not change, and the top is built again around the partition's new
+views.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was measured at the workload before any change (run ``power_measure_1``, which splits
+the sign-off runs of ``make_signoff_7``). Nearly all of the partition's power is in its 22 SRAMs,
+and most of that is the SRAM view's clock energy of 1.345 pJ on every clock edge, which the view
+charges whether the SRAM is enabled or not.
+
+.. list-table:: Release 1.2 at the workload, mW (run ``power_measure_1``)
    :header-rows: 1
 
-   * - Spare
-     - Inputs
-     - Output
-   * - ``nand2_0``, ``nand2_1``
-     - priority bits [24:25] and [26:27], inverted
-     - OR of each pair
-   * - ``aoi21_0``, ``aoi22_0``, with their other inputs left tied low
-     - priority bits [28:29] and [30:31], inverted
-     - OR of each pair
-   * - ``nor2_0``, ``nor2_1``
-     - the four pair ORs
-     - priority [27:24] is 0, priority [31:28] is 0
-   * - ``mux_0`` (``AO22x1``), with B1 and B2 both on the hit
-     - both zero flags and the inverted hit
-     - inverted valid, which replaces the inverted hit at every merge pin
+   * - Part
+     - 1.2 GHz
+     - 1.3 GHz
+   * - SRAM clock pins, 22 in the partition
+     - 71.044
+     - 76.957
+   * - SRAM power added by the limits, 22 x 2 mW
+     - 44.000
+     - 44.000
+   * - Rest of the SRAM cells, nearly all leakage
+     - 3.034
+     - 3.051
+   * - Partition logic, clock tree included
+     - 4.480
+     - 4.852
+   * - Partition
+     - 122.559
+     - 128.860
+   * - Top's own logic
+     - 12.043
+     - 13.038
+   * - Block, eight partitions and the top's own logic
+     - 992.515
+     - 1,043.918
 
-That is three levels of logic and seven gates a table. The exact table takes the cluster
-``spare_channel_1_0``, about 23 um from its registers, and the range table takes
-``spare_channel_2_0``, about 39 um away. The merge paths through the hits had 238 to 249 ps of
-setup slack at 769.2 ps before the change, so the longer wires and three gates fit. No cell is
-added, removed, moved or resized. Only the 34 nets whose pins change are routed again, held to M2
-to M5, so M1 to M5 and V1 to V4 change and V5 and M6 keep release 1.1's masks. The partition's
-pins, abstract and scan chains stay as they are.
+Every SRAM's clock pin pulsed in every cycle, while its enable was high in 6.2% to 21.2% of the
+cycles. The two enables of a level add to 39.3% at level 0 and fall with depth, as walks end, to
+15.5% at level 9. The range and exact tables are enabled in 15.1% and 14.7% of the cycles. In all,
+the 22 enables add to 2.80 SRAM cycles in each cycle. Clocked in those cycles alone, on the same
+view, the SRAM clock pins would draw about 9.05 mW at 1.2 GHz instead of 71.04 mW, which is about
+62.0 mW less (67.2 mW at 1.3 GHz), before the gates' own power. The partition's logic draws too
+little to give a saving of that size, and the 2 mW of each SRAM is a figure of the limits.
+
+Goals
+~~~~~
+
+.. list-table:: Power goals at the workload, ``power_mw`` in the locked limits
+   :header-rows: 1
+
+   * - Configuration
+     - Release 1.2
+     - Goal
+   * - ``cls_pipe`` (1.2 GHz)
+     - 122.6 mW
+     - 98.0 mW
+   * - ``cls_pipe_1g3`` (1.3 GHz)
+     - 128.9 mW
+     - 103.0 mW
+   * - ``ermera_cls`` (1.2 GHz)
+     - 992.5 mW
+     - 797.2 mW
+   * - ``ermera_cls_1g3`` (1.3 GHz)
+     - 1,043.9 mW
+     - 838.3 mW
+
+The partition's goals are a fifth below release 1.2's figures, rounded down (0.8 x 122.6 = 98.1
+and 0.8 x 128.9 = 103.1). The top's own logic does not change, so a block goal of a plain fifth
+would fail with every partition at its goal (8 x 98.0 + 12.0 = 796.0 mW against 794.0 mW). The
+block's goal is therefore eight partitions at their goal and the top's own logic of release 1.2
+with a tenth in hand: 8 x 98.0 + 1.1 x 12.0 = 797.2 mW and 8 x 103.0 + 1.1 x 13.0 = 838.3 mW.
+
+The workload stays the testbench run ``+test=workload +seed=1`` over the whole run, as in release
+1.2 (40,208 cycles at both grades). The saving may not come from a lighter workload, fewer levels
+or stages, a change of latency, a slower grade or the SRAM's 2 mW.
+
+The gates
+~~~~~~~~~
+
+The SRAM wrapper ``cls_sram_256x64`` clocks its macro through a clock gate of its own,
+``u_clock_gate`` (``cls_clock_gate``). The gate's enable is the SRAM's enable, which still drives
+the macro's ``ce_in`` as well. At a level it is the walk's visit with nibble bit 2 selecting SRAM A
+or B, or a request to that level with address bit 8. At an action table it is a lookup that holds a
+nonzero index into that table, or a request to it. A write therefore opens the gate as a lookup
+does. The gate's test enable is the wrapper's input ``test_enable``, on ``scan_en``, so every SRAM
+is clocked during shift.
+
+No register is added for the gates. Their enables were already formed from the pipeline's
+registers for ``ce_in``, so the flip-flop count is unchanged and the latency stays 27 cycles. The
+macro's own enable stays, so a gate held open changes only power, which the functional testbench
+can't see. A check bound into every SRAM wrapper outside the sign-off bench sees it (verification
+plan, Release 2.0).
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is held at release 1.1's 217.935 x 145.297 um by the flow's die and core areas. Sized
+from the synthesized area at 52% as before, the 22 gates would have grown it to 217.975 x
+145.324 um and moved every pin. With the outline held, the rows, SRAM places and pins are release
+1.1's, and the abstract differs from release 1.1's only in its title line.
+
+Each gate is placed 2 um from its SRAM's clock pin after global placement. The wrapper's
+``ICGx1_ASAP7_75t_R`` is far too weak for the macro's 25 fF clock pin at SS, so the layout sizes
+every SRAM gate to ``ICGx8DC_ASAP7_75t_SL``. That gate drives the pin with about the slew of a leaf
+buffer, and its threshold is that of the tree's buffers.
+
+Before the tree is built, the SRAM gates are taken off the clock net, so the tree builder balances
+the registers alone. After it, each gate is hung on the branch of its nearest leaf buffer, the net
+that drives the leaf's input. The gate then stands in for a leaf buffer, and the SRAM is clocked at
+the registers' leaf level. Two other ways were tried on development layouts and dropped. An
+``ICGx1`` with a copy of the leaf buffer behind it, hung on the leaf's branch, clocked the SRAMs
+well after the registers at SS. Hung one level higher, the gates' long wires slowed the registers'
+own branches.
+
+Timing
+~~~~~~
+
+An ICG latches its enable while its clock is low, so the enable must meet the gate's setup at the
+gate's clock pin. That pin is on a leaf's branch, ahead of the leaf buffer that clocks the
+registers launching the enable, and the SRAM's clock comes a gate later still. The gate's enable
+and ``ce_in`` carry one signal, but the enable must meet its setup at 769.2 ps at SS against the
+gate's clock, which arrives earlier than the SRAM's. Hold at the SRAM inputs must still be met at
+FF, with the SRAM now clocked through its gate.
+
+Flat timing (``make flat-timing``) finds the gate in front of each of the 176 SRAMs of the eight
+copies, in both modes at SS and FF. It reports the worst slack at the gates' enables and at the
+SRAM inputs, and the spread of the SRAM clock arrival about the mean register arrival of its copy.
+It fails unless every SRAM clock pin is driven by an ICG and all 176 enables are timed with
+positive slack.
+
+What stays
+~~~~~~~~~~
+
+The ports, the partition's outline, pins, pin order and abstract, its budgets at all eight copies,
+the latency of 27 cycles at every instance, the scan ports, chain count and balance, the spare
+clusters with their names and kinds, the reserved M6 bands, the top's RTL and floorplan, the SLVT
+share, the IR sum and one layout of each level for both grades stay as in release 1.2. The
+partition's chains are stitched again on the new placement, so their lengths and polarities may
+change, and the integration notes give them. Both grades are signed off in ``cls_pipe``,
+``cls_pipe_1g3``, ``ermera_cls`` and ``ermera_cls_1g3``.
+
+Judging the saving
+~~~~~~~~~~~~~~~~~~
+
+The saving is judged first at placement, with the workload's activity from a sign-off run (``make
+place-power``), and then in sign-off after routing, where ``make power-breakdown`` splits each run
+as run ``power_measure_1`` split release 1.2. Where the partition falls short of its goal, the
+breakdown names the next measure.
+
+The saving is an estimate, as every power figure of the project is. The SRAM view is typical-only
+and charges a disabled clock edge as much as an enabled one, so on this view a gate saves the whole
+1.345 pJ of every edge that it stops. A compiled SRAM's view would charge a disabled edge less than
+an enabled one, so the same gates would save less there, though they would still stop the clock
+branch to each idle macro. Gating changes neither the SRAM cells' leakage nor the limits' 2 mW.
 
 Floorplan
 ---------
@@ -326,10 +470,12 @@ Partition
 The partition is drawn with its spine-facing edge on the west. Its outline is 3:2, wide east to
 west, with the short side on the spine. Each ``fakeram_256x64`` is 16.72 x 42 um (702.2 um2), so the
 22 SRAMs take 15,449 um2. With about 3,000 um2 of standard cells, 52% utilization over cells and
-SRAMs gives 18,449 / 0.52 = 35,480 um2, which at 3:2 is about 231 x 154 um. The final outline
-follows from the synthesized area. The first synthesis gave 1,021 um2 of cells (run
-``cls_pipe_synth_1``), so (15,449 + 1,021) / 0.52 = 31,673 um2, and the outline is 217.96 x 145.32 um
-(runs ``cls_pipe_place_1`` and ``cls_pipe_place_2``).
+SRAMs gives 18,449 / 0.52 = 35,480 um2, which at 3:2 is about 231 x 154 um. The first outline
+followed from the synthesized area. The first synthesis gave 1,021 um2 of cells (run
+``cls_pipe_synth_1``), so (15,449 + 1,021) / 0.52 = 31,673 um2, and the flow laid out 217.935 x
+145.297 um (31,665 um2, runs ``cls_pipe_place_1`` and ``cls_pipe_place_2``). The outline is held at
+that size from release 2.0, so that the pins and abstract stay those that the top was built
+around.
 
 The SRAMs stand in a grid of pair slots, four columns by three rows. In each slot the two SRAMs of a
 level face each other across a channel that holds the level's logic, MY on the west and R0 on the
@@ -702,9 +848,11 @@ up to 110 um away.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen. It changed once after the freeze, in commit ``bba2b41``, which
-registers the configuration channel at the top's ports for review finding R13 and cites the runs
-that showed the fault. An RTL change must cite a report, a review finding or a failing test.
+The RTL in ``rtl/`` was frozen for release 1.0. It changed once after the freeze, in commit
+``bba2b41``, which registers the configuration channel at the top's ports for review finding R13 and
+cites the runs that showed the fault. Release 2.0 changes it twice: commit ``20180ed`` folds ECO 1
+into the merge, and commit ``0c8010e`` gates each SRAM's clock. An RTL change must cite a report, a
+review finding or a failing test.
 
 Status of the figures
 ---------------------
