@@ -7,8 +7,12 @@ accepting it (R12 to R17). Release 1.0 was then read again (R18 to R20), its lay
 the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was reviewed before work on
 it (G1 to G5). The plan of ECO 1 (release 1.2) was reviewed before work on it (E1 to E4), and the
 serious problems that the ECO met on the way are entered as E5 to E7. After release 1.2 was cut,
-seeded draws of the mutants check were read (R22 to R24). Each finding gives the failing case, its severity, the fix and the test or run that
-covers it. Where the covering run has not been made, the row says so.
+seeded draws of the mutants check were read (R22 to R24). The plan of release 2.0 was reviewed
+before work on it (P1 to P8). Each finding gives the failing case, its severity, the fix and the
+test or run that covers it. Where the covering run has not been made, the row says so.
+
+Releases 1.0 to 1.2
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -297,19 +301,20 @@ covers it. Where the covering run has not been made, the row says so.
        top ECO configurations.
      - Serious
      - Release 1.2's vectors are a new file, ``tests/cases/cls_vectors_eco1.hex``, written by the
-       patched model, and the testbench patch points at it. The locked file stays.
-     - ``make vectors-check`` in CI (``make eco1-vectors`` in release 1.2) regenerates the file
-       and compares it. ``test=vectors`` passes in ``ermera_cls_eco1`` and
-       ``ermera_cls_eco1_1g3`` and still passes in the released configurations
-       (``make_signoff_6``).
+       patched model, and release 1.2's testbench reads it. Release 1.1's file stayed with release
+       1.1 and left main with the fold.
+     - ``test=vectors`` passed in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3`` and in the
+       released configurations (``make_signoff_6``). From release 2.0, ``make vectors-check``, in
+       CI and ``make signoff``, has the folded model write the file again and compares every line
+       after the first, and it was seen failing on changed copies (``own_checks_failing``).
    * - E2
      - The released partition configurations take release 1.1's synthesis as ``files.synth``.
        Equivalence of the ECO's netlist with it fails on ``res_kind`` for a range entry of
        priority 0 with no exact hit, and gate-level simulation of the patched workload fails.
      - Serious
-     - A synthesis of the patched copy, in ``build/eco1/synth``, is the ECO configurations'
-       ``files.synth``.
-     - ``equiv``, ``rtl`` and ``gatesim`` pass in ``cls_pipe_eco1`` and ``cls_pipe_eco1_1g3``
+     - A synthesis of the patched copy was the ECO configurations' ``files.synth``. From release
+       2.0 ``rtl/`` holds the rule, and the released configurations take its synthesis.
+     - ``equiv``, ``rtl`` and ``gatesim`` passed in ``cls_pipe_eco1`` and ``cls_pipe_eco1_1g3``
        (``make_signoff_6``).
    * - E3
      - The top's layout is unchanged, so its ECO configurations sign off release 1.1's DEF. A
@@ -325,10 +330,12 @@ covers it. Where the covering run has not been made, the row says so.
        0 and no exact hit it gave kind 1 where release 1.2 gives kind 0, and the testbench is
        written from it.
      - Minor
-     - The specification states the release 1.2 rule, marked by release, in Action tables and
-       merge, with a table of every combination and the cases in Where requests meet.
-     - ``test=withdraw`` checks each combination against a table typed from that section, and
-       fails on release 1.1's RTL (``make bench-eco1-negative``).
+     - The specification states the rule in Action tables and merge, with a table of every
+       combination, the cases in Where requests meet, and a note for software written for release
+       1.1.
+     - ``test=withdraw`` checks each combination against a table typed from that section. In
+       release 1.2 it failed on release 1.1's RTL (``make bench-eco1-negative`` at ``7755476``).
+       From release 2.0 it is a run of every released configuration.
    * - E5
      - ``detailed_route -top_routing_layer M5``, meant to keep the ECO's wires off M6, took every
        net with wire on M6 as out of range and routed 2,352 nets anew, with 64,304 violations and
@@ -349,10 +356,11 @@ covers it. Where the covering run has not been made, the row says so.
      - The frozen check could not run at the top: its start, ``6_final.odb``, has a database schema
        that open OpenROAD does not read.
      - Serious
-     - ``make start-ermera_cls-eco1`` writes that database out as DEF with the layout tool, and
-       the top's frozen table starts from it. It differs from the signed-off DEF only in the
-       routing blockages of the M6 bands, which the final stage removes.
-     - ``frozen`` passes at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``. Tried
+     - In release 1.2, ``make start-ermera_cls-eco1`` wrote that database out as DEF with the
+       layout tool, and the top's frozen table started from it. It differs from the signed-off DEF
+       only in the routing blockages of the M6 bands, which the final stage removes. Release 2.0
+       has no frozen table.
+     - ``frozen`` passed at the top in ``ermera_cls_eco1`` and ``ermera_cls_eco1_1g3``. Tried
        again in ``release_3``: OpenROAD 26Q2 still refuses the database (schema 0.139 over
        0.129).
    * - R22
@@ -364,8 +372,8 @@ covers it. Where the covering run has not been made, the row says so.
      - Minor
      - Release 1.2's testbench patch adds ``test=rows``: every SRAM row 0 and row of one bit
        written and read, nodes, leaves and entries at values of one bit at every level of every
-       instance, both SRAMs of a level written in both orders. The locked testbench of release
-       1.1 can't take it, so the released configurations' misses stand in ``tb/pending``.
+       instance, both SRAMs of a level written in both orders. From release 2.0 the locked
+       testbench is release 1.2's, so every released configuration runs it.
      - ``mutant_draws_1``: five survivors of the ECO configurations' seeded draws caught, and
        five hand-made copies of the RTL each failing ``test=rows``.
    * - R23
@@ -373,12 +381,14 @@ covers it. Where the covering run has not been made, the row says so.
        responses and credits of one cycle) are checked by no run: the top ORs the partitions'
        read data, so a partition that holds its read data one cycle too long passes every run.
      - Minor
-     - ``make bench-eco1-ports`` binds a port check into every ``cls_pipe`` and runs the
-       partition's runs at both grades, in ``make signoff`` and ``make ci``. The sign-off bench
-       may not reach inside the design under test, so the sign-off mutants check still counts
-       the mutant as a survivor (``tb/pending``).
+     - ``make bench-ports`` binds the port check of release 1.2's testbench into every
+       ``cls_pipe`` and runs the partition's runs over ``rtl/`` at both grades, in ``make
+       signoff`` and ``make ci`` (``make bench-eco1-ports`` on the patched copy in release 1.2).
+       The sign-off bench may not reach inside the design under test, so the sign-off mutants
+       check still counts the mutant as a survivor (``tb/pending``).
      - ``mutant_draws_1``: control mutant 109 of seed 7 fails all four runs at both grades with
-       the port check, and none without it.
+       the port check, and none without it. ``own_checks_failing``: the same change and a copy
+       whose read data stays one cycle stop all four runs of ``make bench-ports``.
    * - R24
      - With the decoder's hold after the data beat of a write to an instance without a credit
        dropped, a status read right behind that beat is answered while the write waits, where
@@ -387,6 +397,102 @@ covers it. Where the covering run has not been made, the row says so.
      - Minor
      - Release 1.2's testbench patch adds a last part to ``test=stall``: the fifth write's data
        beat four cycles after its header, with a status read right behind it, which must not be
-       answered for 200 cycles. The released testbench can't take it (``tb/pending``).
+       answered for 200 cycles. From release 2.0 the locked testbench is release 1.2's, with this
+       part.
      - ``mutant_draws_1``: the top's seed 3 mutant 18 caught; a copy of the RTL without the hold
        fails ``test=stall`` alone.
+
+Release 2.0
+-----------
+
+The plan of release 2.0, which gates each SRAM's clock by its enable on new base layers, was read
+before work on it, with the landed run records and the SRAM's timing view at hand. P1 to P5 are
+its serious findings, and P6 to P8 its minor ones. Sign-off of release 2.0's layouts has not been
+run yet, so the power goals and the routed chain table are not yet judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first plan took 44 mW of each partition's 122.6 mW as SRAM power and about 79 mW as
+       logic, and aimed the saving at the logic. The first routed partition records 118.1 mW in
+       the SRAMs (``cls_pipe_route_1``): the 2 mW that the limits add to each, and the view's
+       clock energy of 1.345 pJ on every edge, enabled or not. The logic, clock tree included,
+       draws about 4.4 mW, so a cut of a tenth was nearly three times all of it.
+     - Serious
+     - Each SRAM's clock is gated by its enable, which takes at least 3.2 mW off each level at
+       1.2 GHz even if every walk reaches every level. The goal is a fifth less power at each
+       level and grade. The plan says that the saving is an estimate on the typical-only SRAM
+       view, which charges a disabled edge as much as an enabled one.
+     - ``power_measure_1``: release 1.2 split by group, unit, cell class and SRAM enable rate
+       before any change (SRAMs 118.079 of 122.559 mW at 1.2 GHz, logic 4.480 mW, every SRAM
+       clocked in every cycle and enabled in 6.2% to 21.2%). The power goal of sign-off in all
+       four configurations, not yet run on release 2.0.
+   * - P2
+     - The power goals were said to be in the locked limits, which held none. Sign-off would give
+       ``SIGNOFF PASS`` with the power never judged, or against a goal that the project wrote
+       itself and could change.
+     - Serious
+     - The four locked limits files hold goals on ``power_mw``: 98.0 and 103.0 mW for the
+       partition, 797.2 and 838.3 mW for the block. Each file passes ``signoff validate``.
+     - The lock check, in CI and in every sign-off run, and the power goal in each
+       configuration, not yet run on release 2.0.
+   * - P3
+     - Release 1.2's port check ran only through the ECO's copy and design files, which leave
+       main with the fold. Holding the read-back word still while unused, a measure of the first
+       plan, is the mutant that only this check sees (read data that stays after
+       ``cfg_rsp_valid`` falls), so sign-off would pass with the partition off its interface.
+     - Serious
+     - The port check runs as an ordinary target over ``rtl/``, ``make bench-ports``, at both
+       grades, in CI and ``make signoff``. The measure was dropped with the first plan.
+     - ``make bench-ports`` in CI and ``make signoff``. It was seen failing on a copy whose read
+       data stays one cycle after ``cfg_rsp_valid`` falls (``own_checks_failing``).
+   * - P4
+     - The top's own logic draws 12.0 mW at 1.2 GHz and 13.0 mW at 1.3 GHz, and the plan named no
+       saving there. With eight partitions at a goal a tenth below 122.6 mW, the block came to
+       8 x 110.3 + 12.0 = 894.4 mW, above its own goal of a tenth below 992.5 mW (893.3 mW).
+     - Serious
+     - The block's goal is eight partitions at their goal and the top's own logic of release 1.2
+       with a tenth in hand: 8 x 98.0 + 13.2 = 797.2 mW and 8 x 103.0 + 14.3 = 838.3 mW.
+     - ``ermera_cls`` and ``ermera_cls_1g3`` with their power goals, not yet run on release 2.0.
+   * - P5
+     - An enable taken from a new register adds flip-flops, and new base layers stitch the chains
+       again, so the chain lengths and polarities in the integration notes would change while
+       the plan said the chains stay as they are.
+     - Serious
+     - The scan ports, chain count and balance stay, the lengths may change, and the integration
+       notes give the new ones. Each SRAM's gate takes that SRAM's own enable, which is formed
+       from registers, so no register is added for it.
+     - The scan shift simulation through every chain (``make ci-scan``, in CI on the placed
+       levels and in ``make signoff``), and the integration notes' chain table from the routed
+       partition (``make integration-tables``), not yet made for release 2.0.
+   * - P6
+     - Release 2.0 was not to be cut with a goal missed, while the requirements let a release go
+       on from the best routed database with the miss listed.
+     - Minor
+     - A goal still missed after three different, well-founded attempts stays in ``tb/pending``
+       and the README with its best figure and cause, and release 2.0 goes on from the best
+       routed database, with the README saying what is not signed off.
+     - The release record of release 2.0, not yet made.
+   * - P7
+     - The power workload is set in the design files, which the lock does not hold, so a lighter
+       run could meet the goals.
+     - Minor
+     - The plan pins the run ``+test=workload +seed=1`` over the whole run, and the measurement
+       record compares the workload's length and annotated pins with release 1.2's.
+     - ``power_measure_1`` gives release 1.2's workload: 40,208 cycles at both grades, every pin
+       annotated (38,072 in the partition, 47,179 at the top). The comparison for release 2.0
+       comes with its routed power record.
+   * - P8
+     - The first plan's 1.3 GHz partition goal, 116.0 mW, was 9.98% below release 1.2's
+       128.9 mW, short of the tenth that it stood for.
+     - Minor
+     - The goals were set again with P1, at a fifth below release 1.2 and rounded down (98.0 and
+       103.0 mW).
+     - The locked limits, held by the lock check.
