@@ -7,6 +7,8 @@ own model of the tables of all eight instances and compares every output bit on 
 whether the output's valid is high or not. The partition is tested where it stands, as
 ``u_pipe0`` to ``u_pipe7`` inside the top. A reference model in Python covers the same lookup,
 merge and configuration rules and cross-checks the testbench's own model through a vector file.
+The testbench in ``tb/`` is release 1.2's, which adds the priority-0 rule and two runs to release
+1.1's (Priority 0 in the merge, below), and it is locked as released.
 
 Running it
 ----------
@@ -29,6 +31,12 @@ Running it
      - Runs the model's self-test, writes the lookup vectors that the ``vectors`` run reads into
        ``build/vectors`` (``python3 model/cls_model.py --vectors FILE --seed 1``), and fails if any
        line after the first differs from ``tests/cases/cls_vectors_eco1.hex``. CI runs it.
+   * - ``make bench-ports``
+     - The partition's four runs at 833.3 ps and 769.2 ps with the partition's port check bound
+       into every ``cls_pipe`` (Partition port check, below). CI and ``make signoff`` run it.
+   * - ``make bench-gates``
+     - The top's twelve runs at 833.3 ps and 769.2 ps with the SRAM clock gate check bound into
+       every SRAM wrapper (SRAM clock gate check, below). CI and ``make signoff`` run it.
 
 The sign-off command runs the same bench with ``signoff run signoff/ermera_cls.toml --only
 lock,design,bench``, and for the partition with ``signoff/cls_pipe.toml``. The tool that runs each
@@ -94,7 +102,7 @@ Runs
        ``FIGURE latency_cycles`` and ``FIGURE latency_spread_cycles``. Then, with keys at
        random, writes and read-back of spare words in both SRAMs of every level, and reads of the
        action tables, every port default and the root, on every instance. It is the power
-       workload, and the partition's only run.
+       workload, and the partition's first run.
      -
      - Passes. 8.000 lookups per cycle, latency 27, spread 0.
    * - ``test=lookup`` (seeds 2 and 3)
@@ -154,12 +162,23 @@ Runs
        with the testbench's own model.
      -
      - Passes. All 392 results agree with both models.
+   * - ``test=withdraw`` (seed 11)
+     - Entries of priority 0 in every pairing of the merge, and an entry withdrawn while keys run
+       (Priority 0 in the merge, below).
+     - E4
+     - Passed in release 1.2 (``make_signoff_7``).
+   * - ``test=rows`` (seed 13)
+     - Every SRAM row of one bit, and nodes, leaves and entries at values of one bit (Priority 0
+       in the merge, below).
+     - R22
+     - Passed in release 1.2 (``make_signoff_7``).
 
 Every run starts with a reset of the minimum length from the start state, with keys in the first
 three edges after it. Outputs are judged from the fifth edge after ``rst_n`` falls, from which
-the specification has every output cleared, even from a random start state. The partition's only
-run, ``test=workload``, has no reset after this one, with nothing in flight, so the reset edges of
-rule 1 below are checked with traffic only in the top's ``test=reset`` and ``test=framing`` runs. Every run has a watchdog of 400,000 edges and ends
+the specification has every output cleared, even from a random start state. ``test=workload`` has
+no reset after this one, with nothing in flight, so the reset edges of rule 1 below are checked
+with traffic only in ``test=reset`` and ``test=framing``, of which the partition's configuration
+runs ``test=reset``. Every run has a watchdog of 400,000 edges and ends
 with ``BENCH PASS`` only if nothing failed. Otherwise it lists each mismatch with the edge, the
 values seen and the values expected, and ends with ``BENCH FAIL``.
 
@@ -205,10 +224,10 @@ Where the interface specification leaves a choice, the testbench takes the follo
 Results
 -------
 
-All ten runs pass on the RTL with registered configuration ports, with ``make bench`` (0.12 s to
-1.2 s each) and in the sign-off command's bench check at both levels (build folders
-``build/s3_bench/top`` and ``build/s3_bench/pipe``, 34 s each including the build). The check
-gives ``bench_lookups_per_cycle`` 8, ``bench_latency_cycles`` 27 and
+With release 1.1's testbench, all ten runs pass on the RTL with registered configuration ports,
+with ``make bench`` (0.12 s to 1.2 s each) and in the sign-off command's bench check at both
+levels (build folders ``build/s3_bench/top`` and ``build/s3_bench/pipe``, 34 s each including the
+build). The check gives ``bench_lookups_per_cycle`` 8, ``bench_latency_cycles`` 27 and
 ``bench_latency_spread_cycles`` 0. Every run measured a latency of 27 edges on every result of
 every instance. The 392 lookups of the ``vectors`` run agree with the reference model's file as
 well as with the testbench's own model. Before the testbench took the new port timing, every run
@@ -264,8 +283,8 @@ final netlist with every partition as the partition's final netlist, at zero del
 unknown start. A monitor bound into the testbench matches each result to its key by tag. Every one
 of the eight instances measured 27 cycles in both, about 17,800 results each, in 18 s for the six
 runs (on the layouts of runs ``ermera_cls_route_3`` and ``cls_pipe_signoff_2``). That was before
-the configuration ports were registered. It has not been repeated since, because no layout of
-the current RTL exists yet.
+the configuration ports were registered. It has run in every ``make signoff`` since, and gave 27
+cycles on every instance in ``make_signoff_7``.
 
 The four-state run (``make bench-fourstate``) passes and shows no unknown value on any output
 after the reset. All ten runs also pass in the four-state simulator, from an unknown start, with
@@ -311,37 +330,37 @@ the configuration ports were registered, and the others on the current RTL.
      - ``test=workload``, ``test=lookup``, ``test=update`` and ``test=config``: a beat taken on
        ``cfg_in`` as the second beat behind a read header whose response has not left
 
-Release 1.2
------------
+Priority 0 in the merge (release 1.2)
+-------------------------------------
 
-From release 1.2, an action entry of priority 0 gives no hit, and the lookup is merged as if that
-table had missed (interface specification, Action tables and merge). Release 1.2 made its
-changes as patches in ``eco/``, which make applied to a copy in ``build/eco1``, so that release
-1.1 was rebuilt from its own RTL, testbench, reference model and vector file. From release 2.0 the
-patches are folded into ``rtl/``, ``model/`` and ``tb/``, and the copy, its design files and its
-make targets are gone. Release 1.2's commit (``7755476``) still builds them.
+An action entry of priority 0 gives no hit, and the lookup is merged as if that table had missed
+(interface specification, Action tables and merge). Release 1.2 added the rule as ECO 1. Its RTL,
+reference model and testbench changes were patches that make applied to a copy, so that release
+1.1 was rebuilt from its own files. From release 2.0 the changes are in ``rtl/``, ``model/`` and
+``tb/``, and the copy, its design files and its make targets are gone. Release 1.2's commit,
+``7755476``, still holds them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Patch
-     - What it changes
-   * - ``eco/eco1_rtl.patch``
+   * - Files
+     - What release 1.2 changed
+   * - ``rtl/cls_pipe.sv``
      - The merge of the partition
-   * - ``eco/eco1_model.patch``
+   * - ``model/cls_model.py``
      - The reference model's merge, 12 more self-test checks, and the vector generator
-   * - ``eco/eco1_tb.patch``
+   * - ``tb/``
      - The testbench's own lookup, its random stimulus, the vector file that it reads, the runs
-       ``test=withdraw`` and ``test=rows``, a last part of ``test=stall``, and a check of the
-       partition's ports
+       ``test=withdraw`` and ``test=rows``, a last part of ``test=stall``, and the partition's port
+       check ``tb/cls_pipe_port_check.sv``
 
-What the testbench patch adds
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What release 1.2's testbench adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench's own lookup merges as release 1.2 does. A nonzero index whose entry has priority
-0 is no hit, and the deepest range leaf is kept even when its entry is withdrawn, so a shallower
-range leaf never shows through it. The released vector file cannot serve, because some of its
-lookups name entries of priority 0, so the vectors run reads the new file
+The testbench's own lookup merges as the specification does. A nonzero index whose entry has
+priority 0 is no hit, and the deepest range leaf is kept even when its entry is withdrawn, so a
+shallower range leaf never shows through it. Release 1.1's vector file could not serve, because
+some of its lookups name entries of priority 0, so the vectors run reads
 ``tests/cases/cls_vectors_eco1.hex``.
 
 The random stimulus of every run meets withdrawn and freed entries:
@@ -402,34 +421,42 @@ has four parts:
    and SRAM B first in the next, with the trie in use, and all four words are read back.
 #. Every port default and every entry of one bit is read back.
 
-``tb/cls_pipe_port_check.sv``, which the patch adds, holds the partition's outputs to the
-partition's interface (interface specification, Partition ports): results and read data are 0
-while their valid is low, and a read response and a credit last one cycle. ``make
-bench-eco1-ports`` binds it into every ``cls_pipe`` of the testbench and runs the partition's
-four runs at both grades; a miss stops the run with an error. It is not in the design files,
-because the sign-off command's bench may not reach inside the design under test, and a bind into
-``cls_pipe`` or into the top above it fails its design check (``bench/inside``). So the sign-off
-command's mutants check does not see it. The top's own ports are checked by the testbench in
-every run. ``make signoff`` and ``make ci`` run ``make bench-eco1-ports``.
-
 ``test=stall`` gains a last part, for a survivor of the same draws in the configuration
 decoder. Instance 6 is starved again with four writes, and a fifth write's header is sent alone;
 four cycles later its data beat and a status read go out back to back. The status read must not be
 answered in the next 200 cycles, while the write waits for a credit, since packets for every
-other instance wait too (interface specification, Configuration ports). It is answered once the
+other instance wait too (interface specification, Decoder to partition). It is answered once the
 keys are released.
 
 The partition's design files add ``test=withdraw`` and ``test=rows`` to its two runs, and the
 top's add them as the eleventh and twelfth runs, which is the sign-off command's limit of twelve.
 
+Partition port check
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/cls_pipe_port_check.sv`` holds the partition's outputs to the partition's interface
+(interface specification, Partition ports): results and read data are 0 while their valid is low,
+and a read response and a credit last one cycle. A miss stops the run with an error. The top's own
+ports are checked by the testbench in every run.
+
+The check is not in the design files, because the sign-off command's bench may not reach inside
+the design under test, and a bind into ``cls_pipe`` or into the top above it fails its design
+check (``bench/inside``). The sign-off command's mutants check therefore does not see it.
+``make bench-ports`` writes design files of its own into ``build/bench_checks`` from each grade's
+design file, with the check added to the bench's files, and runs the partition's four runs over
+``rtl/`` at both grades. It counts the checks bound in the elaborated testbench and fails unless
+there are 8, or if any run fails. ``RTL_DIR=FOLDER`` runs it on another copy of the RTL. In release
+1.2 the same check ran as ``make bench-eco1-ports`` on the patched copy.
+
 Vectors of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/cases/cls_vectors_eco1.hex`` is written by the patched model with seed 1, and its first
-line gives the command. The tables are drawn as in release 1.1. After the leaves are written, each
-instance then withdraws four entries of each table, keeping their actions, and frees one entry of
-each. The lookups take the key of every exact entry as well as the random keys. The 448 lookups
-fall into these cases:
+``tests/cases/cls_vectors_eco1.hex`` was written by release 1.2's patched model with seed 1, and
+its first line names that model as it ran. The model in ``model/`` holds the same rules and writes
+the same records, and ``make vectors-check`` compares every line after the first. The tables are
+drawn as in release 1.1. After the leaves are written, each instance then withdraws four entries
+of each table, keeping their actions, and frees one entry of each. The lookups take the key of
+every exact entry as well as the random keys. The 448 lookups fall into these cases:
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +495,10 @@ fall into these cases:
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-eco1`` passes all eleven runs at 833.3 ps and at 769.2 ps, with the same edge and
-result counts at both periods (logs in ``build/eco1/bench/ermera_cls_eco1`` and
-``build/eco1/bench/ermera_cls_eco1_1g3``). The workload still gives ``FIGURE lookups_per_cycle``
-8.000, and every run a latency of 27 with spread 0. The times are those at 833.3 ps.
+In release 1.2, before ``test=rows`` was added, the patched testbench passed all eleven runs on
+the patched copy at 833.3 ps and at 769.2 ps, with the same edge and result counts at both
+periods. The workload still gave ``FIGURE lookups_per_cycle`` 8.000, and every run a latency of 27
+with spread 0. The times are those at 833.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -539,31 +566,31 @@ result counts at both periods (logs in ``build/eco1/bench/ermera_cls_eco1`` and
 
 In ``test=withdraw`` each instance gave 55 to 68 results of the live entry, 347 to 391 of the
 withdrawn entry and 253 to 306 after it was written again. The first withdrawn result came 2 to 5
-edges after the last live one. The released ``make bench`` still passes its ten runs at both
-periods on the locked files. In the four-state simulator, ``make bench-fourstate
-BENCH_DESIGN=designs/ermera_cls_eco1.json BENCH_DIR=build/eco1/bench`` passes on the copy, and
-``test=withdraw`` and ``test=vectors`` pass there with the same edge counts as in Verilator.
+edges after the last live one. Release 1.1's testbench still passed its ten runs at both periods
+on release 1.1's files. In the four-state simulator the patched testbench passed ``make
+bench-fourstate`` on the copy, and ``test=withdraw`` and ``test=vectors`` passed there with the
+same edge counts as in Verilator.
 
 The sign-off command's function checks were run on the copy with ``-j 4``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration (output folder)
+   * - Configuration of release 1.2
      - Checks
      - Result
-   * - ``ermera_cls_eco1`` (``build/eco1/function_ermera_cls_eco1``)
+   * - ``ermera_cls_eco1``
      - lock, design, bench, coverage, mutants
      - All pass. 11 runs. Lines 327 of 327 and branches 104 of 104. Mutants 30 of 30 and
        control mutants 20 of 20 caught.
-   * - ``cls_pipe_eco1`` (``build/eco1/function_cls_pipe_eco1``)
+   * - ``cls_pipe_eco1``
      - lock, design, bench, coverage, mutants
      - All pass. 3 runs. Lines 165 of 165 and branches 59 of 59. Mutants 29 of 30 and control
        mutants 20 of 20 caught.
-   * - ``ermera_cls_eco1_1g3`` (``build/eco1/function_ermera_cls_eco1_1g3``)
+   * - ``ermera_cls_eco1_1g3``
      - lock, design, bench
      - All pass
-   * - ``cls_pipe_eco1_1g3`` (``build/eco1/function_cls_pipe_eco1_1g3``)
+   * - ``cls_pipe_eco1_1g3``
      - lock, design, bench
      - All pass
 
@@ -573,8 +600,7 @@ these runs. Gate-level simulation and equivalence need the ECO's netlists, and p
 ECO configurations of run ``make_signoff_6``, which also ran every check at 769.2 ps.
 
 No mutant of either draw fell on the changed merge. Nine copies of the patched RTL were therefore
-each changed in one term of the merge, and run with ``make bench-eco1-negative
-ECO1_NEGATIVE_RTL=FOLDER``:
+each changed in one term of the merge, and run through the patched testbench:
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +631,71 @@ The last change cannot be seen at the ports. It differs only where the range ent
 0, and there the exact entry's priority is always at least the range entry's, so exact wins
 either way.
 
-On release 1.1's RTL (``make bench-eco1-negative``) all eleven runs fail. Every first mismatch is a
-result of kind 1 or 2 where the port default with kind 0 is expected, for example in
-``test=withdraw`` at edge 9866 on instance 1, action 85ff88 with kind 2 where the test's own table
-gives the default b86d9a with kind 0. In the same run every instance fails the watch with no
-result in the withdrawn state.
+On release 1.1's RTL all eleven runs failed. Every first mismatch was a result of kind 1 or 2
+where the port default with kind 0 is expected, for example in ``test=withdraw`` at edge 9866 on
+instance 1, action 85ff88 with kind 2 where the test's own table gives the default b86d9a with
+kind 0. In the same run every instance failed the watch with no result in the withdrawn state.
+
+Release 2.0
+-----------
+
+Release 2.0 clocks each SRAM through a clock gate of its own, enabled by the SRAM's enable (plan,
+SRAM clock gating). The macro's own enable stays, so a gate held open changes only power, and the
+testbench can't see it. The checks below cover the gates, the fold of ECO 1 and the power goals.
+``make bench-ports``, ``make bench-gates``, ``make vectors-check`` and ``make power-breakdown``
+were each seen failing on bad copies (run ``own_checks_failing``, Release 2.0).
+
+SRAM clock gate check
+~~~~~~~~~~~~~~~~~~~~~
+
+``sim/cls_sram_gate_check.sv`` is bound into every ``cls_sram_256x64``, 176 in the testbench.
+Once the partition's ``rst_n`` has been low at three edges, it samples the wrapper's enable and
+test enable at every rising edge of ``clk``, as the gate's latch holds them. The macro's clock
+must then rise exactly once at that edge if either was high, and not at all otherwise, and only
+while ``clk`` is high. Neither input may be unknown at an edge. A miss stops the run with an
+error. When the run ends, each SRAM prints its gated edges, its enabled cycles and its enable rate.
+
+``make bench-gates`` runs the top's twelve runs with the check at both grades, from design files
+that it writes as ``make bench-ports`` does. It fails unless 176 checks are bound and every run
+passes with a summary from every SRAM, and it prints each run's gated edges and enabled cycles.
+
+The check holds each gate to its own SRAM's enable. An SRAM enabled for a read that nothing uses
+opens its gate with it, so neither the testbench nor this check sees that, and only the enable
+rate in the summary shows it.
+
+Vectors
+~~~~~~~
+
+The folded model must still write release 1.2's vectors. ``make vectors-check`` runs its
+self-test, writes the vectors again and compares every line after the first with
+``tests/cases/cls_vectors_eco1.hex`` (Running it). The first line differs, because it names the
+patched copy of release 1.2 that wrote the file.
+
+Flat timing of the SRAM gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every session of ``make flat-timing``, in both modes at SS and FF at both grades, finds the gate
+in front of each of the 176 SRAMs of the eight copies. It records the slack at the gate's enable,
+the worst slack at the SRAM's other inputs, and the SRAM's clock arrival against the mean register
+arrival of its copy, one line for each SRAM in ``sram_clocks.tsv`` of the session's folder, and
+reports the worst enable path. The session fails if an SRAM clock pin is not driven by an ICG or a
+gate's enable is not timed, and the summary fails unless 176 gates are timed with no negative
+slack at an enable or an SRAM input.
+
+Power goals
+~~~~~~~~~~~
+
+Sign-off's power check judges each of the four configurations against its goal on ``power_mw`` in
+the locked limits (plan, SRAM clock gating, Goals). Before routing, ``make place-power`` gives the
+placed partition's power at both grades from the placed database with placement parasitics and the
+activity of a sign-off run's workload, with the limits' 2 mW added to each SRAM. After sign-off,
+``make power-breakdown`` splits each run by group, unit, cell class and SRAM enable rate, as run
+``power_measure_1`` did for release 1.2. Every power figure rests on the SRAM's typical-only view,
+so the saving is an estimate.
+
+Not run yet
+~~~~~~~~~~~
+
+``make signoff`` has not yet run on release 2.0's layouts, so no figure of the power goals or of
+the flat timing of the SRAM gates is recorded here. No record shows the SRAM gates' part of flat
+timing or ``make place-power`` failing on a bad input.
