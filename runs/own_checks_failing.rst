@@ -390,11 +390,11 @@ checks without their ``bind`` statement, given as ``PORT_CHECK=FILE`` or ``GATE_
        at an edge with enable 0 and test_enable 0`` at ``u_pipe0.u_range_table``, and the target
        fails
    * - SRAM clock gate check, one SRAM
-     - The test enable of one SRAM's gate held at 1 inside the wrapper, at level 4's SRAM A and,
-       in a second copy, level 1's SRAM A (mutant 2 of seed 5 and mutant 5 of seed 7, run
-       ``mutants_gated_1``)
-     - All 24 runs of each copy stop at ``u_pipe0.level[4].u_level.u_sram_a`` or
-       ``u_pipe0.level[1].u_level.u_sram_a`` with the same message
+     - Four copies, each with one SRAM's gate held open inside the wrapper, as the partition's
+       mutants 4 of seed 4, 2 of seed 5, 3 of seed 6 and 5 of seed 7 (run ``mutants_gated_1``):
+       the gate enable at 1 at level 7's SRAM B, the test enable at 1 at level 4's and level 1's
+       SRAM A, and the test enable inverted at level 2's SRAM B
+     - All 24 runs of each copy stop at that SRAM of ``u_pipe0`` with the same message
    * - Count of bound gate checks
      - The gate check without its ``bind``
      - ``0 gate checks bound on 176 SRAMs in 8 partitions``, then ``FAIL, 176 gate checks must
