@@ -663,6 +663,63 @@ The check holds each gate to its own SRAM's enable. An SRAM enabled for a read t
 opens its gate with it, so neither the testbench nor this check sees that, and only the enable
 rate in the summary shows it.
 
+All twelve runs are taken rather than the partition's four. They take under 4 s each, and
+between them they write and read every SRAM row (``test=rows``), start from a random state
+(``test=reset``) and include the power workload, whose enable rates the summaries give.
+
+Results of the bound checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the gated RTL both targets pass at both grades, with the same counts at either period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Target
+     - Bound
+     - Runs
+     - Result
+   * - ``make bench-ports``
+     - 8 port checks in 8 partitions
+     - 4 at each grade
+     - All pass
+   * - ``make bench-gates``
+     - 176 gate checks on 176 SRAMs
+     - 12 at each grade
+     - All pass. In the workload the SRAMs take 899,057 gated edges in 7,076,080 SRAM cycles
+       (12.7%), from 7.7% at level 9 to 19.7% at level 0, averaged over a level's two SRAMs in
+       the eight copies
+
+Each target was seen failing on a copy of ``rtl/`` made outside the repository, and each copy
+passes the testbench alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Copy
+     - Seen
+   * - ``make bench-ports``
+     - The read response register cleared one cycle late, so the read data stays one cycle after
+       ``cfg_rsp_valid`` falls
+     - All four runs at both grades stop with ``cfg_rsp_data 00000000000001ff while
+       cfg_rsp_valid is 0`` at ``u_pipe0``
+   * - ``make bench-gates``
+     - The wrapper's gate enable tied to 1, while the macro's ``ce_in`` keeps the enable
+     - All twelve runs at both grades stop at the first edge checked with ``macro clock rose 1
+       times at an edge with enable 0 and test_enable 0``
+   * - ``make bench-gates``
+     - One SRAM's gate held open, as each of the four such mutants of the partition's seeded
+       draws
+     - All 24 runs stop at that SRAM
+
+The mutants check of the sign-off command sets aside, without proof, the mutants that change only
+power, so none of them survives a draw. Those that hold a gate open are caught by ``make
+bench-gates``, and those that enable an SRAM for an unused read are seen by no check. Both kinds
+stand in ``tb/pending`` (run ``mutants_gated_1``).
+
 Vectors
 ~~~~~~~
 

@@ -47,4 +47,4 @@ mutant_draws_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Seeded draws of the mutants chec
 drc_draws_2,cls_pipe,DRC,,,,n/a,0,n/a,n/a,"Six extra DRC draws (seeds 10 to 15) on the ECO partition of make_signoff_6, all clean. With the default draw they judge 580.8 of the ECO's 652.6 um of new wire (upper estimate by clip boxes) and all 34 rerouted nets; the default draw alone 345.3 um and 32 nets."
 make_signoff_7,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of d955c58 (release 1.2's testbench patch with test=rows, the last part of test=stall and make bench-eco1-ports; tb/pending rows) with the locked files beside it, 138 min: SIGNOFF PASS in all eight configurations, lock passing in each; every own check passed; release 1.1's sha256 and every figure equal make_signoff_6, runs/signoff.csv unchanged. Estimates: SRAM model typical only."
 power_measure_1,both,power breakdown,,,,n/a,n/a,n/a,n/a,"make power-breakdown POWER_BUILD=(build of make_signoff_7) POWER_SUFFIX=_eco1 on release 1.2's four sign-off runs of make_signoff_7, before any release 2.0 change. Partition 122.559/128.860 mW at 1g2/1g3: SRAMs 118.079/124.008 (clock pins 71.044/76.957, 3.229/3.498 each; 2 mW adder 44.000; rest 3.034/3.051), logic with clock tree 4.480/4.852. Top own logic 12.043/13.038, block 992.515/1043.918 = 8 x partition run (u_pipe0's activity) + own logic. Every SRAM clocked in 100% of cycles; enables 6.2% to 21.2%, level sums 39.3% (level 0) to 15.5% (level 9), tables 15.1%/14.7%. Workload +test=workload +seed=1, whole run, 40208 cycles at both grades. Estimates: SRAM model typical only."
-mutants_gated_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Mutants check on the gated RTL of 0c8010e with the locked testbench, -j 4: cls_pipe default draw 29/30 and 20/20, seeds 2 to 7 from 28/30 to 30/30 and from 17/20 to 20/20; ermera_cls default 30/30 and 20/20, seed 2 30/30 and 20/20, seed 3 27/30 and 19/20. Every survivor is one of mutant_draws_1 and none changes only power. The check sets power-only mutants aside: four SRAM gates held open, which make bench-gates catches on hand-made copies, and nine SRAMs enabled for reads that nothing uses, which no check sees (tb/pending). The mutants of the release 1.1 rows are caught by test=rows and test=stall, and control mutant 109 only by make bench-ports."
+mutants_gated_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Mutants check on the gated RTL of 0c8010e with the locked testbench, -j 4: cls_pipe default draw 29/30 and 20/20, seeds 2 to 7 from 28/30 to 30/30 and from 17/20 to 20/20; ermera_cls default 30/30 and 20/20, seed 2 30/30 and 20/20, seed 3 27/30 and 19/20. Every survivor is one of mutant_draws_1 and none changes only power. The check sets power-only mutants aside: four SRAM gates held open, which make bench-gates catches on hand-made copies, and nine that enable an SRAM for reads that nothing uses, which no check sees (tb/pending). The mutants of the release 1.1 rows are caught by test=rows and test=stall, and control mutant 109 only by make bench-ports."
