@@ -48,3 +48,9 @@ drc_draws_2,cls_pipe,DRC,,,,n/a,0,n/a,n/a,"Six extra DRC draws (seeds 10 to 15) 
 make_signoff_7,both,sign-off,16.6,0.0,4.4,n/a,0,2256.0,16912,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of d955c58 (release 1.2's testbench patch with test=rows, the last part of test=stall and make bench-eco1-ports; tb/pending rows) with the locked files beside it, 138 min: SIGNOFF PASS in all eight configurations, lock passing in each; every own check passed; release 1.1's sha256 and every figure equal make_signoff_6, runs/signoff.csv unchanged. Estimates: SRAM model typical only."
 power_measure_1,both,power breakdown,,,,n/a,n/a,n/a,n/a,"make power-breakdown POWER_BUILD=(build of make_signoff_7) POWER_SUFFIX=_eco1 on release 1.2's four sign-off runs of make_signoff_7, before any release 2.0 change. Partition 122.559/128.860 mW at 1g2/1g3: SRAMs 118.079/124.008 (clock pins 71.044/76.957, 3.229/3.498 each; 2 mW adder 44.000; rest 3.034/3.051), logic with clock tree 4.480/4.852. Top own logic 12.043/13.038, block 992.515/1043.918 = 8 x partition run (u_pipe0's activity) + own logic. Every SRAM clocked in 100% of cycles; enables 6.2% to 21.2%, level sums 39.3% (level 0) to 15.5% (level 9), tables 15.1%/14.7%. Workload +test=workload +seed=1, whole run, 40208 cycles at both grades. Estimates: SRAM model typical only."
 mutants_gated_1,both,mutants,,,,n/a,n/a,n/a,n/a,"Mutants check on the gated RTL of 0c8010e with the locked testbench, -j 4: cls_pipe default draw 29/30 and 20/20, seeds 2 to 7 from 28/30 to 30/30 and from 17/20 to 20/20; ermera_cls default 30/30 and 20/20, seed 2 30/30 and 20/20, seed 3 27/30 and 19/20. Every survivor is one of mutant_draws_1 and none changes only power. The check sets power-only mutants aside: four SRAM gates held open, which make bench-gates catches on hand-made copies, and nine that enable an SRAM for reads that nothing uses, which no check sees (tb/pending). The mutants of the release 1.1 rows are caught by test=rows and test=stall, and control mutant 109 only by make bench-ports."
+release_rebuild_1,both,layout,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make gds-ermera_cls-eco1 synth-cls_pipe-eco1 in a fresh clone of release 1.2's commit 7755476 with an empty build folder and HOME, 3 min 42 s: release 1.1's partition and top and the ECO 1 partition came out with their released DEF, netlist and SPEF sha256. No sign-off ran; signoff lock there fails (release 2.0's lock)."
+cls_pipe_route_3,cls_pipe,sign-off timing,28.6,0.0,4.8,n/a,n/a,1406.4,9174,"Release 2.0 partition: outline held at release 1.1's 217.935 x 145.297 um, each SRAM's gate sized to ICGx8DC SLVT beside its clock pin and hung in a leaf buffer's place; SRAM clocks -17.1 to +10.4 ps from the register mean at SS (two earlier builds +28 to +50 ps, and registers' latest 229.7 ps). Scan outputs buffered after port_buffers failed scan_out[7]. WNS and hold at 769.2 ps. Estimates: SRAM model typical only."
+cls_pipe_signoff_5,cls_pipe,sign-off,28.6,0.0,4.8,n/a,0,1406.4,9174,"Whole run of cls_pipe_1g3.toml on cls_pipe_route_3: 28 passed; failed rebuilt (views of release 1.1 still committed) and record (power 61.3 mW against 128.85, wire 214,310 um). IR 0.482% VDD, 0.405% VSS. Mutants 29/30 and 20/20. Estimates: SRAM model typical only."
+ermera_cls_route_8,ermera_cls,sign-off,16.5,0.0,9.0,n/a,0,2227.0,16911,"Top rebuilt on cls_pipe_route_3's views: 83 delay buffers in the trunk balance, port registers 430.2 ps at SS (417.4 before). ECO round 3 left -75.2 ps on row 3's key hop (hold cell behind a slew buffer); a fourth round of setup repair gave +16.0 ps (ECO extraction). Flat +16.4/+9.3 ps at 769.2 ps. Estimates: SRAM model typical only; partitions timed by their views."
+ermera_cls_signoff_7,ermera_cls,sign-off,16.5,0.0,9.0,n/a,0,2227.0,16911,"Whole run of ermera_cls_1g3.toml on ermera_cls_route_8 with cls_pipe_signoff_5: 28 passed, DRC on 628 of 3136 windows clean; failed rebuilt, levels (partition run FAIL) and record (503.3 mW against 1,043.8). IR 0.648% VDD, 0.608% VSS. Estimates: SRAM model typical only."
+power_place_1,cls_pipe,power at placement,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make place-power on cls_pipe_route_3's placement with the workload activity of cls_pipe_signoff_5: 58.975 mW at 1g2, 59.986 mW at 1g3; release 1.1's placement (release_rebuild_1) with release 1.2's activity (make_signoff_7): 120.983 and 127.161 mW. No clock tree at placement. Estimates: SRAM model typical only."

@@ -1,0 +1,89 @@
+ermera_cls route 8
+==================
+
+The top was built again, with its RTL and floorplan unchanged, around the views of release 2.0's
+partition (run ``cls_pipe_route_3``, build C). The partition's port registers now sit 197.6 ps
+behind its ``clk`` pin at SS and 129.0 ps at FF in its views, against 174.7 and 103.3 ps in
+release 1.1, so the trunk balance put 83 delay buffers into the branches, and the top's port
+registers moved from 417.4 to 430.2 ps of mean insertion at SS in sign-off (319.9 to 329.9 ps at TT,
+267.1 to 275.6 ps at FF). The chip's clock balancing must take up the new figures.
+
+Timing ECO
+----------
+
+The flow's routed top had +28.2 ps of setup at SS and +2.2 ps of hold at FF on extracted wires,
+and the scripted ECO repairs hold. Its third round, which buffers partition outputs with long
+wires, ended far short of setup:
+
+.. code-block:: text
+
+   eco: after round 1, slow setup 21.9 hold 20.3, fast setup 164.1 hold 10.1
+   eco: u_pipe1/res_action[20] drives 17.3 fF of wire, buffered
+   eco: u_pipe5/scan_out[3] drives 19.9 fF of wire, buffered
+   eco: after the ECO, slow setup -75.2 hold 20.3, fast setup 164.1 hold 10.1
+
+Flat timing showed the path, the hop of key bit 11 from the north zone to row 3's station. Hold
+repair in the first round had turned a ``BUFx6f`` on that hop into an ``HB1xp67`` hold cell, which
+drove 15.5 fF with 252 ps of slew, and the slew repair of the second round put an RVT ``BUFx2``
+behind it:
+
+.. code-block:: text
+
+   834.6 ^ _08825_/Y (INVx1_ASAP7_75t_L)
+   949.0 ^ rebuffer5168/Y (HB1xp67_ASAP7_75t_SL)       15.5 fF  251.6 ps slew
+  1092.5 ^ load_slew11191/Y (BUFx2_ASAP7_75t_R)        18.0 fF  151.2 ps slew
+  1187.2 ^ g_row[3].u_station.key_word[11]$_DFF_P_/D
+                             -74.9   slack (VIOLATED)
+
+A fourth round now repairs setup after the slew and port repairs, with a hold margin of 3 ps, and
+routes only what it changes. It changed five cells on nine nets:
+
+.. code-block:: text
+
+   eco: after round 3, slow setup -75.2 hold 20.3, fast setup 164.1 hold 10.1
+   eco: round 4, 5 cells added or resized, 0 of them into a register's fence
+   eco: after the ECO, slow setup 16.0 hold 20.3, fast setup 164.1 hold 10.2
+
+Results at 769.2 ps
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``make_signoff_7``)
+     - This build
+   * - Setup at SS, top alone
+     - +16.6 ps
+     - +16.5 ps
+   * - Hold at FF, top alone
+     - +8.7 ps
+     - +9.0 ps
+   * - Flat setup and hold (``make flat-timing-1g3``)
+     - +17.2, +4.0 ps
+     - +16.4, +9.3 ps
+   * - SRAM gate enables in flat timing, setup at SS and hold at FF
+     - no gates
+     - +157.3, +97.3 ps at 176 gates
+   * - Port register skew at SS
+     - 35.3 ps
+     - 30.4 ps
+   * - Top IR drop, VDD and VSS
+     - 0.794%, 0.884%
+     - 0.648%, 0.608%
+   * - Block power at the workload
+     - 1,043.9 mW
+     - 503.3 mW
+   * - Placed cells
+     - 16,912
+     - 16,911
+
+ermera_cls signoff 7
+--------------------
+
+The whole run of ``ermera_cls_1g3.toml`` on this build, with the partition's run
+``cls_pipe_signoff_5`` as its level below, passed 28 checks, DRC on 628 of 3,136 windows among
+them. It failed ``rebuilt``, because ``views/`` still held release 1.1's views, ``levels``, because
+the partition's run had failed those two checks, and ``record``, because power fell from 1,043.8 to
+503.3 mW. Power and IR rest on the SRAM's typical-only view, so they are estimates, and the
+partitions are timed by their views.
