@@ -11,6 +11,9 @@ POWER_TOP = $(POWER_BUILD)/signoff_ermera_cls$(POWER_SUFFIX)
 
 .PHONY: power-breakdown
 
+# Both run after the sign-off runs in make signoff
+SIGNOFF_EXTRA_CHECKS += power-breakdown place-power
+
 # Split each level's power at both grades
 # The top counts each partition with the partition's run of its grade, so the
 # top of each grade is read with that partition folder.
