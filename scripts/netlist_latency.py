@@ -20,7 +20,7 @@ from scan_shift_bench import PHYSICAL, read_masters  # noqa: E402
 INSTANCES = 8
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MONITOR = "sim/cls_latency_monitor.sv"
-MODELS = ["sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv"]
+MODELS = ["sim/fakeram_256x64.sv", "sim/ICGx1_ASAP7_75t_R.sv", "sim/ICGx8DC_ASAP7_75t_SL.sv"]
 RESULT_FIELDS = ("valid", "tag", "action", "kind")
 INSTANCE_LINE = re.compile(r"^latency: instance (\d+), (\d+) results, lowest (-?\d+), highest (-?\d+), "
                            r"(\d+) unmatched, (\d+) unknown$")
