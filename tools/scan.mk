@@ -10,7 +10,7 @@ SCAN_PIPE_NETLIST ?= $(PIPE_PLACED).v
 SCAN_PIPE_CHAINS ?= $(PIPE_BUILD)/scan_chains.json
 SCAN_TOP_NETLIST ?= $(TOP_PLACED).v
 SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.json
-SCAN_MODELS = $(abspath sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv)
+SCAN_MODELS = $(abspath sim/ICGx1_ASAP7_75t_R.sv sim/ICGx8DC_ASAP7_75t_SL.sv sim/fakeram_256x64.sv)
 
 .PHONY: scan-shift scan-shift-cls_pipe scan-shift-ermera_cls
 
