@@ -44,6 +44,34 @@ routes only what it changes. It changed five cells on nine nets:
    eco: round 4, 5 cells added or resized, 0 of them into a register's fence
    eco: after the ECO, slow setup 16.0 hold 20.3, fast setup 164.1 hold 10.2
 
+Partition input budgets
+-----------------------
+
+``make port-budgets`` on that build failed the partition's least input budget of 30 ps at the key
+tag bits of rows 1 to 3, in both modes and at both grades:
+
+.. code-block:: text
+
+   budgets: FAIL func u_pipe4 input min budget missed by 9.4 at key_tag[0]
+   budgets: FAIL func u_pipe6 input min budget missed by 12.6 at key_tag[0]
+   budgets: FAIL func u_pipe7 input min budget missed by 11.2 at key_tag[0]
+
+The budget counts from the mean clock arrival at all of the partition's registers. Release 2.0's
+deeper partition tree puts that mean later than its port registers, which the trunk balance aims
+at the stations: in flat timing at FF the mean of ``u_pipe6`` moved from 289.1 to 317.7 ps, and the
+earliest arrival at its ``key_tag[0]`` only from 331.8 to 335.6 ps. The partition's view can't see
+the budget, and its hold slack at the key tag pins stood 29 to 35 ps, 33 to 35 ps above the
+budget's margin.
+
+A build that aimed the trunk at the partition's register mean, as the clock stage estimates it
+(7.7 ps behind the port registers at SS and 7.3 ps at FF), still missed by up to 5.2 ps and took
+the top's flat setup at 769.2 ps from +16.4 to +10.3 ps, so it was taken back. The ECO now gives the
+partitions' clk pins 42 ps of hold uncertainty in place of 8, in its own session only, so that hold
+repair leaves every partition input 40 ps of hold by the view. The first round then inserted 683
+hold buffers (59 before), every budget held at all eight copies with the least input margin at
++9.4 ps (``u_pipe4``, ``cfg_req_data[12]``), and the flat setup at 769.2 ps is +12.0 ps with hold
++9.3 ps. The constraints that sign-off reads are unchanged.
+
 Results at 769.2 ps
 -------------------
 

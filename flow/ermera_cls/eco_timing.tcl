@@ -117,6 +117,17 @@ proc eco_place_and_route {before round} {
   check_placement
 }
 
+# Hold the partitions' inputs to their least input budget
+# The partition's budget gives each input at least 30 ps after the mean clock
+# arrival at all of its registers, which the partition's view can't see. On
+# release 2.0's views, the view's hold slack at the key_tag pins stood 33 to
+# 35 ps above that budget's margin, and key_tag[0] of u_pipe6 missed it by
+# 12.6 ps with +31.5 ps of hold. For this session only, the partitions' clk
+# pins take 42 ps of hold uncertainty in place of 8, so that repair leaves
+# every partition input 40 ps of hold by the view. The constraints that
+# sign-off reads are unchanged.
+set_clock_uncertainty -hold 42 [get_pins u_pipe*/clk]
+
 # Repair hold, then setup, on the extracted wires
 # Hold repair may not take the setup paths of the decoder's parity below 15 ps:
 # with 3 ps it put a 67 ps delay cell at a parity register's D and missed setup.
