@@ -187,6 +187,14 @@ views-cls_pipe: final-cls_pipe
 signoff-cls_pipe: final-cls_pipe
 	signoff run signoff/cls_pipe.toml -j $(FLOW_THREADS) -D build_dir=$(BUILD) --out $(BUILD)/signoff_cls_pipe $(SIGNOFF_FLAGS)
 
+# Picture of the routed partition's clock nets, with the SRAMs' clock gates
+.PHONY: image-clock-cls_pipe
+image-clock-cls_pipe: final-cls_pipe
+	@QT_QPA_PLATFORM=offscreen PLACED=$(PIPE_FINAL) IMAGE_PIXELS=440 IMAGE_CLOCK_ONLY=1 \
+	  IMAGE=$(abspath doc/images/cls_pipe_clock.png) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit \
+	  flow/scripts/layout_image.tcl > $(PIPE_BUILD)/image_clock.log 2>&1 || (tail -20 $(PIPE_BUILD)/image_clock.log; exit 1)
+	@grep '^image:' $(PIPE_BUILD)/image_clock.log
+
 # Picture of the routed partition
 image-routed-cls_pipe: final-cls_pipe
 	@QT_QPA_PLATFORM=offscreen PLACED=$(PIPE_FINAL) IMAGE_PIXELS=440 IMAGE=$(abspath doc/images/cls_pipe_routed.png) \

@@ -13,7 +13,15 @@ read_def $::env(PLACED).def
 # routed one needs fewer.
 set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 560}]
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / double($pixels)}] \
+
+# Show the clock nets alone where asked, with the SRAMs and their clock gates
+set nets {}
+if {[info exists ::env(IMAGE_CLOCK_ONLY)]} {
+  foreach kind {Signal Reset Scan {Tie off}} {
+    lappend nets -display_option [list Nets/$kind false]
+  }
+}
+save_image -resolution [expr {$width / double($pixels)}] {*}$nets \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Scale bar} true} -display_option {{Misc/Detailed view} true} \
   -display_option {{Instances/Physical/Welltap} false} $::env(IMAGE)
