@@ -420,6 +420,14 @@ the registers' leaf level. Two other ways were tried on development layouts and 
 well after the registers at SS. Hung one level higher, the gates' long wires slowed the registers'
 own branches.
 
+The partition's register tree came out one level deeper than release 1.1's on the same sinks. The
+top is built again around the new views with its trunk aimed, as before, at the partition's port
+registers. The partition's least input budget of 30 ps counts from the mean over all of its
+registers, which the deeper tree puts later than the port registers, and which the partition's
+view can't show. The top's timing ECO therefore repairs hold at the partitions' inputs against
+42 ps of hold uncertainty on their ``clk`` pins, in its own session, so that every input keeps
+40 ps of hold by the view and the budget holds at all eight copies (run ``ermera_cls_route_8``).
+
 Timing
 ~~~~~~
 

@@ -399,3 +399,26 @@ checks without their ``bind`` statement, given as ``PORT_CHECK=FILE`` or ``GATE_
      - The gate check without its ``bind``
      - ``0 gate checks bound on 176 SRAMs in 8 partitions``, then ``FAIL, 176 gate checks must
        be bound``
+
+Layout checks of release 2.0
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - Outline held at release 1.1's (``scripts/check_floorplan.py``)
+     - A copy of the placed partition's DEF with the die of the grown outline, 217.975 x
+       145.324 um, that the first build of release 2.0 had
+     - ``FAIL outline 217.975 x 145.324 um, 217.935 x 145.297 as released``, exit 1
+   * - SRAM clock gates in flat timing (``make flat-timing``)
+     - The release 2.0 layout, whose gates drive their SRAMs directly, timed by a first version of
+       the script that looked for a buffer between gate and SRAM
+     - All four sessions stopped with ``the clock pin of
+       u_pipe0/level[0].u_level.u_sram_a.u_macro is not driven by a buffer``, and the summary
+       failed for lack of their results
+   * - Placement power (``make place-power``)
+     - ``PLACE_POWER_ACTIVITY`` pointing at an empty file
+     - ``place power: no activity of clk in /tmp/empty_activity.tcl``, make failed
