@@ -21,24 +21,37 @@ their runs. After a new layout run, set the run names in ``mk/integration.mk`` a
 again. It fails if an input is missing or a figure can't be read, names every missing input and
 sign-off check, and then leaves every table as it was.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes one rule of the merge: an action entry of either table whose priority is 0
-gives no hit, and the lookup is merged as if that table had missed (interface specification,
-Action tables and merge). One write of an action entry therefore withdraws every range leaf that
-names it, and a freed entry written as all zero can no longer return action 0 with a hit kind.
-Ports, latency, read-back and every other behaviour stay as in release 1.1.
+Release 2.0 clocks each SRAM of the partition only in the cycles that enable it, which takes the
+block's power at the workload from 992.5 to 493.5 mW at 1.2 GHz and from 1,043.9 to 503.4 mW at
+1.3 GHz (runs ``make_signoff_7`` and ``make_signoff_8``). Each SRAM has its own clock gate beside
+its clock pin, enabled by the SRAM's own enable and opened by ``scan_en`` in shift mode. The
+partition was synthesized, placed and routed again on new base layers, and the top was built again
+around it with its RTL and floorplan unchanged. The power figures rest on the SRAM's typical-only
+view, which charges a disabled clock edge as much as an enabled one, so they are estimates, and a
+compiled SRAM would show a smaller saving.
 
-Software that ran on release 1.1 and wrote priority 0 to entries in use must move them to
-priorities 1 to 255 before it runs on release 1.2.
+The following change for the chip.
 
-The change is made in metal alone on release 1.1's layouts, from spare gates of the partition
-(section Spare cells), so every copy takes it. No cell is added, removed, moved or resized, and
-only M1 to M5 and V1 to V4 of the partition change. The outline, pins, pin order, abstract, scan
-chains, clock tree and M6 bands of both levels are those of release 1.1, and the top's own layout
-is unchanged. Release 1.2's views stand beside release 1.1's (section Views), and only the GDS
-and the timing views of the partition and the block are new.
+* Power: the partition draws 60.2 mW at 1.2 GHz and 61.3 mW at 1.3 GHz at the workload,
+  against 122.6 and 128.9 mW (section Power).
+* Timing views: both levels' Liberty views at both grades are new. The ports, pins, pin order,
+  outline and abstracts of both levels are release 1.1's, and so are the constraints.
+* Clock insertion: the partition's new register tree is one level deeper, and the block's port
+  registers are clocked later by 12.7 ps at SS, 10.0 ps at TT and 8.4 ps at FF (section Clock).
+  Balance the parsers and the traffic manager to the new figures.
+* Scan: both levels' chains were stitched again, and their count, ports, lengths and polarities
+  are release 1.1's (section Scan). Every scan output of the partition now has a port buffer of
+  its own.
+* Function: release 1.2's merge rule is now part of the base layers. An action entry of either table
+  whose priority is 0 gives no hit, and the lookup is merged as if that table had missed
+  (interface specification, Action tables and merge). Software written for release 1.1 that wrote
+  priority 0 to entries in use must move them to priorities 1 to 255.
+
+Release 1.2 made that rule in metal alone on release 1.1's layouts, from spare gates of the
+partition. From release 2.0 every spare cell is free again, with its name and kind kept.
 
 Outline and placement
 ---------------------
@@ -92,15 +105,14 @@ stage, before routing. The insertion is a property of the layout, so it is the s
 grades. The figures hold for a ``BUFx4_ASAP7_75t_R`` driving ``clk``, as the constraints state, and
 a weaker driver adds its own delay.
 
-The insertion has changed since release 1.0. Both levels' clock trees are now built from SLVT
-buffers, and the partition's own insertion fell from 219.8 to 174.7 ps at SS (run
-``cls_pipe_route_2``), so the port registers are clocked earlier. The clock stage's trunk report
-puts their mean at 417.6 ps at SS and 266.0 ps at FF (run ``ermera_cls_route_7``), against 495.7
-and 301.1 ps in release 1.0 (run ``ermera_cls_route_6``). On that run's routed layout the means
-were 488.3 ps at SS, 360.8 ps at TT and 289.1 ps at FF. The chip's clock balancing of the parsers
-and the traffic manager must take up the new routed figures below at SS, TT and FF. Balanced to
-the figures of release 1.0, the chip's registers at these ports would be clocked later than the
-block's by about as much as the insertion fell, which no port budget allows for.
+The insertion has changed twice. Release 1.1 built both levels' clock trees from SLVT buffers,
+and the port registers' mean fell from 488.3 ps at SS, 360.8 ps at TT and 289.1 ps at FF in release
+1.0 to 417.4, 319.9 and 267.1 ps in sign-off. Release 2.0's partition tree is one level deeper on
+the same sinks (its port registers at 197.6 ps at SS against 174.7 ps, run ``cls_pipe_route_3``),
+and the block's port registers now sit at 430.1, 329.9 and 275.5 ps in sign-off (run
+``make_signoff_8``). The chip's clock balancing of the parsers and the traffic manager must take up
+the routed figures below at SS, TT and FF. Balanced to release 1.2's figures, the chip's registers
+at these ports would be clocked earlier than the block's by up to 12.7 ps.
 
 .. include:: integration_clock.rst
 
@@ -245,8 +257,8 @@ that row's station branch.
 
 .. include:: integration_spares.rst
 
-Release 1.2 uses 14 of the partition's spare gates, seven from each of two SRAM channel clusters,
-and none of the top's. Every spare flip-flop stays in its chain.
+Release 1.2 used 14 of the partition's spare gates, seven from each of two SRAM channel clusters,
+and none of the top's. Release 2.0's new base layers hold every spare cell free again.
 
 .. include:: integration_eco1_spares.rst
 
@@ -275,24 +287,8 @@ Views
      - ``views/ermera_cls/ermera_cls_{1g2,1g3}_{func,shift}.sdc``
      - ``views/cls_pipe/cls_pipe_{1g2,1g3}_{func,shift}.sdc``
 
-.. list-table:: Views of release 1.2 that differ from release 1.1's
-   :header-rows: 1
-
-   * - View
-     - Block
-     - Partition
-   * - Layout, with the partitions and SRAM views merged at the top
-     - ``build/handoff/ermera_cls/eco1/ermera_cls_eco1.gds``
-     - ``build/handoff/cls_pipe/eco1/cls_pipe_eco1.gds``
-   * - Liberty timing views at SS, TT and FF, for each grade
-     - ``views/ermera_cls/eco1/ermera_cls_eco1_{1g2,1g3}_{slow,typical,fast}.lib``
-     - ``views/cls_pipe/eco1/cls_pipe_eco1_{1g2,1g3}_{slow,typical,fast}.lib``
-   * - Netlist and extracted parasitics
-     - release 1.1's
-     - ``build/handoff/cls_pipe/eco1/cls_pipe_eco1.{v,spef}``
-
-In release 1.2 the abstracts and constraints of both levels, and the block's netlist and
-parasitics, are release 1.1's files, and ``views/manifest.rst`` lists both releases.
+Release 2.0's abstracts and constraints are release 1.1's files, and every other view is new.
+Release 1.2's views are kept with its release commit.
 
 The layout, abstract, netlist and parasitics serve both grades. The timing views and constraints
 are written for each grade, and you take those of the grade that the chip runs at. The project's
@@ -313,7 +309,9 @@ The views estimate or leave out the following.
 
 * The SRAM, ``fakeram_256x64``, has a typical-only timing view. Paths through the SRAMs are
   estimates, and the constraints give them 10% of derate where every other cell gets 5%. Power and
-  IR drop take each SRAM as 2 mW.
+  IR drop take each SRAM as 2 mW on top of the view's own power. The view charges its clock pin
+  1.345 pJ on every edge, enabled or not, so the saving of the SRAM clock gates is an estimate that
+  a compiled SRAM's view would show smaller.
 * At the top, each partition is timed by its Liberty view, not flat. Flat timing of both levels is
   run on its own (``make flat-timing``).
 * The DRC deck judges a sample of windows at each level, and markers in the rules that stock

@@ -5,8 +5,8 @@ The top was built again, with its RTL and floorplan unchanged, around the views 
 partition (run ``cls_pipe_route_3``, build C). The partition's port registers now sit 197.6 ps
 behind its ``clk`` pin at SS and 129.0 ps at FF in its views, against 174.7 and 103.3 ps in
 release 1.1, so the trunk balance put 83 delay buffers into the branches, and the top's port
-registers moved from 417.4 to 430.2 ps of mean insertion at SS in sign-off (319.9 to 329.9 ps at TT,
-267.1 to 275.6 ps at FF). The chip's clock balancing must take up the new figures.
+registers moved from 417.4 to 430.1 ps of mean insertion at SS in sign-off (319.9 to 329.9 ps at TT,
+267.1 to 275.5 ps at FF). The chip's clock balancing must take up the new figures.
 
 Timing ECO
 ----------
@@ -75,43 +75,45 @@ hold buffers (59 before), every budget held at all eight copies with the least i
 Results at 769.2 ps
 -------------------
 
+The figures are those of ``make_signoff_8``, whose clean build gave this layout again.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (``make_signoff_7``)
-     - This build
+     - This build (``make_signoff_8``)
    * - Setup at SS, top alone
      - +16.6 ps
-     - +16.5 ps
+     - +16.3 ps
    * - Hold at FF, top alone
      - +8.7 ps
-     - +9.0 ps
-   * - Flat setup and hold (``make flat-timing-1g3``)
+     - +8.8 ps
+   * - Flat setup and hold
      - +17.2, +4.0 ps
-     - +16.4, +9.3 ps
+     - +12.0, +9.3 ps
    * - SRAM gate enables in flat timing, setup at SS and hold at FF
      - no gates
      - +157.3, +97.3 ps at 176 gates
+   * - Least input budget margin at the partitions
+     - +12.1 ps
+     - +9.4 ps
    * - Port register skew at SS
      - 35.3 ps
-     - 30.4 ps
+     - 30.5 ps
    * - Top IR drop, VDD and VSS
      - 0.794%, 0.884%
-     - 0.648%, 0.608%
+     - 0.649%, 0.609%
    * - Block power at the workload
      - 1,043.9 mW
-     - 503.3 mW
+     - 503.4 mW
    * - Placed cells
      - 16,912
-     - 16,911
+     - 17,535
 
-ermera_cls signoff 7
---------------------
-
-The whole run of ``ermera_cls_1g3.toml`` on this build, with the partition's run
-``cls_pipe_signoff_5`` as its level below, passed 28 checks, DRC on 628 of 3,136 windows among
-them. It failed ``rebuilt``, because ``views/`` still held release 1.1's views, ``levels``, because
-the partition's run had failed those two checks, and ``record``, because power fell from 1,043.8 to
-503.3 mW. Power and IR rest on the SRAM's typical-only view, so they are estimates, and the
-partitions are timed by their views.
+Before the budget repair, the whole run of ``ermera_cls_1g3.toml`` on the first build of this
+record (run ``ermera_cls_signoff_7``), with the partition's run ``cls_pipe_signoff_5`` as its level
+below, had passed 28 checks, DRC on 628 of 3,136 windows among them. It failed ``rebuilt``, because
+``views/`` still held release 1.1's views, ``levels``, because the partition's run had failed those
+two checks, and ``record``, because power fell from 1,043.8 to 503.3 mW. Power and IR rest on the
+SRAM's typical-only view, so they are estimates, and the partitions are timed by their views.

@@ -2,33 +2,33 @@ name,figure,value
 cls_pipe,bench_latency_cycles,27
 cls_pipe,bench_latency_spread_cycles,0
 cls_pipe,bench_lookups_per_cycle,8
-cls_pipe,cell_area_um2,1388.45
+cls_pipe,cell_area_um2,1406.42
 cls_pipe,core_area_um2,31650.7
 cls_pipe,die_area_um2,31665.3
 cls_pipe,excepted_endpoints,0
 cls_pipe,exceptions,2
-cls_pipe,hold_slack_ns,0.004416
+cls_pipe,hold_slack_ns,0.004765
 cls_pipe,period_ns,0.8333
-cls_pipe,power_mw,122.553
-cls_pipe,setup_slack_ns,0.101927
-cls_pipe,synth_cells,6744
-cls_pipe,timed_endpoints,11836
-cls_pipe,wire_length_um,220156
+cls_pipe,power_mw,60.1892
+cls_pipe,setup_slack_ns,0.092664
+cls_pipe,synth_cells,6770
+cls_pipe,timed_endpoints,11880
+cls_pipe,wire_length_um,214311
 cls_pipe_1g3,bench_latency_cycles,27
 cls_pipe_1g3,bench_latency_spread_cycles,0
 cls_pipe_1g3,bench_lookups_per_cycle,8
-cls_pipe_1g3,cell_area_um2,1388.45
+cls_pipe_1g3,cell_area_um2,1406.42
 cls_pipe_1g3,core_area_um2,31650.7
 cls_pipe_1g3,die_area_um2,31665.3
 cls_pipe_1g3,excepted_endpoints,0
 cls_pipe_1g3,exceptions,2
-cls_pipe_1g3,hold_slack_ns,0.004416
+cls_pipe_1g3,hold_slack_ns,0.004765
 cls_pipe_1g3,period_ns,0.7692
-cls_pipe_1g3,power_mw,128.853
-cls_pipe_1g3,setup_slack_ns,0.037827
-cls_pipe_1g3,synth_cells,6744
-cls_pipe_1g3,timed_endpoints,11836
-cls_pipe_1g3,wire_length_um,220156
+cls_pipe_1g3,power_mw,61.299
+cls_pipe_1g3,setup_slack_ns,0.028564
+cls_pipe_1g3,synth_cells,6770
+cls_pipe_1g3,timed_endpoints,11880
+cls_pipe_1g3,wire_length_um,214311
 cls_pipe_eco1,bench_latency_cycles,27
 cls_pipe_eco1,bench_latency_spread_cycles,0
 cls_pipe_eco1,bench_lookups_per_cycle,8
@@ -62,35 +62,35 @@ cls_pipe_eco1_1g3,wire_length_um,220786
 ermera_cls,bench_latency_cycles,27
 ermera_cls,bench_latency_spread_cycles,0
 ermera_cls,bench_lookups_per_cycle,8
-ermera_cls,cell_area_um2,2256.04
+ermera_cls,cell_area_um2,2263.43
 ermera_cls,core_area_um2,309263
 ermera_cls,die_area_um2,309789
 ermera_cls,excepted_endpoints,148
 ermera_cls,exceptions,8
-ermera_cls,hold_slack_ns,0.008664
+ermera_cls,hold_slack_ns,0.008792
 ermera_cls,max_delays_ns,0.8333
 ermera_cls,period_ns,0.8333
-ermera_cls,power_mw,992.397
-ermera_cls,setup_slack_ns,0.080669
-ermera_cls,synth_cells,6344
+ermera_cls,power_mw,493.5
+ermera_cls,setup_slack_ns,0.080444
+ermera_cls,synth_cells,6345
 ermera_cls,timed_endpoints,14084
-ermera_cls,wire_length_um,629513
+ermera_cls,wire_length_um,633578
 ermera_cls_1g3,bench_latency_cycles,27
 ermera_cls_1g3,bench_latency_spread_cycles,0
 ermera_cls_1g3,bench_lookups_per_cycle,8
-ermera_cls_1g3,cell_area_um2,2256.04
+ermera_cls_1g3,cell_area_um2,2263.43
 ermera_cls_1g3,core_area_um2,309263
 ermera_cls_1g3,die_area_um2,309789
 ermera_cls_1g3,excepted_endpoints,148
 ermera_cls_1g3,exceptions,8
-ermera_cls_1g3,hold_slack_ns,0.008664
+ermera_cls_1g3,hold_slack_ns,0.008792
 ermera_cls_1g3,max_delays_ns,0.7692
 ermera_cls_1g3,period_ns,0.7692
-ermera_cls_1g3,power_mw,1043.79
-ermera_cls_1g3,setup_slack_ns,0.016569
-ermera_cls_1g3,synth_cells,6344
+ermera_cls_1g3,power_mw,503.37
+ermera_cls_1g3,setup_slack_ns,0.016344
+ermera_cls_1g3,synth_cells,6345
 ermera_cls_1g3,timed_endpoints,14084
-ermera_cls_1g3,wire_length_um,629513
+ermera_cls_1g3,wire_length_um,633578
 ermera_cls_eco1,bench_latency_cycles,27
 ermera_cls_eco1,bench_latency_spread_cycles,0
 ermera_cls_eco1,bench_lookups_per_cycle,8
