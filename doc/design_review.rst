@@ -407,8 +407,8 @@ Release 2.0
 
 The plan of release 2.0, which gates each SRAM's clock by its enable on new base layers, was read
 before work on it, with the landed run records and the SRAM's timing view at hand. P1 to P5 are
-its serious findings, and P6 to P8 its minor ones. Sign-off of release 2.0's layouts has not been
-run yet, so the power goals and the routed chain table are not yet judged.
+its serious findings, and P6 to P8 its minor ones. Run ``make_signoff_8`` signed off release
+2.0's layouts in all four configurations, with every power goal met.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,8 @@ run yet, so the power goals and the routed chain table are not yet judged.
      - ``power_measure_1``: release 1.2 split by group, unit, cell class and SRAM enable rate
        before any change (SRAMs 118.079 of 122.559 mW at 1.2 GHz, logic 4.480 mW, every SRAM
        clocked in every cycle and enabled in 6.2% to 21.2%). The power goal of sign-off in all
-       four configurations, not yet run on release 2.0.
+       four configurations (``make_signoff_8``: 60.2 and 61.3 mW in the partition, 493.5 and
+       503.4 mW in the block), split in ``power_measure_2``.
    * - P2
      - The power goals were said to be in the locked limits, which held none. Sign-off would give
        ``SIGNOFF PASS`` with the power never judged, or against a goal that the project wrote
@@ -442,7 +443,7 @@ run yet, so the power goals and the routed chain table are not yet judged.
      - The four locked limits files hold goals on ``power_mw``: 98.0 and 103.0 mW for the
        partition, 797.2 and 838.3 mW for the block. Each file passes ``signoff validate``.
      - The lock check, in CI and in every sign-off run, and the power goal in each
-       configuration, not yet run on release 2.0.
+       configuration, both passing in the four runs of ``make_signoff_8``.
    * - P3
      - Release 1.2's port check ran only through the ECO's copy and design files, which leave
        main with the fold. Holding the read-back word still while unused, a measure of the first
@@ -460,7 +461,8 @@ run yet, so the power goals and the routed chain table are not yet judged.
      - Serious
      - The block's goal is eight partitions at their goal and the top's own logic of release 1.2
        with a tenth in hand: 8 x 98.0 + 13.2 = 797.2 mW and 8 x 103.0 + 14.3 = 838.3 mW.
-     - ``ermera_cls`` and ``ermera_cls_1g3`` with their power goals, not yet run on release 2.0.
+     - ``ermera_cls`` and ``ermera_cls_1g3`` with their power goals: 493.5 mW against 797.2 and
+       503.4 mW against 838.3 (``make_signoff_8``), with the top's own logic at 12.0 and 13.0 mW.
    * - P5
      - An enable taken from a new register adds flip-flops, and new base layers stitch the chains
        again, so the chain lengths and polarities in the integration notes would change while
@@ -471,7 +473,8 @@ run yet, so the power goals and the routed chain table are not yet judged.
        from registers, so no register is added for it.
      - The scan shift simulation through every chain (``make ci-scan``, in CI on the placed
        levels and in ``make signoff``), and the integration notes' chain table from the routed
-       partition (``make integration-tables``), not yet made for release 2.0.
+       partition (``make integration-tables`` in ``make_signoff_8``). The chains came out with
+       release 1.1's count, lengths and polarities at both levels.
    * - P6
      - Release 2.0 was not to be cut with a goal missed, while the requirements let a release go
        on from the best routed database with the miss listed.
@@ -479,7 +482,8 @@ run yet, so the power goals and the routed chain table are not yet judged.
      - A goal still missed after three different, well-founded attempts stays in ``tb/pending``
        and the README with its best figure and cause, and release 2.0 goes on from the best
        routed database, with the README saying what is not signed off.
-     - The release record of release 2.0, not yet made.
+     - No goal was missed (``make_signoff_8``), and release 2.0 is cut with every configuration
+       signed off (run ``release_4``).
    * - P7
      - The power workload is set in the design files, which the lock does not hold, so a lighter
        run could meet the goals.
@@ -487,8 +491,8 @@ run yet, so the power goals and the routed chain table are not yet judged.
      - The plan pins the run ``+test=workload +seed=1`` over the whole run, and the measurement
        record compares the workload's length and annotated pins with release 1.2's.
      - ``power_measure_1`` gives release 1.2's workload: 40,208 cycles at both grades, every pin
-       annotated (38,072 in the partition, 47,179 at the top). The comparison for release 2.0
-       comes with its routed power record.
+       annotated (38,072 in the partition, 47,179 at the top). ``power_measure_2`` gives release
+       2.0's: the same 40,208 cycles, every pin annotated (38,375 and 48,444 with the gates).
    * - P8
      - The first plan's 1.3 GHz partition goal, 116.0 mW, was 9.98% below release 1.2's
        128.9 mW, short of the tenth that it stood for.

@@ -750,9 +750,12 @@ activity of a sign-off run's workload, with the limits' 2 mW added to each SRAM.
 ``power_measure_1`` did for release 1.2. Every power figure rests on the SRAM's typical-only view,
 so the saving is an estimate.
 
-Not run yet
-~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make signoff`` has not yet run on release 2.0's layouts, so no figure of the power goals or of
-the flat timing of the SRAM gates is recorded here. No record shows the SRAM gates' part of flat
-timing or ``make place-power`` failing on a bad input.
+``make signoff`` on release 2.0's layouts (run ``make_signoff_8``) met every power goal: the
+partition 60.2 mW at 1.2 GHz and 61.3 mW at 1.3 GHz, the block 493.5 and 503.4 mW. Flat timing found
+all 176 SRAM gates, with the enables at +221.4 ps of setup at 833.3 ps and +157.3 ps at 769.2 ps,
++97.3 ps of hold at FF, and the SRAM inputs at +95.9 ps of setup at 769.2 ps and +26.2 ps of hold.
+The outline check, the SRAM gates' part of flat timing and ``make place-power`` were each seen
+failing on a bad input (run ``own_checks_failing``, Layout checks of release 2.0).

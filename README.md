@@ -10,178 +10,184 @@ partitions in four mirrored rows along a central spine and holds the key and res
 registers, the row stations, the clock trunk and the in-band configuration decoder.
 
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
-<img src="doc/images/cls_pipe_eco1.png" width="300" alt="The nets of ECO 1 in the partition's SRAM channel">
+<img src="doc/images/cls_pipe_clock.png" width="300" alt="Clock nets of the routed partition, with the SRAMs' clock gates">
 
-Release 1.2 changes one rule of the merge: an action entry of priority 0 gives no hit, so one
-write withdraws a range rule however many leaves name it (interface specification, Action tables
-and merge). It is ECO 1, made in metal alone on release 1.1's layouts with 14 spare gates of the
-partition (right: the 34 nets routed again, drawn by `make image-eco-cls_pipe`). No cell is added,
-removed, moved or resized, M1 to M5 and V1 to V4 of the partition change, and the top's own
-layout is release 1.1's. Release 1.1's RTL, testbench and scripts stay as released, and `make`
-rebuilds its databases bit for bit; release 1.2's changes are patches in [eco/](eco/) that make
-applies to a copy.
+Release 2.0 clocks each SRAM only in the cycles that enable it. Every SRAM of the partition, the
+action tables included, has its own clock gate beside its clock pin, enabled by the SRAM's own
+enable and opened by `scan_en` in shift mode (plan, SRAM clock gating). The partition is new base
+layers, synthesized, placed and routed again (right: its clock nets, with the 22 gates hung on the
+register tree in place of leaf buffers), and the top is built again around it with its RTL and
+floorplan unchanged. Release 1.2's merge rule, an action entry of priority 0 gives no hit, is now
+part of the RTL.
 
-**Closed:** both levels are signed off at both speed grades for release 1.1 and release 1.2. In a
-clean checkout of commit `d955c58`, `make signoff SIGNOFF_FLAGS=--record` (run
-[make_signoff_7](runs/make_signoff_7.rst), as run `make_signoff_6` did at `947aaee`) rebuilt release 1.1's databases with their released sha256, applied ECO 1, and gave `SIGNOFF PASS`
-in all eight configurations (`cls_pipe`, `ermera_cls` and their `_1g3`, `_eco1` and `_eco1_1g3`
-twins), with the lock check passing in each, and every own check passed on both sets of layouts:
-flat timing of both levels at both clocks and in both modes, the port budgets at all eight copies,
-the IR sums, every instance's latency in RTL and netlist simulation, the scan shift through every
-chain, the bus plan, the hand-off views' read-back checks and the floorplan, spare and threshold
-checks. Release 1.2 is cut from commit `7755476`: in the checkout and build of run
-`make_signoff_6`, `signoff run --release` gave `SIGNOFF PASS` in all eight configurations, release 1.2's four at
-`7755476` and release 1.1's four at `d5037c6`, which adds only documents (run `release_3`).
-Since the cut, release 1.2's testbench patch has gained the run `test=rows`, a last part of
-`test=stall` and a port check of the partition (run `mutant_draws_1`); the layouts, views and
-figures are unchanged. Release 1.1 (commit `d695dff`) stays as released.
-**Open:** no target of the specification and no check of the project is missed. Seeded draws of
-the mutants check found mutants that the locked testbench of release 1.1 leaves alive. Release
-1.2's testbench patch catches them, one only in a port check outside the sign-off command's
-mutants check. The three rows stand in [tb/pending](tb/pending). Paths through the SRAMs, power and
-IR rest on the SRAM's typical-only view, and the DRC deck judges a sample of windows at each level
-(see Known weaknesses).
+**Closed:** both levels are signed off at both speed grades. In a clean checkout of commit
+`61426a1`, `make signoff SIGNOFF_FLAGS=--record` (run [make_signoff_8](runs/make_signoff_8.rst))
+built both levels to GDS and gave `SIGNOFF PASS` in all four configurations (`cls_pipe`,
+`cls_pipe_1g3`, `ermera_cls`, `ermera_cls_1g3`), with the lock check and the power goal met in
+each, and every own check passed. Release 2.0 is cut from commit `28afcf0`, which adds the recorded figures to `61426a1`; the release bars of the four configurations are run in the checkout and build of `make_signoff_8`.
+**Open:** no target of the specification and no check of the project is missed. Three rows stand in
+[tb/pending](tb/pending): a mutant that only the partition's port check sees, SRAM clock gates held
+open that only the gate check sees, and SRAMs enabled for reads that nothing uses, which no check
+sees. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, so they are
+estimates, and that view charges a disabled clock edge as much as an enabled one, so a compiled
+SRAM would show a smaller saving (see Known weaknesses).
+
+## Power
+
+The power is sign-off's, at the workload (the testbench run `+test=workload +seed=1` over the whole
+run), at TT. Release 1.2's figures are those of run `make_signoff_7`, split in run
+[power_measure_1](runs/power_measure_1.rst), and release 2.0's those of run `make_signoff_8`, split
+in run [power_measure_2](runs/power_measure_2.rst).
+
+| mW | Partition, 1.2 GHz | Partition, 1.3 GHz | Block, 1.2 GHz | Block, 1.3 GHz |
+| --- | --- | --- | --- | --- |
+| Release 1.2 | 122.6 | 128.9 | 992.5 | 1,043.9 |
+| Release 2.0 | 60.2 | 61.3 | 493.5 | 503.4 |
+| Goal of the specification | 98.0 | 103.0 | 797.2 | 838.3 |
+
+The partition's power by sign-off's groups and by its largest parts, in mW (runs
+`power_measure_1` and `power_measure_2`):
+
+| Partition | 1.2, 1.2 GHz | 2.0, 1.2 GHz | 1.2, 1.3 GHz | 2.0, 1.3 GHz |
+| --- | --- | --- | --- | --- |
+| Macro group: SRAM clock pins | 71.04 | 9.05 | 76.96 | 9.80 |
+| Macro group: SRAM leakage and data pins | 3.03 | 2.93 | 3.05 | 2.93 |
+| Macro group: SRAM power of the limits, 22 x 2 mW | 44.00 | 44.00 | 44.00 | 44.00 |
+| Clock network group (tree buffers and clock gates) | 1.69 | 1.42 | 1.83 | 1.54 |
+| Sequential group (flip-flops) | 2.25 | 2.25 | 2.44 | 2.43 |
+| Combinational group | 0.54 | 0.55 | 0.59 | 0.60 |
+| Internal, switching, leakage (without the limits' 44 mW) | 74.00, 1.71, 2.85 | 11.94, 1.40, 2.85 | 80.16, 1.85, 2.85 | 12.93, 1.51, 2.85 |
+
+Each SRAM's clock pin now pulses only in the 6.2% to 21.2% of cycles that enable it, so the SRAM
+clock pins draw about an eighth of what they did, and the 22 gates themselves draw 0.14 mW. In the block,
+the eight partitions count 481.5 and 490.4 mW and the top's own logic 12.0 and 13.0 mW, as in
+release 1.2. Every goal is met with room, the 44 mW that the limits add to the SRAMs is now 73% of
+the partition, and the placement had read 59.0 and 60.0 mW before routing (run
+[power_place_1](runs/power_place_1.rst)).
 
 ## Targets and results
 
-Each release has one layout of each level, built against the 1.3 GHz constraints and signed off
-at both clocks, and release 1.2's partition is release 1.1's with ECO 1 in its metal. The table gives release 1.2's figures, on the ECO layouts, from run `make_signoff_6`, `make
-signoff` in a clean checkout of commit `947aaee`, which also rebuilt release 1.1 and signed it off
-with the figures of run `make_signoff_5`; run `make_signoff_7` at `d955c58` gave every figure
-again. Paths through the SRAMs, power and IR rest on the SRAM's
+Each level has one layout, built against the 1.3 GHz constraints and signed off at both clocks.
+The figures are those of run `make_signoff_8` at commit `61426a1`, and flat timing, port budgets
+and IR sums those of its own checks. Paths through the SRAMs, power and IR rest on the SRAM's
 typical-only view, so they are estimates.
 
 | Target | Specification | 1.2 GHz grade (833.3 ps) | 1.3 GHz grade (769.2 ps) |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +101.8 ps, top +80.7 ps, flat +81.3 ps | partition +37.7 ps, top +16.6 ps, flat +17.2 ps |
-| Hold at FF | met | partition +4.6 ps, top +8.7 ps, flat +4.0 ps | partition +4.6 ps, top +8.7 ps, flat +4.0 ps |
-| Shift mode, setup and hold | met | flat +337.0 ps, +4.0 ps | flat +272.9 ps, +4.0 ps |
-| Paths through ECO 1's gates, setup at SS and hold at FF | met | +152.9 ps, +119.5 ps | +88.8 ps, +119.5 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +92.7 ps, top +80.4 ps, flat +76.1 ps | partition +28.6 ps, top +16.3 ps, flat +12.0 ps |
+| Hold at FF | met | partition +4.8 ps, top +8.8 ps, flat +9.3 ps | partition +4.8 ps, top +8.8 ps, flat +9.3 ps |
+| Shift mode, setup and hold | met | flat +320.0 ps, +9.3 ps | flat +255.9 ps, +9.3 ps |
+| SRAM clock gate enables, setup at SS and hold at FF (flat, 176 gates) | met | +221.4 ps, +97.3 ps | +157.3 ps, +97.3 ps |
+| SRAM clock pins about the copy's register mean (flat) | balanced | -21.5 to +9.6 ps at SS, -11.3 to +13.1 ps at FF | the same layout |
 | Key, result and configuration port delays | 330, 415, 455 ps | met (sign-off slack and sdc checks) | met |
-| Partition port budgets, all eight copies | 470 ps in, 380 ps out, 30 ps least in, -40 ps least out | held; worst margins +29.0 ps (input max), +12.1 ps (input min), +94.6 ps (output max), +33.0 ps (output min), +2.9 fF (load) | held; worst margins the same, within 0.1 ps |
-| Port register skew | within sign-off's bound (5% of the period) | partition 8.2 ps, top 35.3 ps (bound 41.7) | partition 8.2 ps, top 35.3 ps (bound 38.5) |
-| Clock insertion, `clk` pin to the port registers | reported | 417.4 ps mean at SS in sign-off, as in release 1.1 | the same layout |
-| SLVT share | at most 25% of cells | partition 7.7%, top 20.9% | the same layout |
-| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | partition 0.435%, top 0.736% (VDD) and 0.822% (VSS), sum 1.17% (VDD), 1.25% (VSS) | partition 0.457%, top 0.794% (VDD) and 0.884% (VSS), sum 1.25% (VDD), 1.33% (VSS) |
-| Power at the workload | reported | partition 122.6 mW, top 992.5 mW | partition 128.9 mW, top 1,043.9 mW |
+| Partition port budgets, all eight copies | 470 ps in, 380 ps out, 30 ps least in, -40 ps least out | held; worst margins +69.0 ps (input max), +9.4 ps (input min), +68.1 ps (output max), +44.3 ps (output min), +2.8 fF (load) | held; the same margins |
+| Port register skew | within sign-off's bound (5% of the period) | partition 6.6 ps, top 30.5 ps (bound 41.7) | partition 6.6 ps, top 30.5 ps (bound 38.5) |
+| Clock insertion, `clk` pin to the port registers | reported | 430.1 ps mean at SS in sign-off (417.4 ps in release 1.2) | the same layout |
+| SLVT share | at most 25% of cells | partition 9.4%, top 21.0% | the same layout |
+| Static IR drop, SRAM at 2 mW | 3% per rail over both levels | partition 0.445%, top 0.602% (VDD) and 0.566% (VSS), sum 1.05% (VDD), 0.94% (VSS) | partition 0.482%, top 0.649% (VDD) and 0.609% (VSS), sum 1.13% (VDD), 1.01% (VSS) |
+| Power at the workload | a fifth less than release 1.2: 98.0 and 797.2 mW, 103.0 and 838.3 mW | partition 60.2 mW, block 493.5 mW | partition 61.3 mW, block 503.4 mW |
 | Lookups per cycle | 8 | 8.000 (testbench workload) | 8.000 |
 | Latency | at most 30 cycles, equal for all | 27 on every instance, RTL and netlist | 27 on every instance, RTL and netlist |
-| Metal-only change | no cell added, removed, moved or resized | none at either level; 34 nets of the partition routed again, M1 to M5 and V1 to V4 changed, V5 and M6 kept; the top's layout unchanged | the same layout |
-| Partition outline | 3:2, short side on the spine, 52% start; at most 31,700 um2 | 217.96 x 145.32 um (31,665 um2) | the same layout |
+| Partition outline | 3:2, short side on the spine, 52% start; at most 31,700 um2 | 217.935 x 145.297 um (31,665 um2), release 1.1's | the same layout |
 | Top outline | channels at most 10 um; at most 317,100 um2 | 486.4 x 636.9 um (309,789 um2), channels 5.04 um | the same layout |
 | M6 free over each partition | a third of the tracks | bands kept free edge to edge | the same layout |
-| Cells, as placed | estimates: 22,000 per partition, 14,000 at the top | 9,044 and 16,912 without taps, spares included | the same layout |
-| Spare cells | a few percent of each level's cells | 224 in the partition (2.5%), 14 of them in use by ECO 1; 352 at the top (2.1%) | the same layout |
-| SRAMs | 176 | 22 per partition, 176 | the same layout |
+| Cells, as placed | estimates: 22,000 per partition, 14,000 at the top | 9,174 and 17,535 without taps, spares included | the same layout |
+| Spare cells | a few percent of each level's cells | 224 in the partition, 352 at the top, all free | the same layout |
+| SRAMs | 176 | 22 per partition, 176, each behind its own clock gate | the same layout |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
 
 The cell counts are smaller than the estimates because the logic around the SRAMs is smaller
 than estimated; the plan (Size and level count) keeps ten levels and adds no logic to reach a
 size.
 
-## Changes in release 1.2
+## Changes in release 2.0
 
-- **Merge.** An action entry of either table with priority 0 gives no hit, and the lookup is
-  merged as if that table had missed. Software that wrote priority 0 to entries in use must move
-  them to priorities 1 to 255. Ports, latency, read-back and the other rules are unchanged.
-- **Layout.** ECO 1 takes a NAND2, NAND2, AOI21, AOI22, NOR2, NOR2 and AO22 from the spare
-  clusters `spare_channel_1_0` (exact table) and `spare_channel_2_0` (range table) of the
-  partition, and routes the 34 nets on their pins again on M2 to M5 (plan, ECO 1; run
-  [cls_pipe_eco1_1](runs/cls_pipe_eco1_1.rst)). The worst path through the new gates keeps
-  +88.8 ps at 769.2 ps, and the partition's worst setup and hold move by 0.2 ps at most.
-- **Views.** The partition's GDS, netlist, SPEF and Liberty views, and the block's GDS and Liberty
-  views, are new and stand in `eco1` folders beside release 1.1's. The abstracts, the constraints
-  and the block's netlist and SPEF are release 1.1's files: the partition's abstract built from
-  the ECO equals release 1.1's (sha256 `871ca608dc8f`).
-- **Sign-off.** Four configurations of their own, `cls_pipe_eco1`, `cls_pipe_eco1_1g3`,
-  `ermera_cls_eco1` and `ermera_cls_eco1_1g3`, include the locked limits of their grade and add a
-  frozen table against release 1.1's routed databases, with goals of no cell added, removed,
-  moved or resized.
+- **Power.** Each SRAM's clock is gated by its enable. The power goals of the specification are
+  met at both levels and grades (section Power).
+- **Function.** Release 1.2's rule is now in the RTL: an action entry of either table whose
+  priority is 0 gives no hit (interface specification, Action tables and merge). Software written
+  for release 1.1 must move entries in use to priorities 1 to 255. Ports, latency and the other
+  rules are unchanged.
+- **Layout.** The partition is new base layers with release 1.1's outline, pins, pin order and
+  abstract (the abstract equals release 1.1's file), spare clusters, M6 bands and scan chains of the
+  same count, lengths and polarities. Each SRAM's gate is sized in layout to `ICGx8DC` in SLVT and
+  takes a leaf buffer's place in the tree (run `cls_pipe_route_3`), so the SRAM clock pins arrive
+  within -21.5 to +9.6 ps at SS and -11.3 to +13.1 ps at FF of their copy's register mean in flat
+  timing (run `make_signoff_8`). Every scan output of the partition has a port buffer of its own.
+  The top's timing ECO repairs hold at the partitions' inputs so that their least input budget
+  holds, and has a fourth round that recovers setup after its slew and port repairs (run
+  `ermera_cls_route_8`).
+- **Clock insertion.** The partition's register tree is one level deeper, and the block's port
+  registers sit at 430.1, 329.9 and 275.5 ps at SS, TT and FF in sign-off, against 417.4, 319.9
+  and 267.1 ps in release 1.2. The chip's clock balancing must take up the new figures
+  ([doc/integration.rst](doc/integration.rst), Clock).
+- **Views.** Both levels' Liberty views at both grades, GDS, netlists and parasitics are new. The
+  abstracts and constraints are release 1.1's files.
+- **Checks.** The partition's port check runs over `rtl/` as `make bench-ports`, a gate check
+  bound into every SRAM wrapper as `make bench-gates`, and the folded model's vectors are compared
+  with the locked ones by `make vectors-check`. Flat timing times every SRAM gate's enable, and
+  `make power-breakdown` and `make place-power` split and estimate the power.
 
-## Changes in release 1.1, from release 1.0
+## Releases
 
-- **Clock insertion.** Both levels' clock trees are now built from SLVT buffers. The mean
-  insertion from the `clk` pin to the port registers fell from about 495 ps to 417.4 ps at SS
-  (sign-off of each grade). On the routed top with extracted wires it is 411.3, 308.2 and
-  251.8 ps at SS, TT and FF, against 488.3, 360.8 and 289.1 ps in release 1.0. The chip balances
-  the parsers and the traffic manager to this insertion, so its clock balancing must take up the
-  new figures, which [doc/integration.rst](doc/integration.rst) (Clock) gives.
-- **Speed grades.** Each grade has its own design file, sign-off configuration and hand-off
-  Liberty views and constraints (`views/*/*_1g2_*` and `*_1g3_*`). The GDS, abstract, netlist and
-  parasitics serve both.
-- **Partition budgets.** The partition's station budgets are 470 ps in and 380 ps out, with 30 ps
-  of least input delay on the station inputs, at both grades (plan, Budgets), against 500, 500 and
-  0 ps in release 1.0.
-- **Spare cells.** Both layouts carry clusters of tied spare gates and chained spare scan
-  flip-flops for metal-only ECOs (plan, Spare cells; integration notes, Spare cells).
+| Release | Commit | What it is | How to rebuild |
+| --- | --- | --- | --- |
+| 2.0 | `28afcf0` | SRAM clock gating on new base layers, ECO 1 in the RTL | `make signoff`, `make handoff` in a checkout of that commit |
+| 1.2 | `7755476` | ECO 1 in the partition's metal on release 1.1's layouts | `make gds-ermera_cls-eco1 synth-cls_pipe-eco1` in a checkout of that commit |
+| 1.1 | `d695dff` | 1.3 GHz grade and spare cells | `make views-cls_pipe final-ermera_cls` in a checkout of that commit, not run here; the same databases come out of release 1.2's commit |
+
+Run [release_rebuild_1](runs/release_rebuild_1.rst) rebuilt release 1.2's layouts from `7755476`,
+release 1.1's among them, with their released sha256. The sign-off configurations of releases 1.1
+and 1.2 now fail their lock check in those checkouts, because the locked limits hold release 2.0's
+power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98768ba`.
 
 ## Known weaknesses
 
-- Release 1.2's merge paths keep less margin: the worst path through the new gates has +88.8 ps
-  at 769.2 ps, against +248.6 ps through the hits in release 1.1 (run `cls_pipe_eco1_1`). It is
-  still not the partition's worst path. The spare buffers near the merge were not needed.
-- The frozen check of the top starts from release 1.1's routed `6_final.odb` written out as DEF,
-  because the check reads the start through open OpenROAD, which can't read the layout tool's
-  database schema (review finding E7; tried again in run `release_3`).
-- CI does not build the ECO layouts, because it routes no level. It runs release 1.2's function
-  checks on the patched copy, and `make signoff` runs everything else. No early sign-off run
-  judges the ECO configurations.
-- Neither sign-off draw of mutants in the ECO configurations fell on the changed merge lines. Nine
-  hand-made copies of the patched RTL, each with one term of the new merge changed, were run
-  through the patched testbench: eight failed, and the ninth (the range side's priority check
-  dropped where exact wins) changes no output ([doc/verification.rst](doc/verification.rst),
-  Release 1.2).
-
-- Hold inside the partition is the tightest figure: +4.6 ps at FF alone and +4.0 ps in flat timing
-  in release 1.2, and +4.4 and +3.8 ps in release 1.1, on a scan path into a gated queue word
-  (`res_action[10]` to `u_update.queue[2].word[62]`). It was +9.0 ps in release 1.0.
-- The port registers still spread by -17.3 to +18.9 ps about their mean at FF (clock stage of run
-  `ermera_cls_route_7`), because the stations' delay chains scale from SS to FF differently from
-  the partition's tree.
-- The top's IR drop rose from 0.606% and 0.659% to 0.733% and 0.820% at 1.2 GHz power, well inside
-  the top's 2.5% share. Run `ir_trace_1` places the rise where the reserved M6 bands cross the
-  spine at rows 3 and 1, where the stations' current runs on M5 to the bands' edges. The grid is
-  unchanged. The current there rose because repair at 769.2 ps gave station flip-flops larger
-  SLVT cells, placement moved more of them into row 3's band and the SLVT station tree put a
-  BUFx16f branch buffer there. No fix was run.
-- The top still has a timing ECO stage on its routed database. At 769.2 ps the flow alone leaves
-  +54.4 ps of setup at SS and -14.0 ps of hold at FF on extracted wires, and the ECO repairs the
-  hold.
-- The top's worst setup path, `cfg_in_data[32]` into its port register, carries 152 ps of hold
-  buffers at SS (run `make_signoff_4`, Worst paths). The flow puts them on the configuration
-  inputs for hold at FF against their least input delay of 0 ps. The 1.3 GHz grade's setup
-  margin of +16.6 ps is set by them.
-- The read response of each row runs straight to the north zone, so rows 1 to 3 carry their own
-  130 bits up the spine ([doc/bus_plan.rst](doc/bus_plan.rst)). A merge row by row would use less
-  wire, but synthesis folds the four rows' merge into one gate a bit.
+- The saving is an estimate. The SRAM's view is typical-only and charges 1.345 pJ on every edge of
+  its clock pin, enabled or not, so gating the clock takes off all of it in a disabled cycle. A
+  compiled SRAM's view would charge a disabled edge less, and the same gates would save less there.
+  Of the partition's 61.3 mW at 1.3 GHz, 44 mW is the 2 mW that the limits add to each SRAM
+  (run [power_measure_2](runs/power_measure_2.rst)).
+- The sign-off mutants check sets aside mutants that change only an SRAM's pins while it is idle,
+  without a proof. Four seeded ones hold an SRAM's clock gate open; `make bench-gates` catches them
+  outside the check. Nine others enable an SRAM for reads that nothing uses, and no check of the
+  project sees them, since the gate check holds each gate to its SRAM's own enable (run
+  [mutants_gated_1](runs/mutants_gated_1.rst), [tb/pending](tb/pending)).
+- Control mutant 109 of seed 7 (read data held one cycle after `cfg_rsp_valid` falls) survives the
+  sign-off mutants check, because only the partition's ports show it and the sign-off bench may not
+  reach inside the design under test. `make bench-ports` catches it. Nine other seeded survivors
+  (lost resets, a port default's write without its target test, extra holds of `cfg_in`, a target
+  decoder bit held at 1 where no request reaches it) and the default draw's survivor (an inverted
+  clock on port 5's default clock gate) are taken as unobservable by reading of the RTL, not by
+  proof.
+- The SRAM clock gates are sized in layout from the RTL's `ICGx1` to `ICGx8DC` in SLVT, so the
+  netlist names another cell than the RTL. Equivalence, the gate-level runs and the netlist
+  simulations pass with it.
+- The partition's register tree came out one level deeper than release 1.1's on the same sinks,
+  which put the block's port registers 12.7 ps later at SS (run `make_signoff_8`). It was not
+  brought back.
+- The partition's least input budget counts from the mean of all its registers, which its view
+  can't see. The top's ECO repairs hold at the partitions' inputs against 42 ps of uncertainty in its
+  own session, so that the budget holds, at the cost of 683 hold buffers (run `ermera_cls_route_8`).
+- The top's timing ECO has four rounds. Its hold repair turned a spine buffer into a hold cell, and
+  the slew repair put a weak buffer behind it; the fourth round recovers the setup. The flow alone
+  leaves hold misses at FF on extracted wires, which the ECO repairs.
+- The partition's IR drop at 1.3 GHz power is 0.482% of its 0.5% share, at a clock buffer of
+  the register tree (run `cls_pipe_signoff_5`).
+- Hold inside the partition stays the tightest figure, +4.8 ps at FF alone, on a scan path into
+  a gated queue word.
 - In flat timing and the port budgets, the shift sessions hold the test enable of every clock gate
-  at 0 against `scan_en`'s 1, because OpenSTA otherwise drops the gate's rising clock arc. The
-  `scan_en` net itself is timed only at the end of each flat shift session, with its case value
-  taken off (run `flat_timing_5`: +4,031.6 ps setup, +75.6 ps hold). Repair built it as a chain of
-  about 30 buffers, 2.8 ns long at SS, which serves the 10 ns shift clock only.
-- The partition keeps one surviving mutant in the default draw, an inverted clock on one port
-  default's clock gate, which no RTL simulation can see ([doc/verification.rst](doc/verification.rst)).
-- Seeded draws of the mutants check (run [mutant_draws_1](runs/mutant_draws_1.rst), seeds 2 to 7
-  at the partition and 2 and 3 at the top) found mutants that the testbench left alive. Seven could
-  be seen by a test. Release 1.2's testbench patch catches six with the run `test=rows` and a last
-  part of `test=stall`; the seventh shows only at the partition's ports, which the sign-off bench
-  may not reach, and a port check of the project's own (`make bench-eco1-ports`) catches it
-  outside the sign-off mutants check. The released testbench is locked and still misses them
-  ([tb/pending](tb/pending)). The other twelve, besides the default draw's survivor, are clock
-  gates loading half a cycle early, pipeline valids without a reset, decoders of requests that
-  can't reach them, and extra holds of the configuration input, which no port shows, by reading of
-  the RTL rather than by proof.
+  at 0 against `scan_en`'s 1, because OpenSTA otherwise drops the gate's rising clock arc, so the
+  SRAM gates are timed on their enables in shift mode too. The `scan_en` net itself is timed only at
+  the end of each flat shift session, with its case value taken off.
+- The read response of each row runs straight to the north zone, so rows 1 to 3 carry their own
+  130 bits up the spine ([doc/bus_plan.rst](doc/bus_plan.rst)).
 - The top's timing views are of the functional mode, and the shift mode is handed over as its
   constraints.
-- The clock stage's own `port clocks` line counts the port registers within four cells of a port,
-  868 after balancing and 803 after repair at the top, which puts more buffers in front of some.
-  The trunk report and the sign-off port skew check cover all 868.
+- The placement power estimate (`make place-power`) takes its activity from a sign-off run of the
+  routed partition, by pin name, and has no clock tree.
 - The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
-  3,136 at the top in each draw. Five draws of the partition and two of the top, all clean, cover
-  about 135 and 960 windows (run `drc_draws_1`). The rest were not checked. On the ECO's
-  partition the default draw judged 345 of the 653 um of wire that the ECO added; with six more
-  draws, all clean, 581 um on all 34 rerouted nets (run [drc_draws_2](runs/drc_draws_2.rst)).
-  The other 72 um were not checked by the deck.
+  3,136 at the top in each draw. Release 2.0's layouts were judged by the default draw only.
 
 ## Using it
 
@@ -189,16 +195,20 @@ size.
 | --- | --- |
 | `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels, the vectors check, the partition's port check and the SRAM clock gate check, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
 | `make bench` | Every testbench run |
+| `make bench-ports`, `make bench-gates` | The partition's port check bound into every partition, and the SRAM clock gate check bound into every SRAM wrapper, over the testbench at both grades |
 | `make vectors-check` | The reference model's self-test, and release 1.2's vectors written again into `build/vectors` and compared with `tests/cases/cls_vectors_eco1.hex` after its first line |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check in `SIGNOFF_CHECKS`: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views and the integration tables |
+| `make place-power` | The placed partition's power at the workload, at both grades |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views, the integration tables, the power breakdown and the placement power |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
-| `make flat-timing`, `make port-budgets` | Flat timing of both levels, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
+| `make flat-timing`, `make port-budgets` | Flat timing of both levels, the SRAM clock gates included, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
 | `make latency-netlist` | Every instance's latency in RTL and netlist simulation |
+| `make power-breakdown` | Each sign-off run's power by group, unit and cell class, with every SRAM's enable and clock rate |
 | `make signoff-paths` | The worst setup and hold path of every sign-off run, split into clocks, cells and wires |
 | `make bus-plan`, `make ir-sum`, `make integration-tables` | The bus plan and the integration notes' tables from the routed top, and the two levels' IR drops added |
+| `make image-clock-cls_pipe`, `make image-routed-ermera_cls` | The pictures above |
 
 The tests are run by `bash .ci/run`, which calls `make ci`. The testbench's own inputs are in
 [tests/cases](tests/cases), each naming its generator. The project takes no test files from
@@ -212,28 +222,24 @@ signed off.
 
 ## Hand-off
 
-Release 1.2 (ECO 1, commit `7755476`) stands beside release 1.1 (commit `d695dff`), which replaced release 1.0
-(commit `98768ba`). Release 1.2's partition GDS, netlist, SPEF and Liberty views and the block's
-GDS and Liberty views are built by `make handoff-eco1` into `build/handoff/*/eco1`, and its
-Liberty views are committed in `views/*/eco1`. Everything else that it hands over is release
-1.1's. For release 1.1, each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
+Each level hands over its GDS, LEF abstract, final netlist and SPEF, which serve both speed
 grades, and for each grade Liberty views at SS, TT and FF and the constraints of the functional
 and shift modes with the grade's period filled in, all built by `make handoff` into
 `build/handoff`. The abstracts, Liberty views and constraints are committed in [views/](views/),
 and sign-off's rebuilt check of each configuration holds its grade's copies equal to the rebuilt
 ones; [views/manifest.rst](views/manifest.rst) lists the GDS, netlists and parasitics with their
-sizes and sha256 at the release commit. [doc/integration.rst](doc/integration.rst) gives the
-outline, the pin order of the north edge, the clock insertion, the port budgets, reset, scan,
-power, the spare cells, the free M6 bands and the partition's budgets with their margins at all
-eight copies, and [doc/bus_plan.rst](doc/bus_plan.rst) the bus plan and the pin order of the
+sizes and sha256. [doc/integration.rst](doc/integration.rst) gives what release 2.0 changes for the
+chip, the outline, the pin order of the north edge, the clock insertion, the port budgets, reset,
+scan, power, the spare cells, the free M6 bands and the partition's budgets with their margins at
+all eight copies, and [doc/bus_plan.rst](doc/bus_plan.rst) the bus plan and the pin order of the
 partition's spine edge, which a script compares with the partition's abstract.
 
 ## RTL freeze
 
-The RTL in `rtl/` is frozen as released. It changed once after the freeze, in commit `bba2b41`,
-which registers the configuration channel at the top's ports (review finding R13). Release 1.2's
-change is the patch `eco/eco1_rtl.patch`, applied to a copy. An RTL change must cite a report, a
-review finding or a failing test.
+The RTL in `rtl/` was frozen at release 1.0. It changed after the freeze in commit `bba2b41`,
+which registers the configuration channel at the top's ports (review finding R13), and for
+release 2.0, which folds in release 1.2's merge rule and gives each SRAM its clock gate (review
+findings P1 and P5). An RTL change must cite a report, a review finding or a failing test.
 
 ## Documents
 
