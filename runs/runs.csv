@@ -56,3 +56,4 @@ ermera_cls_signoff_7,ermera_cls,sign-off,16.5,0.0,9.0,n/a,0,2227.0,16911,"Whole 
 power_place_1,cls_pipe,power at placement,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make place-power on cls_pipe_route_3's placement with the workload activity of cls_pipe_signoff_5: 58.975 mW at 1g2, 59.986 mW at 1g3; release 1.1's placement (release_rebuild_1) with release 1.2's activity (make_signoff_7): 120.983 and 127.161 mW. No clock tree at placement. Estimates: SRAM model typical only."
 make_signoff_8,both,sign-off,16.3,0.0,4.8,n/a,0,2263.4,17535,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of 61426a1 with the locked files beside it and an empty HOME, 80 min: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls and ermera_cls_1g3, lock and power goals met in each (60.2, 61.3, 493.5, 503.4 mW); every own check passed. WNS is the top's at 769.2 ps and hold the partition's; flat +12.0/+9.3 ps; SRAM gate enables +157.3/+97.3 ps. Estimates: SRAM model typical only."
 power_measure_2,both,power breakdown,,,,n/a,n/a,n/a,n/a,"make power-breakdown on the four runs of make_signoff_8: partition 60.189/61.299 mW at 1g2/1g3 (SRAM clock pins 9.047/9.800 against 71.044/76.957, SRAM adder 44.0, gates 0.139/0.150), block 493.500/503.370 (top's own 11.987/12.978). Workload 40,208 cycles, every pin annotated. Estimates: SRAM model typical only."
+release_4,both,release,16.3,0.0,4.8,n/a,0,2263.4,17535,"Release 2.0 cut from 28afcf0 in the make_signoff_8 checkout: signoff run --release SIGNOFF PASS for cls_pipe, cls_pipe_1g3 (30 passed each), ermera_cls and ermera_cls_1g3 (31 passed each), lock, goals (power) and record passing in each. A first start stopped on a full disk and is not recorded. Estimates: SRAM model typical only."

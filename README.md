@@ -24,7 +24,9 @@ part of the RTL.
 `61426a1`, `make signoff SIGNOFF_FLAGS=--record` (run [make_signoff_8](runs/make_signoff_8.rst))
 built both levels to GDS and gave `SIGNOFF PASS` in all four configurations (`cls_pipe`,
 `cls_pipe_1g3`, `ermera_cls`, `ermera_cls_1g3`), with the lock check and the power goal met in
-each, and every own check passed. Release 2.0 is cut from commit `28afcf0`, which adds the recorded figures to `61426a1`; the release bars of the four configurations are run in the checkout and build of `make_signoff_8`.
+each, and every own check passed. Release 2.0 is cut from commit `28afcf0`, which adds the
+recorded figures to `61426a1`: in the checkout and build of `make_signoff_8`, `signoff run
+--release` gave `SIGNOFF PASS` in all four configurations (run [release_4](runs/release_4.rst)).
 **Open:** no target of the specification and no check of the project is missed. Three rows stand in
 [tb/pending](tb/pending): a mutant that only the partition's port check sees, SRAM clock gates held
 open that only the gate check sees, and SRAMs enabled for reads that nothing uses, which no check
