@@ -7,6 +7,10 @@ ports, and a configuration decoder shared by all of them. This document gives wh
 the ports of both levels and in the tables behind them. It is complete enough to build a
 testbench or a reference model from. Sizes, floorplan and timing budgets are in the plan.
 
+Release 3.0 adds the large-table derivative, ``ermera_cls_large`` with the partition
+``cls_pipe_large``, whose trie levels hold twice as many nodes. Everything below holds for it
+except where the section Large-table derivative says otherwise.
+
 All ports are synchronous to the rising edge of ``clk`` (833.3 ps in functional mode), except
 ``rst_n`` at the top, which is asynchronous.
 
@@ -567,3 +571,285 @@ you must rewrite the items it touched before enabling the root.
 The partition's ``rst_n`` is synchronous and needs to be low at one rising edge. A key or request
 word offered at the first edge at which the partition samples ``rst_n`` high is taken. The top
 never sends a request word with target 14 or 15 to a partition.
+
+Large-table derivative
+----------------------
+
+The large-table derivative builds every trie level from two 256 x 128 SRAMs in place of two
+256 x 64, so a level holds 256 nodes where release 2.0 holds 128. Its top level,
+``ermera_cls_large``, holds eight copies of the partition ``cls_pipe_large`` (``u_pipe0`` to
+``u_pipe7``) and the configuration decoder, arranged as in ``ermera_cls``. The key, the slot
+format, the leaves, the action tables (still 256 x 64), the merge, the port defaults, the root
+register, the header beat and its check, the status target and the reset are those of the
+sections above. The derivative runs at 1.2 GHz only, with ``clk`` at 833.3 ps in functional mode
+and 10 ns in scan shift.
+
+Ports
+~~~~~
+
+``ermera_cls_large`` has the ports of ``ermera_cls``, and ``cls_pipe_large`` those of
+``cls_pipe``, with the same names, widths and directions. Only the number of words that some of
+them carry for a trie level changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Level
+     - In the derivative
+   * - ``cfg_in_data``
+     - Top
+     - A write of a trie level has two data beats
+   * - ``cfg_out_data``
+     - Top
+     - The response to a read of a trie level has two data beats
+   * - ``cfg_req_valid``, ``cfg_req_data``
+     - Partition
+     - A write of a trie level arrives as two request words
+   * - ``cfg_credit``
+     - Partition
+     - One pulse for each request word that the partition frees
+   * - ``cfg_rsp_valid``, ``cfg_rsp_data``
+     - Partition
+     - A read of a trie level returns two response words
+
+Trie walk
+~~~~~~~~~
+
+Level k still consumes nibble k of the key and owns two SRAMs, A and B, each of 256 rows of 128
+bits. A 128-bit word holds eight 16-bit slots, and lane L is bits [16L+15:16L]. A node is one row
+of both SRAMs, and a node base is a row.
+
+.. list-table:: Node at base b
+   :header-rows: 1
+
+   * - Slot
+     - SRAM
+     - Row
+     - Lane
+   * - 0 to 7
+     - A
+     - b
+     - The slot number
+   * - 8 to 15
+     - B
+     - b
+     - The slot number minus 8
+
+With node base b and nibble n, the walk reads row b of SRAM A if n[3] is 0, or of SRAM B if it
+is 1, and takes lane n[2:0] of that word. Nothing is added to the base, so no node wraps.
+
+A child base of 0 still means no child, so row 0 of levels 1 to 9 is never a node and is never
+read by a lookup. Those levels hold 255 nodes, in rows 1 to 255. Level 0 holds 256 nodes, because
+the root register's base may be 0. Row 0 of levels 1 to 9 can be written and read back like any
+other row.
+
+Packets
+~~~~~~~
+
+A write of a trie level is a header beat followed by two data beats, and a read of a trie level
+is answered by a header beat and two data beats. In both, the first data beat holds bits [63:0]
+of the word and the second bits [127:64]. Every other packet and response keeps the length that
+it has in release 2.0.
+
+.. list-table:: Packets of the derivative
+   :header-rows: 1
+
+   * - Packet
+     - Beats on ``cfg_in``
+     - Response on ``cfg_out``
+   * - Write of a trie level (targets 0 to 9)
+     - Header, word [63:0], word [127:64]
+     - None
+   * - Write of targets 10 to 14
+     - Header, data
+     - None
+   * - Read of a trie level (targets 0 to 9)
+     - Header
+     - Header, word [63:0], word [127:64]
+   * - Read of targets 10 to 14
+     - Header
+     - Header, data
+
+.. list-table:: Targets of the derivative
+   :header-rows: 1
+
+   * - Code
+     - Target
+     - Address
+     - Data
+   * - 0 to 9
+     - Trie level
+     - [8] SRAM (0 A, 1 B), [7:0] row
+     - The 128-bit word, eight slots, in two data beats
+   * - 10 to 15
+     - As in release 2.0 (Targets)
+     - As in release 2.0
+     - As in release 2.0, one data beat
+
+Where data is due, the decoder takes any beat as data and applies no header check. A beat that
+would fail the check, sent where a trie write's second data beat is due, therefore becomes bits
+[127:64] of the word, and the next beat is taken where a header is due.
+
+You can pause for any number of cycles between the two data beats of a trie write. The write is
+only delayed. The decoder sends nothing to the partition until the second data beat is taken, and
+it takes no other packet meanwhile, because the next beat that it takes is that data beat.
+
+Responses
+~~~~~~~~~
+
+The beats of a response to a read of a trie level follow the offer rules of Responses above. Each
+offer lasts one cycle, and a beat that was not taken is offered again, unchanged, two cycles after
+its last offer. The first data beat is offered two cycles after the header is taken, and the
+second two cycles after the first is taken. A response waiting behind another starts no earlier
+than three cycles after the other's last data beat is taken. The decoder holds all 128 bits of the
+word until the response has left on ``cfg_out``.
+
+Only one read is outstanding in the whole subsystem, from the cycle in which its header is taken
+until the last data beat of its response has left on ``cfg_out``. A good header that arrives
+meanwhile waits. A beat that fails the header check is discarded and counted while a response is
+being sent, as in release 2.0, and the response goes on unchanged.
+
+The free-credit field of the status word counts request words, 0 to 4 for each instance, in the
+bits that release 2.0 gives it. Every other field and the stall flags keep their meaning.
+
+Decoder to partition
+~~~~~~~~~~~~~~~~~~~~
+
+The request word keeps release 2.0's format. A write of a trie level travels as two request words,
+low half first. Every other request, a read of a trie level included, is one request word.
+
+.. list-table:: Request words of a trie write
+   :header-rows: 1
+
+   * - Word
+     - [63:0]
+     - [72:64]
+     - [76:73]
+     - [77]
+   * - First
+     - Word bits [63:0]
+     - Address of the header
+     - Target of the header, 0 to 9
+     - 0
+   * - Second
+     - Word bits [127:64]
+     - Address of the header
+     - Target of the header, 0 to 9
+     - 0
+
+Credits count request words. The top starts with four credits for each instance, spends one on
+each request word and regains one on each ``cfg_credit`` pulse. The decoder sends a trie write's
+two words only after its second data beat is taken, the low word first, each on a credit of its
+own, and it sends no other word to any instance between them. While a word waits for a credit,
+``cfg_in_ready`` is low, as for a write without a credit in release 2.0. The partition takes a
+request word in any cycle, so the two words can arrive in consecutive cycles.
+
+Updates in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition queues up to four request words and executes them in order. When the head of the
+queue is the first word of a trie write and no request is in flight, that word leaves the queue
+for an assembly register, and the partition pulses ``cfg_credit`` once for it. The second word
+then waits at the head for an idle slot. It travels down the pipeline in that slot with the
+assembled 128-bit word, which is written in one cycle where level k's SRAM samples its address,
+as release 2.0 applies a write. The write then retires and pulses ``cfg_credit`` again.
+
+A read of a trie level reads the 128-bit word of the addressed SRAM and row. It is returned as two
+``cfg_rsp_valid`` pulses, bits [63:0] first and bits [127:64] exactly two cycles later, with
+``cfg_rsp_valid`` low in the cycle between them. The read retires with the second pulse and pulses
+``cfg_credit`` in the same cycle. A read of any other target returns one response word, as in
+release 2.0. ``cfg_rsp_data`` is 0 while ``cfg_rsp_valid`` is low, and neither ``cfg_rsp_valid``
+nor ``cfg_credit`` is ever high in two consecutive cycles.
+
+.. list-table:: Credit pulses of each request
+   :header-rows: 1
+
+   * - Request
+     - Request words
+     - ``cfg_credit`` pulses
+   * - Write of a trie level
+     - 2
+     - One as the first word leaves the queue for the assembly register, one as the write retires
+   * - Write of another target
+     - 1
+     - One as the write retires
+   * - Read of a trie level
+     - 1
+     - One with the second response word
+   * - Read of another target
+     - 1
+     - One with the response word
+
+Every request word therefore earns exactly one credit pulse. A reset clears the queue and the
+assembly register, so a half word is never written.
+
+The key source must leave at least one cycle with ``keyN_valid`` low in every 128 consecutive
+cycles of each instance, as in release 2.0, or requests to that instance wait.
+
+Writing a parent slot
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have no write mask, so a trie write replaces all eight slots of one SRAM's row. When you
+publish a subtree by one parent-slot write, you must give the seven other slots of that row the
+values that they already hold, from a read-back or from your own copy of the table. The row of the
+node's other SRAM is not touched. The whole word is written in one slot, so a lookup sees either
+the old word or the new one, and no lookup sees part of the subtree.
+
+Latency
+~~~~~~~
+
+Every instance takes one key every cycle. A key sampled by the top's key port register at edge E
+gives its result on ``resN_*`` after edge E+27, on every instance, and the partition's input
+register and output register are 23 edges apart, as in release 2.0. The derivative is built with
+27 cycles. If the key or result hop to row 3 could not be met at placement, every row would get a
+second station in each direction and every instance would take 29 cycles. Such a change would be
+stated here.
+
+Where requests meet in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case of Where requests meet above holds in the derivative, with a trie word of 128 bits.
+The following cases are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A trie write and a lookup on one row
+     - A lookup that entered before the write's slot sees the old 128-bit word, and one that
+       entered after it sees the new word. No lookup sees one half of each.
+   * - A parent-slot write
+     - All eight slots of that SRAM's row take the values in the write. The seven that you wrote
+       back as they were do not change for any lookup.
+   * - A read after a trie write to the same row
+     - Both response words return the written word, low half first.
+   * - A read of level 9
+     - Both response words come after every lookup that entered before the read has passed
+       level 9, so it serves as a fence for the walk, as in release 2.0.
+   * - Trie writes in a row to one instance
+     - Each write takes two credits, one for each word. The first word's credit returns as it
+       moves to the assembly register, so the writes never wait on their own credits and are
+       applied in order. Once the last write has retired, the status read shows four free
+       credits for the instance.
+   * - A pause between the data beats of a trie write
+     - The write is delayed. Nothing reaches the partition and no other packet is taken until the
+       second data beat is taken.
+   * - A beat that fails the header check, where a trie write's second data beat is due
+     - It is taken as bits [127:64] of the word and is not counted. The next beat is taken where
+       a header is due.
+   * - A reset between the header and the first data beat of a trie write, or between its two data
+       beats
+     - The packet is lost, and no part of it reaches the partition. The first beat after the
+       reset is discarded, and framing restarts as in Header check.
+   * - A reset after the second data beat of a trie write is taken
+     - The write is applied whole or lost. A half word is never written.
+   * - A beat that fails the header check while a trie response is being sent
+     - It is discarded and counted. The response goes on unchanged.
+   * - A reset between the beats of a trie response
+     - The response is lost, and ``cfg_out_valid`` falls as given under Reset. The management
+       block drops the partial response, one or two beats, and expects a header next. The read
+       must be requested again.
+   * - Two reads, the first of a trie level
+     - The second header is taken only after the first response's second data beat has left.
