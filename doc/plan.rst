@@ -7,6 +7,8 @@ a 1.2 GHz clock, with a 1.3 GHz speed grade on the same layout. The top level, `
 40-bit key per cycle and returns an action with its hit kind, which gives 9.6 G lookups/s in all.
 The ports, formats, packet protocol, update ordering and reset behaviour are given in the interface
 specification. This plan describes the structure behind them, with the floorplan and the clocking.
+Release 3.0 adds a large-table derivative, ``ermera_cls_large`` with the partition
+``cls_pipe_large``, built beside release 2.0 from the same RTL (Large-table derivative, below).
 
 Design
 ------
@@ -861,6 +863,241 @@ The RTL in ``rtl/`` was frozen for release 1.0. It changed once after the freeze
 cites the runs that showed the fault. Release 2.0 changes it twice: commit ``20180ed`` folds ECO 1
 into the merge, and commit ``0c8010e`` gates each SRAM's clock. An RTL change must cite a report, a
 review finding or a failing test.
+
+Large-table derivative (release 3.0)
+------------------------------------
+
+Range rules are stored as expanded prefixes, so a trie level runs out of nodes long before the
+action tables run out of entries. Release 3.0 adds a derivative that doubles every level's nodes,
+from 128 to 256, by building each level from two ``fakeram_256x128`` (16.72 x 84 um, with the
+same timing view as the 256 x 64) in place of two ``fakeram_256x64``. The key, the slot format,
+the ten levels of 4-bit stride, the action tables (still two ``fakeram_256x64``), the merge, the
+update rules, the ports and their budgets, the clock and its modes stay as they are. The
+derivative is a second product built beside release 2.0, which stays in main unchanged and keeps
+signing off. What changes at the ports is given in the interface specification (Large-table
+derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Derivative
+   * - Partition, module and sign-off configuration
+     - ``cls_pipe``
+     - ``cls_pipe_large``
+   * - Top, module and sign-off configuration
+     - ``ermera_cls``
+     - ``ermera_cls_large``
+   * - Partition instances
+     - ``u_pipe0`` to ``u_pipe7``
+     - ``u_pipe0`` to ``u_pipe7``
+   * - Level SRAM and its wrapper
+     - ``fakeram_256x64`` behind ``cls_sram_256x64``
+     - ``fakeram_256x128`` behind ``cls_sram_256x128``
+   * - Action tables
+     - ``fakeram_256x64`` behind ``cls_sram_256x64``
+     - ``fakeram_256x64`` behind ``cls_sram_256x64``
+   * - Design files
+     - ``design.json``, ``designs/cls_pipe.json``
+     - ``designs/ermera_cls_large.json``, ``designs/cls_pipe_large.json``
+   * - Clock
+     - ``func`` at 833.3 ps (1g2) and 769.2 ps (1g3), ``shift`` at 10 ns
+     - ``func`` at 833.3 ps, ``shift`` at 10 ns
+
+Lookup and updates
+~~~~~~~~~~~~~~~~~~
+
+A row of a level is 256 bits, 128 in each SRAM, and holds one node of sixteen slots, so a node
+base is a row. With nibble n, the walk reads row ``base`` of SRAM ``n[3]`` and takes lane
+``n[2:0]``. Nothing is added to the base any more, so base 255 no longer wraps to row 0. Row
+0 of levels 1 to 9 can't be a node, because a child base of 0 means no child, so those levels
+hold 255 nodes and level 0 holds 256. Only the selected SRAM is enabled and clocked, through its
+own clock gate, as in release 2.0.
+
+The SRAMs have no write mask, so a trie write carries a whole 128-bit word of one SRAM. Its packet
+is a header and two data beats, low half first, and a read of a trie level is answered by a
+header and two data beats. The request bus down the spine and the partition's ``cfg_req_data``
+and ``cfg_rsp_data`` keep release 2.0's widths, so the spine is not widened. A word travels as two
+request words and two response words, and the partition writes it in one idle slot once both
+halves are in.
+
+Credits count request words, and the partition's queue holds four words. The top spends one credit
+on each word, and the partition pulses ``cfg_credit`` once for each word that it frees, the low
+half as it leaves the queue for an assembly register and the high half at retirement. Counting a
+credit for each request instead would lose one credit on every trie write and hang the channel
+after the fourth write to one instance (design review, D1). The decoder sends a trie write's two
+words only after its second data beat is taken, so a sender that pauses between the beats never
+leaves half a word in the partition. The two response words are separate one-cycle pulses of
+``cfg_rsp_valid``, two cycles apart, so the partition's port check holds unchanged, and the
+decoder holds all 128 bits until the response has left on ``cfg_out``. The update protocol models
+take two-word requests and responses and a reset between the words (Update protocol models).
+
+A parent-slot write rewrites the seven other slots of its SRAM's row, so software writes them back
+as they are. The order rules, the one outstanding read and the fence read of level 9 stay as they
+are.
+
+RTL from parameters
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is built from release 2.0's ``rtl/`` with parameters, not from copies. The word
+width, the lane select and the request assembly follow the memory, and every parameter defaults
+to release 2.0's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter or macro
+     - Units
+     - Release 2.0
+     - Derivative
+   * - ``WORD_BITS``
+     - ``cls_level``, ``cls_pipe``, ``cls_update``, ``cls_readback``
+     - 64
+     - 128
+   * - ``TRIE_BEATS``
+     - ``cls_cfg_decoder``
+     - 1
+     - 2
+   * - ``CLS_LEVEL_SRAM`` (macro)
+     - ``cls_level``
+     - ``cls_sram_256x64``
+     - ``cls_sram_256x128``
+
+``cls_pipe_large`` holds one instance, ``cls_pipe #(.WORD_BITS(128)) u_pipe``, so every cell of
+the derivative's partition netlist is under ``u_pipe`` (for example
+``u_pipe.level[3].u_level.u_sram_b.u_macro``). It is a module of its own so that the abstracts
+and timing views of the two partitions have different names. ``ermera_cls_large`` has the ports
+and structure of ``ermera_cls`` (``u_decoder``, ``g_row[*].u_station``, ``g_port[*]``), with
+``u_pipe0`` to ``u_pipe7`` of ``cls_pipe_large``.
+
+The level picks its SRAM wrapper by the macro ``CLS_LEVEL_SRAM``, and the derivative's design
+files define it. A SystemVerilog module type can't be a parameter, and a generate block that
+chose between the two wrappers would add a named scope and rename release 2.0's SRAM instances
+in its netlist.
+
+Release 2.0's layouts stay as released, because sign-off holds its committed views equal to the
+rebuilt ones. With release 2.0's parameters, synthesis must give the released netlists byte for
+byte, which ``make release-netlists`` checks by sha256 in CI, and ``make`` must rebuild release
+2.0's DEF, netlist and SPEF with their released sha256 before any derivative layout is built (run
+``release_rebuild_2``). If that identity can't be had, release 2.0's design is laid out again
+from the parameterized RTL and its four configurations are signed off again with every goal, the
+views, bus plan and integration notes are renewed, and the README and integration notes say that
+the views changed and why. No unit is copied where parameters serve.
+
+The locked testbench and vectors stay untouched. The derivative's bench, simulation models (such
+as ``sim/fakeram_256x128.sv``) and vectors (``tests/cases/cls_vectors_large.hex``) are new files,
+and the reference model takes the large parameters while it still writes release 1.2's vectors.
+
+Latency
+~~~~~~~
+
+The partition keeps release 2.0's stages, so every instance keeps 27 cycles. Each partition is
+about 54 um taller than release 2.0's (199 against 145.3 um), and row 3's stations stand about
+three and a half partition heights below the north zone, so the key and result hops to row 3
+grow by about 3.5 x 54 = 190 um, from about 480 um (run ``ermera_cls_place_1``) to about 670 um.
+If a hop fails at the slow corner at placement, every row gets a second station in each
+direction, which gives 29 cycles on every instance, and the interface specification says so. The
+bound of 30 leaves no room for a partition stage beyond that.
+
+What is fixed
+~~~~~~~~~~~~~
+
+The derivative signs off at 1.2 GHz only, in ``cls_pipe_large`` and ``ermera_cls_large``, each of
+which includes its locked limits. These hold the same clocks, top port budgets, IR split (0.5%
+and 2.5%), layers and SRAM power (2 mW for each ``fakeram_256x128`` and ``fakeram_256x64``) as
+release 2.0's, cell ceilings of 24,000 and 28,000, and at the top the goals of at least 8 lookups
+per cycle, a latency of at most 30 cycles and a latency spread of 0. The outlines become goals on
+``die_area_um2`` at the derivative's RTL freeze. The SLVT share, channels, skew, insertion and
+utilization are measured by the project's own scripts, as for release 2.0.
+
+The derivative has spare cells, full scan with balanced chains, the partition's port budgets at
+all eight copies, flat timing across both levels in both modes at SS and FF, the bus plan and pin
+order, latency in RTL and netlist simulation, hand-off views and integration notes. Power is
+measured and reported, with no goal. The locked testbench of release 2.0 stays with
+``ermera_cls``, and the derivative's bench runs the same tests against the model with the large
+parameters. Release 2.0's four configurations keep ``SIGNOFF PASS`` from the same commit as the
+derivative.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The 20 level SRAMs take 20 x 16.72 x 84 = 28,090 um2 and the two action tables 2 x 16.72 x 42 =
+1,404 um2, by their abstracts. The partition's first synthesis gave 1,021 um2 of cells (run
+``cls_pipe_synth_1``), and the derivative widens the write data, the read-back and the lane
+select, so about 1,300 um2 is taken. At 52% utilization that gives (28,090 + 1,404 + 1,300) /
+0.52 = 59,220 um2, which at 3:2 is about 298 x 199 um, with the 199 um side on the spine. The
+outline follows from the first synthesis, as release 1.0's did.
+
+Two rows of 84 um SRAMs fill 168 um of the 199 um height and leave about 31 um for the middle
+channel. The walk runs in five pair slots east along the north row (levels 0 to 4) and back west
+along the south row (levels 5 to 9), so level 9 ends beside the spine strip, where the two action
+tables stand with the merge. The sequencer and the read-back lie in the middle channel. As in
+release 2.0, the two SRAMs of a pair face each other across the channel that holds the level's
+logic, MY on the west and R0 on the east.
+
+.. list-table:: Pair slots, west (strip side) to east
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+   * - North
+     - Level 0
+     - Level 1
+     - Level 2
+     - Level 3
+     - Level 4
+   * - South
+     - Level 9
+     - Level 8
+     - Level 7
+     - Level 6
+     - Level 5
+
+Across the width, each row holds 10 x 16.72 = 167.2 um of level SRAMs, and the action tables take
+one more 16.72 um column between the strip and column 0, one above the other. That leaves about
+298 - 167.2 - 16.7 = 114 um for the strip and the five channels, for example a strip of about
+24 um and channels of about 18 um, as in release 2.0.
+
+A third of the M6 tracks, about 66 um of the 199 um (1,037 of about 3,109 tracks at 64 nm), stays
+reserved across the full width. It is split into at least four bands, none wider than about
+16.6 um, two over each SRAM row, with M6 straps between them. Release 2.0's bands are 16.256 um
+wide. Under a band only the M5 straps carry an SRAM's current to the M6 straps beside it. A
+``fakeram_256x128`` draws 2 mW / 0.7 V = 2.9 mA over 1,404 um2, half the current density of the
+256 x 64. A 0.12 um M5 strap (about 3.9 ohm/um) serving 5.4 um of width under a 16.6 um band
+carries about 0.18 mA, and its middle drops 0.18 mA x 65 ohm / 8 = 1.5 mV, about 0.2% of 0.7 V.
+One band of 33 um over each row would carry twice the current over twice the length, about
+6 mV or 0.85%, against the partition's share of 0.5% (design review, D2). The band positions go
+into the floorplan and the integration notes, and the partition's IR drop is judged at its first
+placement.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps release 2.0's arrangement: four rows of mirrored pairs, channels between stacked
+partitions of at most 10 um, and the same north zone and spine. With the 50.5 um spine and the
+40 um north zone it is about 2 x 298 + 50.5 = 647 um wide and 40 + 4 x 199 + 3 x 10 = 866 um high
+with the widest channels. The spine carries the same buses as in release 2.0, so its width holds.
+
+Cell estimates
+~~~~~~~~~~~~~~
+
+The partition's estimate is 12,000 cells as placed. Between the first synthesis (6,767 cells, run
+``cls_pipe_place_2``) and release 2.0's placement (9,174 cells, run ``cls_pipe_route_3``), about
+1.5 cells were added for each of the 22 x 74 = 1,628 SRAM inputs. A ``fakeram_256x128`` has 138
+inputs besides its clock (address, write data and the two enables), so the derivative has
+20 x 138 + 2 x 74 = 2,908, which gives about 4,400 added cells, and its write and lane logic is
+wider than release 2.0's. The earlier rule of about five hold buffers on each SRAM input would
+give 14,540 buffers alone, a rate that release 2.0's placement did not show (design review, D5).
+The top's estimate is 20,000 cells as placed, against 17,535 in release 2.0 (run
+``make_signoff_8``), because the longer spine adds repeaters. The locked ceilings are 24,000
+cells for the partition, twice its estimate, and 28,000 for the top, twice the 14,000 of the
+requirements' estimate.
 
 Status of the figures
 ---------------------
