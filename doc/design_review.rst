@@ -8,8 +8,9 @@ the 1.3 GHz grade's period of 769.2 ps (R21), and the plan of that grade was rev
 it (G1 to G5). The plan of ECO 1 (release 1.2) was reviewed before work on it (E1 to E4), and the
 serious problems that the ECO met on the way are entered as E5 to E7. After release 1.2 was cut,
 seeded draws of the mutants check were read (R22 to R24). The plan of release 2.0 was reviewed
-before work on it (P1 to P8). Each finding gives the failing case, its severity, the fix and the
-test or run that covers it. Where the covering run has not been made, the row says so.
+before work on it (P1 to P8), and so was the plan of release 3.0's large-table derivative (D1 to
+D5). Each finding gives the failing case, its severity, the fix and the test or run that covers
+it. Where the covering run has not been made, the row says so.
 
 Releases 1.0 to 1.2
 -------------------
@@ -500,3 +501,97 @@ its serious findings, and P6 to P8 its minor ones. Run ``make_signoff_8`` signed
      - The goals were set again with P1, at a fifth below release 1.2 and rounded down (98.0 and
        103.0 mW).
      - The locked limits, held by the lock check.
+
+Release 3.0
+-----------
+
+The plan of the large-table derivative (plan, Large-table derivative) was read once before work
+on it, from the requirements and the whole plan, for failures in ordinary operation, at limits,
+errors and mode changes, and against the budgets. D1 to D3 are its serious findings, and D4 and D5
+its minor ones. The review's own checks of the outline (298 x 199 um for 59,220 um2 at 52%), the
+top, the SRAM count of 176, the latency of 27 cycles (29 with the fallback stations) and the
+spine's wires found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top spent one credit on each request word and regained one on each ``cfg_credit``
+       pulse, while the partition pulsed once as it retired a request. A trie write is two words
+       and one retirement, so every trie write lost a credit. After a reset, the fourth trie write
+       to one instance sent its low half on the last credit, and its high half waited for a credit
+       that only this write's retirement could return. ``cfg_in_ready`` then stayed low for every
+       instance until a reset. A new node takes two such writes and its publication a third, so
+       the first subtree built after a reset hung the channel. Counting one credit for each write
+       instead overfilled the queue of four words.
+     - Serious
+     - Credits count request words and the queue holds four words. The partition pulses
+       ``cfg_credit`` for each word that it frees, the low half as it leaves the queue for the
+       assembly register and the high half at retirement. The decoder sends a trie write's two
+       words only after the second data beat is taken. The update protocol models take two-word
+       requests and responses and a reset between the words (interface specification,
+       Large-table derivative).
+     - The models' check (``make model``, Update protocol models). The derivative bench's run
+       ``+test=credits``, eight trie writes in a row to one instance under a key stream with an
+       idle slot every 128 cycles, then a status read that expects four free credits, and its run
+       ``+test=pause``, a sender that pauses between a trie write's data beats. Not run yet.
+   * - D2
+     - Release 2.0 reserves one 16.256 um M6 band over each of its three SRAM rows. The
+       derivative's partition is 199 um high with two SRAM rows, and a third of its M6 tracks is
+       about 66 um, so one band over each row would be 33 um wide. Under a band only the M5 straps
+       carry a 256 x 128 SRAM's 2 mW to the M6 straps beside it. With 0.12 um M5 straps at 5.4 um
+       pitch and about 3.9 ohm/um, that gives about 6 mV at mid-band, 0.85% of 0.7 V, against the
+       partition's share of 0.5%. Release 2.0's partition already drops 0.482% at a clock buffer
+       of its register tree (``cls_pipe_route_3``).
+     - Serious
+     - At least four bands, none wider than about 16.6 um, two over each SRAM row, with M6 straps
+       between them, which gives about 1.5 mV under a band (plan, Partition floorplan). The band
+       positions go into the floorplan and the integration notes.
+     - The partition's IR drop at its first placement (run ``cls_pipe_large_place_1``), and later
+       in its sign-off run. Not run yet.
+   * - D3
+     - The plan guarded release 2.0 only by the equivalence of its synthesized netlist with the
+       released one. An equivalent netlist with other names or structure is placed and routed
+       differently by ``make``, so release 2.0's rebuilt views no longer equal the committed ones,
+       its four configurations fail sign-off's rebuilt check, and the bus plan and integration
+       tables, generated from release 2.0's routed top, no longer describe what main builds.
+     - Serious
+     - With release 2.0's parameters, synthesis gives the released netlists byte for byte, and
+       ``make`` rebuilds release 2.0's DEF, netlist and SPEF with their released sha256. The
+       level's SRAM wrapper is chosen by the macro ``CLS_LEVEL_SRAM``, so no generate block
+       renames release 2.0's instances. If the identity can't be had, release 2.0 is laid out and
+       signed off again in its four configurations, and its views, bus plan and integration notes
+       are renewed and say why. No unit is copied where parameters serve, and the locked
+       testbench and vectors stay untouched.
+     - ``make release-netlists``, in CI: synthesis of release 2.0's parameters compared with the
+       released netlists by sha256, to be seen failing on a copy whose RTL renames one signal. The
+       run record ``release_rebuild_2``: ``make`` rebuilds release 2.0's DEF, netlist and SPEF
+       with the released sha256. Not run yet.
+   * - D4
+     - The response side of a two-word read was not planned. The released port check holds
+       ``cfg_rsp_valid`` to one-cycle pulses, so two response words in consecutive cycles fail
+       it, and ``cfg_out`` offers a beat at most every other cycle, so the decoder must keep the
+       word until its last beat has left.
+     - Minor
+     - The two response words are separate pulses two cycles apart, low half first, and the
+       decoder holds all 128 bits until the response has left on ``cfg_out``. The port check is
+       bound into the derivative's partitions unchanged (interface specification, Large-table
+       derivative).
+     - ``make bench-ports-large``, the locked port check bound into every ``cls_pipe_large``. The
+       derivative bench's run ``+test=beats``, a reset and a header failure between the beats of
+       a trie write and of a trie response. Not run yet.
+   * - D5
+     - The derivative's cell estimate contradicted the plan's rule of about five hold buffers on
+       each SRAM input, since 2,908 inputs would give 14,540 buffers.
+     - Minor
+     - Release 2.0's placement showed about 1.5 added cells for each SRAM input between synthesis and
+       placement. The estimate of 12,000 placed cells, with its locked ceiling at twice that,
+       rests on that rate (plan, Cell estimates).
+     - The cell count at the first synthesis and placement of ``cls_pipe_large`` (run
+       ``cls_pipe_large_place_1``). Not run yet.
