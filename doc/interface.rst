@@ -847,6 +847,9 @@ The following cases are added.
      - The write is applied whole or lost. A half word is never written.
    * - A beat that fails the header check while a trie response is being sent
      - It is discarded and counted. The response goes on unchanged.
+   * - The management block leaves a beat of a trie response untaken
+     - The beat is offered again, unchanged, two cycles after its last offer, until it is taken.
+       The next beat follows two cycles after it is taken.
    * - A reset between the beats of a trie response
      - The response is lost, and ``cfg_out_valid`` falls as given under Reset. The management
        block drops the partial response, one or two beats, and expects a header next. The read
