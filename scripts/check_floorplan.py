@@ -196,7 +196,8 @@ def read_taken(path):
 
 
 class Design:
-    def __init__(self, path, sizes):
+    def __init__(self, path, sizes, macros=(SRAM,)):
+        self.path = path
         with open(path) as handle:
             text = handle.read()
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -231,7 +232,7 @@ class Design:
                 width, height = height, width
             entry = {"name": name, "master": master, "orient": words[at + 4],
                      "box": (x, y, x + width, y + height)}
-            (self.macros if master == SRAM else self.cells).append(entry)
+            (self.macros if master in macros else self.cells).append(entry)
 
         self.pins = []
         for words in parts["PINS"]:
@@ -279,6 +280,105 @@ class Design:
         if via and re.match(r"^VIA(56|67)", via) and scaled:
             x, y = scaled[-1]
             self.m6_metal.append((x - 0.2, y - 0.2, x + 0.2, y + 0.2))
+
+
+def check_layout(design, config, chains_path, lef, check, eco_spares=None):
+    """Keep-outs, rows, pins, routing layers, the M6 reservation, scan chains and spare cells"""
+    x0, y0, x1, y1 = design.die
+    height = y1 - y0
+    halo_x = float(config.get("MACRO_ROWS_HALO_X", "nan"))
+    halo_y = float(config.get("MACRO_ROWS_HALO_Y", "nan"))
+
+    print("keep-outs and rows")
+    short = [row for row in design.rows if row[2] < ROW_LEAST - 1e-6]
+    check(not short, f"{len(design.rows)} rows, {len(short)} shorter than {ROW_LEAST:g} um")
+    crowded = []
+    for cell in design.cells:
+        cx0, cy0, cx1, cy1 = cell["box"]
+        for macro in design.macros:
+            mx0, my0, mx1, my1 = macro["box"]
+            if cx0 < mx1 + halo_x and mx0 - halo_x < cx1 and cy0 < my1 + halo_y and my0 - halo_y < cy1:
+                crowded.append(cell["name"])
+                break
+    check(not crowded, f"no cell within the {halo_x:g} x {halo_y:g} um keep-out of an SRAM"
+          + (f" ({len(crowded)} are, such as {crowded[0]})" if crowded else ""))
+
+    print("pins")
+    bands = sorted((b[1], b[3]) for layer, b in design.blockages
+                   if layer == "M6" and b[0] <= x0 and b[2] >= x1)
+    signal = [p for p in design.pins if not p["supply"]]
+    problems = []
+    for pin in signal:
+        if not pin["shapes"] or not pin["placed"]:
+            problems.append(f"{pin['name']} has no placed shape")
+            continue
+        layer = pin["shapes"][0][0]
+        px, py = (v / design.dbu for v in pin["placed"][0])
+        pin["y"] = py
+        where = f"{pin['name']} on {layer} at ({px:.3f}, {py:.3f})"
+        if abs(px - x0) > 0.5:
+            problems.append(where + " is off the west edge")
+        elif layer not in ("M4", "M6"):
+            problems.append(where + " is on neither M4 nor M6")
+        elif layer == "M6" and any(low - 0.1 < py < high + 0.1 for low, high in bands):
+            problems.append(where + " lies in a reserved M6 band")
+    check(not problems, f"{len(signal)} signal pins on the west edge, on M4 or on M6 outside the bands"
+          + (f" ({len(problems)} not: {problems[0]})" if problems else ""))
+    placed = [p for p in signal if "y" in p]
+    clock = [p for p in placed if p["name"] == "clk"]
+    check(bool(clock) and abs(clock[0]["y"] - (y0 + height / 2)) <= 1.0,
+          "clk at the middle of the west edge" + (f" ({clock[0]['y']:.2f} um)" if clock else ""))
+    spans = []
+    for title, pattern in PIN_GROUPS:
+        members = [p["y"] for p in placed if re.match(pattern, p["name"])]
+        spans.append((title, min(members, default=None), max(members, default=None)))
+    ordered = all(a[1] is not None and b[2] is not None and a[1] > b[2] for a, b in zip(spans, spans[1:]))
+    check(ordered, "pins ordered north to south: " + ", ".join(title for title, _, _ in spans))
+
+    print("routing layers")
+    check(config.get("MAX_ROUTING_LAYER") == "M6", f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}")
+    check(config.get("MIN_ROUTING_LAYER") in ("M1", "M2"), f"MIN_ROUTING_LAYER is {config.get('MIN_ROUTING_LAYER')}")
+    high = [p["name"] for p in design.pins for shape in p["shapes"] if shape[0] not in ("M1", "M2", "M3", "M4", "M5", "M6")]
+    check(not high, "no pin above M6" + (f" ({high[0]} is)" if high else ""))
+
+    print("M6 reservation")
+    metal = list(design.m6_metal)
+    for pin in design.pins:
+        for layer, low, high in pin["shapes"]:
+            if layer == "M6":
+                for px, py in pin["placed"]:
+                    metal.append(((px + low[0]) / design.dbu, (py + low[1]) / design.dbu,
+                                  (px + high[0]) / design.dbu, (py + high[1]) / design.dbu))
+    half = design.m6_pitch / 4
+    free = [t for t in design.m6_tracks
+            if not any(m[1] < t + half and t - half < m[3] for m in metal)]
+    blocked = [t for t in design.m6_tracks if any(low <= t - half and t + half <= high for low, high in bands)]
+    total = len(design.m6_tracks)
+    check(3 * len(free) >= total, f"{len(free)} of {total} M6 tracks carry no partition metal across the full width")
+    check(3 * len(blocked) >= total, f"{len(blocked)} of {total} M6 tracks lie under full-width routing blockages")
+    check(len(metal) > 0, f"{len(metal)} M6 shapes of the power grid and pins were read")
+
+    print("scan chains")
+    with open(chains_path) as handle:
+        chains = json.load(handle)["chains"]
+    scan_ins = [p for p in signal if re.match(r"scan_in\[\d+\]$", p["name"])]
+    check(len(chains) == len(scan_ins) == 8, f"{len(chains)} chains for {len(scan_ins)} scan_in ports, 8 planned")
+    longest = max((c["length"] for c in chains), default=0)
+    check(longest <= 500, f"longest chain {longest} flip-flops, at most 500")
+    check(all(c["length"] == len(c["flops"]) and c["inverting"] == (c["length"] % 2 == 1) for c in chains),
+          "every chain's length and polarity match its flip-flops")
+    stitched = [name for c in chains for name in c["flops"]]
+    flops = {c["name"] for c in design.cells if c["master"].startswith("SDFH")}
+    plain = [c["name"] for c in design.cells if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    check(not plain, f"no flip-flop without scan" + (f" ({plain[0]} is one)" if plain else ""))
+    check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
+          f"{len(set(stitched))} stitched flip-flops, {len(flops)} scan flip-flops placed")
+
+    print("spare cells")
+    taken = read_taken(eco_spares) if eco_spares else None
+    spares, faults = read_spares(design.path, lef_pins(lef), taken)
+    logic = [c for c in design.cells if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"])]
+    report_spares(spares, faults, set(stitched), len(logic), check, taken)
 
 
 def main():
@@ -359,96 +459,7 @@ def main():
         check(gaps and gap >= ROW_LEAST + 2 * halo_x,
               f"{macro['name']} ({'MY' if macro['orient'] == 'FN' else 'R0'}) faces {partner} across {gap:.2f} um")
 
-    print("keep-outs and rows")
-    short = [row for row in design.rows if row[2] < ROW_LEAST - 1e-6]
-    check(not short, f"{len(design.rows)} rows, {len(short)} shorter than {ROW_LEAST:g} um")
-    crowded = []
-    for cell in design.cells:
-        cx0, cy0, cx1, cy1 = cell["box"]
-        for macro in design.macros:
-            mx0, my0, mx1, my1 = macro["box"]
-            if cx0 < mx1 + halo_x and mx0 - halo_x < cx1 and cy0 < my1 + halo_y and my0 - halo_y < cy1:
-                crowded.append(cell["name"])
-                break
-    check(not crowded, f"no cell within the {halo_x:g} x {halo_y:g} um keep-out of an SRAM"
-          + (f" ({len(crowded)} are, such as {crowded[0]})" if crowded else ""))
-
-    print("pins")
-    bands = sorted((b[1], b[3]) for layer, b in design.blockages
-                   if layer == "M6" and b[0] <= x0 and b[2] >= x1)
-    signal = [p for p in design.pins if not p["supply"]]
-    problems = []
-    for pin in signal:
-        if not pin["shapes"] or not pin["placed"]:
-            problems.append(f"{pin['name']} has no placed shape")
-            continue
-        layer = pin["shapes"][0][0]
-        px, py = (v / design.dbu for v in pin["placed"][0])
-        pin["y"] = py
-        where = f"{pin['name']} on {layer} at ({px:.3f}, {py:.3f})"
-        if abs(px - x0) > 0.5:
-            problems.append(where + " is off the west edge")
-        elif layer not in ("M4", "M6"):
-            problems.append(where + " is on neither M4 nor M6")
-        elif layer == "M6" and any(low - 0.1 < py < high + 0.1 for low, high in bands):
-            problems.append(where + " lies in a reserved M6 band")
-    check(not problems, f"{len(signal)} signal pins on the west edge, on M4 or on M6 outside the bands"
-          + (f" ({len(problems)} not: {problems[0]})" if problems else ""))
-    placed = [p for p in signal if "y" in p]
-    clock = [p for p in placed if p["name"] == "clk"]
-    check(bool(clock) and abs(clock[0]["y"] - (y0 + height / 2)) <= 1.0,
-          "clk at the middle of the west edge" + (f" ({clock[0]['y']:.2f} um)" if clock else ""))
-    spans = []
-    for title, pattern in PIN_GROUPS:
-        members = [p["y"] for p in placed if re.match(pattern, p["name"])]
-        spans.append((title, min(members, default=None), max(members, default=None)))
-    ordered = all(a[1] is not None and b[2] is not None and a[1] > b[2] for a, b in zip(spans, spans[1:]))
-    check(ordered, "pins ordered north to south: " + ", ".join(title for title, _, _ in spans))
-
-    print("routing layers")
-    check(config.get("MAX_ROUTING_LAYER") == "M6", f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}")
-    check(config.get("MIN_ROUTING_LAYER") in ("M1", "M2"), f"MIN_ROUTING_LAYER is {config.get('MIN_ROUTING_LAYER')}")
-    high = [p["name"] for p in design.pins for shape in p["shapes"] if shape[0] not in ("M1", "M2", "M3", "M4", "M5", "M6")]
-    check(not high, "no pin above M6" + (f" ({high[0]} is)" if high else ""))
-
-    print("M6 reservation")
-    metal = list(design.m6_metal)
-    for pin in design.pins:
-        for layer, low, high in pin["shapes"]:
-            if layer == "M6":
-                for px, py in pin["placed"]:
-                    metal.append(((px + low[0]) / design.dbu, (py + low[1]) / design.dbu,
-                                  (px + high[0]) / design.dbu, (py + high[1]) / design.dbu))
-    half = design.m6_pitch / 4
-    free = [t for t in design.m6_tracks
-            if not any(m[1] < t + half and t - half < m[3] for m in metal)]
-    blocked = [t for t in design.m6_tracks if any(low <= t - half and t + half <= high for low, high in bands)]
-    total = len(design.m6_tracks)
-    check(3 * len(free) >= total, f"{len(free)} of {total} M6 tracks carry no partition metal across the full width")
-    check(3 * len(blocked) >= total, f"{len(blocked)} of {total} M6 tracks lie under full-width routing blockages")
-    check(len(metal) > 0, f"{len(metal)} M6 shapes of the power grid and pins were read")
-
-    print("scan chains")
-    with open(args.chains) as handle:
-        chains = json.load(handle)["chains"]
-    scan_ins = [p for p in signal if re.match(r"scan_in\[\d+\]$", p["name"])]
-    check(len(chains) == len(scan_ins) == 8, f"{len(chains)} chains for {len(scan_ins)} scan_in ports, 8 planned")
-    longest = max((c["length"] for c in chains), default=0)
-    check(longest <= 500, f"longest chain {longest} flip-flops, at most 500")
-    check(all(c["length"] == len(c["flops"]) and c["inverting"] == (c["length"] % 2 == 1) for c in chains),
-          "every chain's length and polarity match its flip-flops")
-    stitched = [name for c in chains for name in c["flops"]]
-    flops = {c["name"] for c in design.cells if c["master"].startswith("SDFH")}
-    plain = [c["name"] for c in design.cells if re.match(r"^(DFF|DHL|DLL)", c["master"])]
-    check(not plain, f"no flip-flop without scan" + (f" ({plain[0]} is one)" if plain else ""))
-    check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
-          f"{len(set(stitched))} stitched flip-flops, {len(flops)} scan flip-flops placed")
-
-    print("spare cells")
-    taken = read_taken(args.eco_spares) if args.eco_spares else None
-    spares, faults = read_spares(args.design, lef_pins(args.lef), taken)
-    logic = [c for c in design.cells if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"])]
-    report_spares(spares, faults, set(stitched), len(logic), check, taken)
+    check_layout(design, config, args.chains, args.lef, check, args.eco_spares)
 
     if failures:
         print(f"check floorplan: FAIL, {len(failures)} failures")

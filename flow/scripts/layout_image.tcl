@@ -5,7 +5,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+# Read the SRAMs that the layout holds, the 256x64 alone unless IMAGE_MACRO_LEFS names them
+set macro_lefs [list $platform/lef/fakeram_256x64.lef]
+if {[info exists ::env(IMAGE_MACRO_LEFS)]} {
+  set macro_lefs $::env(IMAGE_MACRO_LEFS)
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
 read_def $::env(PLACED).def
 
 # Show cells, SRAMs, pins and the reserved M6 bands, without the power grid and
