@@ -151,7 +151,8 @@ def read_scan_enable_tree(path):
 def main():
     parser = argparse.ArgumentParser(description="Check the placed top against its floorplan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of ermera_cls")
-    parser.add_argument("--partition-lef", required=True, help="abstract of cls_pipe")
+    parser.add_argument("--partition-lef", required=True, help="abstract of the partition")
+    parser.add_argument("--partition", default="cls_pipe", help="module of the partition (default cls_pipe)")
     parser.add_argument("--config", required=True, help="layout settings of ermera_cls")
     parser.add_argument("--chains", required=True, help="scan chain record of the top's own chains")
     parser.add_argument("--netlist", required=True, help="placed netlist of ermera_cls")
@@ -167,7 +168,9 @@ def main():
             failures.append(message)
 
     sizes = read_lef_sizes(glob.glob(os.path.join(args.lef_dir, "*.lef")) + [args.partition_lef])
-    width, height = sizes["cls_pipe"]
+    if args.partition not in sizes:
+        sys.exit(f"check_top_floorplan: FAIL no size of {args.partition} in {args.partition_lef}")
+    width, height = sizes[args.partition]
     bands = read_bands(args.partition_lef, height)
     config = read_config(args.config)
     design = read_def(args.def_file)
@@ -177,7 +180,7 @@ def main():
 
     # Partitions, their orientation and rows
     partitions = {name: (x, y, orient) for name, master, x, y, orient in design["components"]
-                  if master == "cls_pipe"}
+                  if master == args.partition}
     check(sorted(partitions) == [f"u_pipe{index}" for index in range(8)],
           f"eight partitions u_pipe0 to u_pipe7 placed ({len(partitions)} found)")
     rows = []
@@ -216,7 +219,7 @@ def main():
     north_astray = []
     cell_area = 0.0
     for name, master, x, y, orient in design["components"]:
-        if master == "cls_pipe":
+        if master == args.partition:
             continue
         cell_width, cell_height = sizes.get(master, (0.0, 0.0))
         box = (x, y, x + cell_width, y + cell_height)
@@ -305,14 +308,14 @@ def main():
     # Spare cells
     spares, faults = read_spares(args.def_file, lef_pins([args.lef_dir]))
     logic = [name for name, master, *_ in design["components"]
-             if master != "cls_pipe" and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+             if master != args.partition and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
     report_spares(spares, faults, set(stitched), len(logic), check)
 
     # Buffer tree of scan_en
     reached, fanouts, depth = read_scan_enable_tree(args.netlist)
     scan_pins = sum(1 for master, pin in reached if master.startswith("SDFH") and pin == "SE")
     gate_pins = sum(1 for master, pin in reached if master.startswith("ICG") and pin == "SE")
-    partition_pins = sum(1 for master, pin in reached if master == "cls_pipe" and pin == "scan_en")
+    partition_pins = sum(1 for master, pin in reached if master == args.partition and pin == "scan_en")
     print(f"check_top_floorplan: scan_en tree of {len(fanouts) - 1} buffers, {depth} levels, "
           f"largest fanout {max(fanouts)}")
     check(fanouts[0] == 1 and depth > 0, f"scan_en port drives one buffer ({fanouts[0]} loads)")

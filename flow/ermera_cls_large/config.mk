@@ -73,6 +73,7 @@ export TOP_M5_STRAP_OFFSET = 4.3
 
 # Placement
 export PLACE_DENSITY = 0.70
+export POST_RESIZE_TCL = $(LARGE_DIR)/resize.tcl
 
 # Scan chains
 # Chains 0 to 63 run through the partitions, so the top stitches 64 to 71 over

@@ -1,0 +1,118 @@
+# Layout flow of ermera_cls_large
+
+TOP_LARGE_THREADS = 4
+TOP_LARGE_BUILD = $(abspath $(BUILD))/ermera_cls_large
+TOP_LARGE_SYNTH = $(TOP_LARGE_BUILD)/synth
+TOP_LARGE_NETLIST = $(TOP_LARGE_SYNTH)/ermera_cls_large.v
+TOP_LARGE_RESULTS = $(TOP_LARGE_BUILD)/results/asap7/ermera_cls_large/base
+TOP_LARGE_REPORTS = $(TOP_LARGE_BUILD)/reports/asap7/ermera_cls_large/base
+TOP_LARGE_LOGS = $(TOP_LARGE_BUILD)/logs/asap7/ermera_cls_large/base
+TOP_LARGE_PLACED = $(TOP_LARGE_BUILD)/ermera_cls_large_placed
+TOP_LARGE_CONFIG = flow/ermera_cls_large/config.mk
+TOP_LARGE_SDC = constraints/ermera_cls_large_func.sdc
+TOP_LARGE_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_LARGE_IMAGE = doc/images/ermera_cls_large_placed.png
+
+# Partition views in use
+# The views of the placed partition come from its own flow. A views folder
+# given on make's command line is taken as it stands.
+TOP_LARGE_PIPE_VIEWS ?= $(abspath $(BUILD))/cls_pipe_large/views
+TOP_LARGE_PIPE_VIEW_TARGET = $(if $(filter command line,$(origin TOP_LARGE_PIPE_VIEWS)),,abstract-cls_pipe_large)
+TOP_LARGE_PIPE_LEF = $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large.lef
+TOP_LARGE_PIPE_SLOW = $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large_slow.lib
+
+.PHONY: synth-ermera_cls_large place-ermera_cls_large check-ermera_cls_large early-ermera_cls_large \
+  image-ermera_cls_large power-sources-ermera_cls_large sources-ermera_cls_large
+
+# Synthesis
+# The partitions are black boxes, timed by their slow view.
+TOP_LARGE_SYNTH_STAGE = ermera_cls_large.v+results.txt+stat.txt+estimate.txt:$(call commas,$(TOP_LARGE_RTL) \
+  $(SYNTH_SCRIPT) $(TOP_LARGE_SDC) $(TOP_LARGE_PIPE_LEF) $(TOP_LARGE_PIPE_SLOW))
+
+synth-ermera_cls_large: $(TOP_LARGE_PIPE_VIEW_TARGET)
+	@echo "views: cls_pipe_large from $(TOP_LARGE_PIPE_VIEWS)"
+	@test -f $(TOP_LARGE_PIPE_LEF) -a -f $(TOP_LARGE_PIPE_SLOW) || \
+	  (echo "views: no abstract or slow view of cls_pipe_large in $(TOP_LARGE_PIPE_VIEWS)"; exit 1)
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_LARGE_SYNTH) '$(TOP_LARGE_SYNTH_STAGE)'
+	@$(MAKE) --no-print-directory $(TOP_LARGE_NETLIST)
+	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_SYNTH) '$(TOP_LARGE_SYNTH_STAGE)'
+	@mkdir -p $(TOP_LARGE_BUILD)/lef
+	@ln -sf $(PLATFORM_DIR)/lef/*.lef $(TOP_LARGE_PIPE_LEF) $(TOP_LARGE_BUILD)/lef/
+	@$(PYTHON) scripts/cell_count.py --lef $(TOP_LARGE_BUILD)/lef $(TOP_LARGE_NETLIST)
+
+$(TOP_LARGE_NETLIST):
+	@echo "synthesis: ermera_cls_large"
+	@mkdir -p $(TOP_LARGE_SYNTH)
+	@SYNTH_TOP=ermera_cls_large SYNTH_OUT=$(TOP_LARGE_SYNTH) SYNTH_SOURCES="$(TOP_LARGE_RTL)" SYNTH_SDC=$(TOP_LARGE_SDC) \
+	  SYNTH_BLACKBOXES=cls_pipe_large SYNTH_DEFINES=CLS_LEVEL_SRAM=cls_sram_256x128 SYNTH_KEEP_MODULES= \
+	  SYNTH_THREADS=$(TOP_LARGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_MACRO_LIBS=$(TOP_LARGE_PIPE_SLOW) SYNTH_MACRO_LEFS=$(TOP_LARGE_PIPE_LEF) CLS_SCAN_EN_FREE=1 \
+	  $(SYNTHESIZE) > $(TOP_LARGE_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_LARGE_SYNTH)/synth.log; exit 1)
+	@cat $(TOP_LARGE_SYNTH)/results.txt
+
+# Floorplan, power grid and placement. A stage reruns when the content of its
+# inputs changes, and every later stage with it.
+TOP_LARGE_STAGES = \
+  1_synth.odb+1_synth.sdc:$(call commas,$(TOP_LARGE_NETLIST) $(TOP_LARGE_SDC) $(TOP_LARGE_PIPE_LEF) $(TOP_LARGE_PIPE_SLOW)) \
+  2_1_floorplan.odb+2_1_floorplan.sdc:$(call commas,$(TOP_LARGE_CONFIG) flow/ermera_cls/outline.tcl \
+    flow/ermera_cls/floorplan.tcl flow/ermera_cls/pins.tcl flow/ermera_cls/wire_rc.tcl flow/scripts/scan_swap.tcl) \
+  2_2_floorplan_macro.odb: \
+  2_3_floorplan_tapcell.odb: \
+  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/ermera_cls_large/pdn.tcl \
+  3_1_place_gp_skip_io.odb: \
+  3_2_place_iop.odb: \
+  3_3_place_gp.odb+$(TOP_LARGE_BUILD)/scan_chains.json:flow/ermera_cls/global_place.tcl,flow/scripts/spare_cells.tcl,flow/scripts/scan_stitch.tcl \
+  3_4_place_resized.odb:flow/ermera_cls_large/resize.tcl \
+  3_5_place_dp.odb+3_place.odb+3_place.sdc: \
+  $(TOP_LARGE_PLACED).def+$(TOP_LARGE_PLACED).v:flow/scripts/place_report.tcl \
+  $(TOP_LARGE_REPORTS)/3_6_top_timing.rpt:$(call commas,flow/ermera_cls/place_timing.tcl $(TOP_LARGE_SDC))
+
+TOP_LARGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_LARGE_CONFIG)) WORK_HOME=$(TOP_LARGE_BUILD) NUM_CORES=$(TOP_LARGE_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(TOP_LARGE_PIPE_VIEWS)
+
+place-ermera_cls_large: synth-ermera_cls_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_LARGE_RESULTS) $(TOP_LARGE_STAGES)
+	@mkdir -p $(TOP_LARGE_RESULTS)
+	@cmp -s $(TOP_LARGE_NETLIST) $(TOP_LARGE_RESULTS)/1_2_yosys.v || cp $(TOP_LARGE_NETLIST) $(TOP_LARGE_RESULTS)/1_2_yosys.v
+	@cmp -s $(TOP_LARGE_SDC) $(TOP_LARGE_RESULTS)/1_2_yosys.sdc || cp $(TOP_LARGE_SDC) $(TOP_LARGE_RESULTS)/1_2_yosys.sdc
+	@$(TOP_LARGE_FLOW) -o $(TOP_LARGE_RESULTS)/1_2_yosys.v -o $(TOP_LARGE_RESULTS)/1_2_yosys.sdc place; \
+	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_RESULTS) $(TOP_LARGE_STAGES); exit $$status
+	@test -f $(TOP_LARGE_PLACED).def || $(TOP_LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(TOP_LARGE_PLACED)
+	@test -f $(TOP_LARGE_REPORTS)/3_6_top_timing.rpt || $(TOP_LARGE_FLOW) run \
+	  RUN_SCRIPT=$(abspath flow/ermera_cls/place_timing.tcl) RUN_LOG_NAME_STEM=3_6_top_timing \
+	  TOP_SDC=$(abspath $(TOP_LARGE_SDC)) > /dev/null
+	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_RESULTS) $(TOP_LARGE_STAGES)
+	@sed -n '1,/^hold/p' $(TOP_LARGE_REPORTS)/3_6_top_timing.rpt
+
+# Checks of the placed top
+check-ermera_cls_large: place-ermera_cls_large
+	@$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_LARGE_PLACED).def --partition-lef $(TOP_LARGE_PIPE_LEF) \
+	  --partition cls_pipe_large --config $(TOP_LARGE_CONFIG) --chains $(TOP_LARGE_BUILD)/scan_chains.json \
+	  --netlist $(TOP_LARGE_PLACED).v
+
+# Constraints and taps of the placed top
+early-ermera_cls_large: place-ermera_cls_large
+	signoff run signoff/ermera_cls_large.toml --early $(TOP_LARGE_PLACED).def --out $(BUILD)/signoff_early_top_large
+
+ci-top: check-ermera_cls_large early-ermera_cls_large
+
+# Bump sources for the IR check
+power-sources-ermera_cls_large: place-ermera_cls_large
+	@$(TOP_LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls/power_sources.tcl) \
+	  RUN_LOG_NAME_STEM=3_7_power_sources SOURCES=$(TOP_LARGE_BUILD)/power_sources.toml > /dev/null
+	@grep '^sources:' $(TOP_LARGE_LOGS)/3_7_power_sources.log
+
+# Regenerate the committed bump sources
+# The generator names flow/ermera_cls/power_sources.tcl in the file's heading.
+sources-ermera_cls_large: power-sources-ermera_cls_large
+	cp $(TOP_LARGE_BUILD)/power_sources.toml signoff/ermera_cls_large_sources.toml
+
+# Picture of the placed top
+image-ermera_cls_large: place-ermera_cls_large
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PLACED=$(TOP_LARGE_PLACED) IMAGE=$(abspath $(TOP_LARGE_IMAGE)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PIPE_LEF=$(TOP_LARGE_PIPE_LEF) openroad -gui -exit flow/ermera_cls/image.tcl > $(TOP_LARGE_BUILD)/image.log 2>&1 \
+	  || (tail -20 $(TOP_LARGE_BUILD)/image.log; exit 1)
+	@grep '^image:' $(TOP_LARGE_BUILD)/image.log
