@@ -116,3 +116,14 @@ image-ermera_cls_large: place-ermera_cls_large
 	  PIPE_LEF=$(TOP_LARGE_PIPE_LEF) openroad -gui -exit flow/ermera_cls/image.tcl > $(TOP_LARGE_BUILD)/image.log 2>&1 \
 	  || (tail -20 $(TOP_LARGE_BUILD)/image.log; exit 1)
 	@grep '^image:' $(TOP_LARGE_BUILD)/image.log
+
+# Worst placed paths and the hops of every row, split into clocks, cells and wires
+.PHONY: paths-ermera_cls_large
+TOP_LARGE_PATH_REPORTS = $(addprefix $(TOP_LARGE_REPORTS)/3_6_path_,setup.rpt hold.rpt key_row3_max.rpt \
+  key_row3_min.rpt result_row3_max.rpt result_row3_min.rpt)
+
+paths-ermera_cls_large: place-ermera_cls_large
+	@$(TOP_LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls_large/place_paths.tcl) RUN_LOG_NAME_STEM=3_8_paths \
+	  TOP_SDC=$(abspath $(TOP_LARGE_SDC)) > /dev/null || (tail -20 $(TOP_LARGE_LOGS)/3_8_paths.log; exit 1)
+	@cat $(TOP_LARGE_REPORTS)/3_6_hops.rpt
+	@$(PYTHON) scripts/path_split.py $(addprefix --report ,$(TOP_LARGE_PATH_REPORTS)) --out $(TOP_LARGE_BUILD)/paths.txt

@@ -76,6 +76,7 @@ def parse_path(lines, scale):
     header = {}
     rows = []
     state = "header"
+    ideal = None
     for number, line in lines:
         text = line.strip()
         if state == "header":
@@ -95,7 +96,12 @@ def parse_path(lines, scale):
         pin = PIN.match(description)
         if not pin and description[:2] in ("^ ", "v "):
             description = description[2:]
-        if pin:
+        if pin and len(numbers) == 1 and ideal is not None:
+            # An ideal clock's capture pin shows only its time, with the uncertainty
+            # and pessimism in it, so it takes the time of the clock's edge
+            rows.append({"kind": "pin", "pin": pin.group(2), "cell": pin.group(3), "driver": False,
+                         "delay": 0.0, "time": ideal, "line": number})
+        elif pin:
             if len(numbers) < 3:
                 raise Unparsed(f"line {number}: a pin line without slew, delay and time")
             driver = len(numbers) >= 5
@@ -108,6 +114,8 @@ def parse_path(lines, scale):
             rows.append({"kind": "slack", "time": numbers[-1], "line": number})
         elif description in MARKS:
             kind = MARKS[description]
+            if description == "clock network delay (ideal)" and "arrival" in (row["kind"] for row in rows):
+                ideal = numbers[-1]
             rows.append({"kind": kind, "delay": numbers[-2] if len(numbers) > 1 else 0.0,
                          "time": numbers[-1], "line": number})
         else:
