@@ -12,6 +12,11 @@ def main():
         return 2
     with open(sys.argv[1]) as handle:
         value = json.load(handle)
+    # Macros are optional, and print as NAME=VALUE lines
+    if sys.argv[2] == "defines":
+        for name, text in value.get("defines", {}).items():
+            print(f"{name}={text}")
+        return 0
     for key in sys.argv[2].split("."):
         value = value[int(key)] if isinstance(value, list) else value[key]
     if isinstance(value, list):
