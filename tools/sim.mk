@@ -3,12 +3,13 @@
 BENCH_DESIGN ?= design.json
 BENCH_DIR = $(BUILD)/bench
 BENCH_LOGS = $(BENCH_DIR)/$(basename $(notdir $(BENCH_DESIGN)))
-BENCH_MODELS = sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS = sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+BENCH_DEFINES = $(addprefix +define+,$(shell python3 scripts/design_field.py $(BENCH_DESIGN) defines))
 BENCH_PERIOD = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) clocks.0.period_ns)
 BENCH_TOP = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) bench.top)
 BENCH_SOURCES = $(shell python3 scripts/design_field.py $(BENCH_DESIGN) files) $(BENCH_MODELS) \
 	$(shell python3 scripts/design_field.py $(BENCH_DESIGN) bench.files)
-BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_BINARY = $(BENCH_DIR)/obj_$(BENCH_TOP)/V$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-fourstate
 
@@ -18,7 +19,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BENCH_TOP) in Verilator"
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal --top-module $(BENCH_TOP) \
-		-Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		-Mdir $(BENCH_DIR)/obj_$(BENCH_TOP) $(BENCH_DEFINES) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run of the design file's bench, with its clock period appended as sign-off does.
