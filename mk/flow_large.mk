@@ -1,0 +1,148 @@
+# Layout flow of cls_pipe_large
+
+LARGE_THREADS = 4
+LARGE_DESIGN = designs/cls_pipe_large.json
+LARGE_BUILD = $(abspath $(BUILD))/cls_pipe_large
+LARGE_SYNTH = $(LARGE_BUILD)/synth
+LARGE_NETLIST = $(LARGE_SYNTH)/cls_pipe_large.v
+LARGE_RESULTS = $(LARGE_BUILD)/results/asap7/cls_pipe_large/base
+LARGE_REPORTS = $(LARGE_BUILD)/reports/asap7/cls_pipe_large/base
+LARGE_LOGS = $(LARGE_BUILD)/logs/asap7/cls_pipe_large/base
+LARGE_PLACED = $(LARGE_BUILD)/cls_pipe_large_placed
+LARGE_CONFIG = flow/cls_pipe_large/config.mk
+LARGE_SDC = constraints/cls_pipe_large_func.sdc
+LARGE_SHIFT_SDC = constraints/cls_pipe_large_shift.sdc
+LARGE_RTL := $(shell $(PYTHON) scripts/design_field.py $(LARGE_DESIGN) files)
+LARGE_DEFINES := $(shell $(PYTHON) scripts/design_field.py $(LARGE_DESIGN) defines)
+LARGE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LARGE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: synth-cls_pipe_large place-cls_pipe_large check-cls_pipe_large early-cls_pipe_large \
+  image-cls_pipe_large abstract-cls_pipe_large ir-cls_pipe_large
+
+# Synthesis
+# Each level is kept whole, as in cls_pipe, so that its gates can be placed
+# between its own SRAMs.
+LARGE_KEEP_MODULES = cls_level
+LARGE_SYNTH_STAGE = cls_pipe_large.v+results.txt+stat.txt+estimate.txt:$(call commas,$(LARGE_RTL) $(LARGE_DESIGN) \
+  $(SYNTH_SCRIPT) $(LARGE_SDC) mk/flow_large.mk)
+
+synth-cls_pipe_large:
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_SYNTH) '$(LARGE_SYNTH_STAGE)'
+	@$(MAKE) --no-print-directory $(LARGE_NETLIST)
+	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_SYNTH) '$(LARGE_SYNTH_STAGE)'
+	@$(PYTHON) scripts/cell_count.py $(LARGE_NETLIST)
+
+$(LARGE_NETLIST):
+	@echo "synthesis: cls_pipe_large"
+	@mkdir -p $(LARGE_SYNTH)
+	@SYNTH_TOP=cls_pipe_large SYNTH_OUT=$(LARGE_SYNTH) SYNTH_SOURCES="$(LARGE_RTL)" SYNTH_SDC=$(LARGE_SDC) \
+	  SYNTH_DEFINES="$(LARGE_DEFINES)" SYNTH_BLACKBOXES= SYNTH_KEEP_MODULES="$(LARGE_KEEP_MODULES)" \
+	  SYNTH_THREADS=$(LARGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACRO_LIBS="$(LARGE_MACRO_LIBS)" \
+	  SYNTH_MACRO_LEFS="$(LARGE_MACRO_LEFS)" CLS_SCAN_EN_FREE=1 \
+	  $(SYNTHESIZE) > $(LARGE_SYNTH)/synth.log 2>&1 || (tail -20 $(LARGE_SYNTH)/synth.log; exit 1)
+	@cat $(LARGE_SYNTH)/results.txt
+
+# Floorplan, scan swap, power grid, placement and scan stitching. A stage reruns
+# when the content of its inputs changes, and every later stage with it.
+LARGE_STAGES = \
+  1_synth.odb+1_synth.sdc:$(LARGE_NETLIST),$(LARGE_SDC) \
+  2_1_floorplan.odb+2_1_floorplan.sdc:$(call commas,$(LARGE_CONFIG) flow/cls_pipe_large/floorplan.tcl \
+    flow/cls_pipe_large/grid.tcl flow/cls_pipe/wire_rc.tcl flow/scripts/scan_swap.tcl) \
+  2_2_floorplan_macro.odb:flow/cls_pipe_large/macros.tcl \
+  2_3_floorplan_tapcell.odb: \
+  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/cls_pipe_large/pdn.tcl \
+  3_1_place_gp_skip_io.odb: \
+  3_2_place_iop.odb: \
+  3_3_place_gp.odb+$(LARGE_BUILD)/scan_chains.json:$(call commas,flow/cls_pipe_large/global_place.tcl \
+    flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl) \
+  3_4_place_resized.odb:flow/cls_pipe/resize.tcl \
+  3_5_place_dp.odb+3_place.odb+3_place.sdc: \
+  $(LARGE_PLACED).def+$(LARGE_PLACED).v:flow/cls_pipe_large/place_report.tcl
+
+LARGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(LARGE_CONFIG)) WORK_HOME=$(LARGE_BUILD) NUM_CORES=$(LARGE_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE)
+
+place-cls_pipe_large: synth-cls_pipe_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_RESULTS) $(LARGE_STAGES)
+	@mkdir -p $(LARGE_RESULTS)
+	@cmp -s $(LARGE_NETLIST) $(LARGE_RESULTS)/1_2_yosys.v || cp $(LARGE_NETLIST) $(LARGE_RESULTS)/1_2_yosys.v
+	@cmp -s $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc || cp $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc
+	@$(LARGE_FLOW) -o $(LARGE_RESULTS)/1_2_yosys.v -o $(LARGE_RESULTS)/1_2_yosys.sdc place; \
+	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES); exit $$status
+	@test -f $(LARGE_PLACED).def || $(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe_large/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(LARGE_PLACED)
+	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES)
+	@$(PYTHON) scripts/cell_count.py $(LARGE_PLACED).def --stage placed
+	@sed -n '/^summary/,$$p' $(LARGE_REPORTS)/3_6_place_timing.rpt
+
+# Checks of the placed partition
+check-cls_pipe_large: place-cls_pipe_large
+	@$(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) RUN_LOG_NAME_STEM=3_7_check \
+	  CHECK_SDC=$(abspath $(LARGE_SDC))
+	@$(PYTHON) scripts/check_floorplan_large.py --def $(LARGE_PLACED).def --config $(LARGE_CONFIG) \
+	  --chains $(LARGE_BUILD)/scan_chains.json --netlist $(LARGE_NETLIST)
+
+# Early sign-off of the placed partition
+early-cls_pipe_large: place-cls_pipe_large
+	signoff run signoff/cls_pipe_large.toml --early $(LARGE_PLACED).def --out $(BUILD)/signoff_early_pipe_large
+
+ci-flow: check-cls_pipe_large early-cls_pipe_large
+
+# Picture of the placed partition
+image-cls_pipe_large: place-cls_pipe_large
+	@QT_QPA_PLATFORM=offscreen PLACED=$(LARGE_PLACED) IMAGE=$(abspath doc/images/cls_pipe_large_placed.png) \
+	  IMAGE_MACRO_LEFS="$(LARGE_MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit flow/scripts/layout_image.tcl \
+	  > $(LARGE_BUILD)/image.log 2>&1 || (tail -20 $(LARGE_BUILD)/image.log; exit 1)
+	@grep '^image:' $(LARGE_BUILD)/image.log
+
+# Views of the placed partition for the top
+# The abstract and a timing view for each corner come from the placed
+# database, each corner in a session of its own. The views are of the
+# functional mode, with scan_en held low as sign-off holds it.
+LARGE_VIEWS = $(LARGE_BUILD)/views
+LARGE_VIEW_STAGE = cls_pipe_large.lef+cls_pipe_large_slow.lib+cls_pipe_large_fast.lib:$(call commas,\
+  $(LARGE_RESULTS)/3_place.odb $(LARGE_SDC) flow/cls_pipe_large/views.tcl flow/cls_pipe/wire_rc.tcl)
+LARGE_VIEW_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(LARGE_MACRO_LIBS)
+LARGE_VIEW_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*)) \
+  $(LARGE_MACRO_LIBS)
+
+abstract-cls_pipe_large: place-cls_pipe_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_VIEWS) '$(LARGE_VIEW_STAGE)'
+	@mkdir -p $(LARGE_VIEWS)
+	@for corner in slow fast; do \
+	  test -f $(LARGE_VIEWS)/cls_pipe_large_$$corner.lib && continue; \
+	  VIEWS_DIR=$(LARGE_VIEWS) VIEW_CORNER=$$corner ABSTRACT_CORNER=slow VIEW_DB=$(LARGE_RESULTS)/3_place.odb \
+	  VIEW_SDC=$(abspath $(LARGE_SDC)) VIEW_RC=$(abspath flow/cls_pipe/wire_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$$(test $$corner = slow && echo '$(LARGE_VIEW_LIBS_slow)' || echo '$(LARGE_VIEW_LIBS_fast)')" \
+	  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/cls_pipe_large/views.tcl \
+	    > $(LARGE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(LARGE_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(LARGE_VIEWS)/views_$$corner.log; \
+	  grep -q 'timing *()' $(LARGE_VIEWS)/cls_pipe_large_$$corner.lib || { \
+	    echo "views: FAIL, cls_pipe_large_$$corner.lib has no timing arcs"; rm $(LARGE_VIEWS)/cls_pipe_large_$$corner.lib; exit 1; }; \
+	done
+	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_VIEWS) '$(LARGE_VIEW_STAGE)'
+
+# Static IR drop of the placed partition
+# The cells take the workload's activity from a sign-off run of the same
+# netlist, by default the partition's own, and each SRAM the power that the
+# limits give it on top of its view's, at TT as sign-off takes its corner.
+LARGE_IR = $(LARGE_BUILD)/ir
+LARGE_IR_ACTIVITY ?= $(BUILD)/signoff_cls_pipe_large/activity/activity.tcl
+LARGE_IR_LIMITS = signoff/cls_pipe_large.limits.toml
+LARGE_IR_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib*))) $(LARGE_MACRO_LIBS)
+
+ir-cls_pipe_large: place-cls_pipe_large
+	@test -f $(LARGE_IR_ACTIVITY) || { echo "place ir: no activity $(LARGE_IR_ACTIVITY)"; exit 1; }
+	@mkdir -p $(LARGE_IR)
+	@IR_LIBS="$(LARGE_IR_LIBS)" IR_DB=$(LARGE_RESULTS)/3_place.odb IR_SDC=$(abspath $(LARGE_SDC)) \
+	  IR_RC=$(abspath flow/cls_pipe/wire_rc.tcl) IR_ACTIVITY=$(abspath $(LARGE_IR_ACTIVITY)) IR_OUT=$(LARGE_IR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) IR_VOLTS=0.7 \
+	  IR_SRAM_MW=$$(sed -n 's/^macro_mw.fakeram_256x128 *= *//p' $(LARGE_IR_LIMITS)) \
+	  IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' $(LARGE_IR_LIMITS)) \
+	  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/cls_pipe_large/place_ir.tcl \
+	  > $(LARGE_IR)/place_ir.log 2>&1 || { tail -20 $(LARGE_IR)/place_ir.log; exit 1; }
+	@grep '^place ir:' $(LARGE_IR)/place_ir.log
