@@ -18,7 +18,7 @@ LARGE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/
 LARGE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: synth-cls_pipe_large place-cls_pipe_large check-cls_pipe_large early-cls_pipe_large \
-  image-cls_pipe_large abstract-cls_pipe_large ir-cls_pipe_large
+  image-cls_pipe_large abstract-cls_pipe_large ir-cls_pipe_large paths-cls_pipe_large
 
 # Synthesis
 # Each level is kept whole, as in cls_pipe, so that its gates can be placed
@@ -146,3 +146,13 @@ ir-cls_pipe_large: place-cls_pipe_large
 	  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/cls_pipe_large/place_ir.tcl \
 	  > $(LARGE_IR)/place_ir.log 2>&1 || { tail -20 $(LARGE_IR)/place_ir.log; exit 1; }
 	@grep '^place ir:' $(LARGE_IR)/place_ir.log
+
+# Worst placed paths, split into clocks, cells and wires
+.PHONY: paths-cls_pipe_large
+LARGE_PATH_REPORTS = $(addprefix $(LARGE_REPORTS)/3_6_path_,setup.rpt hold.rpt registers.rpt)
+
+paths-cls_pipe_large: place-cls_pipe_large
+	@$(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe_large/place_paths.tcl) RUN_LOG_NAME_STEM=3_8_paths \
+	  PIPE_SDC=$(abspath $(LARGE_SDC)) > /dev/null || (tail -20 $(LARGE_LOGS)/3_8_paths.log; exit 1)
+	@grep '^paths:' $(LARGE_LOGS)/3_8_paths.log
+	@$(PYTHON) scripts/path_split.py $(addprefix --report ,$(LARGE_PATH_REPORTS)) --out $(LARGE_BUILD)/paths.txt

@@ -16,6 +16,7 @@ TABLE = re.compile(r"^u_pipe\.u_(range|exact)_table\.u_macro$")
 # Widest reserved band, the plan's third of the M6 tracks in four bands
 BAND_MOST = 16.7
 BANDS_PER_ROW = 2
+ORIENT = {"N": "R0", "FN": "MY"}
 
 
 def main():
@@ -81,8 +82,8 @@ def main():
             continue
         level, bank = int(match.group(1)), match.group(2)
         wanted = "FN" if bank == "a" else "N"
-        check(macro["orient"] == wanted, f"{macro['name']} is {'MY' if macro['orient'] == 'FN' else macro['orient']}, "
-              f"{'MY west' if bank == 'a' else 'R0 east'} of its channel planned")
+        check(macro["orient"] == wanted, f"{macro['name']} is {ORIENT.get(macro['orient'], macro['orient'])}, "
+              f"SRAM {bank.upper()} planned {'MY west' if bank == 'a' else 'R0 east'} of its channel")
         slots.setdefault(level, {})[bank] = macro
     for level in range(10):
         pair = slots.get(level, {})
@@ -113,7 +114,7 @@ def main():
         strip = macro["box"][0] - x0
         check(bool(match) and macro["orient"] == "N" and macro["box"][2] <= first_column + 1e-6
               and strip >= ROW_LEAST + halo_x,
-              f"{macro['name']} (R0) faces the pin edge across a strip of {strip:.2f} um, west of the level SRAMs")
+              f"{macro['name']} ({ORIENT.get(macro['orient'], macro['orient'])}) faces the pin edge across a strip of {strip:.2f} um, west of the level SRAMs")
 
     # Reserved bands, two over each SRAM row
     print("M6 bands")

@@ -76,17 +76,24 @@ puts [format "place ir: %.2f mW of cells and SRAMs at the workload, and %.1f mW 
 # The partition's supply pins are its M6 straps, which the top joins from M7,
 # so every M6 node of the rail is a source.
 set voltage $::env(IR_VOLTS)
+set over {}
 foreach net {VDD VSS} {
   with_output_to_variable text {
     analyze_power_grid -net $net -source_type FULL -voltage_file $::env(IR_OUT)/$net.voltage.csv
   }
   puts $text
-  if {![regexp -line {Worstcase voltage\s*:\s*(\S+)} $text -> worst]} {
-    error "place ir: no worst voltage of $net in the analysis"
-  }
   if {![regexp -line {Worstcase IR drop\s*:\s*(\S+)} $text -> drop]} {
     error "place ir: no worst drop of $net in the analysis"
   }
+  set share [expr {100 * $drop / $voltage}]
   puts [format "place ir: %s worst drop %.3f mV, %.3f%% of %.2f V, at most %.1f%%" \
-    $net [expr {$drop * 1e3}] [expr {100 * $drop / $voltage}] $voltage $::env(IR_LIMIT_PCT)]
+    $net [expr {$drop * 1e3}] $share $voltage $::env(IR_LIMIT_PCT)]
+  if {$share > $::env(IR_LIMIT_PCT)} {
+    lappend over $net
+  }
 }
+if {[llength $over]} {
+  puts "place ir: FAIL, [join $over { and }] over the partition's share"
+  exit 1
+}
+puts "place ir: PASS"
