@@ -19,16 +19,17 @@ GATE_CHECK_BOUND = 176
 
 .PHONY: bench-ports bench-gates
 
-# Write a grade's design file with the RTL of RTL_DIR and the check added to
-# the bench's files, and the runs of another design file if one is given. The
-# file is rewritten only when it changes, so that both grades share one build.
+# Write a grade's design file with the RTL of RTL_DIR and the checks (a comma
+# separated list) added to the bench's files, and the runs of another design
+# file if one is given. The file is rewritten only when it changes, so that both
+# grades share one build.
 define bench_check_design_script
 import json, os, sys
-source, output, rtl, check = sys.argv[1:5]
+source, output, rtl, checks = sys.argv[1:5]
 design = json.load(open(source))
 moved = lambda files: [os.path.join(rtl, name[4:]) if name.startswith("rtl/") else name for name in files]
 design["files"] = moved(design["files"])
-design["bench"]["files"] = moved(design["bench"]["files"]) + [check]
+design["bench"]["files"] = moved(design["bench"]["files"]) + checks.split(",")
 if len(sys.argv) > 5:
     design["bench"]["plusargs"] = json.load(open(sys.argv[5]))["bench"]["plusargs"]
 text = json.dumps(design, indent=2) + "\n"
@@ -70,7 +71,8 @@ export bench_check_count_script
 # modules named
 bench_check_count = mkdir -p $(2) && \
   verilator --json-only --timing -Wno-fatal --top-module $$($(PYTHON) scripts/design_field.py $(1) bench.top) \
-    -Mdir $(2) $$($(PYTHON) scripts/design_field.py $(1) files) $(BENCH_MODELS) \
+    -Mdir $(2) $$($(PYTHON) scripts/design_field.py $(1) defines | sed 's/^/+define+/') \
+    $$($(PYTHON) scripts/design_field.py $(1) files) $(BENCH_MODELS) \
     $$($(PYTHON) scripts/design_field.py $(1) bench.files) > $(2)/elaborate.log 2>&1 \
   && $(PYTHON) -c "$$bench_check_count_script" $(2)/*.tree.json $$($(PYTHON) scripts/design_field.py $(1) bench.top) $(3)
 
@@ -142,3 +144,141 @@ bench-gates:
 	done; \
 	test -z "$$failed" || { echo "bench-gates: FAIL at$$failed"; exit 1; }; \
 	echo "bench-gates: PASS, every SRAM's clock rose exactly in its enabled cycles in every run at every grade"
+
+# Design files of the large-table derivative
+LARGE_CHECK_TOP = designs/ermera_cls_large.json
+LARGE_CHECK_PIPE = designs/cls_pipe_large.json
+
+# Fail at once if the derivative's design file or RTL is missing
+bench_check_large_inputs = test -s $(LARGE_CHECK_TOP) || { echo "$(1): FAIL, no design file $(LARGE_CHECK_TOP)"; exit 1; }; \
+  test -s $(RTL_DIR)/cls_pipe_large.sv || { echo "$(1): FAIL, no cls_pipe_large in $(RTL_DIR)"; exit 1; }
+
+# Elaborate a check's design file and hold the instance counts of the modules
+# named to the counts given: check, design file, folder, modules, counts
+bench_check_bound = counts=$$($(call bench_check_count,$(2),$(3),$(4))) \
+  || { tail -20 $(3)/elaborate.log; echo "$(1): FAIL, the testbench does not elaborate"; exit 1; }; \
+  echo "$(1): instances of $(4): $$counts"; \
+  [ "$$counts" = "$(5)" ] || { echo "$(1): FAIL, the testbench must hold $(5)"; exit 1; }
+
+# Run the bench of a check's design file and hold each log to one summary line
+# from every SRAM: check, design file, summary prefix, count, awk program of
+# the sums, instance name of the check. A run that fails or lacks summaries
+# sets missed.
+bench_check_runs = rm -rf $(basename $(2)); missed=""; \
+  $(MAKE) --no-print-directory bench BENCH_DESIGN=$(2) BENCH_DIR=$(patsubst %/,%,$(dir $(2))) || missed=yes; \
+  logs=$$(ls -v $(basename $(2))/run*.log 2>/dev/null); \
+  test -n "$$logs" || { echo "$(1): no run logs in $(basename $(2))"; missed=yes; }; \
+  for log in $$logs; do \
+    summaries=$$(grep -c '^- $(3): ' $$log); \
+    if [ "$$summaries" -eq $(4) ]; then \
+      grep '^- $(3): ' $$log | awk -v run="$(notdir $(basename $(2))) $$(basename $$log .log)" '$($(5))'; \
+    else \
+      echo "$(1): $$log holds $$summaries SRAM summaries, not $(4)"; missed=yes; \
+    fi; \
+    grep -v '^- ' $$log | grep -m 1 '$(6)' | sed 's/^/$(1):   /'; \
+  done
+
+# Write a generated source only when its text changes: file, then its lines
+bench_check_source = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+# SRAM enable check
+# Every run of the top testbench with the enable check bound into every trie
+# level and every partition: release 2.0 at each grade's period, and the
+# derivative at its own. Each run must end with a summary line from every SRAM.
+ENABLE_CHECK = sim/cls_sram_enable_check.sv
+ENABLE_CHECK_DIR = $(BENCH_CHECKS_DIR)/enables
+ENABLE_CHECK_LARGE_DIR = $(BENCH_CHECKS_DIR)/enables_large
+ENABLE_CHECK_MODULES = cls_level cls_level_enable_check cls_table_enable_check cls_sram_enable_judge
+# 20 level SRAMs and 2 action tables in each of the 8 partitions
+ENABLE_CHECK_COUNTS = 8 80 80 8 176
+ENABLE_CHECK_BOUND = 176
+ENABLE_CHECK_SUM = { enabled += $$4; lookups += $$7; requests += $$10; cycles += $$12 } \
+  END { printf "bench-enables: %s: %d SRAMs, %d enabled cycles of %d, %d lookup reads, %d requests\n", \
+  run, NR, enabled, cycles, lookups, requests }
+
+.PHONY: bench-enables bench-enables-grades bench-enables-large
+
+bench-enables: bench-enables-grades bench-enables-large
+
+bench-enables-grades:
+	@$(call bench_check_inputs,bench-enables,$(ENABLE_CHECK))
+	@mkdir -p $(ENABLE_CHECK_DIR)
+	@$(foreach grade,$(GRADES),$(PYTHON) -c "$$bench_check_design_script" $(call grade_design,$(grade)) \
+	  $(ENABLE_CHECK_DIR)/enables_$(grade).json $(RTL_DIR) $(ENABLE_CHECK) &&) true
+	@echo "bench-enables: counting the enable checks bound in the testbench of $(RTL_DIR)"
+	@$(call bench_check_bound,bench-enables,$(ENABLE_CHECK_DIR)/enables_$(firstword $(GRADES)).json,$(ENABLE_CHECK_DIR)/elaborate,cls_pipe $(ENABLE_CHECK_MODULES),$(ENABLE_CHECK_COUNTS))
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  $(call bench_check_runs,bench-enables,$(ENABLE_CHECK_DIR)/enables_$$grade.json,enable-check,$(ENABLE_CHECK_BOUND),ENABLE_CHECK_SUM,u_enable_check); \
+	  [ -z "$$missed" ] || failed="$$failed $$grade"; \
+	done; \
+	test -z "$$failed" || { echo "bench-enables: FAIL at$$failed"; exit 1; }; \
+	echo "bench-enables: PASS, every SRAM was enabled exactly in the cycles that needed it in every run at every grade"
+
+bench-enables-large:
+	@$(call bench_check_inputs,bench-enables-large,$(ENABLE_CHECK))
+	@$(call bench_check_large_inputs,bench-enables-large)
+	@mkdir -p $(ENABLE_CHECK_LARGE_DIR)
+	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(ENABLE_CHECK_LARGE_DIR)/enables_large.json \
+	  $(RTL_DIR) $(ENABLE_CHECK)
+	@echo "bench-enables-large: counting the enable checks bound in the derivative's testbench of $(RTL_DIR)"
+	@$(call bench_check_bound,bench-enables-large,$(ENABLE_CHECK_LARGE_DIR)/enables_large.json,$(ENABLE_CHECK_LARGE_DIR)/elaborate,cls_pipe_large $(ENABLE_CHECK_MODULES),$(ENABLE_CHECK_COUNTS))
+	@$(call bench_check_runs,bench-enables-large,$(ENABLE_CHECK_LARGE_DIR)/enables_large.json,enable-check,$(ENABLE_CHECK_BOUND),ENABLE_CHECK_SUM,u_enable_check); \
+	test -z "$$missed" || { echo "bench-enables-large: FAIL"; exit 1; }; \
+	echo "bench-enables-large: PASS, every SRAM of the derivative was enabled exactly in the cycles that needed it in every run"
+
+# Partition port check of the derivative
+# The locked check is bound into every cls_pipe_large by a bind written here.
+# The check's own bind also puts one into each partition's cls_pipe, whose
+# ports are wired to the partition's, so 16 are bound.
+PORT_CHECK_LARGE_DIR = $(BENCH_CHECKS_DIR)/ports_large
+PORT_CHECK_LARGE_BIND = $(PORT_CHECK_LARGE_DIR)/cls_pipe_large_port_bind.sv
+
+.PHONY: bench-ports-large
+
+bench-ports-large:
+	@$(call bench_check_inputs,bench-ports-large,$(PORT_CHECK))
+	@$(call bench_check_large_inputs,bench-ports-large)
+	@test -s $(LARGE_CHECK_PIPE) || { echo "bench-ports-large: FAIL, no design file $(LARGE_CHECK_PIPE)"; exit 1; }
+	@$(call bench_check_source,$(PORT_CHECK_LARGE_BIND),'// Port check of the derivative' '' \
+	  'bind cls_pipe_large cls_pipe_port_check u_port_check (.*);')
+	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(PORT_CHECK_LARGE_DIR)/ports_large.json \
+	  $(RTL_DIR) $(PORT_CHECK),$(PORT_CHECK_LARGE_BIND) $(LARGE_CHECK_PIPE)
+	@echo "bench-ports-large: counting the port checks bound in the derivative's testbench of $(RTL_DIR)"
+	@$(call bench_check_bound,bench-ports-large,$(PORT_CHECK_LARGE_DIR)/ports_large.json,$(PORT_CHECK_LARGE_DIR)/elaborate,cls_pipe_large cls_pipe cls_pipe_port_check,8 8 16)
+	@rm -rf $(PORT_CHECK_LARGE_DIR)/ports_large; failed=""; \
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(PORT_CHECK_LARGE_DIR)/ports_large.json BENCH_DIR=$(PORT_CHECK_LARGE_DIR) \
+	  || failed=yes; \
+	for log in $$(ls -v $(PORT_CHECK_LARGE_DIR)/ports_large/run*.log); do \
+	  grep -m 1 'u_port_check' $$log | sed "s|^|bench-ports-large: $$(basename $$log .log): |"; \
+	done; \
+	test -z "$$failed" || { echo "bench-ports-large: FAIL"; exit 1; }; \
+	echo "bench-ports-large: PASS, every partition run of the derivative passes with the port check"
+
+# SRAM clock gate check of the derivative
+# The check binds itself into cls_sram_256x64, and a bind written here puts it
+# into every cls_sram_256x128 as well.
+GATE_CHECK_LARGE_DIR = $(BENCH_CHECKS_DIR)/gates_large
+GATE_CHECK_LARGE_BIND = $(GATE_CHECK_LARGE_DIR)/cls_sram_256x128_gate_bind.sv
+# 20 level SRAMs and 2 action tables in each of the 8 partitions
+GATE_CHECK_LARGE_COUNTS = 8 160 16 176
+GATE_CHECK_SUM = { gated += $$4; enabled += $$7; cycles += $$11 } \
+  END { printf "bench-gates-large: %s: %d SRAMs, %d gated edges, %d enabled cycles of %d\n", run, NR, gated, enabled, cycles }
+
+.PHONY: bench-gates-large
+
+bench-gates-large:
+	@$(call bench_check_inputs,bench-gates-large,$(GATE_CHECK))
+	@$(call bench_check_large_inputs,bench-gates-large)
+	@$(call bench_check_source,$(GATE_CHECK_LARGE_BIND),'// SRAM clock gate check of the derivative' '' \
+	  'bind cls_sram_256x128 cls_sram_gate_check u_gate_check (' \
+	  '  .clk         (clk),' '  .rst_n       (cls_pipe.rst_n),' '  .enable      (enable),' \
+	  '  .test_enable (test_enable),' '  .macro_clk   (macro_clk)' ');')
+	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(GATE_CHECK_LARGE_DIR)/gates_large.json \
+	  $(RTL_DIR) $(GATE_CHECK),$(GATE_CHECK_LARGE_BIND)
+	@echo "bench-gates-large: counting the gate checks bound in the derivative's testbench of $(RTL_DIR)"
+	@$(call bench_check_bound,bench-gates-large,$(GATE_CHECK_LARGE_DIR)/gates_large.json,$(GATE_CHECK_LARGE_DIR)/elaborate,cls_pipe_large cls_sram_256x128 cls_sram_256x64 cls_sram_gate_check,$(GATE_CHECK_LARGE_COUNTS))
+	@$(call bench_check_runs,bench-gates-large,$(GATE_CHECK_LARGE_DIR)/gates_large.json,gate-check,$(GATE_CHECK_BOUND),GATE_CHECK_SUM,u_gate_check); \
+	test -z "$$missed" || { echo "bench-gates-large: FAIL"; exit 1; }; \
+	echo "bench-gates-large: PASS, every SRAM's clock of the derivative rose exactly in its enabled cycles in every run"
