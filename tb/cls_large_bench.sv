@@ -2761,6 +2761,25 @@ package cls_large_bench_pkg;
         end
       end
 
+      // The low half waits in the partition's assembly register, so the reset must clear it
+      note("beats: a reset while the high half of a trie write waits for an idle slot");
+      key_mode[7] = KEYS_FULL;
+      cycles(8);
+      row = spare_row(7, 5);
+      send_write(7, 5, {1'b1, row}, random_wide());
+      wait_until_sent();
+      cycles(40);
+      apply_reset(4);
+      key_mode[7] = KEYS_RANDOM;
+      cycles(4);
+      recover();
+      restore_registers();
+      plan_write(7, 5, {1'b0, row}, random_wide());
+      plan_read(7, 5, {1'b0, row});
+      plan_read(7, 5, {1'b1, row});
+      send_plans();
+      wait_responses();
+
       note("beats: a beat that fails the header check where the high half is due");
       row = spare_row(4, 2);
       header = make_header(1, 4, TARGET_ROOT, 9'd0, identifier()) ^ 64'h0100_0000_0000_0000;
