@@ -1,17 +1,22 @@
 Update protocol models
 ======================
 
-The configuration update protocol is checked by two small Murphi models before the sequencer
+The configuration update protocol is checked by small Murphi models before the sequencer
 ``cls_update`` is written. The message model follows packets from the management block through
 the top's decoder to the partitions and back. The pipeline model follows one partition clock by
-clock, with its tables, its idle slots and the marked slot that carries a request. Both are
-explicit-state models and are checked exhaustively by Rumur.
+clock, with its tables, its idle slots and the marked slot that carries a request. The
+large-table derivative has a message model of its own for two-word requests and responses
+(Large-table derivative below). Every model is an explicit-state model and is checked
+exhaustively by Rumur.
 
 You run them with ``make model``. The target needs the Debian package ``rumur`` and installs
 nothing. It generates C with Rumur, compiles it with ``gcc -O2 -mcx16`` for one thread, runs each
-checker on one pinned CPU with a limit of 300 s, and fails if a model finds an error, cannot be
-built, or runs out of time. Logs and counterexample traces are written to ``$(BUILD)/model``. The
-target is not part of CI.
+checker on one pinned CPU (``MODEL_CPU``, default 0) with a limit of 300 s, and fails if a model
+finds an error, cannot be built, or runs out of time. Besides the models in ``model/murphi``, it
+checks variants, which are copies of a model with some constants set in ``mk/model.mk``. A
+variant that names an expected error passes only if the checker reports exactly that error, and
+a constant that is not declared exactly once in its model stops the target. Logs and
+counterexample traces are written to ``$(BUILD)/model``. The target is not part of CI.
 
 Message model
 -------------
@@ -256,3 +261,268 @@ rule across a reset.
        and rewrites that row so that the result changes.
      - Every result matches the table before the write for keys that entered before the
        write's slot, and after it for the rest.
+
+Large-table derivative
+----------------------
+
+The derivative's message model (``cfg_messages_large``) is release 2.0's message model with
+the two-word requests and responses of the interface specification (Large-table derivative). A
+trie write is a header and two data beats. The decoder holds both halves, and only after the
+second beat is taken does it send the low and then the high request word, each on a credit of
+its own and with no other word between them. Credits count request words. When the head of a
+partition's queue is a low half and no request is in flight, the word moves to the assembly
+register and the partition pulses a credit for it, with no idle slot needed. The high half then
+waits at the head for an idle slot and is applied with the assembled low half as one word, and
+its retirement pulses the second credit. A trie read is one request word. The partition answers
+it with two response words, and the second retires the read and pulses its credit. The top holds
+both words and sends the header, the low half and the high half on ``cfg_out``.
+
+The management block sends trie writes and reads, writes and reads of one word, and status
+reads. The reset can fall in any state, so it is explored between a trie write's data beats,
+between its two request words, between the two response words of a trie read, and between the
+beats of a response on ``cfg_out``.
+
+Besides the errors of release 2.0's model, a state reports the following as errors: a low half
+for a full assembly register, a high half with no low half assembled, another request applied
+while a low half waits, one response word for a trie read or two for a read of one word, a high
+response word with no low word held, and a first data beat taken as the high half or the
+reverse. The model checks these properties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Kind
+   * - Credits at the top, queued words and the request in flight add to the depth. The assembly
+       register holds no credit.
+     - Invariant
+   * - Every request word that the decoder accepted is held exactly once, in the decoder, the
+       queue, the assembly register or the sequencer
+     - Invariant
+   * - Both halves of every trie word come from one write
+     - Invariant
+   * - Reads return the last data written before them in every data beat, and status reads
+       return the discard count
+     - Checked at each response
+   * - While instance 0 keeps its idle slots, every accepted request retires and every read is
+       answered
+     - Liveness
+   * - Once instance 0 starves and the management block stops sending, every stall flag is
+       reported on ``cfg_out``
+     - Liveness, in the variant ``cfg_messages_large_starving``
+
+The model leaves out the following, besides what release 2.0's model leaves out:
+
+* The queue and the credits are two words deep, not four. One trie write then fills the queue,
+  so a credit rule that loses a credit on each trie write hangs at the second trie write after a
+  reset instead of the fourth. With three words the model took 7,223,698 states and 207 s
+  without starvation, too close to the limit.
+* Instance 1 takes only trie writes of one value, and instance 0's writes of one word carry one
+  value. A trie write carries the same value in both halves, so a word made of the halves of two
+  writes breaks the invariant on whole words. The order of the halves is checked by the half
+  that each word and each data beat carries, not by its value.
+* There is no status write, so the discard count only rises, and it saturates at 3.
+* Starvation is explored only in the variant ``cfg_messages_large_starving``, which has
+  instance 0 alone. With both instances and starvation the model was still exploring at about
+  15 million states after 200 s. That instance 1 drains while instance 0 starves is therefore
+  checked only by release 2.0's model, because the decoder's rule that holds a request without
+  a credit is unchanged.
+* Time is left out, so the model does not check that the response words are two cycles apart or
+  that ``cfg_rsp_valid`` and ``cfg_credit`` are never high in two consecutive cycles. The
+  partition's port check holds these in simulation. The pipeline model is not extended to the
+  derivative's SRAMs A and B and their lanes.
+
+Variants
+~~~~~~~~
+
+``make model`` also checks three variants of the derivative's model. The two credit rules that
+the design review (D1) rejects must fail, so that the check is seen to catch them on every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Constants
+     - Expected
+   * - ``cfg_messages_large_starving``
+     - ``PARTS=1 STARVING=true``
+     - No error
+   * - ``cfg_messages_large_retirement_credits``
+     - ``COUNTING=CREDIT_PER_RETIREMENT``, one credit per word spent and one pulse per
+       retirement, so no pulse as the low half moves to the assembly register
+     - Liveness property "every request retires" violated
+   * - ``cfg_messages_large_request_credits``
+     - ``COUNTING=CREDIT_PER_REQUEST``, one credit spent per request and one pulse per
+       retirement
+     - Request word with the queue full
+
+With the retirement credits the checker reaches a state from which no request retires. After
+the reset, a trie write to instance 0 retires and leaves one credit. The next trie write sends
+its low half on that credit, the low half moves to the assembly register without a pulse, and
+the high half waits at the decoder for a credit that only its own retirement could return.
+``cfg_in_ready`` stays low and nothing else moves (trace of 31 rules). With one credit per
+request, a trie write followed by a read fills the queue of two words, and the read's word
+arrives at a full queue (10 rules). With the protocol's rule the same model passes, so D1's
+failing case hangs in the old counting and not in the new.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from ``make model BUILD=build/models MODEL_CPU=13``, whose logs are in
+``build/models/model``. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Run time
+     - Outcome
+   * - ``cfg_messages_large``
+     - 2,413,282
+     - 9,166,495
+     - 52 s
+     - No error found
+   * - ``cfg_messages_large_starving``
+     - 5,061,046
+     - 16,387,864
+     - 47 s
+     - No error found
+   * - ``cfg_messages_large_retirement_credits``
+     - 1,423,976
+     - 5,069,633
+     - 37 s
+     - The expected liveness error
+   * - ``cfg_messages_large_request_credits``
+     - 1,542
+     - 3,010
+     - Under 1 s
+     - The expected error
+
+Broken copies of the derivative's model were checked once, outside ``make model``, to see that
+its checks catch each fault. Each copy failed as listed, and each becomes a case of the
+derivative's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Error found
+     - Trace
+   * - The decoder sends the low half once the first data beat is taken
+     - A request word reaches the partition before the management block has sent the write
+       (invariant on accepted words)
+     - 5 rules
+   * - The partition's reset leaves the assembly register full
+     - A reset between the two request words leaves a low half that no accepted write owns
+       (invariant on accepted words)
+     - 8 rules
+   * - The partition's reset keeps a trie read whose first response word has left
+     - After a reset between the two response words, the read still holds a credit (invariant
+       on credits), and its second word would follow
+     - 7 rules
+   * - The read slot is free again once the top holds the first response word
+     - A second read is forwarded, and the first read's second response word finds no low word
+       held
+     - 10 rules
+   * - Each request word is applied in a slot of its own, with no assembly register
+     - A trie word holds the low half of a new write and the high half of the old one
+     - 7 rules
+   * - The decoder keeps its framing across a reset between a trie write's data beats
+     - The all-zero beat after the reset is taken as the high half (header taken as write data)
+     - 7 rules
+
+Decisions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification fixes the protocol. The model had to settle the points below, and
+the decoder and the sequencer must follow them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Decision
+   * - Low half and idle slots
+     - The low half moves to the assembly register without an idle slot, also on an instance that
+       starves. Its credit therefore returns while the instance has no idle slot.
+   * - A read header behind a trie response
+     - As in release 2.0, the decoder takes the header into its holding register and keeps
+       ``cfg_in_ready`` low until the high half of the earlier response has left. In the
+       specification's words, the header waits.
+   * - The high half without a credit
+     - The decoder keeps the high half and ``cfg_in_ready`` low, and sends no word to any
+       instance, until a credit for that instance arrives. The low half's own credit always
+       comes, because the low half leaves the queue with no idle slot.
+   * - Reset during a trie write on ``cfg_in``
+     - The management block completes the beat that it was offering and sends the all-zero beat,
+       and does not send the rest of the write. The decoder discards the first beat after the
+       reset and counts the all-zero beat, as in release 2.0.
+   * - Reset between the two response words
+     - The top drops the low word that it holds, the partition drops the read, and the
+       management block drops a partial response of one or two beats.
+
+Findings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With credits that count words, the model found no error. The low half's credit never depends on
+an idle slot or on the high half, so a trie write never waits on its own retirement, and the
+variants show that both rejected credit rules fail.
+
+Release 2.0's message model checks less than its table says. Its liveness property "every
+request retires" holds in any state from which instance 0 can still lose its idle slots, and that
+rule is enabled in every state until it fires, so the property holds in every run. A copy of
+that model in which instance 0 never retires a request passed with 1,676,846 states. The
+derivative's model judges progress only in runs in which instance 0 cannot starve, and the
+retirement-credit variant shows that it catches a hang. Release 2.0's model is kept as released,
+and its other two liveness properties are not affected, because they hold only after the
+management block stops sending, which cannot be undone.
+
+Testbench cases of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each variant and broken copy above gives one case of the derivative's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Expected
+   * - ``trie_writes_in_a_row``
+     - Resets, then sends eight trie writes in a row to one instance, with a write of one word
+       among them, under a key stream with one idle cycle in every 128, then a status read.
+     - No stall of ``cfg_in``. The status read shows four free credits for the instance, and
+       the rows read back as written.
+   * - ``trie_write_then_read``
+     - Sends a trie write and then a read of another target to one instance at once, and
+       reads the row back.
+     - The instance never holds more than four request words, and both reads return what was
+       written.
+   * - ``trie_write_pause``
+     - Sends a trie write header and its first data beat, then pauses, and only then sends the
+       second data beat.
+     - ``cfg_req_valid`` of the instance stays low until the second data beat is taken, then
+       carries the low and the high word. The row reads back whole.
+   * - ``reset_between_request_words``
+     - Resets after the instance has taken the low word of a trie write and before the high
+       word, then writes and reads the same row.
+     - The row holds the old word or the new one, never half of each. The status read shows four
+       free credits.
+   * - ``reset_between_response_words``
+     - Reads a trie row and resets between the partition's two ``cfg_rsp_valid`` pulses, then
+       reads the row again.
+     - No second pulse after the reset. The next read is answered with a header and two data
+       beats, and the status read shows four free credits.
+   * - ``read_behind_trie_read``
+     - Sends a trie read and at once a read of another instance.
+     - The second read's header is held with ``cfg_in_ready`` low until the first response's
+       second data beat has left. The responses arrive in order with their own data.
+   * - ``trie_write_whole``
+     - Writes a trie word whose halves differ while keys pass through that row.
+     - Every lookup sees the old word or the new one.
+   * - ``reset_between_data_beats``
+     - Resets after the first data beat of a trie write, holds and completes that beat, sends
+       the all-zero beat, reads the row and the status.
+     - The row is unchanged, and the discard count is 1.
