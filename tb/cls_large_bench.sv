@@ -2761,7 +2761,9 @@ package cls_large_bench_pkg;
         end
       end
 
-      // The low half waits in the partition's assembly register, so the reset must clear it
+      // The low half waits in the partition's assembly register, so the reset must clear it.
+      // The first request after the reset is another trie write, which a low half left in the
+      // register would spoil.
       note("beats: a reset while the high half of a trie write waits for an idle slot");
       key_mode[7] = KEYS_FULL;
       cycles(8);
@@ -2771,10 +2773,10 @@ package cls_large_bench_pkg;
       cycles(40);
       apply_reset(4);
       key_mode[7] = KEYS_RANDOM;
+      send_write(7, 5, {1'b0, row}, random_wide());
       cycles(4);
       recover();
       restore_registers();
-      plan_write(7, 5, {1'b0, row}, random_wide());
       plan_read(7, 5, {1'b0, row});
       plan_read(7, 5, {1'b1, row});
       send_plans();
