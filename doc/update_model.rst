@@ -482,7 +482,8 @@ management block stops sending, which cannot be undone.
 Testbench cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each variant and broken copy above gives one case of the derivative's testbench.
+Each variant and broken copy above gives one case of the derivative's testbench. The cases
+``credits`` and ``pause`` are the runs that the design review names for D1.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +491,7 @@ Each variant and broken copy above gives one case of the derivative's testbench.
    * - Case
      - What it does
      - Expected
-   * - ``trie_writes_in_a_row``
+   * - ``credits``
      - Resets, then sends eight trie writes in a row to one instance, with a write of one word
        among them, under a key stream with one idle cycle in every 128, then a status read.
      - No stall of ``cfg_in``. The status read shows four free credits for the instance, and
@@ -500,7 +501,7 @@ Each variant and broken copy above gives one case of the derivative's testbench.
        reads the row back.
      - The instance never holds more than four request words, and both reads return what was
        written.
-   * - ``trie_write_pause``
+   * - ``pause``
      - Sends a trie write header and its first data beat, then pauses, and only then sends the
        second data beat.
      - ``cfg_req_valid`` of the instance stays low until the second data beat is taken, then
