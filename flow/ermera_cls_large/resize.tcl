@@ -2,10 +2,9 @@
 
 # Repair setup at the slow corner before legalization. The key and result hops
 # to row 3 run about 650 um, and the buffers that repair_design leaves on them
-# for slew alone missed the period by up to 104 ps (run ermera_cls_large_place_1).
+# for slew alone missed the period by up to 208 ps (run ermera_cls_large_place_1).
 # Hold waits for the tree.
 estimate_parasitics -placement
-repair_timing_helper -setup -skip_vt_swap
 repair_timing_helper -setup
 
 # Sort the repair buffers into the fences where they stand
