@@ -254,6 +254,10 @@ The views for the top (``make abstract-cls_pipe_large``) are a 298.08 x 198.72 u
 258 pins and the four bands free on M6, and slow and fast timing views, each written in a
 session of its own, with 142 data inputs limited to 65 and 31.5 ps of transition.
 
+A second build from an empty folder gave the same netlist and placed DEF (sha256
+``9762c4b7d845`` and ``10428913c8dd``), and took 68 s from synthesis through the floorplan check,
+the early run and equivalence.
+
 Not done here: the clock tree, hold at FF, routing, the shift mode's slack and the sign-off IR
 on extracted wires. The 36 M6 tracks over capacity lie inside the bands, where wires that cross a
 SRAM east to west have no layer, and must be gone after routing.
