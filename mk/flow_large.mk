@@ -11,7 +11,6 @@ LARGE_LOGS = $(LARGE_BUILD)/logs/asap7/cls_pipe_large/base
 LARGE_PLACED = $(LARGE_BUILD)/cls_pipe_large_placed
 LARGE_CONFIG = flow/cls_pipe_large/config.mk
 LARGE_SDC = constraints/cls_pipe_large_func.sdc
-LARGE_SHIFT_SDC = constraints/cls_pipe_large_shift.sdc
 LARGE_RTL := $(shell $(PYTHON) scripts/design_field.py $(LARGE_DESIGN) files)
 LARGE_DEFINES := $(shell $(PYTHON) scripts/design_field.py $(LARGE_DESIGN) defines)
 LARGE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
