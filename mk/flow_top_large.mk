@@ -96,7 +96,12 @@ check-ermera_cls_large: place-ermera_cls_large
 early-ermera_cls_large: place-ermera_cls_large
 	signoff run signoff/ermera_cls_large.toml --early $(TOP_LARGE_PLACED).def --out $(BUILD)/signoff_early_top_large
 
-ci-top: check-ermera_cls_large early-ermera_cls_large
+# Threshold mix of the placed top
+.PHONY: vt-check-ermera_cls_large
+vt-check-ermera_cls_large: place-ermera_cls_large
+	$(PYTHON) scripts/cell_count.py --lef $(TOP_LARGE_BUILD)/lef $(TOP_LARGE_PLACED).def --stage placed --max-slvt 25
+
+ci-top: check-ermera_cls_large early-ermera_cls_large vt-check-ermera_cls_large
 
 # Bump sources for the IR check
 power-sources-ermera_cls_large: place-ermera_cls_large
