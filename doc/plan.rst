@@ -1099,6 +1099,67 @@ The top's estimate is 20,000 cells as placed, against 17,535 in release 2.0 (run
 cells for the partition, twice its estimate, and 28,000 for the top, twice the 14,000 of the
 requirements' estimate.
 
+First synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of ``cls_pipe_large`` gave 8,751 cells with 2,400 flip-flops and 1,323.5 um2
+of cells beside 29,494.1 um2 of SRAMs, and that of ``ermera_cls_large`` 6,613 cells (runs
+``cls_pipe_large_place_1`` and ``ermera_cls_large_place_1``). The partition's outline follows
+from it: (29,494.1 + 1,323.5) / 0.52 = 59,265 um2, which at 3:2 is 298.08 x 198.72 um. The top is
+646.596 x 851.040 um, with a 50.40 um spine, channels of 5.184 um and a north zone of 40.032 um.
+
+The estimates count cells as placed in the final layout, so the placed counts are compared with
+release 2.0's at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Placement
+     - Final
+   * - ``cls_pipe``, release 2.0 (run ``make_signoff_8``)
+     - 6,792
+     - 8,466
+     - 9,174
+   * - ``cls_pipe_large``
+     - 8,751
+     - 12,151
+     - about 13,200
+   * - ``ermera_cls``, release 2.0 (run ``make_signoff_8``)
+     - 6,353
+     - 13,133
+     - 17,535
+   * - ``ermera_cls_large``
+     - 6,613
+     - 15,196
+     - about 20,300
+
+The final figures of the derivative take release 2.0's growth from placement to the final layout
+(1.084 for the partition and 1.335 for the top, where the clock trees and hold repair add their
+cells). The top stays on its estimate of 20,000. The partition comes out about 10% over its
+estimate of 12,000, because placement added 3,400 cells where release 2.0's added 1,674: the
+wider SRAM inputs take about 1.2 added cells each (2,908 inputs) against release 2.0's 1.0 at the
+same stage. The partition's planned size is therefore about 13,200 cells as placed, and the
+outline above already comes from the synthesized area. Nothing was added or removed to meet an
+estimate, and both levels stay well under their ceilings of 24,000 and 28,000.
+
+The four M6 bands are each 16.576 um wide and lie 6.064 to 22.640, 34.736 to 51.312, 147.440 to
+164.016 and 176.112 to 192.688 um above the partition's lower edge, 1,036 of its 3,105 tracks,
+clear of the action tables. The first placement dropped 0.534% of static IR with release 2.0's
+M5 straps at 5.4 um, over the partition's 0.5% share, because each level SRAM feeds its 84 um
+height through the three straps over it. The M5 straps therefore stand at 2.7 um, which gave
+0.261% (run ``cls_pipe_large_place_1``).
+
+The partition's port budgets follow its longer spine edge. The farthest pin of a 199 um edge lies
+about 27 um further from its row's station than on release 2.0's 145 um edge, about 17 ps of wire
+and 5 fF, so the input budget is 500 ps (release 2.0 470 ps), the output budget 400 ps (380 ps)
+and the load 25 fF (20 fF), with the least delays of 30 and -40 ps and the ``BUFx4_ASAP7_75t_R``
+driver kept. At 833.3 ps an input path inside the partition keeps 833.3 - 25 - 500 = 308 ps.
+
+The key and result hops to row 3 met at placement with 115.6 and 127.0 ps of slack at SS, so
+every instance keeps 27 cycles and no second station is needed.
+
 Status of the figures
 ---------------------
 
