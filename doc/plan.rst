@@ -1119,7 +1119,7 @@ release 2.0's at the same stages:
      - Placement
      - Final
    * - ``cls_pipe``, release 2.0 (run ``make_signoff_8``)
-     - 6,792
+     - 6,770
      - 8,466
      - 9,174
    * - ``cls_pipe_large``
@@ -1127,7 +1127,7 @@ release 2.0's at the same stages:
      - 12,151
      - about 13,200
    * - ``ermera_cls``, release 2.0 (run ``make_signoff_8``)
-     - 6,353
+     - 6,345
      - 13,133
      - 17,535
    * - ``ermera_cls_large``
