@@ -1138,7 +1138,7 @@ release 2.0's at the same stages:
 The final figures of the derivative take release 2.0's growth from placement to the final layout
 (1.084 for the partition and 1.335 for the top, where the clock trees and hold repair add their
 cells). The top stays on its estimate of 20,000. The partition comes out about 10% over its
-estimate of 12,000, because placement added 3,400 cells where release 2.0's added 1,674: the
+estimate of 12,000, because placement added 3,400 cells where release 2.0's added 1,696: the
 wider SRAM inputs take about 1.2 added cells each (2,908 inputs) against release 2.0's 1.0 at the
 same stage. The partition's planned size is therefore about 13,200 cells as placed, and the
 outline above already comes from the synthesized area. Nothing was added or removed to meet an
