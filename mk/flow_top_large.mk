@@ -10,7 +10,9 @@ TOP_LARGE_LOGS = $(TOP_LARGE_BUILD)/logs/asap7/ermera_cls_large/base
 TOP_LARGE_PLACED = $(TOP_LARGE_BUILD)/ermera_cls_large_placed
 TOP_LARGE_CONFIG = flow/ermera_cls_large/config.mk
 TOP_LARGE_SDC = constraints/ermera_cls_large_func.sdc
-TOP_LARGE_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_LARGE_DESIGN = designs/ermera_cls_large.json
+TOP_LARGE_RTL = $(shell $(PYTHON) scripts/design_field.py $(TOP_LARGE_DESIGN) files)
+TOP_LARGE_DEFINES = CLS_LEVEL_SRAM=$(shell $(PYTHON) scripts/design_field.py $(TOP_LARGE_DESIGN) defines.CLS_LEVEL_SRAM)
 TOP_LARGE_IMAGE = doc/images/ermera_cls_large_placed.png
 
 # Partition views in use
@@ -27,7 +29,7 @@ TOP_LARGE_PIPE_SLOW = $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large_slow.lib
 # Synthesis
 # The partitions are black boxes, timed by their slow view.
 TOP_LARGE_SYNTH_STAGE = ermera_cls_large.v+results.txt+stat.txt+estimate.txt:$(call commas,$(TOP_LARGE_RTL) \
-  $(SYNTH_SCRIPT) $(TOP_LARGE_SDC) $(TOP_LARGE_PIPE_LEF) $(TOP_LARGE_PIPE_SLOW))
+  $(TOP_LARGE_DESIGN) $(SYNTH_SCRIPT) $(TOP_LARGE_SDC) $(TOP_LARGE_PIPE_LEF) $(TOP_LARGE_PIPE_SLOW))
 
 synth-ermera_cls_large: $(TOP_LARGE_PIPE_VIEW_TARGET)
 	@echo "views: cls_pipe_large from $(TOP_LARGE_PIPE_VIEWS)"
@@ -44,7 +46,7 @@ $(TOP_LARGE_NETLIST):
 	@echo "synthesis: ermera_cls_large"
 	@mkdir -p $(TOP_LARGE_SYNTH)
 	@SYNTH_TOP=ermera_cls_large SYNTH_OUT=$(TOP_LARGE_SYNTH) SYNTH_SOURCES="$(TOP_LARGE_RTL)" SYNTH_SDC=$(TOP_LARGE_SDC) \
-	  SYNTH_BLACKBOXES=cls_pipe_large SYNTH_DEFINES=CLS_LEVEL_SRAM=cls_sram_256x128 SYNTH_KEEP_MODULES= \
+	  SYNTH_BLACKBOXES=cls_pipe_large SYNTH_DEFINES="$(TOP_LARGE_DEFINES)" SYNTH_KEEP_MODULES= \
 	  SYNTH_THREADS=$(TOP_LARGE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SYNTH_MACRO_LIBS=$(TOP_LARGE_PIPE_SLOW) SYNTH_MACRO_LEFS=$(TOP_LARGE_PIPE_LEF) CLS_SCAN_EN_FREE=1 \
 	  $(SYNTHESIZE) > $(TOP_LARGE_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_LARGE_SYNTH)/synth.log; exit 1)
