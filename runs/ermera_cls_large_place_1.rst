@@ -260,7 +260,9 @@ The path split now reads an ideal clock's capture pin, which shows only its time
 failing on a copy of the key hop's report with one buffer's line cut to its time (exit 1).
 
 ``make equivalence-ermera_cls_large`` proved the placed netlist equal to the RTL, with the eight
-partitions as black boxes compared at their pins and ``scan_en`` held at 0.
+partitions as black boxes compared at their pins and ``scan_en`` held at 0. The same job was seen
+failing (not equivalent, exit 1, first at ``cfg_in_ready``) on a copy of the placed netlist with
+one AND4 gate (``_08277_``) turned into an OR4.
 
 ``signoff run signoff/ermera_cls_large.toml --early`` on the placed DEF gave ``SIGNOFF PARTIAL``
 with lock, placement (taps of all 15,196 cells), constrained, exceptions and sdc passed. With no
