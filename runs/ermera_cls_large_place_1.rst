@@ -264,6 +264,9 @@ partitions as black boxes compared at their pins and ``scan_en`` held at 0. The 
 failing (not equivalent, exit 1, first at ``cfg_in_ready``) on a copy of the placed netlist with
 one AND4 gate (``_08277_``) turned into an OR4.
 
+In a session of its own on ``3_place.odb``, ``check_power_grid`` found every shape of VDD and of
+VSS connected. The IR check was not run.
+
 ``signoff run signoff/ermera_cls_large.toml --early`` on the placed DEF gave ``SIGNOFF PARTIAL``
 with lock, placement (taps of all 15,196 cells), constrained, exceptions and sdc passed. With no
 partition view at the configuration's path, the paths into and out of the partitions were not
