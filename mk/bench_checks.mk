@@ -20,18 +20,40 @@ GATE_CHECK_BOUND = 176
 .PHONY: bench-ports bench-gates
 
 # Write a grade's design file with the RTL of RTL_DIR and the checks (a comma
-# separated list) added to the bench's files, and the runs of another design
-# file if one is given. The file is rewritten only when it changes, so that both
-# grades share one build.
+# separated list) added to the bench's files. Design files and sign-off
+# configurations given after them replace its runs: a design file gives its
+# bench's runs, and a configuration the runs of every further bench of the same
+# top in it and its includes. The file is rewritten only when it changes, so
+# that both grades share one build.
 define bench_check_design_script
-import json, os, sys
+import json, os, sys, tomllib
 source, output, rtl, checks = sys.argv[1:5]
 design = json.load(open(source))
+bench = design["bench"]
+
+def further_runs(path):
+    config = tomllib.load(open(path, "rb"))
+    includes = config.get("include", [])
+    runs = []
+    for name in [includes] if isinstance(includes, str) else includes:
+        runs += further_runs(name)
+    for extra in config.get("extra_bench", []):
+        if extra["top"] != bench["top"]:
+            continue
+        missing = [name for name in extra["files"] if name not in bench["files"]]
+        if missing:
+            sys.exit(f"{path}: a further bench of {extra['top']} reads {missing}, which {source} lacks")
+        runs += extra["plusargs"]
+    return runs
+
+if len(sys.argv) > 5:
+    runs = []
+    for path in sys.argv[5:]:
+        runs += json.load(open(path))["bench"]["plusargs"] if path.endswith(".json") else further_runs(path)
+    bench["plusargs"] = runs
 moved = lambda files: [os.path.join(rtl, name[4:]) if name.startswith("rtl/") else name for name in files]
 design["files"] = moved(design["files"])
-design["bench"]["files"] = moved(design["bench"]["files"]) + checks.split(",")
-if len(sys.argv) > 5:
-    design["bench"]["plusargs"] = json.load(open(sys.argv[5]))["bench"]["plusargs"]
+bench["files"] = moved(bench["files"]) + checks.split(",")
 text = json.dumps(design, indent=2) + "\n"
 if not os.path.exists(output) or open(output).read() != text:
     open(output, "w").write(text)
@@ -145,9 +167,12 @@ bench-gates:
 	test -z "$$failed" || { echo "bench-gates: FAIL at$$failed"; exit 1; }; \
 	echo "bench-gates: PASS, every SRAM's clock rose exactly in its enabled cycles in every run at every grade"
 
-# Design files of the large-table derivative
+# Design files and sign-off configurations of the large-table derivative,
+# whose configurations add further runs of the same testbench
 LARGE_CHECK_TOP = designs/ermera_cls_large.json
 LARGE_CHECK_PIPE = designs/cls_pipe_large.json
+LARGE_CHECK_TOP_RUNS = $(LARGE_CHECK_TOP) signoff/ermera_cls_large.toml
+LARGE_CHECK_PIPE_RUNS = $(LARGE_CHECK_PIPE) signoff/cls_pipe_large.toml
 
 # Fail at once if the derivative's design file or RTL is missing
 bench_check_large_inputs = test -s $(LARGE_CHECK_TOP) || { echo "$(1): FAIL, no design file $(LARGE_CHECK_TOP)"; exit 1; }; \
@@ -221,7 +246,7 @@ bench-enables-large:
 	@$(call bench_check_large_inputs,bench-enables-large)
 	@mkdir -p $(ENABLE_CHECK_LARGE_DIR)
 	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(ENABLE_CHECK_LARGE_DIR)/enables_large.json \
-	  $(RTL_DIR) $(ENABLE_CHECK)
+	  $(RTL_DIR) $(ENABLE_CHECK) $(LARGE_CHECK_TOP_RUNS)
 	@echo "bench-enables-large: counting the enable checks bound in the derivative's testbench of $(RTL_DIR)"
 	@$(call bench_check_bound,bench-enables-large,$(ENABLE_CHECK_LARGE_DIR)/enables_large.json,$(ENABLE_CHECK_LARGE_DIR)/elaborate,cls_pipe_large $(ENABLE_CHECK_MODULES),$(ENABLE_CHECK_COUNTS))
 	@$(call bench_check_runs,bench-enables-large,$(ENABLE_CHECK_LARGE_DIR)/enables_large.json,enable-check,$(ENABLE_CHECK_BOUND),ENABLE_CHECK_SUM,u_enable_check); \
@@ -244,7 +269,7 @@ bench-ports-large:
 	@$(call bench_check_source,$(PORT_CHECK_LARGE_BIND),'// Port check of the derivative' '' \
 	  'bind cls_pipe_large cls_pipe_port_check u_port_check (.*);')
 	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(PORT_CHECK_LARGE_DIR)/ports_large.json \
-	  $(RTL_DIR) $(PORT_CHECK),$(PORT_CHECK_LARGE_BIND) $(LARGE_CHECK_PIPE)
+	  $(RTL_DIR) $(PORT_CHECK),$(PORT_CHECK_LARGE_BIND) $(LARGE_CHECK_PIPE_RUNS)
 	@echo "bench-ports-large: counting the port checks bound in the derivative's testbench of $(RTL_DIR)"
 	@$(call bench_check_bound,bench-ports-large,$(PORT_CHECK_LARGE_DIR)/ports_large.json,$(PORT_CHECK_LARGE_DIR)/elaborate,cls_pipe_large cls_pipe cls_pipe_port_check,8 8 16)
 	@rm -rf $(PORT_CHECK_LARGE_DIR)/ports_large; failed=""; \
@@ -276,9 +301,13 @@ bench-gates-large:
 	  '  .clk         (clk),' '  .rst_n       (cls_pipe.rst_n),' '  .enable      (enable),' \
 	  '  .test_enable (test_enable),' '  .macro_clk   (macro_clk)' ');')
 	@$(PYTHON) -c "$$bench_check_design_script" $(LARGE_CHECK_TOP) $(GATE_CHECK_LARGE_DIR)/gates_large.json \
-	  $(RTL_DIR) $(GATE_CHECK),$(GATE_CHECK_LARGE_BIND)
+	  $(RTL_DIR) $(GATE_CHECK),$(GATE_CHECK_LARGE_BIND) $(LARGE_CHECK_TOP_RUNS)
 	@echo "bench-gates-large: counting the gate checks bound in the derivative's testbench of $(RTL_DIR)"
 	@$(call bench_check_bound,bench-gates-large,$(GATE_CHECK_LARGE_DIR)/gates_large.json,$(GATE_CHECK_LARGE_DIR)/elaborate,cls_pipe_large cls_sram_256x128 cls_sram_256x64 cls_sram_gate_check,$(GATE_CHECK_LARGE_COUNTS))
 	@$(call bench_check_runs,bench-gates-large,$(GATE_CHECK_LARGE_DIR)/gates_large.json,gate-check,$(GATE_CHECK_BOUND),GATE_CHECK_SUM,u_gate_check); \
 	test -z "$$missed" || { echo "bench-gates-large: FAIL"; exit 1; }; \
 	echo "bench-gates-large: PASS, every SRAM's clock of the derivative rose exactly in its enabled cycles in every run"
+
+# Run the enable check and the derivative's bound checks in CI and after sign-off
+ci-function: bench-enables bench-ports-large bench-gates-large
+SIGNOFF_EXTRA_CHECKS += bench-enables bench-ports-large bench-gates-large

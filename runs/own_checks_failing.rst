@@ -422,3 +422,61 @@ Layout checks of release 2.0
    * - Placement power (``make place-power``)
      - ``PLACE_POWER_ACTIVITY`` pointing at an empty file
      - ``place power: no activity of clk in /tmp/empty_activity.tcl``, make failed
+
+SRAM enables and the derivative's bound checks
+----------------------------------------------
+
+``make bench-enables`` and the derivative's ``make bench-ports-large`` and ``make
+bench-gates-large`` were run on copies of ``rtl/`` made outside the repository (``RTL_DIR=FOLDER``)
+and on copies of the checks without their ``bind`` statements or with a changed rule
+(``ENABLE_CHECK``, ``PORT_CHECK`` or ``GATE_CHECK=FILE``). Every case made the target fail (run
+``sram_enables_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - SRAM enable check (``make bench-enables``, ``sim/cls_sram_enable_check.sv``)
+     - Nine copies of the released RTL, each with one of the enable mutants of ``tb/pending``'s
+       row ``sram_enable_mutants``; a copy with level 1's SRAM A enabled on every visit
+     - All 24 runs of each copy at both grades stop at that SRAM with ``enable high in a cycle
+       that no lookup or request needs``
+   * - SRAM enable check, a missing enable
+     - Level 6's SRAM B left out of its requests
+     - All 24 runs stop with ``enable low in a cycle that a request needs``
+   * - SRAM enable check, the word width
+     - The check given half the wrapper's width; on the derivative, the check with the 64-bit
+       select rule alone
+     - Every run stops with ``no SRAM select rule for 32-bit words``; all 18 derivative runs stop
+       at a level's SRAM A
+   * - SRAM enable check on the derivative (``make bench-enables-large``)
+     - Level 1's SRAM A enabled on every visit
+     - All 18 runs stop at ``level[1]``'s ``u_sram_a`` with ``enable high in a cycle that no
+       lookup or request needs``
+   * - Count of bound enable checks
+     - The check without its ``bind`` statements
+     - ``8 80 0 0 0``, then ``FAIL, the testbench must hold 8 80 80 8 176``, at both designs
+   * - Port check of the derivative (``make bench-ports-large``)
+     - The read response register loaded only while a response is due, so it is not cleared
+       after ``cfg_rsp_valid`` falls; ``cls_pipe_large`` with bit 8 of ``cfg_rsp_data`` tied
+       high outside ``u_pipe``
+     - All 11 runs stop, with ``cfg_rsp_data 00000000000001ff while cfg_rsp_valid is 0`` at
+       ``u_pipe0.u_pipe`` in the workload, and with ``cfg_rsp_data 0000000000000100 while
+       cfg_rsp_valid is 0`` at ``u_pipe0``, where only the bind into ``cls_pipe_large`` sees it
+   * - Count of bound port checks of the derivative
+     - The port check without its ``bind``
+     - ``8 8 8``, then ``FAIL, the testbench must hold 8 8 16``
+   * - Gate check of the derivative (``make bench-gates-large``)
+     - The 128-bit wrapper's gate enable tied to 1
+     - All 18 runs stop at ``u_pipe0.u_pipe.level[0].u_level.u_sram_a`` with ``macro clock rose
+       1 times at an edge with enable 0 and test_enable 0``
+   * - Count of bound gate checks of the derivative
+     - The gate check without its ``bind``, so only the bind into ``cls_sram_256x128`` stays
+     - ``8 160 16 160``, then ``FAIL, the testbench must hold 8 160 16 176``
+   * - Further runs of the derivative
+     - A sign-off configuration whose further bench of ``ermera_cls_large_tb`` reads a file that
+       the design file's bench lacks
+     - ``a further bench of ermera_cls_large_tb reads ['tb/other_large_tb.sv'], which
+       designs/ermera_cls_large.json lacks``, and no run starts
