@@ -18,6 +18,15 @@ ci-function: vectors-check
 	signoff run signoff/ermera_cls.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls
 	$(MAKE) --no-print-directory bench-ports bench-gates
 
+# The large-table derivative's testbench, mutants and coverage at both levels
+ci-function: ci-function-large
+
+.PHONY: ci-function-large
+ci-function-large:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/cls_pipe_large.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_cls_pipe_large
+	signoff run signoff/ermera_cls_large.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/function_ermera_cls_large
+
 # Top floorplan and its constraints on the placed layout
 ci-top: check-ermera_cls early-ermera_cls
 
