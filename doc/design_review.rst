@@ -540,7 +540,9 @@ spine's wires found no fault.
      - The models' check (``make model``, Update protocol models). The derivative bench's run
        ``+test=credits``, eight trie writes in a row to one instance under a key stream with an
        idle slot every 128 cycles, then a status read that expects four free credits, and its run
-       ``+test=pause``, a sender that pauses between a trie write's data beats. Not run yet.
+       ``+test=pause``, a sender that pauses between a trie write's data beats. The model of the
+       derivative's messages passes, and its variant with release 2.0's counting finds the hang
+       (doc/update_model.rst); both runs pass on the derivative's RTL and are in CI.
    * - D2
      - Release 2.0 reserves one 16.256 um M6 band over each of its three SRAM rows. The
        derivative's partition is 199 um high with two SRAM rows, and a third of its M6 tracks is
@@ -554,7 +556,9 @@ spine's wires found no fault.
        between them, which gives about 1.5 mV under a band (plan, Partition floorplan). The band
        positions go into the floorplan and the integration notes.
      - The partition's IR drop at its first placement (run ``cls_pipe_large_place_1``), and later
-       in its sign-off run. Not run yet.
+       in its sign-off run. Four bands of 16.576 um with release 2.0's M5 straps at 5.4 um gave
+       0.534% at the first placement, over the share, so the M5 straps stand at 2.7 um, which gave
+       0.261% (run ``cls_pipe_large_place_1``). The sign-off run is still to come.
    * - D3
      - The plan guarded release 2.0 only by the equivalence of its synthesized netlist with the
        released one. An equivalent netlist with other names or structure is placed and routed
@@ -572,7 +576,8 @@ spine's wires found no fault.
      - ``make release-netlists``, in CI: synthesis of release 2.0's parameters compared with the
        released netlists by sha256, to be seen failing on a copy whose RTL renames one signal. The
        run record ``release_rebuild_2``: ``make`` rebuilds release 2.0's DEF, netlist and SPEF
-       with the released sha256. Not run yet.
+       with the released sha256. Both passed at commit ``cd0334d``, and the check was seen
+       failing on a copy that renames a level register (run ``release_rebuild_2``).
    * - D4
      - The response side of a two-word read was not planned. The released port check holds
        ``cfg_rsp_valid`` to one-cycle pulses, so two response words in consecutive cycles fail
@@ -594,4 +599,6 @@ spine's wires found no fault.
        placement. The estimate of 12,000 placed cells, with its locked ceiling at twice that,
        rests on that rate (plan, Cell estimates).
      - The cell count at the first synthesis and placement of ``cls_pipe_large`` (run
-       ``cls_pipe_large_place_1``). Not run yet.
+       ``cls_pipe_large_place_1``): 8,751 cells at synthesis and 12,151 at placement, about
+       1.2 added cells for each SRAM input, so the planned size is corrected to about 13,200
+       (plan, First synthesis and placement).
