@@ -592,8 +592,8 @@ spine's wires found no fault.
        derivative bench's run ``+test=beats``, a reset and a header failure between the beats of
        a trie write and of a trie response. Both pass on the derivative's RTL and are in CI:
        ``make bench-ports-large`` over the derivative's runs with the check bound into all eight
-       partitions, and it was seen failing on a copy whose response register clears a cycle late
-       (run ``sram_enables_1``).
+       partitions, and it was seen failing on a copy whose response register holds its word after
+       ``cfg_rsp_valid`` falls (run ``sram_enables_1``).
    * - D5
      - The derivative's cell estimate contradicted the plan's rule of about five hold buffers on
        each SRAM input, since 2,908 inputs would give 14,540 buffers.
