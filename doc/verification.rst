@@ -759,3 +759,179 @@ all 176 SRAM gates, with the enables at +221.4 ps of setup at 833.3 ps and +157.
 +97.3 ps of hold at FF, and the SRAM inputs at +95.9 ps of setup at 769.2 ps and +26.2 ps of hold.
 The outline check, the SRAM gates' part of flat timing and ``make place-power`` were each seen
 failing on a bad input (run ``own_checks_failing``, Layout checks of release 2.0).
+
+Large-table derivative
+----------------------
+
+The derivative's top, ``ermera_cls_large``, is verified by a testbench of its own,
+``ermera_cls_large_tb``, written from the interface specification's Large-table derivative
+section. Its eight partitions, ``cls_pipe_large``, are tested where they stand, as ``u_pipe0`` to
+``u_pipe7``. The locked testbench can't serve, because its widths are fixed and its methods are
+not virtual, so the derivative's testbench is a copy of it adapted to the derivative. It imports
+the locked package for the constants, the header beat and the header check, and keeps the locked
+testbench's watchdog, its ``BENCH PASS`` and ``BENCH FAIL`` lines and the ``FIGURE`` lines that
+the limits name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/cls_large_tb_pkg.sv``
+     - The testbench's model of the tables with 128-bit level words and the derivative's walk
+   * - ``tb/cls_large_bench.sv``
+     - Driver, monitor and tests
+   * - ``tb/ermera_cls_large_tb.sv``
+     - The top, with ``ermera_cls_large`` as ``dut``
+   * - ``signoff/ermera_cls_large_bench.toml``
+     - The six further runs, as ``[[extra_bench]]`` entries of both derivative configurations
+
+Running it
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bench BENCH_DESIGN=designs/ermera_cls_large.json``
+     - The twelve runs of the top's design file
+   * - ``make bench BENCH_DESIGN=designs/cls_pipe_large.json``
+     - The partition's five runs: ``workload``, ``reset`` (seed 8), ``vectors``, ``withdraw``
+       and ``rows``
+   * - ``signoff run signoff/ermera_cls_large.toml --only lock,design,bench``
+     - The sign-off command's bench check of the design file's runs, and likewise with
+       ``signoff/cls_pipe_large.toml``
+
+The sign-off command runs the further runs only in its coverage and mutants checks, where they
+count at both levels. To run one by hand, start the binary that ``make bench`` builds with the
+run's plusargs and ``+period_ns=0.8333``, for example ``+test=credits +seed=14``. ``+trace`` and
+``+verbose`` work as in the locked testbench.
+
+What changes in the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench checks every output on every edge as the locked testbench does, with the latency of
+27 on every result and the prefix rule for lookups against the requests of each instance. The
+following follow the derivative.
+
+* The model holds each trie level as two SRAMs of 256 words of 128 bits. A node is one row, and
+  the walk reads row b of SRAM n[3] and lane n[2:0]. Random tables place nodes at rows 1 to 255
+  of levels 1 to 9, with rows 1 and 255 drawn more often than the others, and the root at any
+  row, 0 and 255 included.
+* A trie write is sent as a header and two data beats, low half first. The testbench numbers the
+  request when its second data beat is taken, and where data is due it takes every beat as data.
+  A parent-slot write carries the seven other slots of its row as the testbench's copy holds
+  them.
+* The two data beats of a trie response are compared as one 128-bit word. Each beat must be
+  offered by the rules of Responses. The first data beat must come exactly two cycles after the
+  header is taken, and the second exactly two cycles after the first is taken. One beat may be
+  taken on ``cfg_in`` behind a read header before the last data beat of its response has been
+  taken, and a second one is a failure.
+* Free credits in a status word count request words, so a status read after the instance has
+  retired everything must show 4.
+* After a reset the sender finishes the beat on offer, sends its all-zero beat, and then sends a
+  packet cut by the reset again from its header, with every data beat of it. ``test=beats`` can
+  drop the cut packet instead, to see that none of it was applied.
+* A level 9 read whose header is taken behind a key in each of the 32 edges before it can take no
+  idle slot before that run of keys ends. Its fence then moves with every key of the run, so the
+  response must come 23 edges after the last key before the first idle cycle, not only after the
+  last key before the header.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 10 15
+
+   * - Run
+     - What it covers
+     - Finding
+     - Where
+   * - ``test=workload`` to ``test=rows``
+     - The runs of the locked testbench (Runs above), with the derivative's layout and packets.
+       ``test=rows`` places nodes at rows of one bit, which are single-row nodes here, and
+       writes and reads every row of one bit of all 20 level SRAMs of each instance.
+     -
+     - Design file
+   * - ``test=credits`` (seed 14)
+     - On an instance whose keys leave one idle cycle in every 128, eight trie writes in a row
+       twice and sixteen once, each followed by a status read that expects four free credits on
+       every instance, and a read-back of each word. New leaves are then inserted on every
+       instance under the same key stream, and the status read follows again.
+     - D1
+     - Further
+   * - ``test=pause`` (seed 15)
+     - Trie writes of a live root word whose eight leaves all change, with pauses of 1 to 2,000
+       cycles before the high half and before the low half, while keys that walk that word run
+       at 85%. A read of the word and packets for two other instances wait behind each one. A
+       pause of more than 1,024 cycles must raise no stall flag. A pause in a write to an
+       instance whose queue holds three words, after which the high half waits for a credit.
+     - D1
+     - Further
+   * - ``test=beats`` (seed 16)
+     - A reset after the header and after the low half of a trie write, on a spare row and on a
+       live root word, with the cut packet dropped: the read-back and the lookups must show the
+       old word. A reset while the high half waits in the partition for an idle slot, followed
+       by a trie write as the first request. A beat that fails the header check, and a good read
+       header, where the high half is due: both become the high half and are not counted, while a
+       failing beat where a header is due is counted. A reset after the response header, after
+       the low half and while the high half is offered. Failing header beats while a trie
+       response waits, which are counted while the response goes on unchanged.
+     - D4
+     - Further
+   * - ``test=fill`` (seed 17)
+     - Instance n fills level 2 + n with 255 nodes at rows 1 to 255, so every level from 2 to 9
+       is full on one instance. A key walks each of the 4,080 slots and goes on to level 9, where
+       half of the nibbles end in an exact hit. Row 0 of the full level holds junk that would
+       change the result if it were read. Each result is compared with the model and with a
+       result written out in the test.
+     -
+     - Further
+   * - ``test=edges`` (seed 18)
+     - Nodes at rows 1 and 255 of every level and the root at row 0, 1 or 255 in three phases,
+       with junk in row 0 of levels 1 to 9. A key reaches each slot of each node, and each
+       result is also computed from the testbench's image of the nodes, apart from its model of
+       the SRAMs.
+     -
+     - Further
+   * - ``test=fence`` (seed 19)
+     - Level 9 reads behind keys on every cycle that go on for 0 to 100 cycles after the header,
+       on every instance. Subtrees published, fenced on every instance and their old nodes reused
+       while keys run.
+     -
+     - Further
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All eighteen runs pass on the derivative's RTL (run ``bench_large_1``), with a latency of 27 on
+every result and a spread of 0, and the workload gives ``FIGURE lookups_per_cycle`` 8.000. Each run
+takes 0.3 s to 1.7 s, 13 s in all. The 576 lookups of the vectors run agree with the reference
+model's file and with the testbench's own model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Configuration
+     - Coverage
+     - Mutants
+     - Survivors
+   * - ``ermera_cls_large``
+     - Lines 369 of 369, branches 124 of 124
+     - 30 of 30 and 19 of 20 (default draw), 30 of 30 and 18 of 20 (seed 2)
+     - Two lost resets of pipeline registers and a queue entry loaded while free, none of which
+       changes an output under the specified reset
+   * - ``cls_pipe_large``
+     - Lines 184 of 184, branches 67 of 67
+     - 30 of 30 and 20 of 20 in both draws
+     - None
+
+Three copies of the RTL, each changed in one place, show what the testbench sees. A partition that
+earns one credit for each trie write instead of each word, as in finding D1, stops the channel in
+``test=credits``, ``test=workload`` and ``test=fill``. An assembly register whose full flag
+survives a reset fails ``test=beats``. A high response word one cycle after the low one passes the
+testbench, because the decoder takes both words, and only the partition's port check sees it. You
+need ``make bench-ports-large`` for that case.
