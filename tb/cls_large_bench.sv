@@ -2606,7 +2606,8 @@ package cls_large_bench_pkg;
         for (int n = 0; n < INSTANCES; n++) begin
           logic [39:0] key;
           int depth;
-          key = pool_size[n] > 0 && chance(60) ? pool[n][random_below(pool_size[n])] : 40'(random_word());
+          key = 40'(random_word());
+          if (pool_size[n] > 0 && chance(60)) key = pool[n][random_below(pool_size[n])];
           depth = 2 + random_below(3);
           if (insert(n, key, depth, pick_action(n, depth == LEVELS ? 1 : 0))) add_pool(n, key);
         end
@@ -2644,6 +2645,8 @@ package cls_large_bench_pkg;
     task test_pause();
       int          pauses [8];
       string       half;
+      logic [7:0]  entry;
+      logic [7:0]  priority_value;
       int          instance_number;
       int          limit;
       logic [3:0]  value;
@@ -2666,8 +2669,9 @@ package cls_large_bench_pkg;
         send_write(instance_number, 0, slot_address(trie_root[instance_number], value), word,
                    step < 8 ? 0 : pauses[step % 8], step < 8 ? pauses[step % 8] : 0);
         send_read(instance_number, 0, slot_address(trie_root[instance_number], value));
-        write_action((instance_number + 1) % INSTANCES, 0, pick_action((instance_number + 1) % INSTANCES, 0),
-                     pick_priority());
+        entry = pick_action((instance_number + 1) % INSTANCES, 0);
+        priority_value = pick_priority();
+        write_action((instance_number + 1) % INSTANCES, 0, entry, priority_value);
         plan_read((instance_number + 2) % INSTANCES, TARGET_ROOT, 9'd0);
         send_plans();
         wait_responses(20000 + pauses[step % 8]);
@@ -2914,9 +2918,10 @@ package cls_large_bench_pkg;
         write_group(instance_number, full_level, 8'(row), 4'd8);
       end
       for (int sram = 0; sram < 2; sram++) begin
-        for (int lane = 0; lane < LANES; lane++)
-          junk[16 * lane +: 16] = {full_level < LEVELS - 1 ? chain[full_level + 1] : 8'(random_word()),
-                                   8'(1 + random_below(255))};
+        for (int lane = 0; lane < LANES; lane++) begin
+          junk[16 * lane +: 8] = 8'(1 + random_below(255));
+          junk[16 * lane + 8 +: 8] = full_level < LEVELS - 1 ? chain[full_level + 1] : 8'(random_word());
+        end
         plan_write(instance_number, full_level, {sram[0], 8'd0}, junk);
       end
       for (int parent = 0; parent < 16; parent++) begin
@@ -3099,8 +3104,10 @@ package cls_large_bench_pkg;
     // header is taken, so the read can take no idle slot before then, and its response must
     // come after every one of those keys has left level 9
     task test_fence();
-      int tails [6];
-      int instance_number;
+      int         tails [6];
+      int         instance_number;
+      logic [7:0] base;
+      logic [3:0] value;
       tails = '{0, 1, 3, 12, 40, 100};
       note("fence: tables");
       build_all(10, 10, 0);
@@ -3112,7 +3119,9 @@ package cls_large_bench_pkg;
                        instance_number, tails[round % 6]));
         key_mode[instance_number] = KEYS_FULL;
         cycles(FENCE_RUN + 8);
-        send_read(instance_number, LEVELS - 1, slot_address(8'(random_word()), 4'(random_word())));
+        base = 8'(random_word());
+        value = 4'(random_word());
+        send_read(instance_number, LEVELS - 1, slot_address(base, value));
         wait_until_sent();
         cycles(tails[round % 6]);
         key_mode[instance_number] = KEYS_RANDOM;
