@@ -9,32 +9,82 @@ the exact hit, the deepest range hit and the port default. The top level, `ermer
 partitions in four mirrored rows along a central spine and holds the key and result port
 registers, the row stations, the clock trunk and the in-band configuration decoder.
 
+Release 3.0 adds a large-table derivative beside it, built from the same RTL units by parameters:
+`cls_pipe_large` builds each trie level from two 256x128 SRAMs, which doubles every level's nodes
+from 128 to 256, and `ermera_cls_large` places eight of them. It signs off at 1.2 GHz only, and
+is now placed at both levels (section Large-table derivative).
+
 <img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
-<img src="doc/images/cls_pipe_clock.png" width="300" alt="Clock nets of the routed partition, with the SRAMs' clock gates">
+<img src="doc/images/cls_pipe_large_placed.png" width="300" alt="Placed partition of the large-table derivative">
 
-Release 2.0 clocks each SRAM only in the cycles that enable it. Every SRAM of the partition, the
-action tables included, has its own clock gate beside its clock pin, enabled by the SRAM's own
-enable and opened by `scan_en` in shift mode (plan, SRAM clock gating). The partition is new base
-layers, synthesized, placed and routed again (right: its clock nets, with the 22 gates hung on the
-register tree in place of leaf buffers), and the top is built again around it with its RTL and
-floorplan unchanged. Release 1.2's merge rule, an action entry of priority 0 gives no hit, is now
-part of the RTL.
+**Closed:** release 2.0 (left: its routed top). Both levels are signed off at both speed grades.
+In a clean checkout of commit `61426a1`, `make signoff SIGNOFF_FLAGS=--record` (run
+[make_signoff_8](runs/make_signoff_8.rst)) built both levels to GDS and gave `SIGNOFF PASS` in all
+four configurations (`cls_pipe`, `cls_pipe_1g3`, `ermera_cls`, `ermera_cls_1g3`), with the lock
+check and the power goal met in each, and every own check passed. Release 2.0 is cut from commit
+`28afcf0`, which adds the recorded figures to `61426a1`: in the checkout and build of
+`make_signoff_8`, `signoff run --release` gave `SIGNOFF PASS` in all four configurations (run
+[release_4](runs/release_4.rst)). Main's parameterized RTL still gives release 2.0's netlists
+byte for byte (`make release-netlists`, in CI), and in a clean checkout of commit `cd0334d` `make`
+rebuilt release 2.0's DEF, netlist and SPEF at both levels with their released sha256 (run
+[release_rebuild_2](runs/release_rebuild_2.rst)), so release 2.0's views, bus plan and integration
+notes stand as released.
 
-**Closed:** both levels are signed off at both speed grades. In a clean checkout of commit
-`61426a1`, `make signoff SIGNOFF_FLAGS=--record` (run [make_signoff_8](runs/make_signoff_8.rst))
-built both levels to GDS and gave `SIGNOFF PASS` in all four configurations (`cls_pipe`,
-`cls_pipe_1g3`, `ermera_cls`, `ermera_cls_1g3`), with the lock check and the power goal met in
-each, and every own check passed. Release 2.0 is cut from commit `28afcf0`, which adds the
-recorded figures to `61426a1`: in the checkout and build of `make_signoff_8`, `signoff run
---release` gave `SIGNOFF PASS` in all four configurations (run [release_4](runs/release_4.rst)).
-**Open:** no target of the specification and no check of the project is missed. Three rows stand in
-[tb/pending](tb/pending): a mutant that only the partition's port check sees, SRAM clock gates held
-open that only the gate check sees, and SRAMs enabled for reads that nothing uses, which no check
-sees. Paths through the SRAMs, power and IR rest on the SRAM's typical-only view, so they are
-estimates, and that view charges a disabled clock edge as much as an enabled one, so a compiled
-SRAM would show a smaller saving (see Known weaknesses).
+**Open:** the derivative (right: its placed partition) is placed, not routed or signed off. Its
+figures come from runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst) (RTL of commit
+`cd0334d`) and [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst) (commit `cf09913`),
+and its testbench, mutants and coverage from run [bench_large_1](runs/bench_large_1.rst). Its
+clock trees, routing, GDS and whole sign-off runs come next. Release 2.0 misses no target of the
+specification and no check of the project. Four rows stand in [tb/pending](tb/pending): a mutant
+that only the partition's port check sees, SRAM clock gates held open that only the gate check
+sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, and three
+control mutants of the derivative's top that no port shows. Paths through the SRAMs, power and IR
+rest on the SRAM's typical-only view, so they are estimates, and that view charges a disabled
+clock edge as much as an enabled one, so a compiled SRAM would show a smaller saving (see Known
+weaknesses).
 
-## Power
+## Large-table derivative
+
+Each level's bank is two `fakeram_256x128` behind `cls_sram_256x128`, and a node is one 256-bit
+row of both: the walk reads row `base` of SRAM `n[3]` and takes lane `n[2:0]`, levels 1 to 9 hold
+255 nodes and level 0 holds 256. A trie write is a header and two data beats and a trie read is
+answered by a header and two data beats, while the request and response buses keep their widths:
+a word travels as two request words, credits count words, and the partition applies the whole
+word in one idle slot (interface specification, Large-table derivative). `WORD_BITS` and
+`TRIE_BEATS` default to release 2.0's values, and the macro `CLS_LEVEL_SRAM` names the level
+SRAM's wrapper, since a module type can't be a parameter (plan, Large-table derivative). The
+action tables, the merge, the ports, the clock, the modes and the latency of 27 cycles are
+release 2.0's.
+
+The figures are at placement, at SS in the functional mode with ideal clocks, scan flip-flops,
+clock gates, 5% OCV and 25 ps of setup uncertainty, so they are estimates before the clock trees,
+hold repair and routing.
+
+| Target | Specification or plan | `cls_pipe_large` | `ermera_cls_large` |
+| --- | --- | --- | --- |
+| Setup at SS, 833.3 ps, placed | within about 5% of the period (no worse than -42 ps) | +43.5 ps | +75.6 ps |
+| Hold at SS, placed, ideal clocks | reported (FF after the clock tree) | +10.7 ps | +20.7 ps |
+| Key and result hops to row 3 | met, else a second station per row (29 cycles) | | +115.6 ps and +127.0 ps, so 27 cycles stay |
+| Lookups per cycle, latency, spread | 8, at most 30, 0 | | 8, 27, 0 (testbench workload, RTL) |
+| Outline | 3:2, short side on the spine, 52% | 298.08 x 198.72 um, 52.0% | 646.596 x 851.040 um, channels 5.184 um (at most 10) |
+| M6 free over each partition | a third of the tracks, bands of at most about 16.6 um | four bands of 16.576 um, 1,036 of 3,105 tracks | kept free edge to edge |
+| Static IR drop at placement | 0.5% in the partition | 0.261% (VDD), 0.257% (VSS) | at the routed top |
+| Cells at synthesis and placement | estimates 12,000 and 20,000 as placed | 8,751 and 12,151 (about 13,200 final, plan corrected) | 6,613 and 15,196 (about 20,300 final) |
+| SLVT share | at most 25% | 10.2% | 20.4% |
+| Spare cells | a few percent | 224 | 352 |
+| Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, every early check passed | SIGNOFF PARTIAL, every early check passed |
+| Equivalence of the placed netlist | proved | equivalent | equivalent |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | 11 runs pass; 30 of 30 and 20 of 20 in the default draw and seed 2; lines and branches 100% | 18 runs pass; 30 of 30 in both draws, 19 and 18 of 20; lines and branches 100% |
+
+The partition's port budgets follow its 199 um spine edge: 500 ps in and 400 ps out, with 25 fF,
+against release 2.0's 470, 380 and 20 fF (plan, First synthesis and placement). At placement the
+top's paths from the stations into the partitions have +194.2 ps and those out of them +285.1 ps
+against the placed partition's views; the budgets are measured at all eight copies on the routed
+top. The update protocol's models check two-word requests and responses with a reset between the
+words, and find release 2.0's credit counting hanging on the derivative (finding D1,
+[doc/update_model.rst](doc/update_model.rst)).
+
+## Power of release 2.0
 
 The power is sign-off's, at the workload (the testbench run `+test=workload +seed=1` over the whole
 run), at TT. Release 1.2's figures are those of run `make_signoff_7`, split in run
@@ -67,7 +117,7 @@ release 1.2. Every goal is met with room, the 44 mW that the limits add to the S
 the partition, and the placement had read 59.0 and 60.0 mW before routing (run
 [power_place_1](runs/power_place_1.rst)).
 
-## Targets and results
+## Release 2.0's targets and results
 
 Each level has one layout, built against the 1.3 GHz constraints and signed off at both clocks.
 The figures are those of run `make_signoff_8` at commit `61426a1`, and flat timing, port budgets
@@ -152,9 +202,11 @@ power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98
   (run [power_measure_2](runs/power_measure_2.rst)).
 - The sign-off mutants check sets aside mutants that change only an SRAM's pins while it is idle,
   without a proof. Four seeded ones hold an SRAM's clock gate open; `make bench-gates` catches them
-  outside the check. Nine others enable an SRAM for reads that nothing uses, and no check of the
-  project sees them, since the gate check holds each gate to its SRAM's own enable (run
-  [mutants_gated_1](runs/mutants_gated_1.rst), [tb/pending](tb/pending)).
+  outside the check. Nine others enable an SRAM for reads that nothing uses; `make bench-enables`
+  catches each of them outside the check, since it holds each SRAM's enable to the cycles in which
+  a lookup or a request needs that SRAM (runs [mutants_gated_1](runs/mutants_gated_1.rst) and
+  [sram_enables_1](runs/sram_enables_1.rst), [tb/pending](tb/pending)). No check holds the
+  macro's own `ce_in` inside the wrapper, whose clock the gate stops.
 - Control mutant 109 of seed 7 (read data held one cycle after `cfg_rsp_valid` falls) survives the
   sign-off mutants check, because only the partition's ports show it and the sign-off bench may not
   reach inside the design under test. `make bench-ports` catches it. Nine other seeded survivors
@@ -191,16 +243,41 @@ power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98
 - The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
   3,136 at the top in each draw. Release 2.0's layouts were judged by the default draw only.
 
+- The derivative is only placed. Its timing is at ideal clocks with estimated wires, hold at FF,
+  the shift mode, the clock trees and IR on extracted wires are still to be measured, and its
+  partition budgets are checked at all eight copies only once the top is routed.
+- Global routing of the placed derivative overflows on 36 M6 tracks of the partition, all inside
+  the reserved bands, where a wire that crosses an SRAM east to west has no free layer, and on 8
+  tracks of the top (runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst),
+  [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst)). Routing must clear them.
+- The derivative's placed IR drop takes its activity from a run of the sign-off command's power
+  check on the placed netlist, whose power step then stops on the unrouted layout.
+- The derivative's update protocol model holds queues and credits two words deep and checks
+  starvation with one instance, to stay within five minutes
+  ([doc/update_model.rst](doc/update_model.rst)). The liveness check of release 2.0's message
+  model, that every request retires, passes in every run, because a starved instance counts as a
+  pass, so it shows nothing; the derivative's model judges progress in runs that never starve.
+- Three control mutants of the derivative's top survive (lost resets of registers that a cleared
+  stage reloads, and a queue entry loaded in cycles without a word); no port shows them, by
+  reading of the RTL and not by proof ([tb/pending](tb/pending), run
+  [bench_large_1](runs/bench_large_1.rst)).
+
 ## Using it
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels, the vectors check, the partition's port check and the SRAM clock gate check, the partition through placement with its floorplan check, equivalence and early sign-off, and the top through placement with its checks |
+| `make ci` | The continuous-integration checks: testbench, mutants and coverage at both levels of release 2.0 and of the derivative, release 2.0's netlists from the parameterized RTL, both vectors checks, the port, SRAM clock gate and SRAM enable checks of both designs, and every level through placement with its floorplan check, equivalence and early sign-off |
 | `make bench` | Every testbench run |
 | `make bench-ports`, `make bench-gates` | The partition's port check bound into every partition, and the SRAM clock gate check bound into every SRAM wrapper, over the testbench at both grades |
 | `make vectors-check` | The reference model's self-test, and release 1.2's vectors written again into `build/vectors` and compared with `tests/cases/cls_vectors_eco1.hex` after its first line |
+| `make vectors-check-large` | The same for the derivative's vectors, `tests/cases/cls_vectors_large.hex`, written by the model with the large parameters |
+| `make release-netlists` | Synthesis of release 2.0's parameters, compared by sha256 with release 2.0's netlists |
+| `make bench-enables` | The SRAM enable check bound into every level and partition, over the testbench of release 2.0 at both grades and of the derivative |
+| `make bench-ports-large`, `make bench-gates-large` | The partition's port check and the SRAM clock gate check bound into the derivative |
+| `make bench BENCH_DESIGN=designs/ermera_cls_large.json` | The derivative's testbench runs |
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
+| `make place-cls_pipe_large`, `make place-ermera_cls_large` | The derivative's levels through placement, with `check-`, `early-`, `paths-` and `image-` targets of each, `abstract-cls_pipe_large` for the top's partition views and `ir-cls_pipe_large` for the placed partition's IR drop |
 | `make place-power` | The placed partition's power at the workload, at both grades |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views, the integration tables, the power breakdown and the placement power |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
@@ -241,11 +318,14 @@ partition's spine edge, which a script compares with the partition's abstract.
 The RTL in `rtl/` was frozen at release 1.0. It changed after the freeze in commit `bba2b41`,
 which registers the configuration channel at the top's ports (review finding R13), and for
 release 2.0, which folds in release 1.2's merge rule and gives each SRAM its clock gate (review
-findings P1 and P5). An RTL change must cite a report, a review finding or a failing test.
+findings P1 and P5). For release 3.0 the units take the parameters of the large-table derivative
+(review findings D1, D3 and D4), and `make release-netlists` holds release 2.0's parameters to its
+released netlists. The derivative's own RTL freeze comes after its first full pass. An RTL change
+must cite a report, a review finding or a failing test.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and sizes
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and sizes, and the large-table derivative's section
 - [doc/interface.rst](doc/interface.rst): ports, formats and behaviour at the ports
 - [doc/integration.rst](doc/integration.rst): the integration notes, with the pin order, budgets and views handed over
 - [doc/bus_plan.rst](doc/bus_plan.rst): every bus's stations, layers, repeaters and route length, and the pin order of the partition's spine edge, generated from the routed top
