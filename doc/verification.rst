@@ -812,8 +812,8 @@ What changes in the checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench checks every output on every edge as the locked testbench does, with the latency of
-27 on every result and the prefix rule for lookups against the requests of each instance. The
-following follow the derivative.
+27 on every result and the prefix rule for lookups against the requests of each instance. These
+points are the derivative's own.
 
 * The model holds each trie level as two SRAMs of 256 words of 128 bits. A node is one row, and
   the walk reads row b of SRAM n[3] and lane n[2:0]. Random tables place nodes at rows 1 to 255
@@ -835,8 +835,8 @@ following follow the derivative.
   drop the cut packet instead, to see that none of it was applied.
 * A level 9 read whose header is taken behind a key in each of the 32 edges before it can take no
   idle slot before that run of keys ends. Its fence then moves with every key of the run, so the
-  response must come 23 edges after the last key before the first idle cycle, not only after the
-  last key before the header.
+  response may come no earlier than 23 edges after the last key before the first idle cycle,
+  rather than after the last key before the header.
 
 Runs
 ~~~~

@@ -2,9 +2,10 @@ Testbench of the large-table derivative
 =======================================
 
 The derivative's testbench (``tb/cls_large_tb_pkg.sv``, ``tb/cls_large_bench.sv``,
-``tb/ermera_cls_large_tb.sv``, testbench commit ``d656cf2``) was run on the derivative's RTL of
-commit ``b1aca61``, through the sign-off command's function checks at both levels, each with
-``-j 3`` in a folder of its own:
+``tb/ermera_cls_large_tb.sv``) was run on the derivative's RTL of commit ``b1aca61``, through the
+sign-off command's function checks at both levels, each with ``-j 3`` in a folder of its own. The
+default draws ran with the testbench of commit ``68957a2``, and the draws of seed 2 with that of
+``d656cf2``, which differs only in the order of a few random draws of the further runs:
 
 .. code-block:: text
 
@@ -94,15 +95,15 @@ partition.
      - 1,985
      - 1,616 ms
    * - ``test=credits``
-     - 23,212
-     - 83,169
+     - 22,956
+     - 81,179
      - 53
-     - 570 ms
+     - 619 ms
    * - ``test=pause``
-     - 20,658
-     - 57,728
+     - 20,713
+     - 58,216
      - 50
-     - 499 ms
+     - 637 ms
    * - ``test=beats``
      - 13,359
      - 17,485
@@ -128,6 +129,11 @@ The vectors run reads the 3,485 records of ``tests/cases/cls_vectors_large.hex``
 its lookups agree with the model's file and with the testbench's own model. In ``test=credits``
 eight trie writes in a row were taken on ``cfg_in`` in 616 edges, and sixteen in 1,637, with one
 idle cycle in every 128 on the instance.
+
+The four-state simulator, from an unknown start, passed ``test=smoke``, ``vectors``,
+``credits``, ``pause``, ``beats``, ``fill``, ``edges`` and ``fence`` with the same edge, result and
+response counts as Verilator. It was run by hand with the define ``CLS_LEVEL_SRAM`` set, because
+``make bench-fourstate`` passes no defines to it.
 
 Mutants
 -------
@@ -206,8 +212,8 @@ Not checked
 -----------
 
 Only the default draw and seed 2 were run at each level. Gate-level simulation, the four-state
-run and the bound checks (``make bench-ports-large``, ``make bench-gates-large``,
-``make bench-enables``) were not run here. A decoder that sends a trie write's low word before
+simulator's other runs and the bound checks (``make bench-ports-large``,
+``make bench-gates-large``, ``make bench-enables``) were not run here. A decoder that sends a trie write's low word before
 the second data beat is taken can't be seen at the top's ports, since the partition only
 assembles it and a reset clears both, so ``test=pause`` checks the delay that the ports show: the
 write is applied whole, after its last beat, and no other packet overtakes it.
