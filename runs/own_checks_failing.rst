@@ -480,3 +480,37 @@ and on copies of the checks without their ``bind`` statements or with a changed 
        the design file's bench lacks
      - ``a further bench of ermera_cls_large_tb reads ['tb/other_large_tb.sv'], which
        designs/ermera_cls_large.json lacks``, and no run starts
+
+Layout checks of the large-table derivative
+-------------------------------------------
+
+The derivative's placed checks were run on bad copies of its placed DEFs, reports and netlists,
+made outside the repository (runs ``cls_pipe_large_place_1``, ``ermera_cls_large_place_1`` and
+``release_rebuild_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``scripts/check_floorplan_large.py`` (``make check-cls_pipe_large``)
+     - The placed DEF with the exact table turned MY and the top band's blockage removed
+     - Four failures (table orientation, three bands, one band over the north row, 777 of 3,105
+       tracks reserved), exit 1
+   * - Placed IR drop of the partition (``make ir-cls_pipe_large``)
+     - The placement's grid built again with release 2.0's M5 straps at 5.4 um
+     - ``place ir: FAIL, VDD and VSS over the partition's share``, exit 1
+   * - ``scripts/check_top_floorplan.py --partition cls_pipe_large`` (``make check-ermera_cls_large``)
+     - The placed top with ``u_pipe5`` mirrored; with a row 1 station register moved into a
+       channel; without ``--partition``
+     - One failure; three failures; a FAIL line and exit 1, since the abstract has no ``cls_pipe``
+   * - Equivalence of the placed top (``make equivalence-ermera_cls_large``)
+     - The placed netlist with one gate changed
+     - Not equivalent, exit 1
+   * - ``scripts/path_split.py`` (``make paths-ermera_cls_large``)
+     - The key hop's report with one buffer's line cut to its time
+     - Exit 1
+   * - ``make release-netlists``
+     - A copy of ``rtl/`` with the level register ``address_valid`` renamed
+     - ``FAIL, synthesis of ... differs from release 2.0's netlists``, exit 2 from make
