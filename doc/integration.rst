@@ -339,3 +339,37 @@ Pin list
 --------
 
 .. include:: integration_pin_list.rst
+
+Large-table derivative
+----------------------
+
+``ermera_cls_large`` is a second block built beside ``ermera_cls`` from the same RTL, with
+partitions ``cls_pipe_large`` whose trie levels hold twice the nodes (interface specification,
+Large-table derivative). It is placed but not yet routed, so none of its views is handed over and
+the tables above are ``ermera_cls``'s. What is fixed at its placement (runs
+``cls_pipe_large_place_1`` and ``ermera_cls_large_place_1``) is given here so that the chip's
+floorplan can allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ermera_cls_large``
+   * - Die
+     - 646.596 x 851.040 um, one grade, 833.3 ps
+   * - Partition
+     - 298.08 x 198.72 um in four rows of mirrored pairs, rows at y = 0.576, 204.480, 408.384 and
+       612.288 um, channels of 5.184 um
+   * - North zone and spine
+     - 40.032 um deep, every signal pin on the north edge, ``clk`` at its centre; spine 50.40 um
+   * - Free M6 bands over each partition
+     - Four of 16.576 um, from 6.064 to 22.640, 34.736 to 51.312, 147.440 to 164.016 and 176.112
+       to 192.688 um above the partition's lower edge, 1,036 of its 3,105 tracks, kept free from
+       the west edge of the die to the east edge
+   * - Ports and their budgets
+     - The names and budgets of ``ermera_cls``: key 330 ps, result 415 ps, configuration 455 ps
+   * - Latency
+     - 27 cycles on every instance, as ``ermera_cls``
+
+Its bands lie elsewhere than ``ermera_cls``'s, so a chip that takes both blocks routes its
+crossing buses to each block's own bands.
