@@ -2600,6 +2600,38 @@ package cls_large_bench_pkg;
         key_density[instance_number] = 70;
       end
 
+      // Two single-word writes and a trie write wait in the queue of four words while the
+      // instance's keys run every cycle, so every word arrives behind others that wait
+      note("credits: four words queued on each instance in turn while its keys run every cycle");
+      for (int n = 0; n < INSTANCES; n++) begin
+        logic [7:0]   row;
+        logic [63:0]  range_word;
+        logic [63:0]  exact_word;
+        row = spare_row(n, 3);
+        range_word = random_word();
+        exact_word = random_word();
+        key_mode[n] = KEYS_FULL;
+        cycles(8);
+        send_write(n, TARGET_RANGE, 9'h100, range_word);
+        send_write(n, TARGET_EXACT, 9'h100, exact_word);
+        send_write(n, 3, {1'(n), row}, random_wide());
+        wait_until_sent();
+        cycles(16);
+        status_flags = 8'h00;
+        for (int other = 0; other < INSTANCES; other++) begin
+          credit_care[other] = 1;
+          credit_value[other] = other == n ? 4'd0 : 4'd4;
+        end
+        send_read(random_below(INSTANCES), TARGET_STATUS, 9'd0);
+        wait_responses();
+        key_mode[n] = KEYS_RANDOM;
+        plan_read(n, TARGET_RANGE, 9'h000);
+        plan_read(n, TARGET_EXACT, 9'h000);
+        plan_read(n, 3, {1'(n), row});
+        send_plans();
+        wait_responses();
+      end
+
       note("credits: new leaves on every instance while one idle slot in 128 passes");
       keys_all(KEYS_RANDOM, 100);
       for (int count = 0; count < 3; count++)
