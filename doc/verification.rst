@@ -909,7 +909,8 @@ Results of the derivative
 All eighteen runs pass on the derivative's RTL (run ``bench_large_1``), with a latency of 27 on
 every result and a spread of 0, and the workload gives ``FIGURE lookups_per_cycle`` 8.000. Each run
 takes 0.3 s to 1.7 s, 13 s in all. The 576 lookups of the vectors run agree with the reference
-model's file and with the testbench's own model.
+model's file and with the testbench's own model. Eight of the runs, tried in the four-state
+simulator from an unknown start, pass there with the same edge counts.
 
 .. list-table::
    :header-rows: 1
@@ -921,17 +922,23 @@ model's file and with the testbench's own model.
      - Survivors
    * - ``ermera_cls_large``
      - Lines 369 of 369, branches 124 of 124
-     - 30 of 30 and 19 of 20 (default draw), 30 of 30 and 18 of 20 (seed 2)
-     - Two lost resets of pipeline registers and a queue entry loaded while free, none of which
-       changes an output under the specified reset
+     - 30 of 30 and 19 of 20 (default draw), 30 of 30 and 18 of 20 (seed 2), 28 of 30 and 18 of
+       20 (seed 3)
+     - Lost resets of pipeline registers, queue entries loaded while free, extra holds of
+       ``cfg_in`` and a redundant term of the assembly, none of which changes an output under
+       the specification
    * - ``cls_pipe_large``
      - Lines 184 of 184, branches 67 of 67
-     - 30 of 30 and 20 of 20 in both draws
-     - None
+     - 30 of 30 and 20 of 20 (default draw and seed 2), 30 of 30 and 18 of 20 (seed 3)
+     - A queue entry loaded while free, and a marker kept past the action stage that nothing
+       reads
 
-Three copies of the RTL, each changed in one place, show what the testbench sees. A partition that
-earns one credit for each trie write instead of each word, as in finding D1, stops the channel in
-``test=credits``, ``test=workload`` and ``test=fill``. An assembly register whose full flag
-survives a reset fails ``test=beats``. A high response word one cycle after the low one passes the
-testbench, because the decoder takes both words, and only the partition's port check sees it. You
-need ``make bench-ports-large`` for that case.
+A survivor of seed 3 at the top, one queue entry loaded with every request word, led to a part of
+``test=credits`` that queues four words behind one another on every instance. The survivor itself
+is taken to be the last entry's, where the change is harmless. Four copies of the RTL, each changed
+in one place, show what the testbench sees. A partition that earns one credit for each trie write
+instead of each word, as in finding D1, stops the channel in ``test=credits``, ``test=workload``
+and ``test=fill``. An assembly register whose full flag survives a reset fails ``test=beats``, and
+so does a decoder that counts a failing high half as a discarded beat. A high response word one
+cycle after the low one passes the testbench, because the decoder takes both words, and only the
+partition's port check sees it. You need ``make bench-ports-large`` for that case.
