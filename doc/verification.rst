@@ -858,8 +858,11 @@ Runs
    * - ``test=credits`` (seed 14)
      - On an instance whose keys leave one idle cycle in every 128, eight trie writes in a row
        twice and sixteen once, each followed by a status read that expects four free credits on
-       every instance, and a read-back of each word. New leaves are then inserted on every
-       instance under the same key stream, and the status read follows again.
+       every instance, and a read-back of each word. On each instance in turn, with a key on
+       every cycle, two single-word writes and a trie write fill the queue of four words, a
+       status read expects no free credit there, and the three items are read back once the keys
+       pause. New leaves are then inserted on every instance under one idle cycle in 128, and the
+       status read follows again.
      - D1
      - Further
    * - ``test=pause`` (seed 15)
