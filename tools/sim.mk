@@ -55,7 +55,7 @@ FOURSTATE_DIR = $(BENCH_DIR)/fourstate
 
 bench-fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
-	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(FOURSTATE_DIR)/sources.f
+	@printf '%s\n' $(BENCH_DEFINES) $(abspath $(BENCH_SOURCES)) > $(FOURSTATE_DIR)/sources.f
 	@echo "bench-fourstate: four-state run of +test=smoke"
 	@cd $(FOURSTATE_DIR) && \
 		poppy sim -f sources.f --top $(BENCH_TOP) --seed 1 \
