@@ -37,8 +37,8 @@ and its testbench, mutants and coverage from run [bench_large_1](runs/bench_larg
 clock trees, routing, GDS and whole sign-off runs come next. Release 2.0 misses no target of the
 specification and no check of the project. Four rows stand in [tb/pending](tb/pending): a mutant
 that only the partition's port check sees, SRAM clock gates held open that only the gate check
-sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, and three
-control mutants of the derivative's top that no port shows. Paths through the SRAMs, power and IR
+sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, and the
+derivative's surviving mutants, which no port shows within the specification. Paths through the SRAMs, power and IR
 rest on the SRAM's typical-only view, so they are estimates, and that view charges a disabled
 clock edge as much as an enabled one, so a compiled SRAM would show a smaller saving (see Known
 weaknesses).
@@ -74,7 +74,7 @@ hold repair and routing.
 | Spare cells | a few percent | 224 | 352 |
 | Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, every early check passed | SIGNOFF PARTIAL, every early check passed |
 | Equivalence of the placed netlist | proved | equivalent | equivalent |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | 11 runs pass; 30 of 30 and 20 of 20 in the default draw and seed 2; lines and branches 100% | 18 runs pass; 30 of 30 in both draws, 19 and 18 of 20; lines and branches 100% |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | 11 runs pass; 30 of 30 in the default draw and seeds 2 and 3, control 20, 20 and 18 of 20; lines and branches 100% | 18 runs pass; 30, 30 and 28 of 30, control 19, 18 and 18 of 20; lines and branches 100% |
 
 The partition's port budgets follow its 199 um spine edge: 500 ps in and 400 ps out, with 25 fF,
 against release 2.0's 470, 380 and 20 fF (plan, First synthesis and placement). At placement the
@@ -257,10 +257,13 @@ power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98
   ([doc/update_model.rst](doc/update_model.rst)). The liveness check of release 2.0's message
   model, that every request retires, passes in every run, because a starved instance counts as a
   pass, so it shows nothing; the derivative's model judges progress in runs that never starve.
-- Three control mutants of the derivative's top survive (lost resets of registers that a cleared
-  stage reloads, and a queue entry loaded in cycles without a word); no port shows them, by
+- Nine mutants of the derivative survive its three draws at both levels: lost resets of
+  registers that a cleared stage reloads, free queue entries loaded in cycles without a word,
+  extra holds of `cfg_in`, a redundant term of the assembly, a queue entry taken to be the last,
+  and a marker that nothing at the merge reads. No port shows them within the specification, by
   reading of the RTL and not by proof ([tb/pending](tb/pending), run
-  [bench_large_1](runs/bench_large_1.rst)).
+  [bench_large_1](runs/bench_large_1.rst)). The six further runs of the derivative's bench run in
+  the sign-off command's coverage and mutants checks and in the bound checks, not in `make bench`.
 
 ## Using it
 
