@@ -717,8 +717,23 @@ passes the testbench alone:
 
 The mutants check of the sign-off command sets aside, without proof, the mutants that change only
 power, so none of them survives a draw. Those that hold a gate open are caught by ``make
-bench-gates``, and those that enable an SRAM for an unused read are seen by no check. Both kinds
-stand in ``tb/pending`` (run ``mutants_gated_1``).
+bench-gates``, and those that enable an SRAM for an unused read by ``make bench-enables`` (SRAM
+enable check). Both kinds stand in ``tb/pending`` (runs ``mutants_gated_1`` and
+``sram_enables_1``).
+
+SRAM enable check
+~~~~~~~~~~~~~~~~~
+
+``make bench-enables`` binds ``sim/cls_sram_enable_check.sv`` into every level and every partition
+of the testbench, 176 SRAMs in all, and runs every run of release 2.0 at both grades and every run
+of the derivative. The check works out from the level's and the partition's ports when a lookup or
+a request needs each SRAM: a level's SRAM when a visiting lookup's nibble selects it or the level's
+marked request addresses it, an action table when the walk left a nonzero index for it or a
+request addresses it. It never reads the RTL's own enable terms, and a run stops at an enable that
+is high when nothing needs the SRAM or low when something does. It catches the nine seeded
+mutants that enable an SRAM for an unused read, which the sign-off command sets aside, and a copy
+with level 1's SRAM A enabled on every visit, which the gate check passes. It holds only the
+enable, not the address, the write pin or the macro's own ``ce_in``.
 
 Vectors
 ~~~~~~~
@@ -945,3 +960,16 @@ and ``test=fill``. An assembly register whose full flag survives a reset fails `
 so does a decoder that counts a failing high half as a discarded beat. A high response word one
 cycle after the low one passes the testbench, because the decoder takes both words, and only the
 partition's port check sees it. You need ``make bench-ports-large`` for that case.
+
+Update protocol models of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's protocol was model-checked before its sequencer RTL changed (Update protocol
+models, Large-table derivative). The message model with two-word requests and responses, credits
+that count words and a reset between the data beats, between the two request words and between
+the two response words passes ``make model`` with 2,413,282 states in 52 s, and a starving variant
+with one instance passes too. Its variant with release 2.0's counting, one credit for each
+retirement, finds finding D1's hang, and the variant with one credit for each request finds the
+full queue. The models' cases became the testbench's runs ``test=credits``, ``test=pause`` and
+``test=beats``. The models hold queues and credits two words deep, and judge progress only in runs
+that never starve.
