@@ -46,18 +46,18 @@ $(LARGE_NETLIST):
 # when the content of its inputs changes, and every later stage with it.
 LARGE_STAGES = \
   1_synth.odb+1_synth.sdc:$(LARGE_NETLIST),$(LARGE_SDC) \
-  2_1_floorplan.odb+2_1_floorplan.sdc:$(call commas,$(LARGE_CONFIG) flow/cls_pipe_large/floorplan.tcl \
+  2_1_floorplan.odb+2_1_floorplan.sdc:$(call commas,$(LARGE_CONFIG) flow/cls_pipe/floorplan.tcl \
     flow/cls_pipe_large/grid.tcl flow/cls_pipe/wire_rc.tcl flow/scripts/scan_swap.tcl) \
   2_2_floorplan_macro.odb:flow/cls_pipe_large/macros.tcl \
   2_3_floorplan_tapcell.odb: \
-  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/cls_pipe_large/pdn.tcl \
+  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/cls_pipe/pdn.tcl \
   3_1_place_gp_skip_io.odb: \
   3_2_place_iop.odb: \
-  3_3_place_gp.odb+$(LARGE_BUILD)/scan_chains.json:$(call commas,flow/cls_pipe_large/global_place.tcl \
+  3_3_place_gp.odb+$(LARGE_BUILD)/scan_chains.json:$(call commas,flow/cls_pipe/global_place.tcl \
     flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl) \
   3_4_place_resized.odb:flow/cls_pipe/resize.tcl \
   3_5_place_dp.odb+3_place.odb+3_place.sdc: \
-  $(LARGE_PLACED).def+$(LARGE_PLACED).v:flow/cls_pipe_large/place_report.tcl
+  $(LARGE_PLACED).def+$(LARGE_PLACED).v:flow/scripts/place_report.tcl
 
 LARGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(LARGE_CONFIG)) WORK_HOME=$(LARGE_BUILD) NUM_CORES=$(LARGE_THREADS) \
@@ -70,7 +70,7 @@ place-cls_pipe_large: synth-cls_pipe_large
 	@cmp -s $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc || cp $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc
 	@$(LARGE_FLOW) -o $(LARGE_RESULTS)/1_2_yosys.v -o $(LARGE_RESULTS)/1_2_yosys.sdc place; \
 	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES); exit $$status
-	@test -f $(LARGE_PLACED).def || $(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe_large/place_report.tcl) \
+	@test -f $(LARGE_PLACED).def || $(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
 	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(LARGE_PLACED)
 	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES)
 	@$(PYTHON) scripts/cell_count.py $(LARGE_PLACED).def --stage placed
@@ -102,7 +102,7 @@ image-cls_pipe_large: place-cls_pipe_large
 # functional mode, with scan_en held low as sign-off holds it.
 LARGE_VIEWS = $(LARGE_BUILD)/views
 LARGE_VIEW_STAGE = cls_pipe_large.lef+cls_pipe_large_slow.lib+cls_pipe_large_fast.lib:$(call commas,\
-  $(LARGE_RESULTS)/3_place.odb $(LARGE_SDC) flow/cls_pipe_large/views.tcl flow/cls_pipe/wire_rc.tcl)
+  $(LARGE_RESULTS)/3_place.odb $(LARGE_SDC) flow/ermera_cls/partition_views.tcl flow/cls_pipe/wire_rc.tcl)
 LARGE_VIEW_LIBS_slow = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
   $(LARGE_MACRO_LIBS)
 LARGE_VIEW_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*)) \
@@ -116,7 +116,7 @@ abstract-cls_pipe_large: place-cls_pipe_large
 	  VIEWS_DIR=$(LARGE_VIEWS) VIEW_CORNER=$$corner ABSTRACT_CORNER=slow VIEW_DB=$(LARGE_RESULTS)/3_place.odb \
 	  VIEW_SDC=$(abspath $(LARGE_SDC)) VIEW_RC=$(abspath flow/cls_pipe/wire_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIBS="$$(test $$corner = slow && echo '$(LARGE_VIEW_LIBS_slow)' || echo '$(LARGE_VIEW_LIBS_fast)')" \
-	  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/cls_pipe_large/views.tcl \
+	  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/ermera_cls/partition_views.tcl \
 	    > $(LARGE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(LARGE_VIEWS)/views_$$corner.log; exit 1; }; \
 	  grep '^views:' $(LARGE_VIEWS)/views_$$corner.log; \
 	  grep -q 'timing *()' $(LARGE_VIEWS)/cls_pipe_large_$$corner.lib || { \

@@ -1,6 +1,11 @@
-# Floorplan of cls_pipe
+# Floorplan of the partition
 
-source [file join [file dirname [info script]] grid.tcl]
+# Read the SRAM grid, by default the one beside this script
+if {[info exists ::env(SRAM_GRID)]} {
+  source $::env(SRAM_GRID)
+} else {
+  source [file join [file dirname [info script]] grid.tcl]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -158,23 +163,27 @@ puts "floorplan: [llength [$group getInsts]] port registers kept in the strip"
 # die, far from the SRAMs that it addresses.
 set slot_width [dict get $grid slot_width]
 set sram_height [dict get $grid sram_height]
-set gap [expr {[lindex [dict get $grid rows] 1] - $sram_height}]
+set margin [dict get $grid level_margin]
+set prefix [expr {[info exists ::env(LEVEL_PREFIX)] ? $::env(LEVEL_PREFIX) : ""}]
 foreach {slot corner} [dict get $grid corners] {
   if {![regexp {^level(\d+)$} $slot -> level]} {
     continue
   }
   lassign $corner x y
-  set low [expr {max([$core yMin], [$core yMin] + round(($y - $gap / 2) * $dbu))}]
-  set high [expr {min([$core yMax], [$core yMin] + round(($y + $sram_height + $gap / 2) * $dbu))}]
+  set low [expr {max([$core yMin], [$core yMin] + round(($y - $margin) * $dbu))}]
+  set high [expr {min([$core yMax], [$core yMin] + round(($y + $sram_height + $margin) * $dbu))}]
   set left [expr {[$core xMin] + round($x * $dbu)}]
   set region [odb::dbRegion_create $block $slot]
   odb::dbBox_create $region $left $low [expr {$left + round($slot_width * $dbu)}] $high
   set group [odb::dbGroup_create $region $slot]
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match "level\\\[$level\\\].*" $name] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+    if {[string match "${prefix}level\\\[$level\\\].*" $name] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
       $group addInst $inst
     }
+  }
+  if {![llength [$group getInsts]]} {
+    error "floorplan: no cell of level $level found"
   }
   puts "floorplan: [llength [$group getInsts]] cells of level $level kept in its slot"
 }

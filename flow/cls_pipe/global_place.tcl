@@ -1,4 +1,4 @@
-# After global placement of cls_pipe
+# After global placement of the partition
 
 # Release the regions of the port registers and the levels. They only guide
 # global placement: the detailed placer takes a region as a fence and would keep
@@ -24,9 +24,10 @@ if {$gate_master eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set srams [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) : "fakeram_256x64"}]
 set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] ni $srams} {
     continue
   }
   set pin [$inst findITerm clk]

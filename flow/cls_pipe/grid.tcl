@@ -11,7 +11,8 @@ set ::cls_pipe_slots {
 }
 
 # Return the grid in microns from the core's lower left corner: SRAM size, strip and
-# channel widths, and the lower left corner of the west SRAM of every slot.
+# channel widths, the lower left corner of the west SRAM of every slot, and how far
+# a level's cells may stand above and below its SRAMs.
 proc cls_pipe_grid {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +55,7 @@ proc cls_pipe_grid {} {
   }
   return [dict create width $width height $height sram_width $sram_width \
     sram_height $sram_height channel $channel strip $strip slot_width $slot_width \
-    rows $rows corners $corners]
+    rows $rows corners $corners level_margin [expr {$gap / 2}]]
 }
 
 # Return the reserved M6 bands as {low high} pairs in microns. One band lies over

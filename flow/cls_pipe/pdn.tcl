@@ -1,6 +1,11 @@
-# Power grid of cls_pipe
+# Power grid of the partition
 
-source [file join [file dirname [info script]] grid.tcl]
+# Read the SRAM grid, by default the one beside this script
+if {[info exists ::env(SRAM_GRID)]} {
+  source $::env(SRAM_GRID)
+} else {
+  source [file join [file dirname [info script]] grid.tcl]
+}
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -9,10 +14,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps
+set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH)] ? $::env(PDN_M5_PITCH) : 5.4}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
 
 # M6 straps between the reserved bands, which carry no partition metal. Each pair
 # of straps is 0.672 um wide and keeps 0.2 um from a band.
@@ -36,5 +42,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs join the M5 straps from their M4 pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+set srams [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) : "fakeram_256x64"}]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}

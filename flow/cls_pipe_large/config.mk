@@ -34,7 +34,9 @@ export DIE_AREA = 0 0 298.08 198.72
 export CORE_AREA = 0 0 298.08 198.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export POST_FLOORPLAN_TCL = $(CLS_PIPE_LARGE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/cls_pipe/floorplan.tcl
+export SRAM_GRID = $(CLS_PIPE_LARGE_DIR)/grid.tcl
+export LEVEL_PREFIX = u_pipe.
 
 # Macros and rows
 # A 1 um keep-out leaves rows of at least 14 um in every SRAM channel and in
@@ -44,12 +46,17 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # Power grid
-export PDN_TCL = $(CLS_PIPE_LARGE_DIR)/pdn.tcl
+# The M5 straps stand twice as dense as cls_pipe's, because every 256x128 SRAM
+# feeds the whole of its 84 um height through the straps over it. At cls_pipe's
+# 5.4 um pitch the placed partition dropped 0.53% at the workload.
+export PDN_TCL = $(PROJECT_ROOT)/flow/cls_pipe/pdn.tcl
+export PDN_M5_PITCH = 2.7
+export SRAM_MASTERS = fakeram_256x128 fakeram_256x64
 
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/cls_pipe/resize.tcl
-export POST_GLOBAL_PLACE_TCL = $(CLS_PIPE_LARGE_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cls_pipe/global_place.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
 
 # SRAM clock gates

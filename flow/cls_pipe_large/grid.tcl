@@ -8,9 +8,11 @@ set ::cls_pipe_large_slots {
 }
 
 # Return the grid in microns from the core's lower left corner: SRAM sizes, strip
-# and channel widths, the lower left corner of the west SRAM of every slot, and
-# the lower left corner of each action table.
-proc cls_pipe_large_grid {} {
+# and channel widths, the lower left corner of the west SRAM of every slot and of
+# each action table, and how far a level's cells may stand above and below its
+# SRAMs. The level groups reach only over the keep-out, clear of the middle
+# channel, which holds the sequencer and the read-back.
+proc cls_pipe_grid {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -58,7 +60,8 @@ proc cls_pipe_large_grid {} {
   dict set corners exact_table [list $strip $table_low]
   return [dict create width $width height $height sram_width $sram_width \
     sram_height $sram_height table_width $table_width table_height $table_height \
-    channel $channel strip $strip slot_width $slot_width rows $rows corners $corners]
+    channel $channel strip $strip slot_width $slot_width rows $rows corners $corners \
+    level_margin $::env(MACRO_ROWS_HALO_Y)]
 }
 
 # Return the reserved M6 bands as {low high} pairs in microns. Two bands lie over
@@ -66,8 +69,8 @@ proc cls_pipe_large_grid {} {
 # tables beside it leave clear, and together they hold a third of the M6 tracks.
 # The M6 straps between the bands keep the M5 straps under each band short, and
 # the tables, whose current is twice as dense as a level SRAM's, lie under none.
-proc cls_pipe_large_m6_bands {} {
-  set grid [cls_pipe_large_grid]
+proc cls_pipe_m6_bands {} {
+  set grid [cls_pipe_grid]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[$block getTech] findLayer M6]

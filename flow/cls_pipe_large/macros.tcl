@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] grid.tcl]
 
-set grid [cls_pipe_large_grid]
+set grid [cls_pipe_grid]
 set sram_width [dict get $grid sram_width]
 set channel [dict get $grid channel]
 puts "macros: strip [format %.2f [dict get $grid strip]] um, channels [format %.2f $channel] um, rows [dict get $grid rows]"

@@ -12,6 +12,7 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
+set name [$block getName]
 puts "views: $corner view of [$block getName] from $::env(VIEW_DB)"
 
 # Constrain it without driving cells
@@ -29,7 +30,7 @@ foreach line [split $text "\n"] {
     lappend kept $line
   }
 }
-set sdc $out/cls_pipe_views.sdc
+set sdc $out/${name}_views.sdc
 set file [open $sdc w]
 puts $file [join $kept "\n"]
 close $file
@@ -48,15 +49,17 @@ if {[info exists ::env(VIEW_SPEF)]} {
 
 # Write the timing model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cls_pipe_$corner -cell_name cls_pipe $out/cls_pipe_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
 
 # Limit the transition at the data inputs
-# The port budgets take a BUFx4_ASAP7_75t_R into 20 fF as every input's driver,
-# whose slower edge is 80, 50 and 35 ps at SS, TT and FF. The model states a
-# little less as each input's max_transition, so that the top's repair sizes
-# its drivers to match. The model's own limit, from the cells inside, is 310 ps.
+# The port budgets take a BUFx4_ASAP7_75t_R as every input's driver, into 20 fF
+# for cls_pipe and 25 fF for cls_pipe_large. Into 20 fF its slower edge is 80,
+# 50 and 35 ps at SS, TT and FF, and into 25 fF a little more. The model states
+# somewhat less as each input's max_transition, so that the top's repair sizes
+# its drivers to match. The model's own limit, from the cells inside, is higher
+# (310 ps in cls_pipe).
 set limit [dict get {slow 65 typical 45 fast 31.5} $corner]
-set file [open $out/cls_pipe_$corner.lib]
+set file [open $out/${name}_$corner.lib]
 set text [read $file]
 close $file
 set lines {}
@@ -78,12 +81,12 @@ foreach line [split $text "\n"] {
   lappend lines $line
 }
 if {$limited < 100} {
-  utl::error FLW 16 "Only $limited inputs of cls_pipe_$corner.lib took the $limit ps transition limit."
+  utl::error FLW 16 "Only $limited inputs of ${name}_$corner.lib took the $limit ps transition limit."
 }
-set file [open $out/cls_pipe_$corner.lib w]
+set file [open $out/${name}_$corner.lib w]
 puts -nonewline $file [join $lines "\n"]
 close $file
-puts "views: wrote $out/cls_pipe_$corner.lib, $limited inputs limited to $limit ps"
+puts "views: wrote $out/${name}_$corner.lib, $limited inputs limited to $limit ps"
 
 if {$corner ne $::env(ABSTRACT_CORNER)} {
   exit 0
@@ -109,7 +112,7 @@ if {![llength $bands]} {
 # Every used layer is shown as blocked over its whole extent. M6 is blocked
 # over the whole outline but for the bands, so the bands are the only M6 that
 # the top finds free.
-set lef $out/cls_pipe.lef
+set lef $out/$name.lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 set file [open $lef.full]
 set text [read $file]

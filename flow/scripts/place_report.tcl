@@ -16,7 +16,7 @@ proc section {report title} {
 # Write the worst paths, with derates and uncertainty as the constraints give them
 puts "place report: timing to $report"
 set file [open $report w]
-puts $file "cls_pipe after placement, slow corner, times in ps and capacitances in fF"
+puts $file "[[ord::get_db_block] getName] after placement, slow corner, times in ps and capacitances in fF"
 close $file
 foreach {title from} [list "worst paths" {} \
                            "worst paths from registers and SRAMs" [list -from [all_registers -clock_pins]] \
