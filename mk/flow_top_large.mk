@@ -60,7 +60,7 @@ TOP_LARGE_STAGES = \
     flow/ermera_cls/floorplan.tcl flow/ermera_cls/pins.tcl flow/ermera_cls/wire_rc.tcl flow/scripts/scan_swap.tcl) \
   2_2_floorplan_macro.odb: \
   2_3_floorplan_tapcell.odb: \
-  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/ermera_cls_large/pdn.tcl \
+  2_4_floorplan_pdn.odb+2_floorplan.odb+2_floorplan.sdc:flow/ermera_cls/pdn.tcl \
   3_1_place_gp_skip_io.odb: \
   3_2_place_iop.odb: \
   3_3_place_gp.odb+$(TOP_LARGE_BUILD)/scan_chains.json:flow/ermera_cls/global_place.tcl,flow/scripts/spare_cells.tcl,flow/scripts/scan_stitch.tcl \

@@ -36,6 +36,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # west edges. Their pitch is out of step with the partitions' own straps, and
 # a strap that ran up to the edge covered M6 signal pins there (23 shorts and
 # 61 spacing faults at the west partitions in the first detailed route).
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cls_pipe \
+set partition [expr {[info exists ::env(PARTITION_CELL)] ? $::env(PARTITION_CELL) : "cls_pipe"}]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
   -halo {1.5 0 1.5 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -4,8 +4,8 @@ LARGE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(abspath $(LARGE_DIR)/../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-# The derivative's top has release 2.0's floorplan, pins, fences, scan and
-# placement. Only the power grid names the partition, so it has its own script.
+# The derivative's top has release 2.0's floorplan, pins, fences, scan,
+# placement and power grid. The power grid takes the partition's name.
 TOP_SCRIPTS = $(PROJECT_ROOT)/flow/ermera_cls
 
 export DESIGN_NAME = ermera_cls_large
@@ -67,7 +67,8 @@ export MACRO_PLACE_HALO = 0 0
 # Power grid
 # The M5 straps' pitch and offset are shared with the pin placer, which keeps
 # the north edge's M5 pins clear of them.
-export PDN_TCL = $(LARGE_DIR)/pdn.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export PARTITION_CELL = cls_pipe_large
 export TOP_M5_STRAP_PITCH = 5.4
 export TOP_M5_STRAP_OFFSET = 4.3
 
