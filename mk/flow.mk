@@ -61,19 +61,26 @@ PIPE_STAGES = \
   3_5_place_dp.odb+3_place.odb+3_place.sdc: \
   $(PIPE_PLACED).def+$(PIPE_PLACED).v:flow/scripts/place_report.tcl
 
+# Run the layout flow to placement and write the placed layout
+# The arguments are the results folder, the stages, the netlist, the
+# constraints, the flow command and the placed layout's path without suffix.
+define place_recipe
+	@$(PYTHON) scripts/stage_stamps.py clean $(1) $(2)
+	@mkdir -p $(1)
+	@cmp -s $(3) $(1)/1_2_yosys.v || cp $(3) $(1)/1_2_yosys.v
+	@cmp -s $(4) $(1)/1_2_yosys.sdc || cp $(4) $(1)/1_2_yosys.sdc
+	@$(5) -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc place; \
+	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(1) $(2); exit $$status
+	@test -f $(6).def || $(5) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(6)
+endef
+
 PIPE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(PIPE_CONFIG)) WORK_HOME=$(PIPE_BUILD) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 place-cls_pipe: synth-cls_pipe
-	@$(PYTHON) scripts/stage_stamps.py clean $(PIPE_RESULTS) $(PIPE_STAGES)
-	@mkdir -p $(PIPE_RESULTS)
-	@cmp -s $(PIPE_NETLIST) $(PIPE_RESULTS)/1_2_yosys.v || cp $(PIPE_NETLIST) $(PIPE_RESULTS)/1_2_yosys.v
-	@cmp -s $(PIPE_SDC) $(PIPE_RESULTS)/1_2_yosys.sdc || cp $(PIPE_SDC) $(PIPE_RESULTS)/1_2_yosys.sdc
-	@$(PIPE_FLOW) -o $(PIPE_RESULTS)/1_2_yosys.v -o $(PIPE_RESULTS)/1_2_yosys.sdc place; \
-	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(PIPE_RESULTS) $(PIPE_STAGES); exit $$status
-	@test -f $(PIPE_PLACED).def || $(PIPE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
-	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(PIPE_PLACED)
+	$(call place_recipe,$(PIPE_RESULTS),$(PIPE_STAGES),$(PIPE_NETLIST),$(PIPE_SDC),$(PIPE_FLOW),$(PIPE_PLACED))
 	@$(PYTHON) scripts/stage_stamps.py mark $(PIPE_RESULTS) $(PIPE_STAGES)
 	@sed -n '/^summary/,$$p' $(PIPE_REPORTS)/3_6_place_timing.rpt
 

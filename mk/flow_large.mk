@@ -64,14 +64,7 @@ LARGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 place-cls_pipe_large: synth-cls_pipe_large
-	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_RESULTS) $(LARGE_STAGES)
-	@mkdir -p $(LARGE_RESULTS)
-	@cmp -s $(LARGE_NETLIST) $(LARGE_RESULTS)/1_2_yosys.v || cp $(LARGE_NETLIST) $(LARGE_RESULTS)/1_2_yosys.v
-	@cmp -s $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc || cp $(LARGE_SDC) $(LARGE_RESULTS)/1_2_yosys.sdc
-	@$(LARGE_FLOW) -o $(LARGE_RESULTS)/1_2_yosys.v -o $(LARGE_RESULTS)/1_2_yosys.sdc place; \
-	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES); exit $$status
-	@test -f $(LARGE_PLACED).def || $(LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
-	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(LARGE_PLACED)
+	$(call place_recipe,$(LARGE_RESULTS),$(LARGE_STAGES),$(LARGE_NETLIST),$(LARGE_SDC),$(LARGE_FLOW),$(LARGE_PLACED))
 	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_STAGES)
 	@$(PYTHON) scripts/cell_count.py $(LARGE_PLACED).def --stage placed
 	@sed -n '/^summary/,$$p' $(LARGE_REPORTS)/3_6_place_timing.rpt

@@ -99,14 +99,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(PIPE_VIEWS)
 
 place-ermera_cls: synth-ermera_cls
-	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_RESULTS) $(TOP_STAGES)
-	@mkdir -p $(TOP_RESULTS)
-	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	@cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc || cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	@$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place; \
-	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_STAGES); exit $$status
-	@test -f $(TOP_PLACED).def || $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
-	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(TOP_PLACED)
+	$(call place_recipe,$(TOP_RESULTS),$(TOP_STAGES),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOW),$(TOP_PLACED))
 	@test -f $(TOP_REPORTS)/3_6_top_timing.rpt || $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/ermera_cls/place_timing.tcl) \
 	  RUN_LOG_NAME_STEM=3_6_top_timing TOP_SDC=$(abspath $(TOP_SDC)) > /dev/null
 	@$(PYTHON) scripts/stage_stamps.py mark $(TOP_RESULTS) $(TOP_STAGES)

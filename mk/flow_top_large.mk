@@ -74,14 +74,7 @@ TOP_LARGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME
   OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(TOP_LARGE_PIPE_VIEWS)
 
 place-ermera_cls_large: synth-ermera_cls_large
-	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_LARGE_RESULTS) $(TOP_LARGE_STAGES)
-	@mkdir -p $(TOP_LARGE_RESULTS)
-	@cmp -s $(TOP_LARGE_NETLIST) $(TOP_LARGE_RESULTS)/1_2_yosys.v || cp $(TOP_LARGE_NETLIST) $(TOP_LARGE_RESULTS)/1_2_yosys.v
-	@cmp -s $(TOP_LARGE_SDC) $(TOP_LARGE_RESULTS)/1_2_yosys.sdc || cp $(TOP_LARGE_SDC) $(TOP_LARGE_RESULTS)/1_2_yosys.sdc
-	@$(TOP_LARGE_FLOW) -o $(TOP_LARGE_RESULTS)/1_2_yosys.v -o $(TOP_LARGE_RESULTS)/1_2_yosys.sdc place; \
-	  status=$$?; $(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_RESULTS) $(TOP_LARGE_STAGES); exit $$status
-	@test -f $(TOP_LARGE_PLACED).def || $(TOP_LARGE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) \
-	  RUN_LOG_NAME_STEM=3_6_report PLACED=$(TOP_LARGE_PLACED)
+	$(call place_recipe,$(TOP_LARGE_RESULTS),$(TOP_LARGE_STAGES),$(TOP_LARGE_NETLIST),$(TOP_LARGE_SDC),$(TOP_LARGE_FLOW),$(TOP_LARGE_PLACED))
 	@test -f $(TOP_LARGE_REPORTS)/3_6_top_timing.rpt || $(TOP_LARGE_FLOW) run \
 	  RUN_SCRIPT=$(abspath flow/ermera_cls/place_timing.tcl) RUN_LOG_NAME_STEM=3_6_top_timing \
 	  TOP_SDC=$(abspath $(TOP_LARGE_SDC)) > /dev/null
