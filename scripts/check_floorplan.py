@@ -381,17 +381,38 @@ def check_layout(design, config, chains_path, lef, check, eco_spares=None):
     report_spares(spares, faults, set(stitched), len(logic), check, taken)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets.")
+def partition_arguments(description):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--def", dest="design", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch step")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--lef", action="append", default=[os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")])
+    return parser
+
+
+def check_utilization(design, sizes, netlist, check):
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in design.macros)
+    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design.cells
+                    if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"]))
+    print(f"  placed utilization {100 * (cell_area + macro_area) / (width * height):.1f}% "
+          f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs)")
+    if netlist:
+        with open(netlist) as handle:
+            masters = re.findall(r"^\s*(\w+)\s+(?:\\\S+|[\w$]+)\s*\(", handle.read(), re.M)
+        first = sum(sizes[m][0] * sizes[m][1] for m in masters if m in sizes)
+        share = 100 * first / (width * height)
+        check(abs(share - 52) <= 1.0, f"synthesized cells and SRAMs fill {share:.1f}% of the die (52% planned)")
+
+
+def main():
+    parser = partition_arguments("Hold a placed partition to its floorplan and scan targets.")
     parser.add_argument("--bands-def", help="placed DEF whose M6 blockages mark the bands, for a routed DEF, "
                         "which carries none")
     parser.add_argument("--eco-spares", help="an ECO's gate list, whose spare column names the spare gates it connected")
-    parser.add_argument("--lef", action="append", default=[os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")])
     args = parser.parse_args()
 
     failures = []
@@ -424,17 +445,7 @@ def main():
     print("outline and utilization")
     check(abs(width / height - 1.5) < 0.01, f"outline {width / height:.3f}:1, 3:2 wide east to west")
     check((width, height) == OUTLINE, f"outline {width:.3f} x {height:.3f} um, {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} as released")
-    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in design.macros)
-    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design.cells
-                    if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"]))
-    print(f"  placed utilization {100 * (cell_area + macro_area) / (width * height):.1f}% "
-          f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs)")
-    if args.netlist:
-        with open(args.netlist) as handle:
-            masters = re.findall(r"^\s*(\w+)\s+(?:\\\S+|[\w$]+)\s*\(", handle.read(), re.M)
-        first = sum(sizes[m][0] * sizes[m][1] for m in masters if m in sizes)
-        share = 100 * first / (width * height)
-        check(abs(share - 52) <= 1.0, f"synthesized cells and SRAMs fill {share:.1f}% of the die (52% planned)")
+    check_utilization(design, sizes, args.netlist, check)
 
     print("macros")
     check(len(design.macros) == 22, f"{len(design.macros)} SRAMs, 22 planned")

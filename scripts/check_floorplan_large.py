@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of the placed cls_pipe_large"""
 
-import argparse
 import json
-import os
 import re
 import sys
 
-from check_floorplan import ROW_LEAST, Design, check_layout, lef_sizes, read_config
+from check_floorplan import ROW_LEAST, Design, check_layout, check_utilization, lef_sizes, partition_arguments, read_config
 
 LEVEL_SRAM = "fakeram_256x128"
 TABLE_SRAM = "fakeram_256x64"
@@ -20,14 +18,7 @@ ORIENT = {"N": "R0", "FN": "MY"}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the placed cls_pipe_large to its floorplan and scan targets.")
-    parser.add_argument("--def", dest="design", required=True, help="placed DEF")
-    parser.add_argument("--config", required=True, help="the layout flow's config.mk")
-    parser.add_argument("--chains", required=True, help="scan chain record of the stitch step")
-    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--lef", action="append", default=[os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")])
-    args = parser.parse_args()
+    args = partition_arguments("Hold the placed cls_pipe_large to its floorplan and scan targets.").parse_args()
 
     failures = []
 
@@ -49,17 +40,7 @@ def main():
     check(abs(width / height - 1.5) < 0.01, f"outline {width / height:.3f}:1, 3:2 wide east to west")
     outline = [float(v) for v in config.get("DIE_AREA", "").split()] or [0, 0, 0, 0]
     check([x0, y0, x1, y1] == outline, f"outline {width:.3f} x {height:.3f} um, DIE_AREA {' '.join(f'{v:g}' for v in outline)}")
-    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in design.macros)
-    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design.cells
-                    if not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"]))
-    print(f"  placed utilization {100 * (cell_area + macro_area) / (width * height):.1f}% "
-          f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs)")
-    if args.netlist:
-        with open(args.netlist) as handle:
-            masters = re.findall(r"^\s*(\w+)\s+(?:\\\S+|[\w$]+)\s*\(", handle.read(), re.M)
-        first = sum(sizes[m][0] * sizes[m][1] for m in masters if m in sizes)
-        share = 100 * first / (width * height)
-        check(abs(share - 52) <= 1.0, f"synthesized cells and SRAMs fill {share:.1f}% of the die (52% planned)")
+    check_utilization(design, sizes, args.netlist, check)
 
     # Level SRAMs in facing pairs, tables facing the strip
     print("macros")
