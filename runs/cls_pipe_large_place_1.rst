@@ -261,3 +261,10 @@ the early run and equivalence.
 Not done here: the clock tree, hold at FF, routing, the shift mode's slack and the sign-off IR
 on extracted wires. The 36 M6 tracks over capacity lie inside the bands, where wires that cross a
 SRAM east to west have no layer, and must be gone after routing.
+
+The derivative's flow was then joined with release 2.0's scripts (floorplan, power grids, global
+placement step, placement report, partition views, placement and equivalence recipes). A build
+of both derivative levels from an empty folder at commit ``e63425c`` gave the same placed DEFs
+(``cls_pipe_large`` ``10428913c8dd``, ``ermera_cls_large`` ``ca6a23428d80``), placed netlists,
+abstract and timing views, and the same summary lines, and release 2.0 rebuilt there with its
+released sha256 at both levels.

@@ -288,3 +288,10 @@ What failed or was not checked
   setup line in ``paths.txt`` shows a capture clock of -25.0 ps), as it did before. The table above
   gives the parts from the report.
 * Global routing of the placement overflows by 8 tracks, 6 on M3 and 2 on M5.
+
+The derivative's flow was then joined with release 2.0's scripts (floorplan, power grids, global
+placement step, placement report, partition views, placement and equivalence recipes). A build
+of both derivative levels from an empty folder at commit ``e63425c`` gave the same placed DEFs
+(``cls_pipe_large`` ``10428913c8dd``, ``ermera_cls_large`` ``ca6a23428d80``), placed netlists,
+abstract and timing views, and the same summary lines, and release 2.0 rebuilt there with its
+released sha256 at both levels.
