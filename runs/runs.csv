@@ -60,3 +60,4 @@ release_4,both,release,16.3,0.0,4.8,n/a,0,2263.4,17535,"Release 2.0 cut from 28a
 release_rebuild_2,both,layout,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Commit cd0334d in a clean clone with an empty HOME: make release-netlists PASS (both netlists equal release 2.0's) and make views-cls_pipe final-ermera_cls in 242 s with release 2.0's DEF, netlist and SPEF sha256 at both levels (9d5178ca1302, 43835ae673d2, a5491d4e583e; 61029252514b, 073de1087ced, 53c4dda87e71). No sign-off ran."
 cls_pipe_large_place_1,cls_pipe_large,placement,43.5,0.0,10.7,36,n/a,1793.5,12151,"Derivative partition at 833.3 ps, SS functional mode, ideal clocks, scan and clock gates in: synthesis 8,751 cells and 1,323.5 um2; outline 298.08 x 198.72 um at 52%; four M6 bands of 16.576 um; M5 straps at 2.7 um; IR 0.261% VDD and 0.257% VSS at 57.8 mW against the 0.5% share; overflow counts global-route tracks (all on M6 in the bands); SLVT 10.2%; equivalence passed; early sign-off PARTIAL with every early check passed. Not routed. Estimates: SRAM model typical only."
 ermera_cls_large_place_1,ermera_cls_large,placement,75.6,0.0,20.7,8,n/a,2122.7,15196,"Derivative top at 833.3 ps with the placed partition's views, SS functional mode, ideal clocks: synthesis 6,613 cells; die 646.596 x 851.040 um, channels 5.184 um; key and result hops to row 3 +115.6 and +127.0 ps, so latency stays 27; SLVT 20.4%; equivalence passed; early sign-off PARTIAL with every early check passed. Not routed. Estimates: SRAM model typical only."
+make_signoff_9,both,sign-off,16.3,0.0,4.8,n/a,0,2263.4,17535,"make signoff from a fresh clone of fa721e2 (release 2.0 from the parameterized RTL) with the locked files beside it and an empty HOME, 78 min: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls and ermera_cls_1g3 with release 2.0's layouts byte for byte and make_signoff_8's figures (60.2, 61.3, 493.5, 503.4 mW); every own check passed, the derivative's bound checks included. Estimates: SRAM model typical only."
