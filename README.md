@@ -28,7 +28,10 @@ check and the power goal met in each, and every own check passed. Release 2.0 is
 byte for byte (`make release-netlists`, in CI), and in a clean checkout of commit `cd0334d` `make`
 rebuilt release 2.0's DEF, netlist and SPEF at both levels with their released sha256 (run
 [release_rebuild_2](runs/release_rebuild_2.rst)), so release 2.0's views, bus plan and integration
-notes stand as released.
+notes stand as released. In a clean checkout of commit `fa721e2`, `make signoff` gave `SIGNOFF
+PASS` again in all four configurations with the same layouts and figures, and every own check
+passed (run [make_signoff_9](runs/make_signoff_9.rst)); at the later commit `e63425c`, which
+joins the derivative's flow scripts with release 2.0's, release 2.0 rebuilt with the same sha256.
 
 **Open:** the derivative (right: its placed partition) is placed, not routed or signed off. Its
 figures come from runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst) (RTL of commit
