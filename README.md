@@ -35,16 +35,17 @@ joins the derivative's flow scripts with release 2.0's, release 2.0 rebuilt with
 
 **Open:** the derivative (right: its placed partition) is placed, not routed or signed off. Its
 figures come from runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst) (RTL of commit
-`cd0334d`) and [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst) (commit `cf09913`),
-and its testbench, mutants and coverage from run [bench_large_1](runs/bench_large_1.rst). Its
+`cd0334d`) and [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst) (commit `cf09913`), both
+repeated at commit `e63425c` with the same placed DEFs, and its testbench, mutants and coverage
+from run [bench_large_1](runs/bench_large_1.rst). Its
 clock trees, routing, GDS and whole sign-off runs come next. Release 2.0 misses no target of the
 specification and no check of the project. Four rows stand in [tb/pending](tb/pending): a mutant
 that only the partition's port check sees, SRAM clock gates held open that only the gate check
 sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, and the
-derivative's surviving mutants, which no port shows within the specification. Paths through the SRAMs, power and IR
-rest on the SRAM's typical-only view, so they are estimates, and that view charges a disabled
-clock edge as much as an enabled one, so a compiled SRAM would show a smaller saving (see Known
-weaknesses).
+derivative's surviving mutants, which no port shows within the specification. Paths through the
+SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates, and that view
+charges a disabled clock edge as much as an enabled one, so a compiled SRAM would show a smaller
+saving (see Known weaknesses).
 
 ## Large-table derivative
 
