@@ -148,3 +148,115 @@ paths-cls_pipe_large: place-cls_pipe_large
 	  PIPE_SDC=$(abspath $(LARGE_SDC)) > /dev/null || (tail -20 $(LARGE_LOGS)/3_8_paths.log; exit 1)
 	@grep '^paths:' $(LARGE_LOGS)/3_8_paths.log
 	@$(PYTHON) scripts/path_split.py $(addprefix --report ,$(LARGE_PATH_REPORTS)) --out $(LARGE_BUILD)/paths.txt
+
+# Clock tree, routing and the supply ECO
+# These stages read their own settings, which add the fast corner to the
+# placement's, so the placed database and its stamps stay as they are.
+LARGE_ROUTE_CONFIG = flow/cls_pipe_large/route.mk
+LARGE_ROUTE_STAGES = \
+  4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(LARGE_RESULTS)/3_place.odb $(LARGE_RESULTS)/3_place.sdc $(LARGE_CONFIG) \
+    $(LARGE_ROUTE_CONFIG) $(LARGE_SDC) flow/cls_pipe/cts_pre.tcl flow/cls_pipe/pins.tcl flow/cls_pipe/cts_post.tcl \
+    flow/scripts/port_clocks.tcl) \
+  5_1_grt.odb+5_1_grt.sdc:flow/cls_pipe/global_route.tcl \
+  5_2_route.odb: \
+  5_3_fillcell.odb: \
+  5_route.odb+5_route.sdc:flow/cls_pipe/eco_power.tcl,flow/cls_pipe/eco_vias.tcl
+LARGE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(LARGE_ROUTE_CONFIG)) WORK_HOME=$(LARGE_BUILD) NUM_CORES=$(LARGE_ROUTE_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
+LARGE_ROUTE_THREADS ?= 8
+LARGE_MARK_ROUTE = $(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_ROUTE_STAGES)
+
+.PHONY: cts-cls_pipe_large grt-cls_pipe_large route-cls_pipe_large final-cls_pipe_large views-cls_pipe_large \
+  signoff-cls_pipe_large image-routed-cls_pipe_large image-clock-cls_pipe_large
+
+cts-cls_pipe_large: place-cls_pipe_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_RESULTS) $(LARGE_ROUTE_STAGES)
+	@test -f $(LARGE_RESULTS)/4_cts.odb || $(LARGE_ROUTE_FLOW) do-4_1_cts do-4_cts
+	@$(LARGE_MARK_ROUTE)
+	@grep -h '^cts: [0-9]\|^port clocks:' $(LARGE_LOGS)/4_1_cts.log
+
+grt-cls_pipe_large: cts-cls_pipe_large
+	@test -f $(LARGE_RESULTS)/5_1_grt.odb || $(LARGE_ROUTE_FLOW) do-5_1_grt
+	@$(LARGE_MARK_ROUTE)
+	@grep -h 'GRT-9010\|GRT-9011\|^M6 ' $(LARGE_LOGS)/5_1_grt.log | tail -3
+
+route-cls_pipe_large: grt-cls_pipe_large
+	@test -f $(LARGE_RESULTS)/5_2_route.odb || $(LARGE_ROUTE_FLOW) do-5_2_route
+	@$(LARGE_MARK_ROUTE)
+	@test -f $(LARGE_RESULTS)/5_3_fillcell.odb || $(LARGE_ROUTE_FLOW) do-5_3_fillcell
+	@$(LARGE_MARK_ROUTE)
+	@test -f $(LARGE_RESULTS)/5_route.odb || { $(LARGE_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe/eco_power.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco > /dev/null && $(LARGE_ROUTE_FLOW) do-5_route.sdc; }
+	@grep -h '^eco: [0-9]' $(LARGE_LOGS)/5_4_eco.log
+	@$(LARGE_MARK_ROUTE)
+
+# Final database, DEF, netlist, parasitics and GDS
+LARGE_FINAL = $(LARGE_BUILD)/final
+LARGE_FINAL_STAGES = \
+  6_1_fill.odb+6_1_fill.sdc+6_final.sdc:$(call commas,$(LARGE_RESULTS)/5_route.odb $(LARGE_RESULTS)/5_route.sdc) \
+  6_final.odb+6_final.def+6_final.v+6_final.spef: \
+  6_final.gds: \
+  $(LARGE_FINAL).def+$(LARGE_FINAL).gds+$(LARGE_FINAL).v+$(LARGE_FINAL).spef:scripts/gds_pins.py,scripts/check_bands.py
+LARGE_MARK_FINAL = $(PYTHON) scripts/stage_stamps.py mark $(LARGE_RESULTS) $(LARGE_FINAL_STAGES)
+
+final-cls_pipe_large: route-cls_pipe_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_RESULTS) $(LARGE_FINAL_STAGES)
+	@test -f $(LARGE_RESULTS)/6_1_fill.odb || $(LARGE_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	@$(LARGE_MARK_FINAL)
+	@test -f $(LARGE_RESULTS)/6_final.odb || $(LARGE_ROUTE_FLOW) do-6_report
+	@$(LARGE_MARK_FINAL)
+	@test -f $(LARGE_RESULTS)/6_final.gds || $(LARGE_ROUTE_FLOW) do-gds
+	@$(LARGE_MARK_FINAL)
+	@test -f $(LARGE_FINAL).def || ( \
+	  $(PYTHON) scripts/check_bands.py --def $(LARGE_RESULTS)/6_final.def --bands $(LARGE_PLACED).def && \
+	  $(PYTHON) scripts/gds_pins.py $(LARGE_RESULTS)/6_final.gds $(LARGE_FINAL).gds && \
+	  cp $(LARGE_RESULTS)/6_final.v $(LARGE_FINAL).v && cp $(LARGE_RESULTS)/6_final.spef $(LARGE_FINAL).spef && \
+	  cp $(LARGE_RESULTS)/6_final.def $(LARGE_FINAL).def )
+	@$(LARGE_MARK_FINAL)
+
+# Views of the routed partition for the top
+# Each corner's timing view is written in a session with only that corner
+# loaded, from the routed parasitics. The slow session also writes the abstract.
+LARGE_FINAL_VIEWS = $(LARGE_BUILD)/final
+LARGE_FINAL_VIEW_STAGE = cls_pipe_large.lef+cls_pipe_large_slow.lib+cls_pipe_large_fast.lib+cls_pipe_large_typical.lib+cls_pipe_large.gds+cls_pipe_large.v+cls_pipe_large.spef:$(call commas,\
+  $(LARGE_RESULTS)/6_final.odb $(LARGE_FINAL).gds $(LARGE_FINAL).spef $(LARGE_SDC) flow/ermera_cls/partition_views.tcl flow/cls_pipe/wire_rc.tcl)
+
+LARGE_FINAL_VIEW = test -f $(LARGE_FINAL_VIEWS)/cls_pipe_large_$(1).lib || { \
+  VIEWS_DIR=$(LARGE_FINAL_VIEWS) VIEW_CORNER=$(1) ABSTRACT_CORNER=slow VIEW_DB=$(LARGE_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(LARGE_FINAL).spef VIEW_SDC=$(abspath $(LARGE_SDC)) VIEW_RC=$(abspath flow/cls_pipe/wire_rc.tcl) \
+  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(PIPE_FINAL_LIBS_$(1)) $(LARGE_MACRO_LIBS)" \
+  $(OPENROAD_EXE) -exit -threads $(LARGE_THREADS) flow/ermera_cls/partition_views.tcl \
+    > $(LARGE_FINAL_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(LARGE_FINAL_VIEWS)/views_$(1).log; exit 1; }; \
+  grep '^views:' $(LARGE_FINAL_VIEWS)/views_$(1).log; \
+  grep -q 'timing *()' $(LARGE_FINAL_VIEWS)/cls_pipe_large_$(1).lib || { \
+    echo "views: FAIL, cls_pipe_large_$(1).lib has no timing arcs"; rm $(LARGE_FINAL_VIEWS)/cls_pipe_large_$(1).lib; exit 1; }; }
+
+views-cls_pipe_large: final-cls_pipe_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(LARGE_FINAL_VIEWS) '$(LARGE_FINAL_VIEW_STAGE)'
+	@mkdir -p $(LARGE_FINAL_VIEWS)
+	@$(call LARGE_FINAL_VIEW,slow)
+	@$(call LARGE_FINAL_VIEW,fast)
+	@$(call LARGE_FINAL_VIEW,typical)
+	@cp $(LARGE_FINAL).gds $(LARGE_FINAL_VIEWS)/cls_pipe_large.gds
+	@cp $(LARGE_FINAL).v $(LARGE_FINAL_VIEWS)/cls_pipe_large.v
+	@cp $(LARGE_FINAL).spef $(LARGE_FINAL_VIEWS)/cls_pipe_large.spef
+	@$(PYTHON) scripts/stage_stamps.py mark $(LARGE_FINAL_VIEWS) '$(LARGE_FINAL_VIEW_STAGE)'
+
+# Sign-off of the routed partition
+signoff-cls_pipe_large: final-cls_pipe_large
+	signoff run signoff/cls_pipe_large.toml -j $(LARGE_ROUTE_THREADS) -D build_dir=$(BUILD) \
+	  --out $(BUILD)/signoff_cls_pipe_large $(SIGNOFF_FLAGS)
+
+# Pictures of the routed partition and of its clock nets
+image-routed-cls_pipe_large: final-cls_pipe_large
+	@QT_QPA_PLATFORM=offscreen PLACED=$(LARGE_FINAL) IMAGE_PIXELS=440 IMAGE_MACRO_LEFS="$(LARGE_MACRO_LEFS)" \
+	  IMAGE=$(abspath doc/images/cls_pipe_large_routed.png) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit \
+	  flow/scripts/layout_image.tcl > $(LARGE_BUILD)/image_routed.log 2>&1 || (tail -20 $(LARGE_BUILD)/image_routed.log; exit 1)
+	@grep '^image:' $(LARGE_BUILD)/image_routed.log
+
+image-clock-cls_pipe_large: final-cls_pipe_large
+	@QT_QPA_PLATFORM=offscreen PLACED=$(LARGE_FINAL) IMAGE_PIXELS=440 IMAGE_CLOCK_ONLY=1 IMAGE_MACRO_LEFS="$(LARGE_MACRO_LEFS)" \
+	  IMAGE=$(abspath doc/images/cls_pipe_large_clock.png) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit \
+	  flow/scripts/layout_image.tcl > $(LARGE_BUILD)/image_clock.log 2>&1 || (tail -20 $(LARGE_BUILD)/image_clock.log; exit 1)
+	@grep '^image:' $(LARGE_BUILD)/image_clock.log

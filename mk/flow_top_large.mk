@@ -16,10 +16,14 @@ TOP_LARGE_DEFINES = CLS_LEVEL_SRAM=$(shell $(PYTHON) scripts/design_field.py $(T
 TOP_LARGE_IMAGE = doc/images/ermera_cls_large_placed.png
 
 # Partition views in use
-# The views of the placed partition come from its own flow. A views folder
+# The top takes the routed partition's views once they exist, and else those
+# of its latest placement, as in CI, which routes no partition. A views folder
 # given on make's command line is taken as it stands.
-TOP_LARGE_PIPE_VIEWS ?= $(abspath $(BUILD))/cls_pipe_large/views
-TOP_LARGE_PIPE_VIEW_TARGET = $(if $(filter command line,$(origin TOP_LARGE_PIPE_VIEWS)),,abstract-cls_pipe_large)
+LARGE_ROUTED_VIEW_FILES = $(addprefix $(LARGE_FINAL_VIEWS)/,cls_pipe_large.lef cls_pipe_large_slow.lib \
+  cls_pipe_large_fast.lib cls_pipe_large.gds)
+LARGE_ROUTED = $(if $(filter $(words $(LARGE_ROUTED_VIEW_FILES)),$(words $(wildcard $(LARGE_ROUTED_VIEW_FILES)))),yes)
+TOP_LARGE_PIPE_VIEWS ?= $(if $(LARGE_ROUTED),$(LARGE_FINAL_VIEWS),$(abspath $(BUILD))/cls_pipe_large/views)
+TOP_LARGE_PIPE_VIEW_TARGET = $(if $(filter command line,$(origin TOP_LARGE_PIPE_VIEWS))$(LARGE_ROUTED),,abstract-cls_pipe_large)
 TOP_LARGE_PIPE_LEF = $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large.lef
 TOP_LARGE_PIPE_SLOW = $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large_slow.lib
 
@@ -127,3 +131,91 @@ paths-ermera_cls_large: place-ermera_cls_large
 	  TOP_SDC=$(abspath $(TOP_LARGE_SDC)) > /dev/null || (tail -20 $(TOP_LARGE_LOGS)/3_8_paths.log; exit 1)
 	@cat $(TOP_LARGE_REPORTS)/3_6_hops.rpt
 	@$(PYTHON) scripts/path_split.py $(addprefix --report ,$(TOP_LARGE_PATH_REPORTS)) --out $(TOP_LARGE_BUILD)/paths.txt
+
+# Clock tree and routing
+# These stages read their own settings, which add the fast corner to the
+# placement's, so the placed database and its stamps stay as they are. They
+# need the routed partition's views.
+TOP_LARGE_ROUTE_CONFIG = flow/ermera_cls_large/route.mk
+
+# Partition insertion
+# The balance takes the mean clock arrival at the partition's port registers,
+# in ps behind its clk pin, from the last report of the partition's own clock
+# stage at each corner.
+LARGE_CTS_LOG = $(LARGE_LOGS)/4_1_cts.log
+large_port_clock = $(shell sed -n 's/^port clocks: $(1) .* mean \([0-9.]*\),.*/\1/p' $(LARGE_CTS_LOG) 2>/dev/null | tail -1)
+TOP_LARGE_ROUTE_STAGES = \
+  4_1_cts.odb+4_cts.odb+4_cts.sdc:$(call commas,$(TOP_LARGE_RESULTS)/3_place.odb $(TOP_LARGE_RESULTS)/3_place.sdc \
+    $(TOP_LARGE_CONFIG) $(TOP_LARGE_ROUTE_CONFIG) $(TOP_LARGE_SDC) $(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large_fast.lib \
+    flow/ermera_cls/cts_pre.tcl flow/ermera_cls/cts_post.tcl flow/ermera_cls/clock_trunk.tcl \
+    flow/ermera_cls/clock_balance.tcl flow/ermera_cls/clock_report.tcl $(TRUNK_LAYER_HOOK) \
+    flow/scripts/port_clocks.tcl $(LARGE_CTS_LOG)) \
+  5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
+  5_2_route.odb: \
+  5_3_fillcell.odb: \
+  5_route.odb+5_route.sdc:flow/ermera_cls/eco_timing.tcl
+TOP_LARGE_ROUTE_THREADS ?= 8
+TOP_LARGE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_LARGE_ROUTE_CONFIG)) WORK_HOME=$(TOP_LARGE_BUILD) NUM_CORES=$(TOP_LARGE_ROUTE_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) PIPE_VIEWS=$(TOP_LARGE_PIPE_VIEWS) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)' \
+  PIPE_PORT_CLOCK_slow=$(call large_port_clock,slow) PIPE_PORT_CLOCK_fast=$(call large_port_clock,fast)
+TOP_LARGE_MARK_ROUTE = $(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_RESULTS) $(TOP_LARGE_ROUTE_STAGES)
+
+.PHONY: cts-ermera_cls_large grt-ermera_cls_large route-ermera_cls_large final-ermera_cls_large \
+  image-routed-ermera_cls_large signoff-ermera_cls_large
+
+cts-ermera_cls_large: place-ermera_cls_large
+	@test -n "$(LARGE_ROUTED)" || (echo "route: ermera_cls_large needs the routed partition's views (make views-cls_pipe_large)"; exit 1)
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_LARGE_RESULTS) $(TOP_LARGE_ROUTE_STAGES)
+	@test -f $(TOP_LARGE_RESULTS)/4_cts.odb || $(TOP_LARGE_ROUTE_FLOW) do-4_1_cts do-4_cts
+	@$(TOP_LARGE_MARK_ROUTE)
+	@grep -h '^balance:\|^clock trunk:\|^clock rows:' $(TOP_LARGE_LOGS)/4_1_cts.log
+
+grt-ermera_cls_large: cts-ermera_cls_large
+	@test -f $(TOP_LARGE_RESULTS)/5_1_grt.odb || $(TOP_LARGE_ROUTE_FLOW) do-5_1_grt
+	@$(TOP_LARGE_MARK_ROUTE)
+	@grep -h 'GRT-9010\|GRT-9011' $(TOP_LARGE_LOGS)/5_1_grt.log | tail -2
+
+route-ermera_cls_large: grt-ermera_cls_large
+	@test -f $(TOP_LARGE_RESULTS)/5_2_route.odb || $(TOP_LARGE_ROUTE_FLOW) do-5_2_route
+	@$(TOP_LARGE_MARK_ROUTE)
+	@test -f $(TOP_LARGE_RESULTS)/5_3_fillcell.odb || $(TOP_LARGE_ROUTE_FLOW) do-5_3_fillcell
+	@$(TOP_LARGE_MARK_ROUTE)
+	@test -f $(TOP_LARGE_RESULTS)/5_route.odb || { $(TOP_LARGE_ROUTE_FLOW) run \
+	  RUN_SCRIPT=$(abspath flow/ermera_cls/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
+	  $(TOP_LARGE_ROUTE_FLOW) do-5_route.sdc; }
+	@grep -h '^eco: ' $(TOP_LARGE_LOGS)/5_4_eco.log
+	@$(TOP_LARGE_MARK_ROUTE)
+
+# Final database, DEF, netlist, parasitics and GDS
+TOP_LARGE_FINAL = $(TOP_LARGE_BUILD)/final
+TOP_LARGE_FINAL_STAGES = \
+  6_1_fill.odb+6_1_fill.sdc+6_final.sdc:$(call commas,$(TOP_LARGE_RESULTS)/5_route.odb $(TOP_LARGE_RESULTS)/5_route.sdc) \
+  6_final.odb+6_final.def+6_final.v+6_final.spef: \
+  6_final.gds:$(TOP_LARGE_PIPE_VIEWS)/cls_pipe_large.gds
+TOP_LARGE_MARK_FINAL = $(PYTHON) scripts/stage_stamps.py mark $(TOP_LARGE_RESULTS) $(TOP_LARGE_FINAL_STAGES)
+
+final-ermera_cls_large: route-ermera_cls_large
+	@$(PYTHON) scripts/stage_stamps.py clean $(TOP_LARGE_RESULTS) $(TOP_LARGE_FINAL_STAGES)
+	@test -f $(TOP_LARGE_RESULTS)/6_1_fill.odb || $(TOP_LARGE_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	@$(TOP_LARGE_MARK_FINAL)
+	@test -f $(TOP_LARGE_RESULTS)/6_final.odb || $(TOP_LARGE_ROUTE_FLOW) do-6_report
+	@$(TOP_LARGE_MARK_FINAL)
+	@test -f $(TOP_LARGE_RESULTS)/6_final.gds || $(TOP_LARGE_ROUTE_FLOW) do-gds
+	@$(TOP_LARGE_MARK_FINAL)
+	@for kind in def gds v spef; do cp $(TOP_LARGE_RESULTS)/6_final.$$kind $(TOP_LARGE_FINAL).$$kind; done
+	@$(PYTHON) scripts/check_bands.py --def $(TOP_LARGE_FINAL).def --bands $(TOP_LARGE_PLACED).def | grep -v ' band [0-9]'
+	@echo "final: ermera_cls_large written to $(TOP_LARGE_FINAL).def and $(TOP_LARGE_FINAL).gds"
+
+# Sign-off of the routed top
+# The levels check reads the partition's own sign-off report.
+signoff-ermera_cls_large:
+	signoff run signoff/ermera_cls_large.toml -j 12 -D build_dir=$(BUILD) --out $(BUILD)/signoff_ermera_cls_large $(SIGNOFF_FLAGS)
+
+# Picture of the routed top
+image-routed-ermera_cls_large: final-ermera_cls_large
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen ROUTED=$(TOP_LARGE_FINAL) IMAGE=$(abspath doc/images/ermera_cls_large_routed.png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PIPE_LEF=$(TOP_LARGE_PIPE_LEF) openroad -gui -exit flow/ermera_cls/image_routed.tcl \
+	  > $(TOP_LARGE_BUILD)/image_routed.log 2>&1 || (tail -20 $(TOP_LARGE_BUILD)/image_routed.log; exit 1)
+	@grep '^image:' $(TOP_LARGE_BUILD)/image_routed.log

@@ -3,9 +3,10 @@
 # Take the SRAMs' clock gates off the clock net. The tree builder would give
 # them a tree of their own, clocked well before the registers, so they are hung
 # on the register tree once it is built.
+set srams [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) : "fakeram_256x64"}]
 set ::cls_pipe_sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] ni $srams} {
     continue
   }
   set gate NULL

@@ -101,14 +101,15 @@ if {![llength $gates]} {
 # partition's tree at SS, so the two must agree that closely there. At FF the
 # latest register is another.
 proc view_insertion {corner} {
+  set partition [expr {[info exists ::env(PARTITION_CELL)] ? $::env(PARTITION_CELL) : "cls_pipe"}]
   set found ""
   foreach path $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *cls_pipe_$corner.lib $path]} {
+    if {[string match */${partition}_$corner.lib $path]} {
       set found $path
     }
   }
   if {$found eq ""} {
-    utl::error FLW 63 "No cls_pipe view of the $corner corner among the libraries."
+    utl::error FLW 63 "No $partition view of the $corner corner among the libraries."
   }
   set file [open $found]
   set text [read $file]
