@@ -97,9 +97,10 @@ if {![llength $gates]} {
 # The balance takes the mean insertion at the partition's port registers,
 # measured on its own routed tree (PIPE_PORT_CLOCK_slow and _fast). The view's
 # max_clock_tree_path is its latest register, looked up at the slew that the
-# clk pin sees. The port registers stand within 30 ps of the end of the
-# partition's tree at SS, so the two must agree that closely there. At FF the
-# latest register is another.
+# clk pin sees. The port registers stand within 30 ps of the end of
+# cls_pipe's tree at SS, so the two must agree that closely there, or within
+# PIPE_VIEW_INSERTION_SPREAD ps where a partition's settings give it. At FF
+# the latest register is another.
 proc view_insertion {corner} {
   set partition [expr {[info exists ::env(PARTITION_CELL)] ? $::env(PARTITION_CELL) : "cls_pipe"}]
   set found ""
@@ -258,6 +259,7 @@ set ::offsets [dict create]
 dict for {branch pins} $probes {
   dict set ::offsets $branch [dict create]
 }
+set spread [expr {[info exists ::env(PIPE_VIEW_INSERTION_SPREAD)] ? $::env(PIPE_VIEW_INSERTION_SPREAD) : 30}]
 foreach corner {slow fast} {
   if {![info exists ::env(PIPE_PORT_CLOCK_$corner)] || ![string is double -strict $::env(PIPE_PORT_CLOCK_$corner)]} {
     utl::error FLW 67 "No insertion of the partition's port registers at $corner (PIPE_PORT_CLOCK_$corner)."
@@ -268,7 +270,7 @@ foreach corner {slow fast} {
     $corner $::pipe_insertion($corner) $view]
   if {$view == 0} {
     puts "balance: $corner the partition's view has no clock tree, as a placed partition's"
-  } elseif {$corner eq "slow" && ($view < $::pipe_insertion($corner) - 5 || $view > $::pipe_insertion($corner) + 30)} {
+  } elseif {$corner eq "slow" && ($view < $::pipe_insertion($corner) - 5 || $view > $::pipe_insertion($corner) + $spread)} {
     utl::error FLW 66 "The partition's view gives [format %.1f $view] ps of insertion at SS, not about $::pipe_insertion($corner) ps."
   }
   dict for {branch offset} [branch_offsets $probes $corner $::pipe_insertion($corner)] {

@@ -35,5 +35,10 @@ export SKIP_REPORT_METRICS = 1
 export PIPE_PORT_CLOCK_slow
 export PIPE_PORT_CLOCK_fast
 
+# The partition's latest register is clocked 48 ps after its port registers'
+# mean at SS (276.1 against 227.7 ps in its clock stage's report), so its
+# view's insertion may read up to 50 ps above that mean, against 30 in cls_pipe.
+export PIPE_VIEW_INSERTION_SPREAD = 50
+
 # GDS
 export ADDITIONAL_GDS = $(PIPE_VIEWS)/cls_pipe_large.gds
