@@ -89,9 +89,25 @@ def add_extra_stage(path, instance):
     say(f"extra register stage on the {count} result pins of instance {instance}, a bad input on purpose")
 
 
-def write_list(path, files):
+def write_list(path, files, defines=()):
     with open(path, "w") as handle:
-        handle.write("".join(os.path.abspath(name) + "\n" for name in files))
+        handle.write("".join(defines) + "".join(os.path.abspath(name) + "\n" for name in files))
+
+
+def bound_monitor(bench_top, out):
+    """The latency monitor, bound into the design file's testbench"""
+    with open(MONITOR) as handle:
+        text = handle.read()
+    binds = re.findall(r"^bind (\w+) ", text, re.M)
+    if len(binds) != 1:
+        fail(f"{MONITOR} holds {len(binds)} bind statements, not one")
+    if binds[0] == bench_top:
+        return MONITOR
+    path = os.path.join(out, "latency_monitor.sv")
+    with open(path, "w") as handle:
+        handle.write(re.sub(r"^bind \w+ ", f"bind {bench_top} ", text, flags=re.M))
+    say(f"latency monitor bound into {bench_top}, in {path}")
+    return path
 
 
 def select_runs(design, tests):
@@ -192,7 +208,7 @@ def span(entry):
     return str(lowest) if lowest == highest else f"{lowest} to {highest}"
 
 
-def judge_level(level, combined, bound):
+def judge_level(level, combined, bound, expect=None):
     faults = []
     if len(combined) != INSTANCES:
         return [f"{level}: only {len(combined)} of {INSTANCES} instances measured"]
@@ -205,6 +221,8 @@ def judge_level(level, combined, bound):
         faults.append(f"{level}: the instances differ, latencies {sorted(values)}")
     if max(values) > bound:
         faults.append(f"{level}: latency {max(values)} is over the bound of {bound} cycles")
+    if expect is not None and values != {expect}:
+        faults.append(f"{level}: latencies {sorted(values)}, where every instance must have {expect}")
     return faults
 
 
@@ -213,6 +231,7 @@ def main():
                                      "simulation of both levels' netlists.")
     parser.add_argument("--top-netlist", required=True, help="netlist of the top")
     parser.add_argument("--pipe-netlist", required=True, help="netlist of the partition")
+    parser.add_argument("--partition", default="cls_pipe", help="module of the partition")
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list and then the plusargs, run in the run folder")
@@ -221,6 +240,9 @@ def main():
     parser.add_argument("--bound", type=int, default=30, help="highest latency allowed, in cycles")
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for one run")
     parser.add_argument("--extra-stage", type=int, help="register this instance's result once more")
+    parser.add_argument("--model", action="append", help="simulation model of a macro or a cell, "
+                        f"in place of {', '.join(MODELS)}")
+    parser.add_argument("--expect", type=int, help="latency that every instance must have, in cycles")
     parser.add_argument("--out", required=True, help="build folder")
     args = parser.parse_args()
 
@@ -242,10 +264,13 @@ def main():
     out = os.path.abspath(args.out)
     netlists = os.path.join(out, "snapshot")
     os.makedirs(netlists, exist_ok=True)
-    top_copy = os.path.join(netlists, "ermera_cls.v")
-    pipe_copy = os.path.join(netlists, "cls_pipe.v")
+    top_copy = os.path.join(netlists, f"{design['top']}.v")
+    pipe_copy = os.path.join(netlists, f"{args.partition}.v")
     snapshot(args.top_netlist, top_copy)
     snapshot(args.pipe_netlist, pipe_copy)
+    with open(pipe_copy) as handle:
+        if not re.search(rf"^module {args.partition}\b", handle.read(), re.M):
+            fail(f"{args.pipe_netlist} has no module {args.partition}")
     if args.extra_stage is not None:
         add_extra_stage(top_copy, args.extra_stage)
 
@@ -257,10 +282,15 @@ def main():
             handle.write(f"module {master};\nendmodule\n")
 
     # List the sources of each level
-    bench_files = bench["files"] + [MONITOR]
-    write_list(os.path.join(out, "rtl.f"), design["files"] + MODELS + bench_files)
+    models = args.model or MODELS
+    for name in models:
+        if not os.path.isfile(name):
+            fail(f"missing model {name}")
+    defines = [f"+define+{name}={value}\n" for name, value in design.get("defines", {}).items()]
+    bench_files = bench["files"] + [bound_monitor(bench["top"], out)]
+    write_list(os.path.join(out, "rtl.f"), design["files"] + models + bench_files, defines)
     write_list(os.path.join(out, "netlist.f"),
-               [args.cells] + MODELS + [physical, pipe_copy, top_copy] + bench_files)
+               [args.cells] + models + [physical, pipe_copy, top_copy] + bench_files, defines)
     levels = ["rtl", "netlist"]
 
     # Run every selected test on each level
@@ -283,7 +313,7 @@ def main():
             timings.append((label, seconds, "FAIL" if run_faults else "PASS"))
             say(f"{label}: {'FAIL' if run_faults else 'PASS'} in {seconds:.1f} s ({folder}/run.log)")
         combined[level] = combine(figures)
-        faults += judge_level(level, combined[level], args.bound)
+        faults += judge_level(level, combined[level], args.bound, args.expect)
 
     # Compare every instance with its RTL latency
     for instance in range(INSTANCES):

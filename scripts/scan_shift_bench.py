@@ -178,6 +178,7 @@ def main():
     parser.add_argument("--chains-per-partition", type=int, default=8)
     parser.add_argument("--extra-cycles", type=int, default=100, help="cycles shifted past the longest chain")
     parser.add_argument("--period-ns", type=float, default=10.0)
+    parser.add_argument("--max-length", type=int, help="longest chain allowed, in flip-flops")
     parser.add_argument("--out", required=True, help="folder for the bench")
     args = parser.parse_args()
 
@@ -200,6 +201,15 @@ def main():
     missing = [index for index in range(scan_width) if index not in chains]
     if missing:
         fail(f"chains {missing} are not recorded")
+
+    # Hold every chain to the balance limit
+    if args.max_length is not None:
+        lengths = [chains[index][0] for index in range(scan_width)]
+        over = [index for index in range(scan_width) if chains[index][0] > args.max_length]
+        print(f"scan shift bench: {args.top}, chain lengths {min(lengths)} to {max(lengths)}, "
+              f"at most {args.max_length} allowed")
+        if over:
+            fail(f"chains {over} are longer than {args.max_length} flip-flops")
 
     # Give the physical-only cells empty models
     masters = set().union(*(read_masters(path) for path in args.netlist))
