@@ -326,9 +326,10 @@ def read_verilog(path):
 # Connectivity
 
 class Design:
-    def __init__(self, layout, masters):
+    def __init__(self, layout, masters, control_fanout=CONTROL_FANOUT):
         self.layout = layout
         self.masters = masters
+        self.control_fanout = control_fanout
         self.components = layout["components"]
         self.nets = layout["nets"]
         self.dbu = layout["dbu"]
@@ -435,7 +436,7 @@ class Design:
         count = 0
         seen = set()
         stack = [self.net_of(register, pin) for pin in self.outputs(register)]
-        while stack and count <= CONTROL_FANOUT:
+        while stack and count <= self.control_fanout:
             net = stack.pop()
             if net in seen:
                 continue
@@ -452,7 +453,7 @@ class Design:
         return count
 
     def is_control(self, end):
-        return end[0] == "register" and self.fanout(end[1]) > CONTROL_FANOUT
+        return end[0] == "register" and self.fanout(end[1]) > self.control_fanout
 
     def cone_up(self, net):
         """The gates and nets between a net and the registers or ports that drive it.
@@ -1123,6 +1124,8 @@ def main():
     parser.add_argument("--partition", default="cls_pipe", help="module of the partition")
     parser.add_argument("--title", default="Ermera-CLS bus plan", help="title of the document")
     parser.add_argument("--target", default="bus-plan", help="make target named in the document")
+    parser.add_argument("--control-fanout", type=int, default=CONTROL_FANOUT,
+                        help="registers reached above which a register is taken as control, such as the reset")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="standard cell LEF files")
     parser.add_argument("--build", required=True, help="build folder named in the document")
     parser.add_argument("--run", required=True, help="run named in the document")
@@ -1148,7 +1151,7 @@ def main():
         log(f"reading {args.netlist}")
         instances, assigns = read_verilog(args.netlist)
 
-        design = Design(layout, masters)
+        design = Design(layout, masters, args.control_fanout)
         total = sum(sum(net["lengths"].values()) for net in layout["nets"].values()) / layout["dbu"]
         log(f"{len(layout['nets'])} nets with {total:.3f} um of routed wire")
         plan = floorplan(design, args.partition)
