@@ -74,7 +74,8 @@ def describe_inputs(args):
     settings = {"libs_slow": args.libs_slow.split(), "libs_fast": args.libs_fast.split(),
                 "sdc": {mode: digest(getattr(args, f"sdc_{mode}")) for mode in MODES},
                 "scripts": {name: digest(name) for name in SCRIPTS}, "threads": args.threads,
-                "grade": args.grade, "design": args.design, "period_ps": design_period(args.design)}
+                "grade": args.grade, "design": args.design, "period_ps": design_period(args.design),
+                "top": args.top, "partition": args.partition, "srams": args.srams.split()}
     return found, settings
 
 
@@ -134,7 +135,8 @@ def run_sessions(args):
             shutil.rmtree(folder, ignore_errors=True)
             os.makedirs(folder)
             environment = dict(os.environ, CLS_GRADE=args.grade, FLAT_MODE=mode, FLAT_CORNER=corner,
-                               FLAT_OUT=folder, FLAT_LIBS=" ".join(libraries[corner]),
+                               FLAT_OUT=folder, FLAT_LIBS=" ".join(libraries[corner]), FLAT_TOP=args.top,
+                               FLAT_PARTITION=args.partition, FLAT_SRAMS=args.srams,
                                FLAT_SDC=os.path.abspath(getattr(args, f"sdc_{mode}")),
                                FLAT_TOP_NETLIST=copies["top_netlist"], FLAT_TOP_SPEF=copies["top_spef"],
                                FLAT_PIPE_NETLIST=copies["pipe_netlist"], FLAT_PIPE_SPEF=copies["pipe_spef"])
@@ -314,7 +316,7 @@ def summarize(args):
                               + " ".join(results["unconstrained"][1:]))
 
     # Write the summary table
-    lines = [f"Flat timing of ermera_cls with eight copies of cls_pipe at speed grade {grade}, functional clock "
+    lines = [f"Flat timing of {args.top} with eight copies of {args.partition} at speed grade {grade}, functional clock "
              f"{wanted_period:.1f} ps (scripts/flat_timing.py)", ""]
     for name in INPUTS:
         entry = inputs[name]
@@ -387,6 +389,9 @@ def main():
     parser.add_argument("--libs-fast", default="")
     parser.add_argument("--sdc-func", default="constraints/ermera_cls_func.sdc")
     parser.add_argument("--sdc-shift", default="constraints/ermera_cls_shift.sdc")
+    parser.add_argument("--top", default="ermera_cls", help="module of the top")
+    parser.add_argument("--partition", default="cls_pipe", help="module of the partition, placed as u_pipe0 to u_pipe7")
+    parser.add_argument("--srams", default="fakeram_256x64", help="SRAM cells, each behind its own clock gate")
     parser.add_argument("--grade", help="speed grade, for CLS_GRADE in every session")
     parser.add_argument("--design", help="design file of the grade, whose period the functional clock must have")
     parser.add_argument("--sta", default="sta")

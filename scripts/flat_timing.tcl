@@ -1,4 +1,4 @@
-# Flat timing of ermera_cls and its partitions
+# Flat timing of the top and its partitions
 
 fconfigure stdout -buffering line
 set started [clock milliseconds]
@@ -59,17 +59,19 @@ foreach library $::env(FLAT_LIBS) {
 say "read [llength $::env(FLAT_LIBS)] libraries"
 
 # Link both levels
+set top $::env(FLAT_TOP)
+set partition $::env(FLAT_PARTITION)
 read_verilog [dict get $inputs FLAT_PIPE_NETLIST]
 read_verilog [dict get $inputs FLAT_TOP_NETLIST]
-if {![link_design ermera_cls]} {
-  error "ermera_cls does not link"
+if {![link_design $top]} {
+  error "$top does not link"
 }
-set pipes [lsort -dictionary [names [get_cells -filter "ref_name == cls_pipe" *]]]
+set pipes [lsort -dictionary [names [get_cells -filter "ref_name == $partition" *]]]
 if {$pipes ne [lmap index {0 1 2 3 4 5 6 7} { string cat u_pipe $index }]} {
   error "the top holds the partition copies {$pipes}, not u_pipe0 to u_pipe7"
 }
 record pipes {*}$pipes
-say "linked ermera_cls with [llength $pipes] copies of cls_pipe"
+say "linked $top with [llength $pipes] copies of $partition"
 
 # Read the parasitics of both levels
 # Every SPEF is read before any query of nets or pins, because a read after
@@ -374,7 +376,11 @@ set input_worst ""
 set offsets {}
 set sram_clocks [open $out/sram_clocks.tsv w]
 puts $sram_clocks [join {sram gate enable_slack input_slack clock_ps copy_mean_ps offset_ps} "\t"]
-foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+set srams {}
+foreach macro $::env(FLAT_SRAMS) {
+  lappend srams {*}[get_cells -hierarchical -filter "ref_name == $macro"]
+}
+foreach sram $srams {
   set name [get_full_name $sram]
   set clock_pin [get_pins $name/clk]
   set gate [clock_driver $clock_pin]

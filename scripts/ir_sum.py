@@ -81,8 +81,10 @@ def read_period(path, level):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the two levels' static IR drops add to at most the limit.")
-    parser.add_argument("--partition", required=True, help="sign-off report of cls_pipe")
-    parser.add_argument("--top", required=True, help="sign-off report of ermera_cls")
+    parser.add_argument("--partition", required=True, help="sign-off report of the partition")
+    parser.add_argument("--top", required=True, help="sign-off report of the top")
+    parser.add_argument("--partition-name", default="cls_pipe", help="the partition, as it is named in the messages")
+    parser.add_argument("--top-name", default="ermera_cls", help="the top, as it is named in the messages")
     parser.add_argument("--limit", type=float, required=True, help="limit of the sum, percent of the supply")
     parser.add_argument("--grade", required=True, help="speed grade, as it is named in the messages")
     parser.add_argument("--period-ns", type=float, required=True,
@@ -93,7 +95,7 @@ def main():
           flush=True)
     errors = []
     levels = {}
-    for level, path in (("cls_pipe", args.partition), ("ermera_cls", args.top)):
+    for level, path in ((args.partition_name, args.partition), (args.top_name, args.top)):
         try:
             levels[level], faults = read_drops(path, level)
             errors.extend(faults)
@@ -107,11 +109,11 @@ def main():
     # Add the rails where both levels could be read
     if len(levels) == 2:
         for rail in RAILS:
-            partition, top = levels["cls_pipe"][rail], levels["ermera_cls"][rail]
+            partition, top = levels[args.partition_name][rail], levels[args.top_name][rail]
             total = partition["pct"] + top["pct"]
             over = total > args.limit
-            print(f"ir_sum: {'over' if over else 'ok  '} {rail}: cls_pipe {partition['pct']:.4f}% "
-                  f"({partition['mv']:.2f} mV at {partition['where']}, {partition['status']}) + ermera_cls "
+            print(f"ir_sum: {'over' if over else 'ok  '} {rail}: {args.partition_name} {partition['pct']:.4f}% "
+                  f"({partition['mv']:.2f} mV at {partition['where']}, {partition['status']}) + {args.top_name} "
                   f"{top['pct']:.4f}% ({top['mv']:.2f} mV at {top['where']}, {top['status']}) = {total:.4f}% "
                   f"(at most {args.limit:g})")
             if over:

@@ -125,7 +125,8 @@ def session(args, environment, log, gates=None):
     command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath("scripts/port_budgets.tcl")]
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(command, env=dict(os.environ, CLS_GRADE=args.grade, **environment),
+            status = subprocess.run(command, env=dict(os.environ, CLS_GRADE=args.grade, BUDGET_TOP=args.top,
+                                                      BUDGET_PARTITION=args.partition, **environment),
                                     stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
                                     timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
@@ -302,7 +303,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--sram", required=True)
+    parser.add_argument("--sram", required=True, nargs="+", help="Liberty files of the partition's SRAMs")
     for corner in CORNERS:
         parser.add_argument(f"--cells-{corner}", required=True)
         parser.add_argument(f"--view-{corner}", required=True)
@@ -310,6 +311,8 @@ def main():
     parser.add_argument("--sdc-shift", default="constraints/cls_pipe_shift.sdc")
     parser.add_argument("--top-sdc-func", default="constraints/ermera_cls_func.sdc")
     parser.add_argument("--top-sdc-shift", default="constraints/ermera_cls_shift.sdc")
+    parser.add_argument("--top", default="ermera_cls", help="module of the top")
+    parser.add_argument("--partition", default="cls_pipe", help="module of the partition, placed as u_pipe0 to u_pipe7")
     parser.add_argument("--top-netlist", help="default: the flat sessions' copy")
     parser.add_argument("--top-spef", help="default: the flat sessions' copy")
     args = parser.parse_args()
@@ -367,9 +370,9 @@ def main():
             fail(f"no cell libraries for the {corner} corner")
     budgets = {}
     for mode in MODES:
-        written = os.path.join(folder, f"cls_pipe_{mode}.sdc")
+        written = os.path.join(folder, f"{args.partition}_{mode}.sdc")
         run_sta(args, {"BUDGET_JOB": "budgets", "BUDGET_OUT": written,
-                       "BUDGET_LIBS": " ".join(cells["slow"] + [os.path.abspath(args.sram)]),
+                       "BUDGET_LIBS": " ".join(cells["slow"] + [os.path.abspath(path) for path in args.sram]),
                        "BUDGET_PIPE_NETLIST": os.path.join(build, "inputs", "pipe_netlist.v"),
                        "BUDGET_SDC": os.path.abspath(getattr(args, f"sdc_{mode}"))},
                 os.path.join(folder, f"budgets_{mode}.log"))

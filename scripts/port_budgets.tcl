@@ -15,7 +15,7 @@ foreach library $::env(BUDGET_LIBS) {
 if {$::env(BUDGET_JOB) eq "budgets"} {
   unset -nocomplain ::env(CLS_SCAN_EN_FREE)
   read_verilog $::env(BUDGET_PIPE_NETLIST)
-  link_design cls_pipe
+  link_design $::env(BUDGET_PARTITION)
   source $::env(BUDGET_SDC)
   write_sdc -no_timestamp $out
   puts "budgets: [file tail $::env(BUDGET_SDC)] written to $out"
@@ -38,11 +38,12 @@ if {$::env(BUDGET_JOB) eq "pins"} {
   }
 
   # Link the top on the partition's view
+  set top $::env(BUDGET_TOP)
   read_verilog $::env(BUDGET_TOP_NETLIST)
-  if {![link_design ermera_cls]} {
-    error "ermera_cls does not link"
+  if {![link_design $top]} {
+    error "$top does not link"
   }
-  set pipes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cls_pipe" *] { get_full_name $cell }]]
+  set pipes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(BUDGET_PARTITION)" *] { get_full_name $cell }]]
   if {$pipes ne [lmap index {0 1 2 3 4 5 6 7} { string cat u_pipe $index }]} {
     error "the top holds the partition copies {$pipes}, not u_pipe0 to u_pipe7"
   }
@@ -53,7 +54,7 @@ if {$::env(BUDGET_JOB) eq "pins"} {
     }
   }
   set view [get_name [[[get_cells u_pipe0] liberty_cell] liberty_library]]
-  puts "budgets: linked ermera_cls with [llength $pipes] copies of the view $view"
+  puts "budgets: linked $top with [llength $pipes] copies of the view $view"
 
   # Read the top's parasitics
   read_spef $::env(BUDGET_TOP_SPEF)
@@ -88,7 +89,7 @@ if {$::env(BUDGET_JOB) eq "pins"} {
   source $::env(BUDGET_SDC)
   set_propagated_clock [all_clocks]
   worst_slack -max
-  puts "budgets: timed ermera_cls with [file tail $::env(BUDGET_SDC)]"
+  puts "budgets: timed $top with [file tail $::env(BUDGET_SDC)]"
 
   # Check the case values behind scan_en
   # The port reaches its loads through a tree of buffers. Every load takes the
