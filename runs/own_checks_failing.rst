@@ -514,3 +514,34 @@ made outside the repository (runs ``cls_pipe_large_place_1``, ``ermera_cls_large
    * - ``make release-netlists``
      - A copy of ``rtl/`` with the level register ``address_valid`` renamed
      - ``FAIL, synthesis of ... differs from release 2.0's netlists``, exit 2 from make
+
+Flat timing, port budgets and IR sum of the large-table derivative
+------------------------------------------------------------------
+
+The derivative's targets were run on bad copies made outside the repository from the layouts and
+sessions of run ``flat_timing_large_1`` and, for the IR sum, from release 2.0's sign-off reports of
+run ``make_signoff_9`` under the derivative's names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - ``make flat-timing-large``
+     - A missing top netlist; the sessions run with ``FLAT_LARGE_SRAMS=fakeram_256x64``; a copy of
+       the sessions with the SS setup slack set to -3.2 ps and the FF session's SRAM input slack
+       taken out
+     - ``missing input``; ``16 SRAM clock gates timed, not 176`` in each session; ``setup slack
+       -3.2 ps``, ``the worst path's slack 51.6 ps differs from the session's -3.2 ps`` and
+       ``unparsed result ('sram_input_slack')``, exit 1 or 2 on each
+   * - ``make port-budgets-large``
+     - A missing slow view; the partition's constraints with an input budget of 450 ps; the same
+       with ``set_max_fanout 20`` added
+     - ``missing input``; ``func u_pipe7 input max budget missed by 17.3 at cfg_req_data[28]``;
+       ``unread line set_max_fanout 20.0000 [current_design]``, exit 1 on each
+   * - ``make ir-sum-large``
+     - Missing reports; release 2.0's 1.3 GHz reports; the top's VDD drop raised to 2.6%; the
+       top's VDD item with ``millivolts`` for ``mV``
+     - ``no report``; ``ran at 0.7692 ns, not at the 0.8333 ns``; ``the levels' drops add to
+       3.0454%, over 3%``; ``unread ir item drop/VDD``, exit 2 from make on each
