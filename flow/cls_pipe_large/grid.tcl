@@ -48,7 +48,10 @@ proc cls_pipe_grid {} {
   if {$north - $sram_height < 2 * $::env(MACRO_ROWS_HALO_Y) + 1} {
     error "cls_pipe_large grid: the core is too low for two SRAM rows"
   }
-  set table_low [expr {round(($height / 2 - $table_height) / $pitch) * $pitch}]
+  # Leave ten M4 tracks between the tables. Abutted, the wire of the range
+  # table's lowest pin came within the M4 spacing of the exact table's top edge.
+  set table_gap [expr {10 * $pitch}]
+  set table_low [expr {round(($height / 2 - $table_height - $table_gap / 2) / $pitch) * $pitch}]
 
   set corners {}
   foreach {name slot} $::cls_pipe_large_slots {
@@ -56,7 +59,7 @@ proc cls_pipe_grid {} {
     set x [expr {$width - (5 - $column) * $slot_width}]
     dict set corners $name [list $x [lindex $rows $row]]
   }
-  dict set corners range_table [list $strip [expr {$table_low + $table_height}]]
+  dict set corners range_table [list $strip [expr {$table_low + $table_height + $table_gap}]]
   dict set corners exact_table [list $strip $table_low]
   return [dict create width $width height $height sram_width $sram_width \
     sram_height $sram_height table_width $table_width table_height $table_height \
