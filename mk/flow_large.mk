@@ -160,7 +160,9 @@ LARGE_ROUTE_STAGES = \
   5_1_grt.odb+5_1_grt.sdc:flow/cls_pipe/global_route.tcl \
   5_2_route.odb: \
   5_3_fillcell.odb: \
-  5_route.odb+5_route.sdc:flow/cls_pipe/eco_power.tcl,flow/cls_pipe/eco_vias.tcl
+  5_4_power.odb:flow/cls_pipe/eco_power.tcl,flow/cls_pipe/eco_vias.tcl \
+  5_5_timing.odb:flow/cls_pipe_large/eco_timing.tcl \
+  5_route.odb+5_route.sdc:flow/cls_pipe_large/eco_routes.tcl
 LARGE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(LARGE_ROUTE_CONFIG)) WORK_HOME=$(LARGE_BUILD) NUM_CORES=$(LARGE_ROUTE_THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) CTS_SKEW_ARGS='$(CTS_SKEW_ARGS)'
@@ -186,9 +188,17 @@ route-cls_pipe_large: grt-cls_pipe_large
 	@$(LARGE_MARK_ROUTE)
 	@test -f $(LARGE_RESULTS)/5_3_fillcell.odb || $(LARGE_ROUTE_FLOW) do-5_3_fillcell
 	@$(LARGE_MARK_ROUTE)
-	@test -f $(LARGE_RESULTS)/5_route.odb || { $(LARGE_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe/eco_power.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco > /dev/null && $(LARGE_ROUTE_FLOW) do-5_route.sdc; }
+	@test -f $(LARGE_RESULTS)/5_4_power.odb || $(LARGE_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe/eco_power.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_POWER_DB=5_4_power.odb > /dev/null
 	@grep -h '^eco: [0-9]' $(LARGE_LOGS)/5_4_eco.log
+	@$(LARGE_MARK_ROUTE)
+	@test -f $(LARGE_RESULTS)/5_5_timing.odb || $(LARGE_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe_large/eco_timing.tcl) \
+	  RUN_LOG_NAME_STEM=5_5_timing > /dev/null
+	@grep -h '^eco: \(routed\|after\)' $(LARGE_LOGS)/5_5_timing.log
+	@$(LARGE_MARK_ROUTE)
+	@test -f $(LARGE_RESULTS)/5_route.odb || { $(LARGE_ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/cls_pipe_large/eco_routes.tcl) \
+	  RUN_LOG_NAME_STEM=5_6_routes > /dev/null && $(LARGE_ROUTE_FLOW) do-5_route.sdc; }
+	@grep -h '^eco routes: [0-9]' $(LARGE_LOGS)/5_6_routes.log
 	@$(LARGE_MARK_ROUTE)
 
 # Final database, DEF, netlist, parasitics and GDS

@@ -132,4 +132,5 @@ global_connect
 check_placement
 source [file join [file dirname [info script]] eco_vias.tcl]
 cls_pipe_eco_vias
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The derivative's later ECO stages read this database under a name of their own
+orfs_write_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_POWER_DB)] ? $::env(ECO_POWER_DB) : "5_route.odb"}]
