@@ -74,6 +74,13 @@ UNITS = {
     ),
 }
 
+# The derivative's partition holds cls_pipe as u_pipe, and its top is ermera_cls's
+DESIGN_UNITS = 14
+UNITS["cls_pipe_large"] = tuple(
+    (pattern.replace("^", r"^u_pipe\.", 1), label) for pattern, label in UNITS["cls_pipe"][:DESIGN_UNITS]
+) + UNITS["cls_pipe"][DESIGN_UNITS:-1] + ((r"", "gates of cls_pipe_large itself (table addressing, merge, decode)"),)
+UNITS["ermera_cls_large"] = UNITS["ermera_cls"][:-1] + ((r"", "gates of ermera_cls_large itself"),)
+
 
 class Unusable(Exception):
     pass
