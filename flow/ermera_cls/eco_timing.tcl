@@ -196,11 +196,13 @@ puts "eco: after round 3, [eco_slacks]"
 # Recover the setup that the slew and port repairs cost
 # Hold repair had turned a spine buffer of row 3's key bus into a hold cell, and
 # the slew repair of round 2 put a BUFx2 behind it, which took that hop from
-# +21.9 to -75.2 ps at SS. A round with nothing to mend routes nothing.
+# +21.9 to -75.2 ps at SS. A round with nothing to mend routes nothing. A
+# design's settings can ask this round for more setup margin (ECO_SETUP_MARGIN).
+set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set before [eco_masters]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -hold_margin 3 -verbose
+repair_timing -setup -setup_margin $margin -hold_margin 3 -verbose
 eco_place_and_route $before 4
 eco_extract 5_4_eco_final
 puts "eco: after the ECO, [eco_slacks]"

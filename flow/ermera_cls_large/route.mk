@@ -28,6 +28,11 @@ export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Timing ECO
+# Sign-off read row 3's result hop 11 ps worse than the ECO's own extraction
+# (+7.9 against -3.2 ps), so the ECO's last setup round keeps 20 ps in hand.
+export ECO_SETUP_MARGIN = 20
+
 # Partition insertion
 # Mean clock insertion at the partition's port registers, from the routed
 # partition's own tree, in ps. make reads them from the partition's clock stage
