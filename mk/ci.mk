@@ -71,8 +71,18 @@ each_grade = failed=""; for grade in $(GRADES); do \
   $(MAKE) --no-print-directory $(1)-$$grade || failed="$$failed $$grade"; done; \
   test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
 
-# Sign-off of every level built to GDS at both grades, and the project's own scripts
-.PHONY: signoff signoff-checks
+# Sign-off of every level built to GDS, and the project's own scripts
+# Release 2.0's levels at both grades go first, then the large-table
+# derivative's. A failure of one does not stop the other.
+.PHONY: signoff signoff-release signoff-checks
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-release || failed="$$failed release-2.0"; \
+	$(MAKE) --no-print-directory signoff-large || failed="$$failed large-table-derivative"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }; \
+	echo "signoff: every level and every own check passed"
+
+# Release 2.0 at both grades
 # The top takes its views from the routed partition, which a second make call sees.
 # Sign-off compares the committed views with the hand-off views built first. The
 # top's levels check reads the partition's report of the same grade, so each
@@ -80,7 +90,7 @@ each_grade = failed=""; for grade in $(GRADES); do \
 # after the other, because two side by side do not fit in memory, and 1g2, which
 # every layout must pass, runs first. A partition's run fits beside a top's, so
 # the partition's 1g3 run goes beside the first top run.
-signoff: views-cls_pipe
+signoff-release: views-cls_pipe
 	$(MAKE) --no-print-directory handoff-files-cls_pipe
 	$(MAKE) --no-print-directory signoff-cls_pipe
 	$(MAKE) --no-print-directory final-ermera_cls sources-ermera_cls

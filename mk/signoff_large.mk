@@ -1,7 +1,6 @@
 # Sign-off of the large-table derivative
 
-.PHONY: signoff-large signoff-checks-large signoff-paths-large vt-check-final-large check-final-ermera_cls_large \
-  power-breakdown-large
+.PHONY: signoff-large signoff-checks-large signoff-paths-large vt-check-final-large power-breakdown-large
 
 # Run both levels' sign-off and the own checks, and fail after all have run
 # The top's levels check reads the partition's report, so the partition's run
@@ -18,7 +17,7 @@ signoff-large: views-cls_pipe_large
 
 # Own checks after the sign-off runs, in this order
 # Other make files add theirs with SIGNOFF_LARGE_EXTRA_CHECKS += TARGET.
-SIGNOFF_LARGE_CHECKS = signoff-paths-large vt-check-final-large check-final-ermera_cls_large bench-enables-large \
+SIGNOFF_LARGE_CHECKS = signoff-paths-large vt-check-final-large check-ermera_cls_large bench-enables-large \
   bench-ports-large bench-gates-large vectors-check-large power-breakdown-large $(SIGNOFF_LARGE_EXTRA_CHECKS)
 
 signoff-checks-large:
@@ -39,12 +38,6 @@ signoff-paths-large:
 vt-check-final-large:
 	$(PYTHON) scripts/cell_count.py $(LARGE_FINAL).def --stage final --max-slvt 25
 	$(PYTHON) scripts/cell_count.py --lef $(TOP_LARGE_BUILD)/lef $(TOP_LARGE_FINAL).def --stage final --max-slvt 25
-
-# Floorplan, channels, fences and chains of the routed top
-check-final-ermera_cls_large:
-	$(PYTHON) scripts/check_top_floorplan.py --def $(TOP_LARGE_FINAL).def --partition-lef $(TOP_LARGE_PIPE_LEF) \
-	  --partition cls_pipe_large --config $(TOP_LARGE_CONFIG) --chains $(TOP_LARGE_BUILD)/scan_chains.json \
-	  --netlist $(TOP_LARGE_FINAL).v
 
 # Power of both levels at the workload, split by unit and cell class, with no goal
 power-breakdown-large:
