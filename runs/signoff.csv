@@ -59,6 +59,21 @@ cls_pipe_eco1_1g3,setup_slack_ns,0.037726
 cls_pipe_eco1_1g3,synth_cells,6748
 cls_pipe_eco1_1g3,timed_endpoints,11836
 cls_pipe_eco1_1g3,wire_length_um,220786
+cls_pipe_large,bench_latency_cycles,27
+cls_pipe_large,bench_latency_spread_cycles,0
+cls_pipe_large,bench_lookups_per_cycle,8
+cls_pipe_large,cell_area_um2,1891.41
+cls_pipe_large,core_area_um2,59234.5
+cls_pipe_large,die_area_um2,59234.5
+cls_pipe_large,excepted_endpoints,0
+cls_pipe_large,exceptions,2
+cls_pipe_large,hold_slack_ns,0.011535
+cls_pipe_large,period_ns,0.8333
+cls_pipe_large,power_mw,59.425
+cls_pipe_large,setup_slack_ns,0.030967
+cls_pipe_large,synth_cells,8748
+cls_pipe_large,timed_endpoints,15780
+cls_pipe_large,wire_length_um,414125
 ermera_cls,bench_latency_cycles,27
 ermera_cls,bench_latency_spread_cycles,0
 ermera_cls,bench_lookups_per_cycle,8
