@@ -568,9 +568,13 @@ A request that is queued or in flight in a partition when the reset reaches it i
 or lost. A write that was applied stays in its SRAM, so after a reset in the middle of an update
 you must rewrite the items it touched before enabling the root.
 
-The partition's ``rst_n`` is synchronous and needs to be low at one rising edge. A key or request
-word offered at the first edge at which the partition samples ``rst_n`` high is taken. The top
-never sends a request word with target 14 or 15 to a partition.
+The partition's ``rst_n`` is synchronous and must be low at four rising edges or more, as the
+top's synchronizer gives it. The key input register and the update sequencer take ``rst_n``
+itself and the rest of the partition one edge later, so a reset of one edge in the cycle in
+which a request retires clears the sequencer's queue and still lets that retirement pulse
+``cfg_credit``, which the top would count as a credit. A key or request word offered at the
+first edge at which the partition samples ``rst_n`` high is taken. The top never sends a
+request word with target 14 or 15 to a partition.
 
 Large-table derivative
 ----------------------
