@@ -148,4 +148,6 @@ byte for byte.
 Not run
 -------
 
-The IR sum of the two levels waits for both sign-off reports.
+The IR sum of the two levels was not run, because no sign-off report of this top was written.
+``make ir-sum-large`` failed on the missing report. Run ``flat_timing_large_2`` gives the sum on
+the next layouts.
