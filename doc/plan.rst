@@ -1160,6 +1160,32 @@ driver kept. At 833.3 ps an input path inside the partition keeps 833.3 - 25 - 5
 The key and result hops to row 3 met at placement with 115.6 and 127.0 ps of slack at SS, so
 every instance keeps 27 cycles and no second station is needed.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL froze after its first routed pass (README, RTL freeze). Its synthesis at the
+freeze gives 8,748 cells of 1,324.7 um2 beside the 29,494.1 um2 of the 22 SRAMs (run
+``cls_pipe_large_route_3``). At 52% that is (29,494.1 + 1,324.7) / 0.52 = 59,267 um2, which at
+3:2 is 198.77 um of height. The height rounds down to 736 rows of 0.27 um, 198.72 um, and the
+width is 1.5 x 198.72 = 298.08 um, 5,520 sites of 0.054 um, so the partition keeps the outline of
+its first placement:
+
+* partition die 298.08 x 198.72 um = 59,234 um2, which the frozen synthesis fills to 52.0%.
+
+The top is two partitions and the spine across, and four partition rows, three channels and the
+north zone down. The spine is 50.436 um, so that the east partitions start on the 0.576 um grid of
+M3, M5 and M7 (2 x 298.08 + 50.436 = 646.596 um, 11,974 sites). Rows start on the 0.192 um grid
+of the M4 and M6 tracks, 0.576 um above the die's lower edge to keep the outer rails inside it,
+and the north zone is 40 um deep, rounded up to whole rows. At the 10 um limit, a row pitch of
+1,087 x 0.192 = 208.704 um leaves channels of 9.984 um, the widest on that grid:
+
+* top die 646.596 x 865.62 um = 559,706 um2, from 0.576 + 3 x 208.704 + 198.72 = 825.408 um to
+  the north zone and 825.408 + 40 = 865.408 um, rounded up to 3,206 rows of 0.27 um.
+
+The routed top has channels of 5.184 um and is 646.596 x 851.040 um = 550,279 um2. These two die
+areas become goals on ``die_area_um2`` in the derivative's limits: at most 59,234 um2 for
+``cls_pipe_large`` and 559,706 um2 for ``ermera_cls_large``.
+
 Status of the figures
 ---------------------
 

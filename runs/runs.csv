@@ -61,3 +61,9 @@ release_rebuild_2,both,layout,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Commit cd0334d in a c
 cls_pipe_large_place_1,cls_pipe_large,placement,43.5,0.0,10.7,36,n/a,1793.5,12151,"Derivative partition at 833.3 ps, SS functional mode, ideal clocks, scan and clock gates in: synthesis 8,751 cells and 1,323.5 um2; outline 298.08 x 198.72 um at 52%; four M6 bands of 16.576 um; M5 straps at 2.7 um; IR 0.261% VDD and 0.257% VSS at 57.8 mW against the 0.5% share; overflow counts global-route tracks (all on M6 in the bands); SLVT 10.2%; equivalence passed; early sign-off PARTIAL with every early check passed. Not routed. Estimates: SRAM model typical only."
 ermera_cls_large_place_1,ermera_cls_large,placement,75.6,0.0,20.7,8,n/a,2122.7,15196,"Derivative top at 833.3 ps with the placed partition's views, SS functional mode, ideal clocks: synthesis 6,613 cells; die 646.596 x 851.040 um, channels 5.184 um; key and result hops to row 3 +115.6 and +127.0 ps, so latency stays 27; SLVT 20.4%; equivalence passed; early sign-off PARTIAL with every early check passed. Not routed. Estimates: SRAM model typical only."
 make_signoff_9,both,sign-off,16.3,0.0,4.8,n/a,0,2263.4,17535,"make signoff from a fresh clone of fa721e2 (release 2.0 from the parameterized RTL) with the locked files beside it and an empty HOME, 78 min: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls and ermera_cls_1g3 with release 2.0's layouts byte for byte and make_signoff_8's figures (60.2, 61.3, 493.5, 503.4 mW); every own check passed, the derivative's bound checks included. Estimates: SRAM model typical only."
+cls_pipe_large_route_1,cls_pipe_large,sign-off,38.1,0.0,0.4,0,2,1902.7,13229,"Derivative partition of cls_pipe_large_place_1 to GDS at commit 9c2132f: global route cleared the placement's 36 tracks of overflow; detailed route left two violations (a V5 cut spacing of a write-data jog under the fourth band, and the range table's lowest pin against the abutted exact table), which routing them again did not clear. SIGNOFF FAIL: routing and record; every other check passed, IR 0.195%/0.212%, 59.37 mW. Estimates: SRAM model typical only."
+cls_pipe_large_route_2,cls_pipe_large,sign-off (slack electrical routing drc ir lvs),-8.9,-8.9,-7.2,0,0,n/a,n/a,"Ten M4 tracks between the tables: no router violation, but level 7's SRAM to read-back group 2 missed setup by 8.9 ps, a scan input missed hold by 7.2 ps at FF and nine slews were over; a timing ECO cleared hold and ended at -23.5 ps of setup in its own extraction, wider margins at -28.5 ps. Estimates: SRAM model typical only."
+cls_pipe_large_route_3,cls_pipe_large,sign-off,31.0,0.0,11.5,0,0,1891.4,13236,"Read-back groups by column (commit 14b5762), table gap, timing ECO and route repair: synthesis 8,748 cells; SIGNOFF PASS (27 passed), recorded; setup +31.0 ps, hold +11.5 ps at FF, port skew 14.4 ps, IR 0.150%/0.180%, 59.43 mW, SLVT 9.7%. Estimates: SRAM model typical only."
+ermera_cls_large_route_1,ermera_cls_large,layout,82.6,0.0,8.1,1,0,2557.6,17715,"Derivative top on the views of cls_pipe_large_route_1, to GDS at commit d3265d9: trunk balance allowance made a setting; ECO's own extraction +82.6/+8.1 ps; 45 partition outputs buffered at the 17 fF bound; not signed off, since its partition was laid out again. Flat timing in run flat_timing_large_1. Estimates: SRAM model typical only."
+ermera_cls_large_route_2,ermera_cls_large,sign-off (stopped after mutants),-3.2,-3.2,9.5,1,0,2508.8,18323,"On the views of cls_pipe_large_route_3: ECO ended at +7.9 ps, sign-off read -3.2 ps on row 3's result hop to the north zone, flat timing +8.0 ps; every other check up to mutants passed; run stopped. Estimates: SRAM model typical only."
+ermera_cls_large_route_3,ermera_cls_large,sign-off,7.3,0.0,9.5,1,0,2508.8,18323,"ECO's last setup round with 20 ps margin (commit 624ac6a): +19.3 ps in its own extraction; SIGNOFF FAIL on levels alone, because the partition's report was copied from cls_pipe_large_route_3 and the GDS of this build differs in its date fields; setup +7.3 ps, hold +9.5 ps, port skew 17.8/26.1 ps, IR 0.734%/0.623%, top's own 13.36 mW, SLVT 23.6%, goals met; recorded. Flat timing +15.3/+9.6 ps and budgets at all eight copies in run flat_timing_large_2. Estimates: SRAM model typical only."
