@@ -4,8 +4,7 @@ cls_pipe_large route 3
 With the read-back groups of the derivative following its columns (commit ``14b5762``), the
 table gap of run ``cls_pipe_large_route_2`` and the timing ECO and route repair stages (commit
 ``9dc1308``), the partition was built again from synthesis to GDS and views with 8 threads, and
-signed off whole with ``--record`` (sign-off run ``cls_pipe_large_signoff_2``). You can repeat it
-with::
+signed off whole with ``--record``. You can repeat it with::
 
    make views-cls_pipe_large signoff-cls_pipe_large SIGNOFF_FLAGS=--record
 
@@ -93,3 +92,22 @@ record not applicable; record wrote 15 figures to ``runs/signoff.csv``).
 The clock stage's own report counts 416 port registers with a skew of 30.7 ps at SS, over the
 tree builder's 25 ps bound, while sign-off's set of 491 port registers spreads 14.4 ps. The two
 sets were not compared.
+
+Worst paths
+-----------
+
+``make signoff-paths-large`` splits each sign-off run's worst paths into clocks, cells and wires
+(excerpt, ps):
+
+.. code-block:: text
+
+   func  SS setup   +31.0  cfg_req_valid -> u_pipe.u_update.queue[1].u_clock_gate.u_icg
+         launch clock 240.6, capture clock 119.5, skew -121.1; external delay 500.0; cells and wires 91.2;
+         library -65.1, uncertainty -25.0
+   func  FF hold    +11.5  u_pipe.level[5].u_level.address_walk[30]$_DFF_P_ -> u_pipe.level[5].u_level.out_walk[6]$_DFF_P_
+         launch clock 137.3, capture clock 163.0, skew +25.7; pessimism removed -18.4; cells and wires 34.8;
+         library +7.9, uncertainty +8.0
+
+The setup path is an input of the budget's 500 ps into a queue word's clock gate, which sits at
+the root of its own small tree, so its capture clock is 121 ps earlier than the input's reference.
+

@@ -58,3 +58,33 @@ The partition's GDS of this build has the same size as the GDS that the copied r
 differs from it in 764 bytes, at the date fields of the library and structure records, while the
 DEF, netlist and SPEF are equal. ``make signoff`` signs off
 the partition in the same build before the top (run ``make_signoff_10``).
+
+Worst paths
+-----------
+
+Sign-off's worst paths split into clocks, cells and wires (``make signoff-paths-large``, excerpt,
+ps), and flat timing's, which splits cells from wires (run ``flat_timing_large_2``):
+
+.. code-block:: text
+
+   func  SS setup    +7.3  g_row[3].u_station.result_word[26]$_DFF_P_ -> g_port[6].result_word[26]$_SDFF_PP0_
+         launch clock 570.5, capture clock 466.5, skew -104.0; pessimism removed +4.4; cells and wires 657.9;
+         library -43.6, uncertainty -25.0
+   func  FF hold     +9.5  g_row[3].u_station.response_data[1]$_DFF_P_ -> g_row[3].u_station.key_word[4]$_DFF_P_
+         launch clock 351.7, capture clock 400.9, skew +49.2; pessimism removed -48.9; cells and wires 22.9;
+         library +5.1, uncertainty +8.0
+
+In the first, row 3's station is launched 104 ps after the north zone's register is captured.
+Their clocks part at the trunk's root, about 500 ps before either register at SS (run
+``ermera_cls_large_route_1``'s clock rows), so the derates fall on almost the whole insertion.
+The hold path is a scan input inside row 3's station, behind a capture clock 49 ps later.
+Flat timing's worst setup path at SS is another, +15.3 ps:
+
+.. code-block:: text
+
+   func slow setup: launch clock 546.1, capture clock 469.2, skew -76.9; external delay 455.0;
+     cells 242.0 (hold buffers 207.2), wires 0.7; library -18.5, uncertainty -25.0
+
+a configuration input into the decoder's register behind 207 ps of hold buffers, which hold
+repair put on it.
+
