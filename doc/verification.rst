@@ -961,6 +961,13 @@ so does a decoder that counts a failing high half as a discarded beat. A high re
 cycle after the low one passes the testbench, because the decoder takes both words, and only the
 partition's port check sees it. You need ``make bench-ports-large`` for that case.
 
+After the read-back took the derivative's column groups (commit ``14b5762``), the six draws ran
+again with the same counts at both levels (run ``bench_large_2``). The survivors are the same
+mutations, renumbered at the top. A bench outside the repository, written for those lost resets,
+also showed that a partition reset of one edge in the cycle in which a request retires returns a
+credit with no request behind it. The interface specification (Reset) now asks for four edges,
+which the top gives, and no committed run resets a partition alone.
+
 Update protocol models of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
