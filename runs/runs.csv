@@ -67,3 +67,4 @@ cls_pipe_large_route_3,cls_pipe_large,sign-off,31.0,0.0,11.5,0,0,1891.4,13236,"R
 ermera_cls_large_route_1,ermera_cls_large,layout,82.6,0.0,8.1,1,0,2557.6,17715,"Derivative top on the views of cls_pipe_large_route_1, to GDS at commit d3265d9: trunk balance allowance made a setting; ECO's own extraction +82.6/+8.1 ps; 45 partition outputs buffered at the 17 fF bound; not signed off, since its partition was laid out again. Flat timing in run flat_timing_large_1. Estimates: SRAM model typical only."
 ermera_cls_large_route_2,ermera_cls_large,sign-off (stopped after mutants),-3.2,-3.2,9.5,1,0,2508.8,18323,"On the views of cls_pipe_large_route_3: ECO ended at +7.9 ps, sign-off read -3.2 ps on row 3's result hop to the north zone, flat timing +8.0 ps; every other check up to mutants passed; run stopped. Estimates: SRAM model typical only."
 ermera_cls_large_route_3,ermera_cls_large,sign-off,7.3,0.0,9.5,1,0,2508.8,18323,"ECO's last setup round with 20 ps margin (commit 624ac6a): +19.3 ps in its own extraction; SIGNOFF FAIL on levels alone, because the partition's report was copied from cls_pipe_large_route_3 and the GDS of this build differs in its date fields; setup +7.3 ps, hold +9.5 ps, port skew 17.8/26.1 ps, IR 0.734%/0.623%, top's own 13.36 mW, SLVT 23.6%, goals met; recorded. Flat timing +15.3/+9.6 ps and budgets at all eight copies in run flat_timing_large_2. Estimates: SRAM model typical only."
+make_signoff_10,all,sign-off,7.3,0.0,4.8,n/a,0,n/a,n/a,"make signoff from a fresh clone of a050e42 (release 2.0, then the derivative), empty HOME, locked files beside, 9,384 s: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls and ermera_cls_1g3 with release 2.0's sha256 and figures, every own check of release 2.0 passed; SIGNOFF PASS in cls_pipe_large; ermera_cls_large SIGNOFF FAIL on the record check alone (power 488.76 mW against 13.355 recorded from route 3, whose levels check had failed), row written again by signoff --only levels,power --record; every own check of the derivative passed. WNS and hold are the derivative top's and release 2.0's partition's. A first start stopped on a full disk and is not recorded. Estimates: SRAM model typical only."

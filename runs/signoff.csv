@@ -149,7 +149,7 @@ ermera_cls_large,exceptions,8
 ermera_cls_large,hold_slack_ns,0.009522
 ermera_cls_large,max_delays_ns,0.8333
 ermera_cls_large,period_ns,0.8333
-ermera_cls_large,power_mw,13.3553
+ermera_cls_large,power_mw,488.755
 ermera_cls_large,setup_slack_ns,0.007252
 ermera_cls_large,synth_cells,6631
 ermera_cls_large,timed_endpoints,14616

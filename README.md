@@ -11,41 +11,53 @@ registers, the row stations, the clock trunk and the in-band configuration decod
 
 Release 3.0 adds a large-table derivative beside it, built from the same RTL units by parameters:
 `cls_pipe_large` builds each trie level from two 256x128 SRAMs, which doubles every level's nodes
-from 128 to 256, and `ermera_cls_large` places eight of them. It signs off at 1.2 GHz only, and
-is now placed at both levels (section Large-table derivative).
+from 128 to 256, and `ermera_cls_large` places eight of them. It signs off at 1.2 GHz only. Both
+of its levels are now routed to GDS and judged whole by the sign-off command, and its RTL is
+frozen (section RTL freeze).
 
-<img src="doc/images/ermera_cls_routed.png" width="260" alt="Routed top level with the eight partitions">
-<img src="doc/images/cls_pipe_large_placed.png" width="300" alt="Placed partition of the large-table derivative">
+<img src="doc/images/ermera_cls_routed.png" width="230" alt="Routed top level of release 2.0">
+<img src="doc/images/ermera_cls_large_routed.png" width="230" alt="Routed top level of the large-table derivative">
+<img src="doc/images/cls_pipe_large_routed.png" width="300" alt="Routed partition of the large-table derivative">
 
 **Closed:** release 2.0 (left: its routed top). Both levels are signed off at both speed grades.
 In a clean checkout of commit `61426a1`, `make signoff SIGNOFF_FLAGS=--record` (run
 [make_signoff_8](runs/make_signoff_8.rst)) built both levels to GDS and gave `SIGNOFF PASS` in all
 four configurations (`cls_pipe`, `cls_pipe_1g3`, `ermera_cls`, `ermera_cls_1g3`), with the lock
 check and the power goal met in each, and every own check passed. Release 2.0 is cut from commit
-`28afcf0`, which adds the recorded figures to `61426a1`: in the checkout and build of
-`make_signoff_8`, `signoff run --release` gave `SIGNOFF PASS` in all four configurations (run
-[release_4](runs/release_4.rst)). Main's parameterized RTL still gives release 2.0's netlists
-byte for byte (`make release-netlists`, in CI), and in a clean checkout of commit `cd0334d` `make`
+`28afcf0` (run [release_4](runs/release_4.rst)). Main's parameterized RTL still gives release
+2.0's netlists byte for byte (`make release-netlists`, in CI), and in clean checkouts of commits
+`9c2132f`, `d3265d9` and `15824aa`, which change flow scripts that both designs share, `make`
 rebuilt release 2.0's DEF, netlist and SPEF at both levels with their released sha256 (run
-[release_rebuild_2](runs/release_rebuild_2.rst)), so release 2.0's views, bus plan and integration
-notes stand as released. In a clean checkout of commit `fa721e2`, `make signoff` gave `SIGNOFF
-PASS` again in all four configurations with the same layouts and figures, and every own check
-passed (run [make_signoff_9](runs/make_signoff_9.rst)); at the later commit `e63425c`, which
-joins the derivative's flow scripts with release 2.0's, release 2.0 rebuilt with the same sha256.
+[release_rebuild_3](runs/release_rebuild_3.rst)), so release 2.0's views, bus plan and
+integration notes stand as released. In a clean checkout of commit `a050e42`, `make signoff`
+(run [make_signoff_10](runs/make_signoff_10.rst)) gave `SIGNOFF PASS` again in all four
+configurations with release 2.0's layouts byte for byte and make_signoff_8's figures, and every
+own check of release 2.0 passed.
 
-**Open:** the derivative (right: its placed partition) is placed, not routed or signed off. Its
-figures come from runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst) (RTL of commit
-`cd0334d`) and [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst) (commit `cf09913`), both
-repeated at commit `e63425c` with the same placed DEFs, and its testbench, mutants and coverage
-from run [bench_large_1](runs/bench_large_1.rst). Its
-clock trees, routing, GDS and whole sign-off runs come next. Release 2.0 misses no target of the
-specification and no check of the project. Four rows stand in [tb/pending](tb/pending): a mutant
+The derivative's partition `cls_pipe_large` (right) gives `SIGNOFF PASS` with every check and
+its recorded figures, in run [cls_pipe_large_route_3](runs/cls_pipe_large_route_3.rst) (commit
+`9dc1308`) and again in `make_signoff_10`. Its RTL is frozen at commit `14b5762`. The figures
+below come from those runs and from commit `a050e42`.
+
+**Open:** the derivative's top `ermera_cls_large` (middle). In the same run of `make signoff`
+(run [make_signoff_10](runs/make_signoff_10.rst)) its partition gave `SIGNOFF PASS` and the
+top passed 29 checks, levels, timing, DRC, LVS and IR among them, and gave `SIGNOFF FAIL` on the
+record check alone: its recorded power, 13.355 mW, came from run
+[ermera_cls_large_route_3](runs/ermera_cls_large_route_3.rst), whose copied partition report
+had failed the levels check, so it counted the top's own cells only, where this run counts 488.76
+mW with the partitions. The sign-off command wrote that row again on this run's build (`--only
+levels,power --record`); a whole run against it has not been made. Every own check of the
+derivative passed in that run. Its tightest figures are setup at the top, +7.3 ps on row 3's
+result hop, and hold, +9.5 ps at the top and +11.5 ps in the partition. The
+derivative has no hand-off views or integration notes yet. Release 2.0 misses no target of the
+specification and no check of the project. Five rows stand in [tb/pending](tb/pending): a mutant
 that only the partition's port check sees, SRAM clock gates held open that only the gate check
-sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, and the
-derivative's surviving mutants, which no port shows within the specification. Paths through the
-SRAMs, power and IR rest on the SRAM's typical-only view, so they are estimates, and that view
-charges a disabled clock edge as much as an enabled one, so a compiled SRAM would show a smaller
-saving (see Known weaknesses).
+sees, SRAMs enabled for reads that nothing uses, which only the enable check sees, the
+derivative's surviving mutants, which no port shows within the specification, and a partition
+reset of one edge, which the interface specification now rules out. Paths through the SRAMs,
+power and IR rest on the SRAM's typical-only view, so they are estimates, and that view charges
+a disabled clock edge as much as an enabled one, so a compiled SRAM would show a smaller saving
+(see Known weaknesses).
 
 ## Large-table derivative
 
@@ -58,35 +70,44 @@ word in one idle slot (interface specification, Large-table derivative). `WORD_B
 `TRIE_BEATS` default to release 2.0's values, and the macro `CLS_LEVEL_SRAM` names the level
 SRAM's wrapper, since a module type can't be a parameter (plan, Large-table derivative). The
 action tables, the merge, the ports, the clock, the modes and the latency of 27 cycles are
-release 2.0's.
+release 2.0's. The read-back groups its ten levels by the derivative's columns rather than by
+release 2.0's rows (run [cls_pipe_large_route_2](runs/cls_pipe_large_route_2.rst)).
 
-The figures are at placement, at SS in the functional mode with ideal clocks, scan flip-flops,
-clock gates, 5% OCV and 25 ps of setup uncertainty, so they are estimates before the clock trees,
-hold repair and routing.
+The figures are those of the routed layouts of runs `cls_pipe_large_route_3` and
+`ermera_cls_large_route_3` at 833.3 ps, from the sign-off command, and flat timing, budgets, IR
+sum, latency, scan and bus plan from the project's own checks on the same layouts (runs
+[flat_timing_large_2](runs/flat_timing_large_2.rst) and [bench_large_2](runs/bench_large_2.rst)).
+`make signoff` rebuilt the same DEF, netlist and SPEF of the partition and the same DEF of the top
+in a clean checkout of commit `a050e42`, and its own checks gave the same results (run
+[make_signoff_10](runs/make_signoff_10.rst)).
 
 | Target | Specification or plan | `cls_pipe_large` | `ermera_cls_large` |
 | --- | --- | --- | --- |
-| Setup at SS, 833.3 ps, placed | within about 5% of the period (no worse than -42 ps) | +43.5 ps | +75.6 ps |
-| Hold at SS, placed, ideal clocks | reported (FF after the clock tree) | +10.7 ps | +20.7 ps |
-| Key and result hops to row 3 | met, else a second station per row (29 cycles) | | +115.6 ps and +127.0 ps, so 27 cycles stay |
-| Lookups per cycle, latency, spread | 8, at most 30, 0 | | 8, 27, 0 (testbench workload, RTL) |
-| Outline | 3:2, short side on the spine, 52% | 298.08 x 198.72 um, 52.0% | 646.596 x 851.040 um, channels 5.184 um (at most 10) |
-| M6 free over each partition | a third of the tracks, bands of at most about 16.6 um | four bands of 16.576 um, 1,036 of 3,105 tracks | kept free edge to edge |
-| Static IR drop at placement | 0.5% in the partition | 0.261% (VDD), 0.257% (VSS) | at the routed top |
-| Cells at synthesis and placement | estimates 12,000 and 20,000 as placed | 8,751 and 12,151 (about 13,200 final, plan corrected) | 6,613 and 15,196 (about 20,300 final) |
-| SLVT share | at most 25% | 10.2% | 20.4% |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (run `make_signoff_10`) | FAIL on the record check alone, a power figure recorded from an earlier run; 29 checks passed (run `make_signoff_10`) |
+| Setup at SS, 5% OCV | met | +31.0 ps | +7.3 ps; flat +15.3 ps |
+| Hold at FF | met | +11.5 ps | +9.5 ps; flat +9.6 ps |
+| Shift mode, setup and hold | met | +3.7 ns, +11.5 ps | +234.7 ps, +9.5 ps; flat +237.3 ps, +9.6 ps |
+| SRAM clock gates and SRAM clock pins (flat, 176 gates) | enables met, pins balanced | | enables met; pins within -11.7 to +14.7 ps of their copy's register mean at SS |
+| Partition port budgets at all eight copies | 500 ps in, 400 ps out, 25 fF, least 30 and -40 ps | | held; least margins +17.0 ps (input max), +6.0 ps (input min), +73.1 ps (output max), +47.6 ps (output min), +6.9 fF |
+| Port register skew | at most 41.7 ps | 14.4 ps | 17.8 ps at SS, 26.1 ps at FF |
+| Static IR drop, SRAM at 2 mW | 0.5% and 2.5%, 3% summed per rail | 0.150% VDD, 0.180% VSS | 0.734% VDD, 0.623% VSS; sum 0.884% and 0.804% |
+| Power at the workload, TT | reported, no goal | 59.43 mW | 488.76 mW with the eight partitions, 13.36 mW of the top's own cells |
+| Lookups per cycle, latency, spread | 8, at most 30, 0 | | 8, 27, 0; 27 on every instance in RTL and netlist simulation |
+| Scan chains | at most about 500, balanced | 8 chains of 303 and 304 | 72 chains; the top's own 364 to 366 |
+| Outline | 3:2, short side on the spine, 52% | 298.08 x 198.72 um (59,234 um2), 52.0% | 646.596 x 851.040 um (550,279 um2), channels 5.184 um |
+| M6 free over each partition | a third of the tracks | four bands of 16.576 um, 1,036 of 3,105 tracks | kept free edge to edge (band check) |
+| Cells, final | estimates 13,200 and 20,000; ceilings 24,000 and 28,000 | 13,236, synthesis 8,748 | 18,323, synthesis 6,631 |
+| SLVT share | at most 25% | 9.7% | 23.6% |
 | Spare cells | a few percent | 224 | 352 |
-| Early sign-off on the placed DEF | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL, every early check passed | SIGNOFF PARTIAL, every early check passed |
-| Equivalence of the placed netlist | proved | equivalent | equivalent |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | 11 runs pass; 30 of 30 in the default draw and seeds 2 and 3, control 20, 20 and 18 of 20; lines and branches 100% | 18 runs pass; 30, 30 and 28 of 30, control 19, 18 and 18 of 20; lines and branches 100% |
+| DRC deck and LVS | clean | clean | clean |
+| Mutants, coverage | bars of the limits, 90% | 30 of 30, control 20 of 20; lines and branches 100% | 30 of 30, control 19 of 20; lines and branches 100% |
 
 The partition's port budgets follow its 199 um spine edge: 500 ps in and 400 ps out, with 25 fF,
-against release 2.0's 470, 380 and 20 fF (plan, First synthesis and placement). At placement the
-top's paths from the stations into the partitions have +194.2 ps and those out of them +285.1 ps
-against the placed partition's views; the budgets are measured at all eight copies on the routed
-top. The update protocol's models check two-word requests and responses with a reset between the
-words, and find release 2.0's credit counting hanging on the derivative (finding D1,
-[doc/update_model.rst](doc/update_model.rst)).
+against release 2.0's 470, 380 and 20 fF (plan, First synthesis and placement). The update
+protocol's models check two-word requests and responses with a reset between the words, and
+find release 2.0's credit counting hanging on the derivative (finding D1,
+[doc/update_model.rst](doc/update_model.rst)). The bus plan and the pin order of the partition's
+spine edge are in [doc/bus_plan_large.rst](doc/bus_plan_large.rst), generated from the routed top.
 
 ## Power of release 2.0
 
@@ -247,27 +268,43 @@ power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98
 - The DRC deck judges a sample of windows at each level: 66 of 330 at the partition and 628 of
   3,136 at the top in each draw. Release 2.0's layouts were judged by the default draw only.
 
-- The derivative is only placed. Its timing is at ideal clocks with estimated wires, hold at FF,
-  the shift mode, the clock trees and IR on extracted wires are still to be measured, and its
-  partition budgets are checked at all eight copies only once the top is routed.
-- Global routing of the placed derivative overflows on 36 M6 tracks of the partition, all inside
-  the reserved bands, where a wire that crosses an SRAM east to west has no free layer, and on 8
-  tracks of the top (runs [cls_pipe_large_place_1](runs/cls_pipe_large_place_1.rst),
-  [ermera_cls_large_place_1](runs/ermera_cls_large_place_1.rst)). Routing must clear them.
-- The derivative's placed IR drop takes its activity from a run of the sign-off command's power
-  check on the placed netlist, whose power step then stops on the unrouted layout.
+- The derivative's top keeps +7.3 ps of setup on row 3's result hop to the north zone, where
+  sign-off, which times the partitions by their views, reads 11 ps less than the timing ECO's own
+  extraction. Its ECO's last round therefore keeps 20 ps of margin (run
+  [ermera_cls_large_route_2](runs/ermera_cls_large_route_2.rst)). In flat timing the worst
+  path is a configuration input behind 207 ps of hold buffers, +15.3 ps, and the far row's input
+  budget keeps +17.0 ps (run [flat_timing_large_2](runs/flat_timing_large_2.rst)).
+- The derivative's top has 23.6% SLVT cells, 1.4 points under the 25% limit.
+- The top's ECO buffers every partition output whose wire exceeds 17 fF, a bound set for release
+  2.0's 20 fF load budget. The derivative's budget is 25 fF, so most of the 45 buffers that the
+  ECO added at the derivative's first routed top were not needed; the bound was not changed.
+- The derivative partition's clock stage reports 30.7 ps of skew over its 416 port registers at
+  SS, over the tree builder's 25 ps bound, while sign-off's set of 491 port registers spreads
+  14.4 ps. The two sets were not compared.
+- The derivative's first detailed route left a V5 cut-spacing violation, a write-data net's jog
+  between the last two M6 tracks under a reserved band, which routing it again only moved (run
+  [cls_pipe_large_route_1](runs/cls_pipe_large_route_1.rst)). The layout that signs off has none,
+  but the crowding at the band edges stays.
+- A partition reset of one rising edge, in the cycle in which a request retires, lets that
+  retirement pulse `cfg_credit` after the sequencer's queue was cleared, in `cls_pipe` and
+  `cls_pipe_large` alike. The interface specification had allowed one edge and now asks for four,
+  as the top gives. It was seen in a bench outside the repository, and no committed run resets a
+  partition alone ([tb/pending](tb/pending), run [bench_large_2](runs/bench_large_2.rst)).
 - The derivative's update protocol model holds queues and credits two words deep and checks
   starvation with one instance, to stay within five minutes
   ([doc/update_model.rst](doc/update_model.rst)). The liveness check of release 2.0's message
   model, that every request retires, passes in every run, because a starved instance counts as a
   pass, so it shows nothing; the derivative's model judges progress in runs that never starve.
-- Nine mutants of the derivative survive its three draws at both levels: lost resets of
-  registers that a cleared stage reloads, free queue entries loaded in cycles without a word,
-  extra holds of `cfg_in`, a redundant term of the assembly, a queue entry taken to be the last,
-  and a marker that nothing at the merge reads. No port shows them within the specification, by
-  reading of the RTL and not by proof ([tb/pending](tb/pending), run
-  [bench_large_1](runs/bench_large_1.rst)). The six further runs of the derivative's bench run in
-  the sign-off command's coverage and mutants checks and in the bound checks, not in `make bench`.
+- Mutants of the derivative survive its three draws at both levels: lost resets of registers
+  that a cleared stage reloads, queue entry 3 loaded in cycles without a word or with every word,
+  extra holds of `cfg_in`, a redundant term of the assembly, and a marker that nothing at the
+  merge reads. No port of the top shows them within the specification, by reading of the RTL
+  and not by proof ([tb/pending](tb/pending), run [bench_large_2](runs/bench_large_2.rst)). The
+  six further runs of the derivative's bench run in the sign-off command's coverage and mutants
+  checks and in the bound checks, not in `make bench`.
+- The derivative has no hand-off views, committed views or integration notes yet, and its
+  sign-off configurations have no `[[rebuilt]]` views. Its partition's power and IR figures, like
+  release 2.0's, rest on typical-only SRAM views.
 
 ## Using it
 
@@ -285,8 +322,10 @@ power goals and the locked testbench is release 1.2's. Release 1.0 is commit `98
 | `make model` | The Murphi models of the update protocol (not in CI) |
 | `make place-cls_pipe`, `make place-ermera_cls` | The flow of each level through placement |
 | `make place-cls_pipe_large`, `make place-ermera_cls_large` | The derivative's levels through placement, with `check-`, `early-`, `paths-` and `image-` targets of each, `abstract-cls_pipe_large` for the top's partition views and `ir-cls_pipe_large` for the placed partition's IR drop |
+| `make views-cls_pipe_large`, `make final-ermera_cls_large` | The derivative's routed partition with its SS, TT and FF views and abstract, and its routed top, each to GDS |
+| `make signoff-large` | The derivative's whole sign-off run of each level, the partition's first, and its own checks: paths, SLVT share, floorplan, SRAM enable, port and gate checks, vectors, power breakdown, netlist latency, scan shift, bus plan, flat timing, port budgets and IR sum |
 | `make place-power` | The placed partition's power at the workload, at both grades |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views, the integration tables, the power breakdown and the placement power |
+| `make signoff` | Release 2.0's levels and then the derivative's (`signoff-release`, `signoff-large`). Release 2.0's part builds both levels from a clean checkout to GDS, the whole sign-off run of each level at each grade (`signoff/cls_pipe.toml`, `cls_pipe_1g3.toml`, `ermera_cls.toml`, `ermera_cls_1g3.toml`), the partition's before the top's, and then every own check: scan shift, SLVT share, floorplans, and at both grades the IR sum, flat timing, port budgets, netlist latency, testbench, port check and SRAM clock gate check, then the vectors, the bus plan, the hand-off views, the integration tables, the power breakdown and the placement power |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, read back, with a manifest of their sizes and sha256 |
 | `make handoff-views` | Copies the abstracts, timing views and constraints into `views/` |
 | `make flat-timing`, `make port-budgets` | Flat timing of both levels, the SRAM clock gates included, and the partition's budgets on the routed top, at both grades (`flat-timing-1g3` and so on for one) |
@@ -327,8 +366,17 @@ which registers the configuration channel at the top's ports (review finding R13
 release 2.0, which folds in release 1.2's merge rule and gives each SRAM its clock gate (review
 findings P1 and P5). For release 3.0 the units take the parameters of the large-table derivative
 (review findings D1, D3 and D4), and `make release-netlists` holds release 2.0's parameters to its
-released netlists. The derivative's own RTL freeze comes after its first full pass. An RTL change
-must cite a report, a review finding or a failing test.
+released netlists.
+
+The derivative's RTL is frozen at commit `14b5762`, after its first routed pass. That commit is
+the one RTL change that the pass called for: the read-back groups its levels by the derivative's
+columns, because sign-off of run `cls_pipe_large_route_2` read -8.9 ps of setup and nine slews
+over the limit on the row groups of release 2.0, each of which spanned the derivative's
+partition. The function is unchanged, and release 2.0's netlists stay byte for byte. The
+outlines at the freeze are in the plan (Large-table derivative, Outlines at RTL freeze): at most
+59,234 um2 for `cls_pipe_large` and 559,706 um2 for `ermera_cls_large`, with channels at the
+10 um limit. After the freeze an RTL change must cite a report, a review finding or a failing
+test.
 
 ## Documents
 
@@ -336,6 +384,7 @@ must cite a report, a review finding or a failing test.
 - [doc/interface.rst](doc/interface.rst): ports, formats and behaviour at the ports
 - [doc/integration.rst](doc/integration.rst): the integration notes, with the pin order, budgets and views handed over
 - [doc/bus_plan.rst](doc/bus_plan.rst): every bus's stations, layers, repeaters and route length, and the pin order of the partition's spine edge, generated from the routed top
+- [doc/bus_plan_large.rst](doc/bus_plan_large.rst): the same for the large-table derivative
 - [doc/verification.rst](doc/verification.rst) and [doc/update_model.rst](doc/update_model.rst)
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [runs/](runs/): the table of runs and a record of each run that decided something
