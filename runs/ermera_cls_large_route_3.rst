@@ -88,3 +88,8 @@ Flat timing's worst setup path at SS is another, +15.3 ps:
 a configuration input into the decoder's register behind 207 ps of hold buffers, which hold
 repair put on it.
 
+
+In that run the levels check passed and the record check failed on one figure: this run had
+recorded 13.36 mW, the top's own cells alone, because with its levels check failing sign-off did
+not add the partitions, and ``make_signoff_10`` counts 488.76 mW with them. The row was written
+again there, by the sign-off command.
