@@ -163,8 +163,9 @@ Releases 1.0 to 1.2
        (``ermera_cls_route_4``, ``flat_timing_2``).
      - Serious
      - Port registers take ``cfg_in_valid`` and ``cfg_in_data`` with no logic in front, and a skid
-       register holds a beat that the decoder cannot take. ``cfg_out_ready`` goes into one
-       register only, and a response beat is offered every other cycle. The interface
+       register holds a beat that the decoder cannot take. ``cfg_out_ready`` goes into a
+       register and, besides it, only to ``cfg_out_valid`` through one gate, so no clock gate
+       sees it, and a response beat is taken at most every other cycle. The interface
        specification and the reference model give the new cycles (Responses, Reset).
      - Every configuration test, at the new cycles (``test=config``, ``framing``, ``stall``,
        ``reset``). At placement the configuration inputs have 298.8 ps of setup slack (32.1 ps

@@ -151,9 +151,9 @@ these.
 
 ``rst_n`` is asynchronous and active low, and it must stay low for at least 4 cycles of ``clk``
 with the clock running. It passes a two-stage synchronizer in the north zone, and behind it every
-register of the block is reset synchronously. The reset clears the root's enable, the port
-defaults, every valid, queue and credit, the decoder and the discard count. The SRAM contents are
-kept.
+register of the block is reset synchronously. The reset clears the root register, base included,
+the port defaults, every valid, queue and credit, the decoder and the discard count. The SRAM
+contents are kept.
 
 .. list-table:: What the block does at each edge of ``clk``
    :header-rows: 1

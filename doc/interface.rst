@@ -102,7 +102,7 @@ N is the instance number, 0 to 7.
 The key bus has no ready. A key offered with ``keyN_valid`` high is always taken. While
 ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` are 0. While
 ``cfg_out_valid`` is low, ``cfg_out_data`` is 0, except in the cycle after a response beat is
-offered (see Responses).
+taken (see Responses).
 
 Scan chains 8N to 8N+7 run through instance N, and chains 64 to 71 through the top's own
 registers.
@@ -364,7 +364,8 @@ beat; a read is a header beat alone.
      -
      -
 
-Address and data bits that a target does not use are ignored on a write and read back as 0.
+Address bits that a target does not use are ignored. Data bits that it does not use are ignored
+on a write and read back as 0.
 
 Header check
 ~~~~~~~~~~~~
@@ -385,20 +386,24 @@ Responses
 
 A read is answered on ``cfg_out`` by a header beat followed by a data beat. The response header
 has the signature, opcode 1, and the instance, target, address and identifier of the request,
-with reserved bits 0 and even parity. The data beat holds the item read.
+with reserved bits 0 and even parity. The address is repeated as sent, including any bits that
+the target does not use. The data beat holds the item read.
 
-``cfg_out_ready`` goes into a register and nowhere else, so the decoder learns a cycle late
-whether a beat was taken. It therefore offers a beat for one cycle at a time, and
-``cfg_out_valid`` is never high in two cycles in a row. A beat is taken in a cycle in which
-``cfg_out_valid`` and ``cfg_out_ready`` are both high. A beat that was not taken is offered again,
-unchanged, two cycles after its last offer. The data beat of a response is offered two cycles
-after its header is taken. A response waiting behind another starts no earlier than three cycles
-after the other's data beat is taken. In the cycle after an offer, ``cfg_out_data`` still holds
-the beat offered, whether it was taken or not, unless a reset clears it (see Reset).
+A beat is taken in a cycle in which ``cfg_out_valid`` and ``cfg_out_ready`` are both high. A beat
+that is not taken stays on offer, unchanged, until it is taken, and ``cfg_out_ready`` may be high
+or low in any cycle. ``cfg_out_ready`` goes into a register and, besides that, only to
+``cfg_out_valid`` through one gate, so the decoder learns a cycle late that a beat was taken. In
+the cycle after a beat is taken, ``cfg_out_valid`` is low and ``cfg_out_data`` still holds that
+beat, unless a reset clears it (see Reset). A beat is therefore taken at most every other cycle.
+The data beat of a response is offered two cycles after its header is taken. A response waiting
+behind another starts no earlier than three cycles after the other's last beat is taken.
 
-Only one read is outstanding in the whole subsystem. From the cycle in which a read header is
-taken until the data beat of its response has left on ``cfg_out``, the decoder takes no further
-header. Responses therefore leave in the order of the reads.
+Only one read is outstanding in the whole subsystem, so responses leave in the order of the
+reads. A beat taken on ``cfg_in`` behind a read header waits until the last beat of the read's
+response has been taken on ``cfg_out``. A beat taken on ``cfg_in`` at the edge before the top's
+own packet is first offered, or later, waits until that packet has been taken. Meanwhile a beat
+that would fail the header check waits like a good header, and it is discarded and counted when
+the decoder goes on.
 
 The decoder samples ``cfg_in_valid`` and ``cfg_in_data`` in port registers with no logic ahead
 of them, and ``cfg_in_ready`` comes from a register, because the input and output budgets of the
@@ -406,9 +411,9 @@ channel add to more than the period. A beat taken on the port reaches the decode
 later, and a skid register holds it while the decoder cannot go on. ``cfg_in_ready`` can be low
 in any cycle, and the sender holds each beat until it is taken. Because the skid register holds
 one beat, ``cfg_in_ready`` is low after the first edge at which the decoder leaves a beat untaken,
-so at most one beat is taken on the port behind a beat that waits. It rises one cycle after the
-decoder can take beats again. While the decoder takes a beat every cycle, ``cfg_in_ready`` stays
-high.
+so at most one beat is taken on the port behind a beat that waits. Behind a read, where no credit
+or packet holds the decoder, the next beat is taken at the third edge after the one that took the
+response's last beat. While the decoder takes a beat every cycle, ``cfg_in_ready`` stays high.
 
 .. list-table:: Status word (data beat of a status response)
    :header-rows: 1
@@ -427,16 +432,24 @@ high.
 Each instance has a stall counter that counts the cycles in which the top holds fewer than four
 of its credits and receives none. It restarts at every credit and while all four credits are
 held. The instance's stall flag is set when the counter reaches 1,024 and stays set until the
-next credit. At the ports, the flag rises about 1,027 cycles after the last request beat of a
-starved instance.
+next credit. Suppose that an instance holds all four credits, gets no idle slot, and is sent a
+request that finds its credit at once while ``cfg_out`` is idle. If E is the edge that took the
+request's last beat on ``cfg_in``, the header of the top's own packet is first offered after edge
+E+1027 for a write, or after edge E+1028 for a read, which waits one more cycle in the decoder.
 
 When a stall flag rises, the top sends a status packet of its own on ``cfg_out``: a response
 header with target 14, instance 0, address 0 and identifier 0xFFF, then the status word. It needs
 no request on ``cfg_in`` and does not wait for an outstanding read, only for a packet already on
-``cfg_out``. When a read response and the top's own packet are due together, the read response
-goes first. The status word of a status read is taken when its header is taken, and that of the
-top's own packet when its header is first offered. Flags that rise while the packet waits are in
-its word.
+``cfg_out``. A read response and the top's own packet are each due in the cycle in which they
+would first be offered on an idle ``cfg_out``. The one due first goes first, and the read
+response goes first when both are due in the same cycle or both wait for a packet already on
+``cfg_out``.
+
+The status word of a status read is taken when its response header is taken on ``cfg_out``. The
+status word of the top's own packet is taken in the cycle in which its header is first offered.
+Its stall flags are those set then, together with every flag that rose since the last such
+packet, even one that has cleared again. A stall flag that rises after that cycle sends a packet
+of its own.
 
 Decoder to partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -552,13 +565,15 @@ Reset
 -----
 
 ``rst_n`` must stay low for at least 4 cycles of ``clk``. It passes a two-stage synchronizer and
-then clears every register of the top and of every partition: the root's enable, the port
-defaults, every valid, every queue and credit, the decoder and the discard count. SRAM contents
-are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`` and every
+then clears every register of the top and of every partition: the root register, base included,
+the port defaults, every valid, every queue and credit, the decoder and the discard count. SRAM
+contents are kept. While the reset is in force, ``cfg_in_ready`` is low, ``cfg_out_valid`` and every
 ``resN_valid`` are low, and keys are not taken. Counting the rising edges of ``clk`` after
 ``rst_n`` falls, ``cfg_in_ready`` is low after edge 3, keys are dropped from edge 3, and
-``cfg_out_valid`` and every ``resN_valid`` are low after edge 4. A beat taken at edges 1 or 2 is
-either applied or lost, and a beat taken at edge 3 is lost.
+``cfg_out_valid`` and every ``resN_valid`` are low after edge 4. A result due after edges 1 to 3
+is still given, and later ones are lost. A beat taken at edges 1 or 2 is either applied or lost,
+and a beat taken at edge 3 is lost.
+
 Counting the rising edges of ``clk`` after ``rst_n`` rises, keys offered at the first two edges
 are dropped and ``cfg_in_ready`` stays low through the first three edges. ``cfg_in_ready`` is
 high after the third edge, whether a beat is offered or not. The first key is taken at the third
@@ -568,13 +583,16 @@ A request that is queued or in flight in a partition when the reset reaches it i
 or lost. A write that was applied stays in its SRAM, so after a reset in the middle of an update
 you must rewrite the items it touched before enabling the root.
 
-The partition's ``rst_n`` is synchronous and must be low at four rising edges or more, as the
-top's synchronizer gives it. The key input register and the update sequencer take ``rst_n``
-itself and the rest of the partition one edge later, so a reset of one edge in the cycle in
-which a request retires clears the sequencer's queue and still lets that retirement pulse
-``cfg_credit``, which the top would count as a credit. A key or request word offered at the
-first edge at which the partition samples ``rst_n`` high is taken. The top never sends a
-request word with target 14 or 15 to a partition.
+The partition's ``rst_n`` is synchronous and must be low at three rising edges or more, which
+the top's minimum reset gives every partition. The key input register and the update sequencer
+take ``rst_n`` itself and the rest of the partition one edge later. A reset of one edge in the
+cycle in which a request retires therefore clears the sequencer's queue and still lets that
+retirement pulse ``cfg_credit``. After the first edge at which ``rst_n`` is low, ``cfg_credit``
+is low, and a result or response word can still come in the cycle after that edge. Every output
+is low after the second such edge. The top ignores these outputs, because its north zone is in
+reset by then (plan, Reset). A key or request word offered at the first edge at which the
+partition samples ``rst_n`` high is taken. The top never sends a request word with target 14 or
+15 to a partition.
 
 Large-table derivative
 ----------------------
@@ -702,20 +720,22 @@ it takes no other packet meanwhile, because the next beat that it takes is that 
 Responses
 ~~~~~~~~~
 
-The beats of a response to a read of a trie level follow the offer rules of Responses above. Each
-offer lasts one cycle, and a beat that was not taken is offered again, unchanged, two cycles after
-its last offer. The first data beat is offered two cycles after the header is taken, and the
-second two cycles after the first is taken. A response waiting behind another starts no earlier
-than three cycles after the other's last data beat is taken. The decoder holds all 128 bits of the
-word until the response has left on ``cfg_out``.
+The beats of a response to a read of a trie level follow the offer rules of Responses above. The
+first data beat is offered two cycles after the header is taken, and the second two cycles after
+the first is taken. A response waiting behind another starts no earlier than three cycles after
+the other's last data beat is taken. The decoder holds all 128 bits of the word until the
+response has left on ``cfg_out``.
 
 Only one read is outstanding in the whole subsystem, from the cycle in which its header is taken
-until the last data beat of its response has left on ``cfg_out``. A good header that arrives
-meanwhile waits. A beat that fails the header check is discarded and counted while a response is
-being sent, as in release 2.0, and the response goes on unchanged.
+until the last data beat of its response has left on ``cfg_out``. Beats taken on ``cfg_in``
+meanwhile wait as in release 2.0, a beat that would fail the header check included, and the
+response goes on unchanged.
 
 The free-credit field of the status word counts request words, 0 to 4 for each instance, in the
-bits that release 2.0 gives it. Every other field and the stall flags keep their meaning.
+bits that release 2.0 gives it. Every other field and the stall flags keep their meaning. Under
+the conditions given in Status word, the header of the top's own packet is first offered after
+edge E+1033 for a trie write, because the first word's credit, returned from the assembly
+register, restarts the count.
 
 Decoder to partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -850,10 +870,11 @@ The following cases are added.
    * - A reset after the second data beat of a trie write is taken
      - The write is applied whole or lost. A half word is never written.
    * - A beat that fails the header check while a trie response is being sent
-     - It is discarded and counted. The response goes on unchanged.
+     - It waits like a good header, and it is discarded and counted once the response has been
+       taken. The response goes on unchanged.
    * - The management block leaves a beat of a trie response untaken
-     - The beat is offered again, unchanged, two cycles after its last offer, until it is taken.
-       The next beat follows two cycles after it is taken.
+     - The beat stays on offer, unchanged, until it is taken. The next beat is offered two cycles
+       after it is taken.
    * - A reset between the beats of a trie response
      - The response is lost, and ``cfg_out_valid`` falls as given under Reset. The management
        block drops the partial response, one or two beats, and expects a header next. The read

@@ -120,8 +120,8 @@ Reset
 
 ``rst_n`` is asynchronous at the top and passes a two-stage synchronizer in the north zone. Behind
 it, reset is synchronous at every flip-flop that has one, because the kit's scan flip-flops have no
-asynchronous reset. Reset clears the root enable, the port defaults, every valid, queue and credit,
-the decoder and the discard count. SRAM contents are kept.
+asynchronous reset. Reset clears the root register, base included, the port defaults, every valid,
+queue and credit, the decoder and the discard count. SRAM contents are kept.
 
 The key port registers leave reset with the synchronizer. The rest of the north zone and the
 stations follow one register later, and each partition one more register later, through its row's
@@ -709,6 +709,12 @@ The top port budgets are the specification's targets.
 Clock uncertainty is 25 ps for setup and 8 ps for hold. No other top port may start with ``key``,
 ``res`` or ``cfg_``, because the budgets match these prefixes.
 
+The two 455 ps budgets of the configuration channel add to more than the period, so every
+``cfg_`` output comes from a register and every ``cfg_`` input goes into one. ``cfg_out_ready``
+also reaches the register of ``cfg_out_valid`` through one gate, which keeps a refused beat on
+offer. At 769.2 ps that path has 769.2 - 25 - 455 = 289 ps for the wire, the gate and the
+register's setup.
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
@@ -841,10 +847,11 @@ the slews of the routed repair, and a third buffers every partition output whose
 partition exceeds 17 fF, so that the 20 fF load budget holds.
 
 Hold repair there may not take a setup path below 15 ps. The configuration channel is registered
-at the port with no logic in front of the registers, so no input path of the top is both long and
-short. Until then the decoder's parity registers took the byte parities of ``cfg_in_data`` as it
-arrived and were left a window of about 180 ps at SS, where a repair with a 3 ps setup margin put
-a 67 ps delay cell at one register's D and broke setup (run ``ermera_cls_route_4``).
+at the port with no logic in front of the registers but the one gate on ``cfg_out_ready`` (Top
+ports), so no input path of the top is both long and short. Until then the decoder's parity
+registers took the byte parities of ``cfg_in_data`` as it arrived and were left a window of about
+180 ps at SS, where a repair with a 3 ps setup margin put a 67 ps delay cell at one register's D
+and broke setup (run ``ermera_cls_route_4``).
 
 At 769.2 ps, on the SLVT trunk, the flow alone leaves +54.4 ps of setup at SS and -14.0 ps of
 hold at FF on extracted wires, and the ECO ends at +35.4 and +7.3 ps in its own extraction (run

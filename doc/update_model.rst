@@ -175,8 +175,8 @@ sequencer and decoder must follow them.
      - The flags now set, together with every flag that rose since the last such packet, taken
        when the packet's header is first offered.
    * - Status word of a status read
-     - Taken when the decoder answers the read. No beat is accepted between the header and the
-       answer.
+     - Taken when its response header is taken on ``cfg_out``. No beat is accepted between the
+       header and the answer.
    * - Receiving side across a reset
      - The management block drops a response whose data beat it had not taken and expects a
        header next.
