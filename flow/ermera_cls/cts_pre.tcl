@@ -1,9 +1,10 @@
 # Before the clock tree of ermera_cls
 
-# Estimate clock wires on M5
-# The platform's clock wire resistance is about 2.7 times M5's, where the
-# trunk down the spine is routed.
-set_wire_rc -clock -layer M5
+# Leave the clock wire estimate to the layers
+# The router's estimate takes every clock wire from the layers' own values in
+# the parasitics file and ignores a separate clock wire setting, so none is
+# made here. The trunk's nets are held to M7 at twice the width by the trunk
+# script below.
 
 # Buffer the top's scan ports
 # The chains are stitched after the ports were buffered, so a top chain can
