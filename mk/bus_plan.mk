@@ -2,7 +2,7 @@
 
 # Name the run that routed the top, because the document cites it. A copy of
 # that run's files can stand in with BUS_PLAN_DEF and the like.
-BUS_PLAN_RUN ?= ermera_cls_route_8
+BUS_PLAN_RUN ?= ermera_cls_route_9
 BUS_PLAN_DEF ?= $(TOP_FINAL).def
 BUS_PLAN_NETLIST ?= $(TOP_FINAL).v
 BUS_PLAN_SYNTH ?= $(TOP_NETLIST)

@@ -1,7 +1,7 @@
 # Bus plan and pin order of the large-table derivative
 
 # Name the run that routed the top, because the document cites it
-BUS_PLAN_LARGE_RUN ?= ermera_cls_large_route_3
+BUS_PLAN_LARGE_RUN ?= ermera_cls_large_route_4
 BUS_PLAN_LARGE_DEF ?= $(TOP_LARGE_FINAL).def
 BUS_PLAN_LARGE_NETLIST ?= $(TOP_LARGE_FINAL).v
 BUS_PLAN_LARGE_SYNTH ?= $(TOP_LARGE_NETLIST)

@@ -2,11 +2,11 @@
 
 # Name the runs that made the layouts, because the tables cite them. A copy of
 # a run's files can stand in through the file variables below.
-INTEGRATION_TOP_RUN ?= ermera_cls_route_8
+INTEGRATION_TOP_RUN ?= ermera_cls_route_9
 INTEGRATION_PIPE_RUN ?= cls_pipe_route_3
-INTEGRATION_BUDGET_RUN ?= make_signoff_8
-INTEGRATION_TOP_SIGNOFF_RUN ?= make_signoff_8
-INTEGRATION_PIPE_SIGNOFF_RUN ?= make_signoff_8
+INTEGRATION_BUDGET_RUN ?= make_signoff_11
+INTEGRATION_TOP_SIGNOFF_RUN ?= make_signoff_11
+INTEGRATION_PIPE_SIGNOFF_RUN ?= make_signoff_11
 
 # Every speed grade's sign-off reports and budgets
 # The layouts and the clock insertion are the same at every grade, and the

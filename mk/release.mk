@@ -1,11 +1,12 @@
-# Release 2.0's netlists from the parameterized RTL
+# Release 2.1's netlists from the parameterized RTL
 
-# Synthesis of release 2.0's parameters must give the released netlists byte
-# for byte, since make lays release 2.0 out from them and sign-off holds the
-# committed views equal to the rebuilt ones. The sums are those of the
-# netlists that run make_signoff_8 built for release 2.0.
+# Synthesis of release 2.1's parameters must give the released netlists byte
+# for byte, since make lays release 2.1 out from them and sign-off holds the
+# committed views equal to the rebuilt ones. The partition's netlist is release
+# 2.0's. The top's is that of run ermera_cls_route_9, with the configuration
+# decoder of commit 4cb9553.
 RELEASE_PIPE_SHA256 = 327da00f7cf300fff3c5a45bbd5d744ca4e0771efafd64e42b1eb4376ff6bc4f
-RELEASE_TOP_SHA256 = 74fec9b3264b8d9d05c16b16be4c9cf112935ac04af02d75b95335d11581907a
+RELEASE_TOP_SHA256 = ec9f35a9654af49dc1f2bf3b133c84dbd3d2b9005699971a363888026e62e4b7
 RELEASE_DIR = $(BUILD)/release_netlists
 RELEASE_RTL = $(RTL_DIR)/cls_cfg_decoder.sv $(RTL_DIR)/cls_clock_gate.sv $(RTL_DIR)/cls_level.sv \
   $(RTL_DIR)/cls_pipe.sv $(RTL_DIR)/cls_readback.sv $(RTL_DIR)/cls_reset_sync.sv $(RTL_DIR)/cls_row_station.sv \
@@ -34,7 +35,7 @@ release-netlists:
 	  $(RELEASE_TOP_SHA256) $(RELEASE_DIR)/ermera_cls/ermera_cls.v > $(RELEASE_DIR)/released.sha256
 	@sha256sum $(RELEASE_DIR)/cls_pipe/cls_pipe.v $(RELEASE_DIR)/ermera_cls/ermera_cls.v | sed 's/^/release-netlists: /'
 	@sha256sum --quiet -c $(RELEASE_DIR)/released.sha256 \
-	  && echo "release-netlists: PASS, both netlists equal release 2.0's byte for byte" \
-	  || { echo "release-netlists: FAIL, synthesis of $(RTL_DIR) differs from release 2.0's netlists"; exit 1; }
+	  && echo "release-netlists: PASS, both netlists equal release 2.1's byte for byte" \
+	  || { echo "release-netlists: FAIL, synthesis of $(RTL_DIR) differs from release 2.1's netlists"; exit 1; }
 
 ci-function: release-netlists

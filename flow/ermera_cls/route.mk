@@ -33,6 +33,12 @@ export SETUP_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(ERMERA_CLS_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Timing ECO
+# Sign-off read row 3's result hop to the north zone 12 ps worse than the
+# ECO's own extraction (+7.2 against -5.3 ps at 769.2 ps), so the ECO's last
+# setup round keeps 20 ps in hand.
+export ECO_SETUP_MARGIN = 20
+
 # Partition insertion
 # Mean clock insertion at the partition's port registers, from the routed
 # partition's own tree, in ps. make reads them from the partition's clock stage
