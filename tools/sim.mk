@@ -51,14 +51,50 @@ bench: $(BENCH_BINARY)
 	[ $$failed -eq 0 ]; }
 
 # Short four-state run: no control output may be unknown once the reset has acted
-FOURSTATE_DIR = $(BENCH_DIR)/fourstate
+# The check is bound into the bench's top and into every partition, and each
+# copy prints one summary when the run ends. RTL_DIR names another copy of the
+# RTL, outside the repository, to see the check fail on it.
+RTL_DIR ?= rtl
+FOURSTATE_CHECK = tb/cls_fourstate_check.sv
+FOURSTATE_DIR = $(BENCH_DIR)/fourstate/$(basename $(notdir $(BENCH_DESIGN)))
+FOURSTATE_BIND = $(FOURSTATE_DIR)/fourstate_bind.sv
+FOURSTATE_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,$(BENCH_SOURCES)) $(FOURSTATE_CHECK) $(FOURSTATE_BIND)
+# One summary from the bench's top and one from each of the 8 partitions
+FOURSTATE_SUMMARIES = 9
+FOURSTATE_SECONDS = 300
+
+.PHONY: bench-fourstate-release bench-fourstate-large
 
 bench-fourstate:
+	@test -s $(FOURSTATE_CHECK) || { echo "bench-fourstate: FAIL, no check $(FOURSTATE_CHECK)"; exit 1; }
+	@test -s $(RTL_DIR)/cls_cfg_decoder.sv || { echo "bench-fourstate: FAIL, no RTL in $(RTL_DIR)"; exit 1; }
+	@test -n "$(BENCH_TOP)" || { echo "bench-fourstate: FAIL, no bench top in $(BENCH_DESIGN)"; exit 1; }
 	@mkdir -p $(FOURSTATE_DIR)
-	@printf '%s\n' $(BENCH_DEFINES) $(abspath $(BENCH_SOURCES)) > $(FOURSTATE_DIR)/sources.f
-	@echo "bench-fourstate: four-state run of +test=smoke"
-	@cd $(FOURSTATE_DIR) && \
-		poppy sim -f sources.f --top $(BENCH_TOP) --seed 1 \
-		+test=smoke +seed=11 +period_ns=$(BENCH_PERIOD) > run.log 2>&1; \
-		code=$$?; grep -v '^- ' run.log | tail -5; \
-		[ $$code -eq 0 ] && [ "$$(grep -v '^- ' run.log | tail -1)" = "BENCH PASS" ]
+	@printf '%s\n' '// Four-state check of the bench top' '' \
+	  'bind $(BENCH_TOP) cls_fourstate_check u_fourstate_check (.*);' > $(FOURSTATE_BIND)
+	@printf '%s\n' $(BENCH_DEFINES) $(abspath $(FOURSTATE_SOURCES)) > $(FOURSTATE_DIR)/sources.f
+	@echo "bench-fourstate: four-state run of +test=smoke of $(BENCH_DESIGN) on the RTL of $(RTL_DIR)"
+	@cd $(FOURSTATE_DIR) && start=$$(date +%s%N); \
+	timeout $(FOURSTATE_SECONDS) poppy sim -f sources.f --top $(BENCH_TOP) --seed 1 \
+	  +test=smoke +seed=11 +period_ns=$(BENCH_PERIOD) > run.log 2>&1; \
+	code=$$?; milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	grep -v '^- ' run.log | tail -4 | sed 's/^/bench-fourstate:   /'; \
+	grep '^- fourstate-check: ' run.log | grep -v ': PASS, ' | sed 's/^- /bench-fourstate:   /'; \
+	summaries=$$(grep -c '^- fourstate-check: ' run.log); \
+	passed=$$(grep -c '^- fourstate-check: .*PASS, ' run.log); \
+	grep '^- fourstate-check: PASS, ' run.log | sed 's/^- /bench-fourstate:   /'; \
+	echo "bench-fourstate: $$passed of $$summaries summaries pass, $(FOURSTATE_SUMMARIES) expected, exit $$code in $$milliseconds ms"; \
+	[ $$code -eq 124 ] && echo "bench-fourstate: FAIL, no end after $(FOURSTATE_SECONDS) s"; \
+	if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' run.log | tail -1)" = "BENCH PASS" ] && \
+	   [ $$summaries -eq $(FOURSTATE_SUMMARIES) ] && [ $$passed -eq $(FOURSTATE_SUMMARIES) ]; then \
+	  echo "bench-fourstate: PASS, no control output unknown after reset ($(FOURSTATE_DIR)/run.log)"; \
+	else \
+	  echo "bench-fourstate: FAIL ($(FOURSTATE_DIR)/run.log)"; exit 1; \
+	fi
+
+# Release 2.0's top and the large-table derivative's
+bench-fourstate-release:
+	@$(MAKE) --no-print-directory bench-fourstate BENCH_DESIGN=design.json
+
+bench-fourstate-large:
+	@$(MAKE) --no-print-directory bench-fourstate BENCH_DESIGN=designs/ermera_cls_large.json
