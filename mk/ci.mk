@@ -54,6 +54,12 @@ ci-scan: place-cls_pipe place-ermera_cls
 
 ci: ci-scan
 
+# Four-state runs of both tops, with no control output unknown after reset
+.PHONY: ci-fourstate
+ci-fourstate: bench-fourstate-release bench-fourstate-large
+
+ci: ci-fourstate
+
 # Speed grades
 # Each grade has its own design file and sign-off configurations. The names of
 # release 1.0 stay with 1g2, and 1g3's carry the suffix _1g3.
@@ -104,7 +110,7 @@ signoff-release: views-cls_pipe
 # after this list. The variable is not set here, so the make files read before
 # this one keep what they added.
 SIGNOFF_CHECKS = signoff-paths ci-scan vt-check vt-check-final check-ermera_cls ir-sum flat-timing \
-  port-budgets latency-netlist bench-grades bench-ports bench-gates vectors-check bus-plan \
+  port-budgets latency-netlist bench-grades bench-fourstate-release bench-ports bench-gates vectors-check bus-plan \
   handoff integration-tables $(SIGNOFF_EXTRA_CHECKS)
 
 # Run every check, and fail after all have run if any failed

@@ -17,7 +17,7 @@ signoff-large: views-cls_pipe_large
 
 # Own checks after the sign-off runs, in this order
 # Other make files add theirs with SIGNOFF_LARGE_EXTRA_CHECKS += TARGET.
-SIGNOFF_LARGE_CHECKS = signoff-paths-large vt-check-final-large check-ermera_cls_large bench-enables-large \
+SIGNOFF_LARGE_CHECKS = signoff-paths-large vt-check-final-large check-ermera_cls_large bench-fourstate-large bench-enables-large \
   bench-ports-large bench-gates-large vectors-check-large power-breakdown-large $(SIGNOFF_LARGE_EXTRA_CHECKS)
 
 signoff-checks-large:
