@@ -21,6 +21,8 @@ HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/,$(addprefix ermera_cls,.gds .v .
 HANDOFF_BANDS = $(HANDOFF_TOP)/m6_bands.tsv
 HANDOFF_TOP_DEF = $(HANDOFF_TOP)/source/ermera_cls.def
 HANDOFF_PIPE_DEF = $(HANDOFF_PIPE)/source/cls_pipe.def
+HANDOFF_PIPE_WORK = $(HANDOFF_PIPE)/work
+HANDOFF_TOP_WORK = $(HANDOFF_TOP)/work
 
 # Split a view's stem, such as 1g3_slow, into its grade and corner or mode
 handoff_grade = $(word 1,$(subst _, ,$(1)))
@@ -60,14 +62,49 @@ $(HANDOFF_PIPE)/source/6_final.odb: $(PIPE_RESULTS)/6_final.odb
 $(HANDOFF_TOP)/source/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(@D) && cp $< $@.tmp && mv $@.tmp $@
 
+# Reference pin of the port delays
+# The committed constraints take the reference of their port delays from the
+# sign-off command's helper, which the chip's own runs may not have. One
+# session of each level and mode, with every corner loaded, asks the helper for
+# the register nearest the mean clock arrival, and the handed-over constraints
+# name that pin instead. The top's session takes the partition's views of the
+# first grade, whose clock pin loads are those of every grade.
+HANDOFF_REFERENCE_GRADE = $(firstword $(GRADES))
+handoff_reference_libs_cls_pipe = $(PIPE_FINAL_LIBS_$(1)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+handoff_reference_libs_ermera_cls = $(PIPE_FINAL_LIBS_$(1)) $(HANDOFF_PIPE)/cls_pipe_$(HANDOFF_REFERENCE_GRADE)_$(1).lib
+
+# Run the session of one level and mode: level, mode, table
+handoff_reference = mkdir -p $(dir $(3)) && \
+  CLS_GRADE=$(HANDOFF_REFERENCE_GRADE) REFERENCE_OUT=$(3) REFERENCE_DB=$(HANDOFF)/$(1)/source/6_final.odb \
+  REFERENCE_SPEF=$(HANDOFF)/$(1)/$(1).spef REFERENCE_SDC=$(abspath constraints/$(1)_$(2).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),REFERENCE_LIBS_$(corner)="$(call handoff_reference_libs_$(1),$(corner))") \
+  $(OPENROAD_EXE) -exit -threads $(HANDOFF_THREADS) scripts/handoff_reference.tcl > $(basename $(3)).log 2>&1 \
+  || { tail -20 $(basename $(3)).log; exit 1; }; \
+  grep '^reference:' $(basename $(3)).log
+
+$(HANDOFF_PIPE_WORK)/reference_%.tsv: $(HANDOFF_PIPE)/source/6_final.odb $(HANDOFF_PIPE)/cls_pipe.spef constraints/cls_pipe_%.sdc \
+  scripts/handoff_reference.tcl
+	@echo "handoff: reference pin of cls_pipe in the $* mode"
+	@$(call handoff_reference,cls_pipe,$*,$@)
+
+$(HANDOFF_TOP_WORK)/reference_%.tsv: $(HANDOFF_TOP)/source/6_final.odb $(HANDOFF_TOP)/ermera_cls.spef constraints/ermera_cls_%.sdc \
+  scripts/handoff_reference.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PIPE)/cls_pipe_$(HANDOFF_REFERENCE_GRADE)_$(corner).lib)
+	@echo "handoff: reference pin of ermera_cls in the $* mode"
+	@$(call handoff_reference,ermera_cls,$*,$@)
+
 # Constraints of each grade
 # The committed constraints read the grade from CLS_GRADE, which the chip's own
-# runs do not set, so each grade's copy has its period filled in.
-$(HANDOFF_PIPE)/cls_pipe_%.sdc: $(foreach mode,$(HANDOFF_MODES),constraints/cls_pipe_$(mode).sdc) scripts/handoff_sdc.py
-	@$(PYTHON) scripts/handoff_sdc.py --grade $(call handoff_grade,$*) constraints/cls_pipe_$(call handoff_kind,$*).sdc -o $@
+# runs do not set, so each grade's copy has its period filled in, and the port
+# delays' reference pin.
+$(HANDOFF_PIPE)/cls_pipe_%.sdc: $(foreach mode,$(HANDOFF_MODES),constraints/cls_pipe_$(mode).sdc $(HANDOFF_PIPE_WORK)/reference_$(mode).tsv) \
+  scripts/handoff_sdc.py
+	@$(PYTHON) scripts/handoff_sdc.py --grade $(call handoff_grade,$*) --reference $(HANDOFF_PIPE_WORK)/reference_$(call handoff_kind,$*).tsv \
+	  constraints/cls_pipe_$(call handoff_kind,$*).sdc -o $@
 
-$(HANDOFF_TOP)/ermera_cls_%.sdc: $(foreach mode,$(HANDOFF_MODES),constraints/ermera_cls_$(mode).sdc) scripts/handoff_sdc.py
-	@$(PYTHON) scripts/handoff_sdc.py --grade $(call handoff_grade,$*) constraints/ermera_cls_$(call handoff_kind,$*).sdc -o $@
+$(HANDOFF_TOP)/ermera_cls_%.sdc: $(foreach mode,$(HANDOFF_MODES),constraints/ermera_cls_$(mode).sdc $(HANDOFF_TOP_WORK)/reference_$(mode).tsv) \
+  scripts/handoff_sdc.py
+	@$(PYTHON) scripts/handoff_sdc.py --grade $(call handoff_grade,$*) --reference $(HANDOFF_TOP_WORK)/reference_$(call handoff_kind,$*).tsv \
+	  constraints/ermera_cls_$(call handoff_kind,$*).sdc -o $@
 
 # Partition abstract
 # The abstract is the one written from the routed partition for the top's own
@@ -81,7 +118,6 @@ $(HANDOFF_PIPE)/cls_pipe.lef: $(PIPE_FINAL_VIEWS)/cls_pipe.lef
 # views for the top, and without its abstract.
 HANDOFF_PIPE_VIEW_INPUTS = $(HANDOFF_PIPE)/source/6_final.odb $(HANDOFF_PIPE)/cls_pipe.spef constraints/cls_pipe_func.sdc \
   flow/ermera_cls/partition_views.tcl flow/cls_pipe/wire_rc.tcl
-HANDOFF_PIPE_WORK = $(HANDOFF_PIPE)/work
 
 $(HANDOFF_PIPE)/cls_pipe_%.lib: $(HANDOFF_PIPE_VIEW_INPUTS)
 	@echo "handoff: $(call handoff_kind,$*) timing view of cls_pipe at $(call handoff_grade,$*)"
@@ -109,7 +145,6 @@ $(HANDOFF_TOP)/ermera_cls.lef: $(HANDOFF_TOP_DEF) $(HANDOFF_PIPE)/cls_pipe.lef s
 # grade's slow session gives the list that the checks read.
 HANDOFF_TOP_VIEW_INPUTS = $(HANDOFF_TOP)/source/6_final.odb $(HANDOFF_TOP)/ermera_cls.spef constraints/ermera_cls_func.sdc \
   flow/ermera_cls/top_views.tcl flow/ermera_cls/wire_rc.tcl
-HANDOFF_TOP_WORK = $(HANDOFF_TOP)/work
 
 $(HANDOFF_TOP)/ermera_cls_%.lib: $(HANDOFF_PIPE)/cls_pipe_%.lib $(HANDOFF_TOP_VIEW_INPUTS)
 	@echo "handoff: $(call handoff_kind,$*) timing view of ermera_cls at $(call handoff_grade,$*)"
@@ -142,11 +177,18 @@ HANDOFF_TOP_UNTIMED = $(HANDOFF_PIPE_UNTIMED) \
   --untimed 'rst_n=asynchronous, into the two-stage reset synchronizer, with its delay bounded and no hold check'
 handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)_$(corner).lib)
 
+# Read each view of a grade back on the level's netlist at SS, in a timer that
+# can source no file
+handoff_readback_libs_cls_pipe = $(PIPE_FINAL_LIBS_slow) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+handoff_readback_libs_ermera_cls = $(PIPE_FINAL_LIBS_slow) $(HANDOFF_PIPE)/cls_pipe_$(1)_slow.lib
+handoff_readback = --reference $(HANDOFF)/$(1)/work/reference_$(3).tsv --netlist $(HANDOFF)/$(1)/$(1).v --top $(1) \
+  --liberty $(call handoff_readback_libs_$(1),$(2)) --sta $(STA) --work $(HANDOFF)/$(1)/work/readback
+
 # Check the Liberty and constraints of every grade of one level
 handoff_grade_checks = $(foreach grade,$(GRADES),\
   $(HANDOFF_CHECK) liberty --lef $(HANDOFF)/$(1)/$(1).lef --liberty $(call handoff_libs,$(HANDOFF)/$(1)/$(1)_$(grade)) $(2) && \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK) sdc --view $(HANDOFF)/$(1)/$(1)_$(grade)_$(mode).sdc \
-    --constraints constraints/$(1)_$(mode).sdc --grade $(grade) \
+    --constraints constraints/$(1)_$(mode).sdc --grade $(grade) $(call handoff_readback,$(1),$(grade),$(mode)) \
     $(if $(filter func,$(mode)),--period-ns $(call grade_period,$(grade))) &&)) true
 
 # The partition's bands are checked against the top's database, where the top's
@@ -213,13 +255,21 @@ handoff-selftest: $(HANDOFF_PIPE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_BANDS) $(
 	@$(call handoff_expect_fail,liberty_truncated,$(HANDOFF_CHECK) liberty --lef $(HANDOFF_PIPE)/cls_pipe.lef \
 	  --liberty typical=$(HANDOFF_BAD)/cls_pipe_typical_truncated.lib $(HANDOFF_PIPE_UNTIMED),ends inside a group)
 	@$(call handoff_expect_fail,sdc_grade_unresolved,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD)/cls_pipe_func_unresolved.sdc \
-	  --constraints constraints/cls_pipe_func.sdc --grade $(HANDOFF_BAD_GRADE),fails without CLS_GRADE)
+	  --constraints constraints/cls_pipe_func.sdc --grade $(HANDOFF_BAD_GRADE) --reference $(HANDOFF_PIPE_WORK)/reference_func.tsv,fails without CLS_GRADE)
 	@$(call handoff_expect_fail,sdc_other_grade,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD)/ermera_cls_func_other_grade.sdc \
-	  --constraints constraints/ermera_cls_func.sdc --grade $(HANDOFF_BAD_GRADE),differs from)
+	  --constraints constraints/ermera_cls_func.sdc --grade $(HANDOFF_BAD_GRADE) --reference $(HANDOFF_TOP_WORK)/reference_func.tsv,differs from)
 	@$(call handoff_expect_fail,sdc_other_period,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD_TOP)_func.sdc \
-	  --constraints constraints/ermera_cls_func.sdc --grade $(HANDOFF_BAD_GRADE) --period-ns 0.8,clocks clk at)
+	  --constraints constraints/ermera_cls_func.sdc --grade $(HANDOFF_BAD_GRADE) --reference $(HANDOFF_TOP_WORK)/reference_func.tsv \
+	  --period-ns 0.8,clocks clk at)
 	@$(call handoff_expect_fail,sdc_missing_grade,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD_TOP)_shift.sdc \
-	  --constraints constraints/ermera_cls_shift.sdc --grade 1g0,not known in dictionary)
+	  --constraints constraints/ermera_cls_shift.sdc --grade 1g0 --reference $(HANDOFF_TOP_WORK)/reference_shift.tsv,not known in dictionary)
+	@$(call handoff_expect_fail,sdc_sources_helper,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD)/cls_pipe_func_sources_helper.sdc \
+	  --constraints constraints/cls_pipe_func.sdc --grade $(HANDOFF_BAD_GRADE) \
+	  $(call handoff_readback,cls_pipe,$(HANDOFF_BAD_GRADE),func),which a hand-off view may not need)
+	@$(call handoff_expect_fail,sdc_unknown_pin,$(HANDOFF_CHECK) sdc --view $(HANDOFF_BAD)/ermera_cls_func_unknown_pin.sdc \
+	  --constraints constraints/ermera_cls_func.sdc --grade $(HANDOFF_BAD_GRADE) \
+	  $(call handoff_readback,ermera_cls,$(HANDOFF_BAD_GRADE),func) --reference $(HANDOFF_BAD)/ermera_cls_reference_unknown_pin.tsv \
+	  --work $(HANDOFF_BAD)/readback,the timer stops)
 	@$(call handoff_expect_fail,bands_top_obstruction,$(HANDOFF_CHECK) bands --lef $(HANDOFF_BAD)/ermera_cls_band_obstruction.lef \
 	  --bands $(HANDOFF_BANDS) --top-def $(HANDOFF_TOP_DEF) --def $(HANDOFF_TOP_DEF) --partition-lef $(HANDOFF_PIPE)/cls_pipe.lef,lies in the band)
 	@$(call handoff_expect_fail,bands_partition_pin,$(HANDOFF_CHECK) bands --lef $(HANDOFF_BAD)/cls_pipe_band_pin.lef \

@@ -566,22 +566,39 @@ def check_bands(args):
 
 # Every command that is no Tcl command is recorded with its arguments. A query
 # returns its own text, so that the commands that take its result record it.
+# The view may source no file. The committed constraints source the sign-off
+# command's helper, which is not read: its at_mean_arrival is answered with the
+# reference pin that the view must name.
 SDC_RECORDER = r"""
-set file [open [lindex $argv 0]]
+lassign $argv path role pin
+set file [open $path]
 set text [read $file]
 close $file
 interp create constraints
+constraints eval [list set ::pin $pin]
 constraints eval {
   set ::calls {}
   proc unknown {args} {
     lappend ::calls $args
-    if {[string match get_* [lindex $args 0]] || [lindex $args 0] in {all_clocks all_inputs all_outputs at_mean_arrival}} {
+    if {[string match get_* [lindex $args 0]] || [lindex $args 0] in {all_clocks all_inputs all_outputs}} {
       return "\[$args\]"
     }
     return ""
   }
-  proc source {path} {
-    lappend ::calls [list source $path]
+}
+if {$role eq "view"} {
+  constraints eval {
+    proc source {path} {
+      error "sources $path, which a hand-off view may not need"
+    }
+  }
+} else {
+  constraints eval {
+    proc source {path} {}
+    proc at_mean_arrival {clock} {
+      lappend ::calls [list get_pins $::pin]
+      return [list -clock $clock -reference_pin "\[[list get_pins $::pin]\]"]
+    }
   }
 }
 if {[catch {constraints eval $text} message]} {
@@ -594,14 +611,14 @@ foreach call [constraints eval {set ::calls}] {
 """
 
 
-def sdc_calls(path, grade):
+def sdc_calls(path, grade, role, pin):
     """The commands that an SDC gives with CLS_GRADE set to a grade, or unset where grade is None."""
     environment = {key: value for key, value in os.environ.items() if key not in ("CLS_GRADE", "CLS_SCAN_EN_FREE")}
     if grade is not None:
         environment["CLS_GRADE"] = grade
     read_text(path)
     try:
-        result = subprocess.run(["tclsh", "/dev/stdin", path], input=SDC_RECORDER, env=environment,
+        result = subprocess.run(["tclsh", "/dev/stdin", path, role, pin], input=SDC_RECORDER, env=environment,
                                 capture_output=True, text=True, timeout=60)
     except (OSError, subprocess.TimeoutExpired) as error:
         raise ViewError(f"tclsh could not read {path}: {error}")
@@ -613,6 +630,76 @@ def sdc_calls(path, grade):
     return [line[len("call: "):] for line in lines if line.startswith("call: ")]
 
 
+def read_reference(path):
+    """The reference pin that the port delays must name."""
+    rows = [line.split("\t") for line in read_text(path).splitlines()]
+    pins = [row[1] for row in rows if len(row) == 2 and row[0] == "pin"]
+    if len(pins) != 1 or not pins[0]:
+        raise ViewError(f"{path} names no single reference pin")
+    return pins[0]
+
+
+# A timer reads the view on the hand-off netlist in a session that can source
+# no file, and writes back the port delays that it holds.
+SDC_TIMER = r"""
+proc source {args} {
+  error "sources [lindex $args end], which a hand-off view may not need"
+}
+foreach library $::env(READBACK_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(READBACK_NETLIST)
+if {![link_design $::env(READBACK_TOP)]} {
+  puts "error: $::env(READBACK_TOP) does not link"
+  exit 2
+}
+if {[catch {read_sdc $::env(READBACK_VIEW)} message]} {
+  puts "error: $message"
+  exit 2
+}
+write_sdc -no_timestamp $::env(READBACK_OUT)
+puts "read back"
+"""
+PORT_DELAY = re.compile(r"^set_(input|output)_delay\s")
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+
+
+def timed_readback(args, pin):
+    """Faults of the view as a timer reads it on the netlist."""
+    out = os.path.join(args.work, os.path.splitext(os.path.basename(args.view))[0])
+    os.makedirs(out, exist_ok=True)
+    written = os.path.join(out, "written.sdc")
+    if os.path.exists(written):
+        os.remove(written)
+    environment = dict(os.environ, READBACK_LIBS=" ".join(args.liberty), READBACK_NETLIST=args.netlist,
+                       READBACK_TOP=args.top, READBACK_VIEW=os.path.abspath(args.view), READBACK_OUT=written)
+    environment.pop("CLS_GRADE", None)
+    try:
+        result = subprocess.run([args.sta, "-no_splash", "-exit", "/dev/stdin"], input=SDC_TIMER, env=environment,
+                                capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ViewError(f"the timer could not read {args.view}: {error}")
+    with open(os.path.join(out, "timer.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    errors = [line[len("error: "):] for line in result.stdout.splitlines() if line.startswith("error: ")]
+    if result.returncode or errors or "read back" not in result.stdout:
+        detail = errors[0] if errors else (result.stdout + result.stderr).strip()[-300:]
+        return [f"the timer stops in {args.view} on {args.netlist}: {detail}"]
+    delays = [line for line in read_text(written).splitlines() if PORT_DELAY.match(line)]
+    if not delays:
+        return [f"the timer holds no port delay from {args.view}"]
+    faults = []
+    for line in delays:
+        found = REFERENCE.search(line)
+        if not found or found.group(1) != pin:
+            faults.append(f"the timer holds a port delay against {found.group(1) if found else 'the clock alone'}, "
+                          f"not {pin}: {line[:160]}")
+            break
+    if not faults:
+        say(f"{args.view}: the timer holds {len(delays)} port delays, each against {pin}")
+    return faults
+
+
 def check_sdc(args):
     faults = []
     text = read_text(args.view)
@@ -620,11 +707,12 @@ def check_sdc(args):
         faults.append(f"{args.view} does not begin with the line that marks it as built by make handoff")
     if "env(CLS_GRADE)" in text:
         faults.append(f"{args.view} reads CLS_GRADE, which the chip's own runs do not set")
+    pin = read_reference(args.reference)
     try:
-        view = sdc_calls(args.view, None)
+        view = sdc_calls(args.view, None, "view", pin)
     except ViewError as error:
         return faults + [str(error)]
-    committed = sdc_calls(args.constraints, args.grade)
+    committed = sdc_calls(args.constraints, args.grade, "committed", pin)
     say(f"{args.view}: {len(view)} commands without CLS_GRADE, {args.constraints}: {len(committed)} at {args.grade}")
     for index, (built, wanted) in enumerate(zip(view, committed)):
         if built != wanted:
@@ -643,6 +731,8 @@ def check_sdc(args):
                           f"{args.period_ns * 1000:.1f} ps")
         else:
             say(f"{args.view}: clk at {periods[0]} ps, as the design file of {args.grade} gives")
+    if args.netlist:
+        faults += timed_readback(args, pin)
     return faults
 
 
@@ -672,7 +762,15 @@ def main():
     sdc.add_argument("--constraints", required=True, help="the committed SDC, which reads CLS_GRADE")
     sdc.add_argument("--grade", required=True)
     sdc.add_argument("--period-ns", type=float, help="the grade's functional period, which clk must have")
+    sdc.add_argument("--reference", required=True, help="the reference pin of the port delays, as measured")
+    sdc.add_argument("--netlist", help="the hand-off netlist, on which a timer reads the view")
+    sdc.add_argument("--top", help="the netlist's top module")
+    sdc.add_argument("--liberty", nargs="+", default=[], help="every Liberty file that the netlist needs")
+    sdc.add_argument("--sta", default="sta", help="the timer")
+    sdc.add_argument("--work", default="readback", help="folder of the timer's logs")
     args = parser.parse_args()
+    if args.command == "sdc" and args.netlist and not (args.top and args.liberty):
+        parser.error("--netlist needs --top and --liberty")
 
     check = {"ports": check_ports, "liberty": check_liberty, "bands": check_bands, "sdc": check_sdc}[args.command]
     try:

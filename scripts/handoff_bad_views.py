@@ -132,6 +132,26 @@ def main():
         sys.exit(f"bad views: FAIL, no functional constraints of another grade than {args.grade} in {top}")
     write(args.out, "ermera_cls_func_other_grade.sdc", read(others[0]), f"{os.path.basename(others[0])} in its place")
 
+    # Constraints that need the sign-off command's helper, or name a pin that the netlist lacks
+    reference = re.compile(r"^set (\w+) \[list -clock (\w+) -reference_pin \[get_pins \{([^}]*)\}\]\]$", re.M)
+    found = reference.search(handed)
+    if not found:
+        sys.exit(f"bad views: FAIL, cls_pipe_{args.grade}_func.sdc names no reference pin")
+    helper = f"source /opt/signoff/sdc.tcl\nset {found.group(1)} [at_mean_arrival {found.group(2)}]"
+    write(args.out, "cls_pipe_func_sources_helper.sdc", handed[:found.start()] + helper + handed[found.end():],
+          "the reference pin taken from the sign-off command's helper again")
+    top_handed = read(os.path.join(top, f"ermera_cls_{args.grade}_func.sdc"))
+    found = reference.search(top_handed)
+    if not found:
+        sys.exit(f"bad views: FAIL, ermera_cls_{args.grade}_func.sdc names no reference pin")
+    missing = found.group(3).replace("/", "_missing/", 1)
+    if missing == found.group(3):
+        sys.exit(f"bad views: FAIL, the reference pin {found.group(3)} names no instance")
+    write(args.out, "ermera_cls_func_unknown_pin.sdc",
+          top_handed[:found.start(3)] + missing + top_handed[found.end(3):], f"reference pin {missing}, not in the netlist")
+    write(args.out, "ermera_cls_reference_unknown_pin.tsv", f"pin\t{missing}\nclock\t{found.group(2)}\n",
+          "the reference table of that pin")
+
     # Band lists
     lines = read(os.path.join(top, "m6_bands.tsv")).splitlines()
     header, bands = lines[0], [line.split("\t") for line in lines[1:]]
