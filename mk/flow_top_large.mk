@@ -153,7 +153,7 @@ TOP_LARGE_ROUTE_STAGES = \
   5_1_grt.odb+5_1_grt.sdc:flow/ermera_cls/global_route.tcl \
   5_2_route.odb: \
   5_3_fillcell.odb: \
-  5_route.odb+5_route.sdc:flow/ermera_cls/eco_timing.tcl
+  5_route.odb+5_route.sdc:$(call commas,flow/ermera_cls/eco_timing.tcl flow/ermera_cls/vt_recover.tcl)
 TOP_LARGE_ROUTE_THREADS ?= 8
 TOP_LARGE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_LARGE_ROUTE_CONFIG)) WORK_HOME=$(TOP_LARGE_BUILD) NUM_CORES=$(TOP_LARGE_ROUTE_THREADS) \

@@ -205,5 +205,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $margin -hold_margin 3 -verbose
 eco_place_and_route $before 4
 eco_extract 5_4_eco_final
+
+# Give SLVT cells with setup to spare their RVT twins
+# A design's settings can cap the share of SLVT cells (ECO_SLVT_SHARE, in
+# percent). The twins keep the footprint and pins, so no wire changes.
+if {[info exists ::env(ECO_SLVT_SHARE)]} {
+  source [file join [file dirname [info script]] vt_recover.tcl]
+}
 puts "eco: after the ECO, [eco_slacks]"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -33,6 +33,12 @@ export SKIP_REPORT_METRICS = 1
 # (+7.9 against -3.2 ps), so the ECO's last setup round keeps 20 ps in hand.
 export ECO_SETUP_MARGIN = 20
 
+# The repairs left 26.3% of the top's cells SLVT, against the specification's
+# 25%, most of them buffers of the spine buses with over 65 ps of setup slack.
+# The ECO gives RVT back to the cells with the most slack until 20% are SLVT,
+# each keeping 25 ps over the last round's margin.
+export ECO_SLVT_SHARE = 20
+
 # Partition insertion
 # Mean clock insertion at the partition's port registers, from the routed
 # partition's own tree, in ps. make reads them from the partition's clock stage
