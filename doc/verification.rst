@@ -8,7 +8,9 @@ whether the output's valid is high or not. The partition is tested where it stan
 ``u_pipe0`` to ``u_pipe7`` inside the top. A reference model in Python covers the same lookup,
 merge and configuration rules and cross-checks the testbench's own model through a vector file.
 The testbench in ``tb/`` is release 1.2's, which adds the priority-0 rule and two runs to release
-1.1's (Priority 0 in the merge, below), and it is locked as released.
+1.1's (Priority 0 in the merge, below). Its checks of ``cfg_out`` and of the top's own status
+packet follow the offer rule of the current interface specification, and three further runs
+drive ``cfg_out_ready`` as a management block that waits for a valid beat does (Runs, below).
 
 Running it
 ----------
@@ -58,8 +60,8 @@ Every result is matched with the key that caused it. Its latency, from the edge 
 port register took the key to the edge that loaded the result port register, must be exactly 27.
 A result that is one edge late is reported twice: once as missing at edge 27 and once with its
 latency. While ``resN_valid`` is low, ``resN_tag``, ``resN_action`` and ``resN_kind`` must be 0.
-While ``cfg_out_valid`` is low, ``cfg_out_data`` must be 0, except in the cycle after an offer, in
-which it must still hold the beat offered.
+While ``cfg_out_valid`` is low, ``cfg_out_data`` must be 0, except in the cycle after a beat was
+taken, in which it must still hold that beat.
 
 The testbench cannot see when a request takes its idle slot, so it checks the ordering rule of
 the specification instead of a fixed cycle. Each instance's requests are numbered in the order in
@@ -70,14 +72,17 @@ the number confirmed by a read response seen before the key was offered. A read 
 item after every earlier request to its instance.
 
 Responses must arrive in the order of the reads, with the header the specification gives. A beat
-is offered for one cycle at a time, so ``cfg_out_valid`` must never be high in two cycles in a
-row. A beat that was not taken must be offered again, unchanged, exactly two cycles after its last
-offer, and the data beat of a response exactly two cycles after its header was taken. The
-``cfg_out_ready`` patterns of the runs (always, random at 20% to 60%, and never for a while) give
-both cases many times. On ``cfg_in`` the port takes a beat a cycle before the decoder sees it, so
-after a read header one more beat may be taken, but no second one until the data beat of that
-read's response has been taken. The testbench keeps the discard count itself and compares it, the
-stall flags and the free credits in every status word.
+is taken in a cycle in which ``cfg_out_valid`` and ``cfg_out_ready`` are both high. A beat that
+was not taken must still be on offer, unchanged, in the next cycle. In the cycle after a beat was
+taken, ``cfg_out_valid`` must be low, so a beat is taken at most every other cycle. The data beat
+of a response must be offered exactly two cycles after its header was taken. The
+``cfg_out_ready`` patterns of the runs (always, random at 20% to 60%, never for a while, high in
+every other cycle, and high in each cycle after one with ``cfg_out_valid`` high) give each case
+many times. On ``cfg_in`` the port takes a beat a cycle before the decoder sees it, so after a read
+header one more beat may be taken, but no second one until the data beat of that read's response
+has been taken. The testbench keeps the discard count itself and compares it, the stall flags and
+the free credits in every status word. The word of the top's own packet must hold what the test
+expects in the cycle in which the packet's header is first offered.
 
 After a reset the writes that were still in flight are either applied or lost. The testbench reads
 back every item that they touched, checks that the writes kept form a prefix of those sent, and
@@ -172,6 +177,37 @@ Runs
        in the merge, below).
      - R22
      - Passed in release 1.2 (``make_signoff_7``).
+   * - ``test=alternate`` (seed 20)
+     - ``cfg_out_ready`` high in every other cycle, in both phases, with no keys after the first
+       reset. In each phase a read of the root, a port default write with its read-back, and a
+       status read, so that the first offer of a response header is refused in one phase. Five
+       beats that fail the header check behind a read whose response is refused, of which only
+       one may be taken before the response has left, and all five must then be counted.
+     -
+     - Passes.
+   * - ``test=follow`` (seed 21)
+     - ``cfg_out_ready`` high exactly in each cycle after one with ``cfg_out_valid`` high, so
+       every first offer is refused. A read of the root, a port default written and read back, a
+       status read, and the top's own status packet for a starved instance, whose header must be
+       first offered after edge E + 1027, where E is the edge that took the write's last beat.
+     -
+     - Passes.
+   * - ``test=packet`` (seed 22)
+     - The top's own packet for instance 0, refused on ``cfg_out`` from 22 cycles before its
+       first offer. Five cycles after that offer one cycle without a key lets the write retire
+       and clears the flag, and the packet taken 100 cycles later must hold 0x4444444300010000,
+       the status at its first offer. Two instances then starve about 30 cycles apart while
+       ``cfg_out_ready`` is low, and the second flag must bring a packet of its own. Last, a flag
+       rises and clears while the packet waits behind a refused read response, and the packet's
+       word must still report it (0x4444444400100000).
+     -
+     - Passes.
+
+The last three runs stand outside the design files, which already hold the sign-off command's
+limit of twelve runs. ``signoff/ermera_cls_bench.toml`` gives them to the coverage and mutants
+checks of the sign-off command at both grades, and ``make bench`` does not run them. To run one by
+hand, start the binary that ``make bench`` builds with the run's plusargs and
+``+period_ns=0.8333``.
 
 Every run starts with a reset of the minimum length from the start state, with keys in the first
 three edges after it. Outputs are judged from the fifth edge after ``rst_n`` falls, from which
@@ -206,18 +242,26 @@ Where the interface specification leaves a choice, the testbench takes the follo
    offering, then sends its all-zero beat and the packet after it.
 #. The stall counter starts no earlier than the first request to the instance, so the top's own
    status packet may not appear before 1,024 cycles after that request was sent.
-#. A status read is answered with the count of discarded beats at the time its header was taken.
-   The testbench sends nothing after a status read until its response has arrived. The decoder
-   takes the header a cycle or more after the port, so free credits are compared only where no
-   request can be in flight in between.
+#. A status read's word is taken when its response header is taken on ``cfg_out``, as the status
+   of the cycle after that take. The testbench expects the discard count of the edge at which the
+   read header was taken on ``cfg_in``, which is the same count, because a beat taken behind the
+   read is discarded only once the response has left. It sends nothing after a status read until
+   its response has arrived. Credits can change between the two edges, so free credits are
+   compared only where no request can be in flight in between.
 #. One beat may be taken on ``cfg_in`` behind a read header before the data beat of that read's
    response has been taken, because the port takes it a cycle before the decoder sees it and the
    skid register holds it. A second such beat is a failure. A beat that fails the header check
-   where a header is due is not counted, since the decoder may discard it while a read is
-   outstanding.
-#. The data beat of a response must be offered exactly two cycles after its header was taken. A
-   packet that is already waiting when the data beat before it is taken may be offered two cycles
-   after that beat or later. The decoder offers it three cycles after.
+   where a header is due counts as well, because it waits like a good header until the response
+   has left, and is discarded and counted only then.
+#. A beat that was not taken must be offered again, unchanged, in the next cycle, except at edges 3
+   and 4 of a reset (rule 1). The data beat of a response must be offered exactly two cycles after
+   its header was taken. A packet that is already waiting when the data beat before it is taken
+   may be offered two cycles after that beat or later. The decoder offers it three cycles after.
+#. The top's own packet takes the status of the cycle in which its header is first offered, so
+   the testbench fixes the word that it expects at the edge that ends that cycle, from the flags
+   and credits that the test expects and its own discard count. The flags expected include every
+   flag that rose since the last such packet, even one that has cleared again. A flag that is
+   still clear in that cycle must bring a packet of its own when it rises.
 #. Reads are sent with the address bits that the target does not use set to 0, so the response
    header repeats the request's address either way.
 
@@ -292,7 +336,9 @@ the same edge counts as in Verilator. The reference model's self-test gives 40 p
 
 To show that the checks can fail, copies of the RTL were each changed in one place and run through
 the testbench. Each change made at least one run fail. The first four were made on the RTL before
-the configuration ports were registered, and the others on the current RTL.
+the configuration ports were registered, and the next four on the RTL with registered ports. The
+last eight were made on the current decoder and run through all fifteen runs of the release
+testbench, the three further runs included.
 
 .. list-table::
    :header-rows: 1
@@ -313,22 +359,34 @@ the configuration ports were registered, and the others on the current RTL.
      - ``test=reset`` and ``test=framing``: ``res0 not 0 during reset`` at edge 5 of a reset
    * - Decoder's control registers cleared one edge late
      - ``test=framing``: ``cfg_out not 0 during reset`` at edge 5, with valid 1
-   * - ``cfg_out_valid`` held high while a beat waits
-     - ``test=config``: ``cfg_out_valid high in two cycles in a row``
-   * - ``cfg_out_data`` forced to 0 while ``cfg_out_valid`` is low
-     - ``test=config``: ``cfg_out_data`` 0 in the cycle after a response header was offered
-   * - A beat not taken treated as taken
-     - ``test=config`` and ``test=lookup``: a data beat not offered again two cycles later
-   * - A beat offered every third cycle
-     - ``test=config``: ``cfg_out_data`` not 0 while valid is low, two cycles after an offer
-   * - The data beat held back one offer after its header was taken
-     - ``test=config``: ``no data beat two cycles after response header`` (20 times)
    * - ``cfg_in_ready`` following the decoder's own reset, one edge late
      - ``test=workload`` and ``test=reset``: ``cfg_in_ready low at the fourth edge after reset``,
        and high at edge 4 after ``rst_n`` falls
    * - The decoder's hold after a read header removed
      - ``test=workload``, ``test=lookup``, ``test=update`` and ``test=config``: a beat taken on
        ``cfg_in`` as the second beat behind a read header whose response has not left
+   * - A beat not taken withdrawn for one cycle and offered again in the next
+     - Eight runs, ``test=lookup`` (both seeds), ``test=config``, ``test=framing``, ``test=stall``
+       and the three further runs: ``beat not taken was not offered again unchanged in the next
+       cycle``, with valid 0
+   * - ``cfg_out_valid`` left high in the cycle after a beat is taken
+     - All fifteen: ``cfg_out_valid high in the cycle after beat ... was taken``
+   * - ``cfg_out_data`` forced to 0 while ``cfg_out_valid`` is low
+     - All fifteen: ``cfg_out_data`` 0 in the cycle after a beat was taken
+   * - A beat not taken treated as taken
+     - The same eight runs: a refused beat replaced on ``cfg_out_data`` by the beat after it, or
+       the beat after a taken one loaded a cycle early
+   * - The data beat offered three cycles after its header was taken
+     - All fifteen. ``test=alternate`` and ``test=follow``: ``no data beat two cycles after
+       response header``. The others first see the data beat on ``cfg_out_data`` a cycle before
+       it is offered, as ``cfg_out_data not 0 while valid is low``
+   * - The top's own packet given the live status word when its header is taken
+     - ``test=packet``: ``status packet word 4444444400000000, expected 4444444300010000``
+   * - A flag that rises after the first offer of the top's own packet kept in that packet
+     - ``test=packet``: the second packet never comes (``timeout: status packet of the top's own
+       not taken``)
+   * - The top's own packet given only the flags set at its first offer
+     - ``test=packet``: ``status packet word 4444444400000000, expected 4444444400100000``
 
 Priority 0 in the merge (release 1.2)
 -------------------------------------
@@ -781,11 +839,11 @@ Large-table derivative
 The derivative's top, ``ermera_cls_large``, is verified by a testbench of its own,
 ``ermera_cls_large_tb``, written from the interface specification's Large-table derivative
 section. Its eight partitions, ``cls_pipe_large``, are tested where they stand, as ``u_pipe0`` to
-``u_pipe7``. The locked testbench can't serve, because its widths are fixed and its methods are
+``u_pipe7``. The release testbench can't serve, because its widths are fixed and its methods are
 not virtual, so the derivative's testbench is a copy of it adapted to the derivative. It imports
-the locked package for the constants, the header beat and the header check, and keeps the locked
-testbench's watchdog, its ``BENCH PASS`` and ``BENCH FAIL`` lines and the ``FIGURE`` lines that
-the limits name.
+the release testbench's package for the constants, the header beat and the header check, and
+keeps the release testbench's watchdog, its ``BENCH PASS`` and ``BENCH FAIL`` lines and the
+``FIGURE`` lines that the limits name.
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +857,7 @@ the limits name.
    * - ``tb/ermera_cls_large_tb.sv``
      - The top, with ``ermera_cls_large`` as ``dut``
    * - ``signoff/ermera_cls_large_bench.toml``
-     - The six further runs, as ``[[extra_bench]]`` entries of both derivative configurations
+     - The nine further runs, as ``[[extra_bench]]`` entries of both derivative configurations
 
 Running it
 ~~~~~~~~~~
@@ -821,12 +879,12 @@ Running it
 The sign-off command runs the further runs only in its coverage and mutants checks, where they
 count at both levels. To run one by hand, start the binary that ``make bench`` builds with the
 run's plusargs and ``+period_ns=0.8333``, for example ``+test=credits +seed=14``. ``+trace`` and
-``+verbose`` work as in the locked testbench.
+``+verbose`` work as in the release testbench.
 
 What changes in the checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench checks every output on every edge as the locked testbench does, with the latency of
+The testbench checks every output on every edge as the release testbench does, with the latency of
 27 on every result and the prefix rule for lookups against the requests of each instance. These
 points are the derivative's own.
 
@@ -865,9 +923,10 @@ Runs
      - Finding
      - Where
    * - ``test=workload`` to ``test=rows``
-     - The runs of the locked testbench (Runs above), with the derivative's layout and packets.
-       ``test=rows`` places nodes at rows of one bit, which are single-row nodes here, and
-       writes and reads every row of one bit of all 20 level SRAMs of each instance.
+     - The runs of the release testbench's design file (Runs above), with the derivative's
+       layout and packets. ``test=rows`` places nodes at rows of one bit, which are single-row
+       nodes here, and writes and reads every row of one bit of all 20 level SRAMs of each
+       instance.
      -
      - Design file
    * - ``test=credits`` (seed 14)
@@ -896,7 +955,7 @@ Runs
        header, where the high half is due: both become the high half and are not counted, while a
        failing beat where a header is due is counted. A reset after the response header, after
        the low half and while the high half is offered. Failing header beats while a trie
-       response waits, which are counted while the response goes on unchanged.
+       response waits, which leave the response unchanged and are counted once it has left.
      - D4
      - Further
    * - ``test=fill`` (seed 17)
@@ -918,6 +977,14 @@ Runs
      - Level 9 reads behind keys on every cycle that go on for 0 to 100 cycles after the header,
        on every instance. Subtrees published, fenced on every instance and their old nodes reused
        while keys run.
+     -
+     - Further
+   * - ``test=alternate`` to ``test=packet`` (seeds 20 to 22)
+     - The further runs of the release testbench (Runs above). ``test=follow`` also writes and
+       reads back a trie word, so that both data beats of a trie response are refused at their
+       first offer. ``test=packet`` also refuses the packet of an instance starved by a trie
+       write, whose header must be first offered after edge E + 1033 and whose word must be
+       0x4444344400080000.
      -
      - Further
 

@@ -1,5 +1,5 @@
 # Ermera-CLS top level, with the eight partitions as hardened blocks
-include = ["signoff/ermera_cls.limits.toml", "signoff/ermera_cls_sources.toml"]
+include = ["signoff/ermera_cls.limits.toml", "signoff/ermera_cls_sources.toml", "signoff/ermera_cls_bench.toml"]
 design = "design.json"
 
 # Build folder of the layouts; -D build_dir=PATH times another build

@@ -1,5 +1,5 @@
 # Ermera-CLS top level, with the eight partitions as hardened blocks, 1.3 GHz speed grade
-include = ["signoff/ermera_cls_1g3.limits.toml", "signoff/ermera_cls_sources.toml"]
+include = ["signoff/ermera_cls_1g3.limits.toml", "signoff/ermera_cls_sources.toml", "signoff/ermera_cls_bench.toml"]
 design = "designs/ermera_cls_1g3.json"
 
 # Build folder of the layouts; -D build_dir=PATH times another build

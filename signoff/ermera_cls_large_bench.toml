@@ -8,5 +8,8 @@ plusargs = [
   "+test=beats +seed=16",
   "+test=fill +seed=17",
   "+test=edges +seed=18",
-  "+test=fence +seed=19"
+  "+test=fence +seed=19",
+  "+test=alternate +seed=20",
+  "+test=follow +seed=21",
+  "+test=packet +seed=22"
 ]
