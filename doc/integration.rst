@@ -21,6 +21,27 @@ their runs. After a new layout run, set the run names in ``mk/integration.mk`` a
 again. It fails if an input is missing or a figure can't be read, names every missing input and
 sign-off check, and then leaves every table as it was.
 
+Release 2.1
+-----------
+
+Release 2.1 mends the configuration channel of the top. The partition is release 2.0's, and the top
+was synthesized, placed and routed again with its floorplan and constraints unchanged (run
+``ermera_cls_route_9``). The following change for the chip.
+
+* Responses: a beat on ``cfg_out`` stays on offer, unchanged, until it is taken, and
+  ``cfg_out_ready`` may follow any pattern. In release 2.0 a beat was offered for one cycle and
+  again two cycles later, so a management block that raised ``cfg_out_ready`` only after seeing
+  ``cfg_out_valid``, or in the other phase, never took it. ``cfg_out_valid`` is low in the cycle
+  after a beat is taken, as before (interface specification, Responses).
+* Status packet: the top's own packet reports the status at its first offer, with every stall
+  flag that rose since the last packet, and a flag that rises after the first offer sends a packet
+  of its own (interface specification, Status word).
+* Timing views: the top's Liberty views at both grades are new, and its port registers' clock
+  insertion is that of the new layout (section Clock). The abstracts, pins and pin order are
+  release 1.1's.
+* Constraints: each constraint view names the register clock pin that its port delays count from,
+  and sources no file (section Views).
+
 Release 2.0
 -----------
 
@@ -287,8 +308,16 @@ Views
      - ``views/ermera_cls/ermera_cls_{1g2,1g3}_{func,shift}.sdc``
      - ``views/cls_pipe/cls_pipe_{1g2,1g3}_{func,shift}.sdc``
 
-Release 2.0's abstracts and constraints are release 1.1's files, and every other view is new.
-Release 1.2's views are kept with its release commit.
+The abstracts are release 1.1's files. Release 2.1's top timing views are new, and the
+partition's are release 2.0's. Earlier releases' views are kept with their release commits.
+
+The port delays of the committed constraints count from the mean clock arrival at the level's
+registers. Each constraint view names instead the register clock pin that lies nearest that mean
+at SS, TT and FF together in the routed layout, and a comment in the file gives its distance from
+each corner's mean: within 0.43 ps at the partition, and 4.3, 2.9 and 2.2 ps later than the mean at
+the top. A chip run that reads the top's view at SS therefore finds its input setup up to 4.3 ps
+harder and its output setup up to 4.3 ps easier than sign-off, which reads each corner in a session
+of its own.
 
 The layout, abstract, netlist and parasitics serve both grades. The timing views and constraints
 are written for each grade, and you take those of the grade that the chip runs at. The project's
