@@ -130,10 +130,11 @@ The insertion has changed twice. Release 1.1 built both levels' clock trees from
 and the port registers' mean fell from 488.3 ps at SS, 360.8 ps at TT and 289.1 ps at FF in release
 1.0 to 417.4, 319.9 and 267.1 ps in sign-off. Release 2.0's partition tree is one level deeper on
 the same sinks (its port registers at 197.6 ps at SS against 174.7 ps, run ``cls_pipe_route_3``),
-and the block's port registers now sit at 430.1, 329.9 and 275.5 ps in sign-off (run
-``make_signoff_8``). The chip's clock balancing of the parsers and the traffic manager must take up
+and the block's port registers sat at 430.1, 329.9 and 275.5 ps in sign-off (run
+``make_signoff_8``). Release 2.1's top, laid out again, puts them at 432.0, 330.6 and 275.6 ps (run
+``make_signoff_11``). The chip's clock balancing of the parsers and the traffic manager must take up
 the routed figures below at SS, TT and FF. Balanced to release 1.2's figures, the chip's registers
-at these ports would be clocked earlier than the block's by up to 12.7 ps.
+at these ports would be clocked earlier than the block's by up to 14.6 ps.
 
 .. include:: integration_clock.rst
 

@@ -77,35 +77,35 @@ cls_pipe_large,wire_length_um,414125
 ermera_cls,bench_latency_cycles,27
 ermera_cls,bench_latency_spread_cycles,0
 ermera_cls,bench_lookups_per_cycle,8
-ermera_cls,cell_area_um2,2263.43
+ermera_cls,cell_area_um2,2222.44
 ermera_cls,core_area_um2,309263
 ermera_cls,die_area_um2,309789
 ermera_cls,excepted_endpoints,148
 ermera_cls,exceptions,8
-ermera_cls,hold_slack_ns,0.008792
+ermera_cls,hold_slack_ns,0.009001
 ermera_cls,max_delays_ns,0.8333
 ermera_cls,period_ns,0.8333
-ermera_cls,power_mw,493.5
-ermera_cls,setup_slack_ns,0.080444
-ermera_cls,synth_cells,6345
-ermera_cls,timed_endpoints,14084
-ermera_cls,wire_length_um,633578
+ermera_cls,power_mw,493.324
+ermera_cls,setup_slack_ns,0.06853
+ermera_cls,synth_cells,6443
+ermera_cls,timed_endpoints,14314
+ermera_cls,wire_length_um,629065
 ermera_cls_1g3,bench_latency_cycles,27
 ermera_cls_1g3,bench_latency_spread_cycles,0
 ermera_cls_1g3,bench_lookups_per_cycle,8
-ermera_cls_1g3,cell_area_um2,2263.43
+ermera_cls_1g3,cell_area_um2,2222.44
 ermera_cls_1g3,core_area_um2,309263
 ermera_cls_1g3,die_area_um2,309789
 ermera_cls_1g3,excepted_endpoints,148
 ermera_cls_1g3,exceptions,8
-ermera_cls_1g3,hold_slack_ns,0.008792
+ermera_cls_1g3,hold_slack_ns,0.009001
 ermera_cls_1g3,max_delays_ns,0.7692
 ermera_cls_1g3,period_ns,0.7692
-ermera_cls_1g3,power_mw,503.37
-ermera_cls_1g3,setup_slack_ns,0.016344
-ermera_cls_1g3,synth_cells,6345
-ermera_cls_1g3,timed_endpoints,14084
-ermera_cls_1g3,wire_length_um,633578
+ermera_cls_1g3,power_mw,503.181
+ermera_cls_1g3,setup_slack_ns,0.00443
+ermera_cls_1g3,synth_cells,6443
+ermera_cls_1g3,timed_endpoints,14314
+ermera_cls_1g3,wire_length_um,629065
 ermera_cls_eco1,bench_latency_cycles,27
 ermera_cls_eco1,bench_latency_spread_cycles,0
 ermera_cls_eco1,bench_lookups_per_cycle,8
