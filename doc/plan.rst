@@ -844,7 +844,13 @@ has a timing ECO stage on the routed database. It extracts the wires and reads t
 corners, repairs hold and then setup, mends the slews that the hold repair breaks, and places and
 routes only the cells that it added or resized, with every other cell held. A second round mends
 the slews of the routed repair, and a third buffers every partition output whose wire outside the
-partition exceeds 17 fF, so that the 20 fF load budget holds.
+partition exceeds 17 fF, so that the 20 fF load budget holds. A fourth recovers the setup that the
+slew and port repairs cost, and keeps 20 ps in hand, because sign-off, which times the partitions
+by their views, reads row 3's result hop to the north zone about 12 ps below the ECO's own
+extraction (runs ``ermera_cls_large_route_2`` and ``ermera_cls_route_9``). Where a design's
+settings cap the share of SLVT cells, a last step gives the SLVT cells with the most setup slack
+their RVT twins, which keep the footprint and pins, until the share is reached; clock tree cells
+and flip-flops keep their Vt (run ``ermera_cls_large_route_4``).
 
 Hold repair there may not take a setup path below 15 ps. The configuration channel is registered
 at the port with no logic in front of the registers but the one gate on ``cfg_out_ready`` (Top
@@ -868,8 +874,10 @@ RTL freeze
 The RTL in ``rtl/`` was frozen for release 1.0. It changed once after the freeze, in commit
 ``bba2b41``, which registers the configuration channel at the top's ports for review finding R13 and
 cites the runs that showed the fault. Release 2.0 changes it twice: commit ``20180ed`` folds ECO 1
-into the merge, and commit ``0c8010e`` gates each SRAM's clock. An RTL change must cite a report, a
-review finding or a failing test.
+into the merge, and commit ``0c8010e`` gates each SRAM's clock. Release 2.1 changes the
+configuration decoder of both tops in commits ``6cc7d60`` and ``4cb9553``, citing the failing runs
+``test=alternate``, ``test=follow`` and ``test=packet`` (run ``bench_responses_1``). An RTL change
+must cite a report, a review finding or a failing test.
 
 Large-table derivative (release 3.0)
 ------------------------------------
@@ -1021,10 +1029,8 @@ utilization are measured by the project's own scripts, as for release 2.0.
 The derivative has spare cells, full scan with balanced chains, the partition's port budgets at
 all eight copies, flat timing across both levels in both modes at SS and FF, the bus plan and pin
 order, latency in RTL and netlist simulation, hand-off views and integration notes. Power is
-measured and reported, with no goal. The locked testbench of release 2.0 stays with
-``ermera_cls``, and the derivative's bench runs the same tests against the model with the large
-parameters. Release 2.0's four configurations keep ``SIGNOFF PASS`` from the same commit as the
-derivative.
+measured and reported, with no goal. Release 2.1's testbench stays with ``ermera_cls``, and the
+derivative's bench runs the same tests against the model with the large parameters. Release 2.1's four configurations sign off from the same commit as the derivative.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
