@@ -141,16 +141,16 @@ ermera_cls_eco1_1g3,wire_length_um,629513
 ermera_cls_large,bench_latency_cycles,27
 ermera_cls_large,bench_latency_spread_cycles,0
 ermera_cls_large,bench_lookups_per_cycle,8
-ermera_cls_large,cell_area_um2,2508.82
+ermera_cls_large,cell_area_um2,2552.26
 ermera_cls_large,core_area_um2,549581
 ermera_cls_large,die_area_um2,550279
 ermera_cls_large,excepted_endpoints,148
 ermera_cls_large,exceptions,8
-ermera_cls_large,hold_slack_ns,0.009522
+ermera_cls_large,hold_slack_ns,0.009976
 ermera_cls_large,max_delays_ns,0.8333
 ermera_cls_large,period_ns,0.8333
-ermera_cls_large,power_mw,488.755
-ermera_cls_large,setup_slack_ns,0.007252
-ermera_cls_large,synth_cells,6631
-ermera_cls_large,timed_endpoints,14616
-ermera_cls_large,wire_length_um,821876
+ermera_cls_large,power_mw,488.849
+ermera_cls_large,setup_slack_ns,0.033373
+ermera_cls_large,synth_cells,6755
+ermera_cls_large,timed_endpoints,14846
+ermera_cls_large,wire_length_um,805704
