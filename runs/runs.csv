@@ -68,3 +68,10 @@ ermera_cls_large_route_1,ermera_cls_large,layout,82.6,0.0,8.1,1,0,2557.6,17715,"
 ermera_cls_large_route_2,ermera_cls_large,sign-off (stopped after mutants),-3.2,-3.2,9.5,1,0,2508.8,18323,"On the views of cls_pipe_large_route_3: ECO ended at +7.9 ps, sign-off read -3.2 ps on row 3's result hop to the north zone, flat timing +8.0 ps; every other check up to mutants passed; run stopped. Estimates: SRAM model typical only."
 ermera_cls_large_route_3,ermera_cls_large,sign-off,7.3,0.0,9.5,1,0,2508.8,18323,"ECO's last setup round with 20 ps margin (commit 624ac6a): +19.3 ps in its own extraction; SIGNOFF FAIL on levels alone, because the partition's report was copied from cls_pipe_large_route_3 and the GDS of this build differs in its date fields; setup +7.3 ps, hold +9.5 ps, port skew 17.8/26.1 ps, IR 0.734%/0.623%, top's own 13.36 mW, SLVT 23.6%, goals met; recorded. Flat timing +15.3/+9.6 ps and budgets at all eight copies in run flat_timing_large_2. Estimates: SRAM model typical only."
 make_signoff_10,all,sign-off,7.3,0.0,4.8,n/a,0,n/a,n/a,"make signoff from a fresh clone of a050e42 (release 2.0, then the derivative), empty HOME, locked files beside, 9,384 s: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls and ermera_cls_1g3 with release 2.0's sha256 and figures, every own check of release 2.0 passed; SIGNOFF PASS in cls_pipe_large; ermera_cls_large SIGNOFF FAIL on the record check alone (power 488.76 mW against 13.355 recorded from route 3, whose levels check had failed), row written again by signoff --only levels,power --record; every own check of the derivative passed. WNS and hold are the derivative top's and release 2.0's partition's. A first start stopped on a full disk and is not recorded. Estimates: SRAM model typical only."
+ermera_cls_route_9,ermera_cls,sign-off,4.4,0.0,9.0,1,0,2222.4,17476,"Release 2.1's top with the repaired configuration decoder (commits 6cc7d60 and 4cb9553) on release 2.0's partition: second pass -5.3 ps on row 3's result hop at 769.2 ps, so the ECO's last round keeps 20 ps (a3dc841); +4.4 ps on a configuration input behind three hold buffers, hold +9.0 ps; the clock wire setting dropped with the DEF unchanged (543f7dfbf0b0). WNS and hold at 769.2 ps, sign-off in run make_signoff_11. Estimates: SRAM model typical only."
+ermera_cls_large_route_4,ermera_cls_large,sign-off,33.4,0.0,10.0,3,0,2552.3,17767,"Derivative top with the repaired decoder: 26.3% SLVT after the repairs, 20.0% after the ECO's SLVT step (1,116 cells to RVT, commit 2d0094b); setup +43.5 ps before the step and +33.4 ps after it, hold +10.0 ps. Sign-off in run make_signoff_11. Estimates: SRAM model typical only."
+make_signoff_11,all,sign-off,4.4,0.0,4.8,n/a,0,n/a,n/a,"make signoff SIGNOFF_FLAGS=--record in a fresh clone of 50b541b, empty HOME, locked files beside, 10,736 s: SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls, ermera_cls_1g3, cls_pipe_large and ermera_cls_large, every own check of both designs passed, the four-state run of both tops among them. WNS is release 2.1's top at 769.2 ps, hold the partition's. Estimates: SRAM model typical only."
+bench_responses_1,ermera_cls,RTL simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"New runs alternate, follow and packet fail on the decoder of dd795b2 at both tops (refused beat not offered again in the next cycle; status word 4444444400000000 for 4444444300010000) and pass on 4cb9553; eight decoder faults and the runs that catch them; sign-off's bench, mutants and coverage 30/30, 20/20 and 100% (release top), 30/30, 19/20 and 100% (derivative)."
+fourstate_1,ermera_cls,RTL simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Four-state run with the control output check bound into both tops and every partition: 9 of 9 summaries pass on 4cb9553 at both tops; a decoder register and a partition register without reset each fail it."
+handoff_sdc_1,ermera_cls,hand-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Constraint views name their port delays' reference pin and source no file; release 2.0's committed view stops at its source line with the helper hidden, the new views pass; top pin 4.3, 2.9, 2.2 ps from the mean at SS, TT, FF."
+release_5,all,release,4.4,0.0,4.8,n/a,0,n/a,n/a,"Release 2.1 cut from 4ad40d7 and release 3.0 from 6ba580d: signoff run --release on the build of make_signoff_11, each in a fresh clone with the locked files beside, SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls, ermera_cls_1g3, cls_pipe_large and ermera_cls_large, record checks passing against the recorded rows. Estimates: SRAM model typical only."
