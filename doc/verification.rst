@@ -1032,8 +1032,9 @@ After the read-back took the derivative's column groups (commit ``14b5762``), th
 again with the same counts at both levels (run ``bench_large_2``). The survivors are the same
 mutations, renumbered at the top. A bench outside the repository, written for those lost resets,
 also showed that a partition reset of one edge in the cycle in which a request retires returns a
-credit with no request behind it. The interface specification (Reset) now asks for four edges,
-which the top gives, and no committed run resets a partition alone.
+credit with no request behind it. The interface specification (Reset) asks for the partition's
+``rst_n`` low at three rising edges or more, which the top's minimum reset gives every partition,
+and no committed run resets a partition alone.
 
 Update protocol models of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

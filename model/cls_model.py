@@ -347,7 +347,9 @@ class Top:
         self.credits = [QUEUE_DEPTH] * INSTANCES
         self.waiting = [0] * INSTANCES
         self.flags = 0
+        self.risen = 0
         self.status_due = False
+        self.packet_word_due = False
 
         # cfg_in: port register, skid register and the decoder's own ready
         self.port_beat = None
@@ -361,13 +363,13 @@ class Top:
         self.out_valid = False
         self.out_data = 0
         self.out_seen = 0
-        self.offer_taken = None
+        self.offer_taken = False
 
     def in_reset(self):
         return self.sync[1] == 0
 
-    def status_word(self):
-        word = self.discards | self.flags << 16
+    def status_word(self, flags=None):
+        word = self.discards | (self.flags if flags is None else flags) << 16
         for instance in range(INSTANCES):
             word |= self.credits[instance] << (32 + 4 * instance)
         return word
@@ -415,7 +417,7 @@ class Top:
                 self.answers.append([
                     response_header(header["instance"], TARGET_STATUS,
                                     header["address"], header["identifier"]),
-                    self.status_word(),
+                    None,
                 ])
             else:
                 self.discards = 0
@@ -445,32 +447,43 @@ class Top:
         self.port_beat = beat if fired else None
 
     def drive_output(self, fired):
-        """Offer every other cycle, and learn a cycle late whether a beat was taken."""
+        """Keep a beat on offer until it is taken, and learn a cycle late that it was."""
+        if self.packet_word_due:
+            # The top's own packet takes the status of the cycle in which its
+            # header is first offered, with every flag that rose since the
+            # last packet, and a flag that rises later sends a packet of its own.
+            self.packet_word_due = False
+            self.out_beats[1] = self.status_word(self.flags | self.risen)
+            self.risen = 0
+            self.status_due = False
         if self.out_valid:
-            self.offer_taken = fired
-            self.out_valid = False
+            if fired:
+                self.offer_taken = True
+                self.out_valid = False
             return
         if self.offer_taken:
+            self.offer_taken = False
             self.out_beats.pop(0)
-            if not self.out_beats and self.out_answer:
-                self.read_busy = False
             if not self.out_beats:
+                if self.out_answer:
+                    self.read_busy = False
                 # the decoder clears its output register first, so a waiting
                 # packet is offered a cycle later
-                self.offer_taken = None
-                self.out_valid = False
                 self.out_data = 0
                 return
-        self.offer_taken = None
-        if not self.out_beats and self.answers:
+            if self.out_beats[0] is None:
+                # a status read's word is taken when its header is taken
+                self.out_beats[0] = self.status_word()
+            self.out_valid = True
+            self.out_data = self.out_beats[0]
+            return
+        if self.answers:
             self.out_beats = self.answers.pop(0)
             self.out_answer = True
-        elif not self.out_beats and self.status_due:
-            self.status_due = False
+        elif self.status_due:
             self.out_beats = [response_header(0, TARGET_STATUS, 0, STATUS_IDENTIFIER), None]
             self.out_answer = False
-        if self.out_beats and self.out_beats[-1] is None:
-            self.out_beats[-1] = self.status_word()
+            self.packet_word_due = True
         self.out_valid = bool(self.out_beats)
         self.out_data = self.out_beats[0] if self.out_beats else 0
 
@@ -568,6 +581,7 @@ class Top:
             else:
                 self.flags &= ~bit
         if rising:
+            self.risen |= rising
             self.status_due = True
 
         # Register both readies. The port closes with the decoder when a beat
@@ -997,18 +1011,30 @@ def test_responses(checks):
     offers = [cycle for cycle, (out, _, _) in enumerate(seen) if out is not None]
     taken = [cycle for cycle in offers if seen[cycle][2]]
     held = [cycle for cycle in offers if not seen[cycle][2]]
-    spacing = [later - earlier for earlier, later in zip(offers, offers[1:])]
-    checks.check("cfg_out_valid never high in two cycles in a row", len(offers) > 2 and min(spacing) >= 2)
-    checks.check("beat not taken offered again unchanged two cycles later",
-                 len(held) > 2 and set(spacing[:len(held)]) == {2}
-                 and {seen[cycle][0] for cycle in held} == {response_header(1, 5, 7, 9)})
+    checks.check("beat not taken stays on offer, unchanged, until taken",
+                 len(held) > 2 and held == list(range(held[0], 60)) and taken[:1] == [60]
+                 and {seen[cycle][0] for cycle in held + taken[:1]} == {response_header(1, 5, 7, 9)})
+    checks.check("cfg_out_valid low in the cycle after a beat is taken",
+                 taken and all(seen[cycle + 1][0] is None for cycle in taken))
     checks.check("data beat offered two cycles after the header is taken",
                  len(taken) == 2 and taken[1] == taken[0] + 2 and seen[taken[1]][0] == 0xFEED)
     checks.check("cfg_out_data holds the beat in the cycle after an offer",
                  all(seen[cycle + 1][1] == seen[cycle][0] for cycle in offers))
-    checks.check("cfg_out_data 0 at every other cycle with valid low",
+    checks.check("cfg_out_data 0 with valid low, but after a take",
                  all(data == 0 for cycle, (out, data, _) in enumerate(seen)
-                     if out is None and cycle - 1 not in offers))
+                     if out is None and cycle - 1 not in taken))
+
+    # a status read's word is taken when its header is taken: the credit of a
+    # write sent just before the read returns while the header waits
+    top = fresh_top()
+    send(top, [make_header(False, 2, 3, 0x011, 1), 0x77, make_header(True, 0, TARGET_STATUS, 0, 2)])
+    credits_sent = top.credits[2]
+    outs = [top.step(cfg_out_ready=0)[2] for _ in range(40)]
+    outs += settle(top, 10)
+    outs = [out for out in outs if out is not None]
+    checks.check("status read word holds the credits at its header's take",
+                 credits_sent == 3 and outs[-2:-1] == [response_header(0, TARGET_STATUS, 0, 2)]
+                 and outs[-1] >> 32 == 0x44444444, "seen %s" % [hex(out) for out in outs[-2:]])
 
     # a response and results cut by a reset
     top = fresh_top()
@@ -1066,6 +1092,32 @@ def test_credits_and_stall(checks):
     tables = top.partitions[3].tables
     checks.check("queued writes all applied in order",
                  all(tables.read(2, index) == index for index in range(5)))
+
+    # a flag that rises and clears while the packet waits behind a read
+    # response is still in the packet's word
+    top = fresh_top()
+    writes = []
+    for index in range(QUEUE_DEPTH):
+        writes += [make_header(False, 3, 2, index, index), index]
+    send(top, writes, keys=starve)
+    settle(top, 900, keys=starve)
+    send(top, [make_header(False, 0, 2, 0, 0x7A), 0x99, make_header(True, 0, 2, 0, 0x79)], keys=starve)
+    outs = []
+    risen = None
+    for cycle in range(400):
+        keys = starve if cycle < 200 else None
+        _, _, out = top.step(keys=keys, cfg_out_ready=cycle >= 300)
+        risen = cycle if risen is None and top.flags else risen
+        if out is not None and cycle >= 300:
+            outs.append(out)
+    checks.check("own packet waits behind a held read response",
+                 risen is not None and risen < 200 and len(outs) == 4
+                 and outs[0] == response_header(0, 2, 0, 0x79)
+                 and outs[2] == response_header(0, TARGET_STATUS, 0, STATUS_IDENTIFIER),
+                 "seen %s" % [hex(out) for out in outs])
+    checks.check("own packet word keeps a flag that cleared before its offer",
+                 len(outs) == 4 and top.flags == 0 and (outs[3] >> 16) & 0xFF == 0x08,
+                 "seen %s" % [hex(out) for out in outs])
 
 
 def test_ordering(checks, word_bits=WORD_BITS):
@@ -1430,8 +1482,8 @@ def test_large_responses(checks, word_bits):
                  [seen[cycle][0] for cycle in taken] == expected)
     checks.check("each data beat offered two cycles after the last is taken",
                  len(taken) == 3 and taken[1] - taken[0] == 2 and taken[2] - taken[1] == 2)
-    checks.check("header not taken offered again every two cycles",
-                 len(held) > 2 and all(later - earlier == 2 for earlier, later in zip(held, held[1:] + taken[:1])))
+    checks.check("header not taken stays on offer until taken",
+                 len(held) > 2 and held == list(range(held[0], 60)) and taken[:1] == [60])
     answer = pulses(partition, start)
     checks.check("partition sends two words two cycles apart, credit with the second",
                  len(answer) == 2 and answer[1][0] - answer[0][0] == 2
