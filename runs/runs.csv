@@ -75,3 +75,4 @@ bench_responses_1,ermera_cls,RTL simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"New run
 fourstate_1,ermera_cls,RTL simulation,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Four-state run with the control output check bound into both tops and every partition: 9 of 9 summaries pass on 4cb9553 at both tops; a decoder register and a partition register without reset each fail it."
 handoff_sdc_1,ermera_cls,hand-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Constraint views name their port delays' reference pin and source no file; release 2.0's committed view stops at its source line with the helper hidden, the new views pass; top pin 4.3, 2.9, 2.2 ps from the mean at SS, TT, FF."
 release_5,all,release,4.4,0.0,4.8,n/a,0,n/a,n/a,"Release 2.1 cut from 4ad40d7 and release 3.0 from 6ba580d: signoff run --release on the build of make_signoff_11, each in a fresh clone with the locked files beside, SIGNOFF PASS in cls_pipe, cls_pipe_1g3, ermera_cls, ermera_cls_1g3, cls_pipe_large and ermera_cls_large, record checks passing against the recorded rows. Estimates: SRAM model typical only."
+model_responses_1,ermera_cls,model self-test,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"Reference model's cfg_out offers, status read word and own packet word brought to the interface specification at 48152e6: self-test 120 passed; release 2.0's output step fails 5 of the 120; lookup vectors unchanged."
